@@ -59,6 +59,8 @@ set link_walk_arrival 0.0
 set tolerance_ns    0.100
 set insertion_ns    3.0
 set skew_outside_ns 0.6
+
+# Limits are compared at the printed resolution of 1 ps
 set rounding_ns     0.0005
 
 # ------------------------------------------------------------------
@@ -175,7 +177,6 @@ proc rise_arrivals {pin} {
 
 set sram_names [lmap inst [sram_instances] {plain [$inst getName]}]
 set unclocked {}
-set pin_kinds [dict create]
 foreach {kind pins} [list edge [all_registers -edge_triggered -clock_pins] level [all_registers -level_sensitive -clock_pins]] {
     foreach pin $pins {
         set name [get_full_name $pin]

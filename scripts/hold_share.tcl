@@ -93,6 +93,9 @@ proc walk_tree {port} {
 
 set core_buffers [walk_tree core_clk]
 set cfg_buffers  [walk_tree cfg_clk]
+
+# scan_clk reaches the same trees through the muxes, and its own cells
+# are tree cells as well
 walk_tree scan_clk
 set tree_built [expr {$core_buffers > 0 && $cfg_buffers > 0}]
 result clock_tree $tree_built "core_clk $core_buffers and cfg_clk $cfg_buffers tree buffers and inverters[expr {$tree_built ? "" : ", so hold repair has not run on a built tree"}]"
@@ -135,7 +138,7 @@ if {$cell_area <= 0.0} { stop cell_area "no standard cells in $odb_file" }
 # resets, SRAM inputs and output ports. shift: SCD pins and scan_out.
 # Clock pins and SCE pins are held by the tree or by case analysis.
 set clock_pins {CLK GATE_N A_CLK B_CLK}
-proc pin_modes {inst pin} {
+proc pin_modes {pin} {
     if {$pin in $::clock_pins || $pin eq "SCE"} { return {} }
     if {$pin eq "SCD"} { return shift }
     return func
@@ -155,7 +158,7 @@ proc net_modes {net} {
         if {![$term isInputSignal]} continue
         set inst [$term getInst]
         if {[dict exists $::endpoint_masters [[$inst getMaster] getName]]} {
-            lappend modes {*}[pin_modes $inst [[$term getMTerm] getName]]
+            lappend modes {*}[pin_modes [[$term getMTerm] getName]]
             continue
         }
         foreach out [$inst getITerms] {
