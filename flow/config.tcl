@@ -170,3 +170,27 @@ set sram_clock_advance   1.2
 set route_min_layer Metal2
 set route_max_layer Metal5
 set route_adjust    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree, so leaves take 8 sinks at most
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  400
+
+# The SRAM clock pins hang on their own branch from the core_clk root, and
+# both it and the cfg_clk tree are set by delay cells to the schedule
+set sram_branch_buffer   sg13g2_buf_8
+set tune_coarse_cell     sg13g2_dlygate4sd1_1
+set tune_fine_cell       sg13g2_buf_2
+set tune_tolerance       0.03
+
+set antenna_diode       sg13g2_antennanp
+set antenna_iterations  5
+set antenna_margin      10
+set route_iterations    64
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -40,7 +40,9 @@ proc read_constraints {{mode flow}} {
         flow  [list $::project_dir/constraints/cockle_dde.func.sdc $::flow_dir/scan_timing.tcl] \
         func  [list $::project_dir/constraints/cockle_dde.func.sdc] \
         shift [list $::project_dir/constraints/cockle_dde.shift.sdc]] $mode]
-    lappend sdc_files $::flow_dir/sram_schedule.tcl
+    if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+        lappend sdc_files $::flow_dir/sram_schedule.tcl
+    }
     foreach file $sdc_files {
         utl::teeStringBegin
         set failed [catch { source $file } message]

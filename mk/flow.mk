@@ -9,7 +9,7 @@ export FLOW_OUT DESIGN_JSON
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 YOSYS    := TMPDIR=/tmp yosys -q
 
-FLOW_COMMON := flow/config.tcl flow/open.tcl flow/sram_schedule.tcl flow/scan_timing.tcl \
+FLOW_COMMON := flow/config.tcl flow/open.tcl flow/sram_schedule.tcl flow/scan_timing.tcl flow/clock_arrivals.tcl \
                constraints/cockle_dde.func.sdc constraints/cockle_dde.shift.sdc
 
 # A stage reruns only when the content of its inputs changes. Its stamp holds
@@ -25,7 +25,7 @@ define stage
 	else \
 		rm -f $(FLOW_OUT)/$(1).stamp; \
 		echo "$(1): running"; \
-		$(3) > $(FLOW_OUT)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_OUT)/logs/$(1).log; exit 1; }; \
+		( $(3) ) > $(FLOW_OUT)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_OUT)/logs/$(1).log; exit 1; }; \
 		echo $$hash > $(FLOW_OUT)/$(1).stamp; \
 	fi
 endef
@@ -36,7 +36,8 @@ RTL_FILES = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan scan_replace pdn global_place scan_stitch place
+.PHONY: synth floorplan scan_replace pdn global_place scan_stitch place \
+        clock_tree clock_repair global_route detail_route final
 
 synth:
 	$(call stage,01_synth,flow/synth.tcl flow/config.tcl $(DESIGN_JSON) $(RTL_FILES),$(YOSYS) -l $(FLOW_OUT)/logs/01_synth.yosys.log -c flow/synth.tcl)
@@ -61,6 +62,22 @@ place: scan_stitch
 	$(call stage,07_place,flow/place.tcl flow/report_place.tcl $(FLOW_COMMON) $(FLOW_OUT)/06_scan_stitch.stamp,$(OPENROAD) flow/place.tcl && REPORT_MODE=func $(OPENROAD) flow/report_place.tcl && REPORT_MODE=shift $(OPENROAD) flow/report_place.tcl)
 	@printf '%-24s %12s %12s\n' figure func shift
 	@paste $(FLOW_OUT)/reports/place_summary.func.txt $(FLOW_OUT)/reports/place_summary.shift.txt | awk '{ printf "%-24s %12s %12s\n", $$1, $$2, $$4 }'
+
+clock_tree: place
+	$(call stage,08_clock_tree,flow/clock_tree.tcl $(FLOW_COMMON) $(FLOW_OUT)/07_place.stamp,$(OPENROAD) flow/clock_tree.tcl)
+	@sed -n '/Arrivals at the slow corner, after tuning/,/^  sram/p' $(FLOW_OUT)/logs/08_clock_tree.log
+
+clock_repair: clock_tree
+	$(call stage,09_clock_repair,flow/clock_repair.tcl $(FLOW_COMMON) $(FLOW_OUT)/08_clock_tree.stamp,$(OPENROAD) flow/clock_repair.tcl)
+
+global_route: clock_repair
+	$(call stage,10_global_route,flow/global_route.tcl $(FLOW_COMMON) $(FLOW_OUT)/09_clock_repair.stamp,$(OPENROAD) flow/global_route.tcl)
+
+detail_route: global_route
+	$(call stage,11_detail_route,flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_OUT)/10_global_route.stamp,$(OPENROAD) flow/detail_route.tcl)
+
+final: detail_route
+	$(call stage,final,flow/final.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,$(OPENROAD) flow/final.tcl)
 
 # The sign-off feed points follow the grid, so they are renewed from the
 # list that pdn.tcl writes whenever the core size changes

@@ -6,7 +6,11 @@ set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source $project_dir/flow/config.tcl
 
 set out_dir $::env(FLOW_OUT)
-read_db $out_dir/07_place.odb
+if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
+    read_db $::env(CHECK_ODB)
+} else {
+    read_db $out_dir/07_place.odb
+}
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     puts "Damaging the design with $::env(CHECK_CASE)"
     source $::env(CHECK_CASE)

@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------
+# clock_repair.tcl : setup and hold repair on the built trees
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] open.tcl]
+
+open_checkpoint 08_clock_tree
+
+# Port budgets follow the tree, so the constraints are read again with the
+# tree built and the SRAM clock advance now made of tree buffers
+set ::clock_tree_built 1
+read_constraints
+
+set_routing_layers -signal $route_min_layer-$route_max_layer
+foreach {layer adjustment} $route_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use [get_lib_cells -quiet [lmap cell $dont_use_cells {string cat */ $cell}]]
+
+estimate_parasitics -placement
+puts "Before repair"
+report_worst_slack -max -corner slow -digits 3
+report_worst_slack -min -corner fast -digits 3
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -match_cell_footprint
+
+# Hold is repaired with both corners loaded and the shift paths timed
+# beside the functional ones, since scan_en is left free in the flow
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "After repair"
+report_worst_slack -max -corner slow -digits 3
+report_tns -digits 3
+report_worst_slack -min -corner fast -digits 3
+
+write_stage 09_clock_repair

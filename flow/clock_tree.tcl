@@ -1,0 +1,238 @@
+# ------------------------------------------------------------------
+# clock_tree.tcl : register trees and the SRAM clock branch
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] open.tcl]
+source [file join $flow_dir clock_arrivals.tcl]
+
+open_checkpoint 07_place
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_routing_layers -signal $route_min_layer-$route_max_layer
+foreach {layer adjustment} $route_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use [get_lib_cells -quiet [lmap cell $dont_use_cells {string cat */ $cell}]]
+
+# ------------------------------------------------------------------
+# Register trees
+# ------------------------------------------------------------------
+
+# Each clock mux stands at its port. The placer left the core_clk mux
+# mid-die on 0.15 pF of port wire, which slowed every clock pin by 0.4 ns.
+# A buffer after the mux is no help, since the tree builder then balances
+# every branch against the longest and adds hundreds of delay buffers.
+proc place_at_port {inst_name port_name} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set inst  [$block findInst $inst_name]
+    set port  [[$block findBTerm $port_name] getBBox]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core  [$block getCoreArea]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set x [expr {[$port xMin] - [[$inst getMaster] getWidth] / 2 - [$core xMin]}]
+    set x [expr {[$core xMin] + round(double($x) / $site_width) * $site_width}]
+    $inst setLocation $x [expr {[$core yMin] + $row_height}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# The tree builder moves a placed clock mux back to the sinks' centroid, so
+# each is fixed once it is legal
+set muxes [list [place_at_port core_clock_mux.mux core_clk] [place_at_port cfg_clock_mux.mux cfg_clk]]
+detailed_placement
+foreach mux $muxes { $mux setPlacementStatus FIRM }
+
+# The SRAM clock pins are taken off the core_clk root first, so that the
+# tree builder neither balances them with the registers nor delays them
+set core_mux [$block findInst core_clock_mux.mux]
+set cfg_mux  [$block findInst cfg_clock_mux.mux]
+set root_net [[$core_mux findITerm X] getNet]
+set sram_pins {}
+foreach inst [sram_instances] {
+    foreach name {A_CLK B_CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL"} continue
+        $iterm disconnect
+        lappend sram_pins $iterm
+    }
+}
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -balance_levels \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# The mux drives the long wire up to the tree's root through a buffer beside
+# it, which took 0.45 ns off every arrival. Inserted before the tree, the
+# same buffer made the tree builder balance the whole tree against it.
+set mux_location [$core_mux getLocation]
+set trunk [insert_buffer -buffer_cell $cts_root_buffer -net [$root_net getName] -buffer_name core_clock_trunk \
+    -location [list [expr {[lindex $mux_location 0] / double($dbu)}] [expr {[lindex $mux_location 1] / double($dbu) + 4}]]]
+set root_net [[[$block findInst [get_full_name $trunk]] findITerm X] getNet]
+
+# ------------------------------------------------------------------
+# SRAM clock branches
+# ------------------------------------------------------------------
+
+# Each SRAM group gets a branch of its own from the core_clk root: a line of
+# repeaters from the clock mux to a driver at the group's clock pins. The
+# groups are far apart and need different delays, so each branch is tuned
+# on its own afterwards. Repeaters stand at most this far apart (um).
+set branch_step 450.0
+
+proc branch_buffer {name master x y input output} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    return $inst
+}
+
+proc build_branch {group pins root_net} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set end_x [expr {$sum_x / [llength $pins]}]
+    set end_y [expr {$sum_y / [llength $pins]}]
+    set start [$::core_mux getLocation]
+    set start_x [lindex $start 0]
+    set start_y [lindex $start 1]
+
+    # Repeaters along an L from the mux, first across and then up
+    set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    set count  [expr {max(1, int(ceil($length / ($::branch_step * $dbu))))}]
+    set net $root_net
+    for {set index 0} {$index < $count} {incr index} {
+        set travel [expr {$length * $index / double($count)}]
+        set across [expr {abs($end_x - $start_x)}]
+        if {$travel <= $across} {
+            set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * $travel}]
+            set y $start_y
+        } else {
+            set x $end_x
+            set y [expr {$start_y + ($end_y > $start_y ? 1 : -1) * ($travel - $across)}]
+        }
+        set next [odb::dbNet_create $block sram_clock_${group}_$index]
+        $next setSigType CLOCK
+        branch_buffer sram_clock_${group}_$index $::sram_branch_buffer $x $y $net $next
+        set net $next
+    }
+    set driver [odb::dbNet_create $block sram_clock_$group]
+    $driver setSigType CLOCK
+    branch_buffer sram_clock_${group}_driver $::cts_root_buffer $end_x $end_y $net $driver
+    foreach iterm $pins { $iterm connect $driver }
+}
+
+set groups {}
+foreach iterm $sram_pins {
+    set name [[$iterm getInst] getName]
+    if {[string match aligner.* $name]} {
+        dict lappend groups member $iterm
+    } elseif {[string match *payload_bank* $name]} {
+        dict lappend groups payload $iterm
+    } else {
+        dict lappend groups pointer $iterm
+    }
+}
+dict for {group pins} $groups { build_branch $group $pins $root_net }
+global_connect
+
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Tuning to the schedule
+# ------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
+proc report_arrivals {title} {
+    set core_values [dict values [slow_arrivals core_clk]]
+    set cfg_values  [dict values [slow_arrivals cfg_clk]]
+    puts "Arrivals at the slow corner, $title"
+    puts [format "  core_clk registers %5d  mean %.3f  min %.3f  max %.3f" [llength $core_values] \
+        [mean_of $core_values] [tcl::mathfunc::min {*}$core_values] [tcl::mathfunc::max {*}$core_values]]
+    puts [format "  cfg_clk registers  %5d  mean %.3f  min %.3f  max %.3f" [llength $cfg_values] \
+        [mean_of $cfg_values] [tcl::mathfunc::min {*}$cfg_values] [tcl::mathfunc::max {*}$cfg_values]]
+    dict for {pin arrival} [sram_arrivals] { puts [format "  sram %-48s %.3f" $pin $arrival] }
+}
+report_arrivals "before tuning"
+
+# Delay cells go in at the head of a branch, ahead of its first load, until
+# the branch's mean arrival is within the tolerance of its target. A coarse
+# delay cell is used while more than 0.8 ns is missing.
+proc tune_branch {name measure head_net load_pins target} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    for {set step 0} {$step < 40} {incr step} {
+        set arrival [{*}$measure]
+        set missing [expr {$target - $arrival}]
+        if {$missing < $::tune_tolerance} break
+        set cell [expr {$missing > 0.8 ? $::tune_coarse_cell : $::tune_fine_cell}]
+        set driver [[$block findNet $head_net] getFirstOutput]
+        set location [[$driver getInst] getLocation]
+        set buffer [insert_buffer -buffer_cell $cell -net $head_net -load_pins $load_pins -buffer_name ${name}_delay \
+            -location [list [expr {[lindex $location 0] / double($dbu) + 6}] [expr {[lindex $location 1] / double($dbu)}]]]
+        set load_pins [list [get_full_name $buffer]/A]
+        estimate_parasitics -placement
+    }
+    puts [format "Tuned %-16s target %.3f  arrival %.3f  delay cells %d" $name $target [{*}$measure] $step]
+}
+
+proc group_mean {group} {
+    set values {}
+    foreach inst [sram_instances] {
+        foreach name {A_CLK B_CLK} {
+            set iterm [$inst findITerm $name]
+            if {$iterm eq "NULL" || [[$iterm getNet] getName] ne "sram_clock_$group"} continue
+            lappend values [pin_slow_arrival [get_pins [$inst getName]/$name]]
+        }
+    }
+    return [mean_of $values]
+}
+
+proc cfg_mean {} { return [mean_of [dict values [slow_arrivals cfg_clk]]] }
+
+set core_mean [mean_of [dict values [slow_arrivals core_clk]]]
+
+# cfg_clk registers at the core_clk mean
+set cfg_net   [[$cfg_mux findITerm X] getNet]
+set cfg_loads {}
+foreach iterm [$cfg_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend cfg_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+}
+tune_branch cfg_clock cfg_mean [$cfg_net getName] $cfg_loads $core_mean
+
+# SRAM branches at the advance before the mean
+foreach group [dict keys $groups] {
+    tune_branch sram_clock_$group [list group_mean $group] [$root_net getName] \
+        [list sram_clock_${group}_0/A] [expr {$core_mean - $sram_clock_advance}]
+}
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_arrivals "after tuning"
+
+puts "core_clk mux at [[$block findInst core_clock_mux.mux] getLocation]"
+write_stage 08_clock_tree

@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------
+# global_route.tcl : global routing, antennas and routed timing
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] open.tcl]
+
+open_checkpoint 09_clock_repair
+set ::clock_tree_built 1
+read_constraints
+set_dont_use [get_lib_cells -quiet [lmap cell $dont_use_cells {string cat */ $cell}]]
+
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
+foreach {layer adjustment} $route_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+global_route \
+    -congestion_iterations 30 \
+    -congestion_report_file $out_dir/reports/congestion.rpt \
+    -verbose
+
+# ------------------------------------------------------------------
+# Antennas and repair
+# ------------------------------------------------------------------
+
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+
+estimate_parasitics -global_routing
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+
+# Repairs move and add cells, so the routes of changed nets are redone
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+puts "Global route timing"
+report_worst_slack -max -corner slow -digits 3
+report_tns -digits 3
+report_worst_slack -min -corner fast -digits 3
+
+write_guides $out_dir/10_global_route.guide
+write_stage 10_global_route
