@@ -30,9 +30,9 @@ SCAN_LIBERTY := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.li
 SCAN_MACROS  := $(foreach macro,$(shell jq -r '.macros[]' design.json), \
                 $(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
-# Cell models come from the Liberty functions. The kit's latches are
-# replaced by the models of tests/scan, and the SRAMs are empty boxes
-# because no chain passes through them.
+# Cell models come from the Liberty functions, apart from the clock gate
+# and the lockup latch, whose models are in tests/scan. The SRAMs are
+# empty boxes because no chain passes through them.
 SCAN_MODELS  := read_liberty -ignore_miss_func $(SCAN_LIBERTY); \
                 delete sg13g2_dll* sg13g2_dlh*; opt_clean -purge; \
                 write_verilog -noattr $(SCAN_DIR)/cells.v; design -reset; \

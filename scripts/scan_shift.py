@@ -57,7 +57,7 @@ class Netlist:
         self.loads = {}
         self.driver = {}
 
-        header, _, body = body.partition(";")
+        body = body.partition(";")[2]
         for statement in self.statements(body):
             self.read_statement(statement)
 

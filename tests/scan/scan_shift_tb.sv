@@ -100,6 +100,7 @@ module scan_shift_tb;
         int failed;
         int traced;
         int polarity;
+        string first;
 
         longest = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -134,10 +135,12 @@ module scan_shift_tb;
 
         $display("%-6s %7s %9s %10s %8s %10s", "chain", "length", "compared", "mismatches", "unknown",
                  "first bad");
-        for (int chain = 0; chain < CHAINS; chain++)
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            first = "-";
+            if (first_bad[chain] >= 0) first = $sformatf("%0d", first_bad[chain]);
             $display("%-6d %7d %9d %10d %8d %10s", chain, length[chain], compared[chain],
-                     mismatches[chain], unknowns[chain],
-                     first_bad[chain] < 0 ? "-" : $sformatf("%0d", first_bad[chain]));
+                     mismatches[chain], unknowns[chain], first);
+        end
 
         failed = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
