@@ -46,9 +46,10 @@ None of these registers is behind a clock gate.
    =======================================  ==================  =================================================  ============
    Group                                    Unit                Registers                                          Arrival (ns)
    =======================================  ==================  =================================================  ============
-   SRAM capture registers                   cdde_aligner,       Every register whose D input is driven by an       0
+   SRAM capture registers                   cdde_transposer,    Every register whose D input is driven by an       0
                                             cdde_frame_store    SRAM read-data pin (128 member-buffer, 256
-                                                                payload, 64 descriptor bits)
+                                                                payload, 47 descriptor bits, since 17
+                                                                descriptor bits drive no register)
    Link-walk capture                        cdde_frame_store    The 16 registers on ``B_DOUT`` of the              0
                                                                 next-pointer macro
    cHEC hunt state                          cdde_delineator     Delineation state, expected offset and the         0
@@ -119,5 +120,33 @@ The script fails on any arrival outside the limits of Table 3, on a
 group that matches no register, and on a missing or unreadable timing
 report. It prints, for each entry of Tables 1 and 2, the number of
 pins, the mean, the earliest and the latest deviation from the
-intended arrival. The script is written once the clock tree stage
-exists, and until then the schedule is unchecked.
+intended arrival. ``make check-skew`` runs it on the final database.
+
+5 Construction
+==============
+
+The trees are built by ``flow/clock_tree.tcl`` in the order below.
+
+1. Both clock muxes are placed at their ports on the south edge and
+   fixed. Left to the placer, the core_clk mux stood mid-die behind
+   0.15 pF of port wire, which delayed every clock pin by 0.4 ns.
+2. The SRAM clock pins are taken off the core_clk root, and the tree
+   builder then builds the register trees of both clocks, with leaf
+   clusters of 8 sinks (the kit's fanout limit) and repeaters every
+   400 um on the trunk. With the tool's 150 um the trunk was 16
+   buffers deep.
+3. A buffer beside the core_clk mux drives the long wire to the
+   tree's root. It is added after the tree, because the tree builder
+   balances every branch against a buffer found before it.
+4. Each SRAM group (member buffers, descriptor and next-pointer
+   macros, payload banks) gets a branch of its own from that buffer:
+   repeaters every 450 um along the shortest path and a driver at the
+   group's clock pins.
+5. Delay cells are added at the head of each SRAM branch until its
+   arrival is 1.2 ns before the core_clk register mean, and at the
+   head of the cfg_clk tree until its mean equals the core_clk mean,
+   each within 30 ps at the slow corner with estimated wires.
+
+Setup and hold are repaired on the built trees by
+``flow/clock_repair.tcl``, with the constraints read again so that the
+port budgets follow the tree.

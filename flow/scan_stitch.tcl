@@ -186,7 +186,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     # The scan-out gate is an AND with scan_en whose other input the RTL ties
-    # low. The chain end takes the place of that tie.
+    # low. The chain end takes the place of that tie. The tie is found by its
+    # driver, since scan_en may reach the gate through a port buffer.
     set out_net [dict get $port_nets "scan_out\[$chain\]"]
     set gate ""
     foreach term [$out_net getITerms] { if {[$term isOutputSignal]} { set gate [$term getInst] } }
@@ -194,9 +195,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set tied ""
     foreach term [$gate getITerms] {
         if {![$term isInputSignal]} continue
-        if {[$term getNet] ne $scan_enable} { set tied $term }
+        set driver [[$term getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {[[[$driver getInst] getMaster] getName] eq [lindex $tie_low 0]} { set tied $term }
     }
-    if {$tied eq ""} { error "the scan_out\[$chain\] gate has no input apart from scan_en" }
+    if {$tied eq ""} { error "the scan_out\[$chain\] gate has no tied-low input" }
     $tied disconnect
     $tied connect $source
 

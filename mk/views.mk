@@ -2,6 +2,7 @@
 # views.mk : GDS stream and hand-off views of the final database
 # ------------------------------------------------------------------
 
+PYTHON_EXE       ?= python3
 VIEWS_ODB        ?= $(FLOW_OUT)/final.odb
 VIEWS_DIR        ?= $(BUILD)/views
 VIEWS_PARASITICS ?= spef
