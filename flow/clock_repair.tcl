@@ -18,9 +18,7 @@ foreach {layer adjustment} $route_adjust {
 set_dont_use [get_lib_cells -quiet [lmap cell $dont_use_cells {string cat */ $cell}]]
 
 estimate_parasitics -placement
-puts "Before repair"
-report_worst_slack -max -corner slow -digits 3
-report_worst_slack -min -corner fast -digits 3
+report_slacks "Before repair"
 
 # ------------------------------------------------------------------
 # Repair
@@ -37,9 +35,6 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-puts "After repair"
-report_worst_slack -max -corner slow -digits 3
-report_tns -digits 3
-report_worst_slack -min -corner fast -digits 3
+report_slacks "After repair"
 
 write_stage 09_clock_repair

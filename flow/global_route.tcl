@@ -30,6 +30,7 @@ global_route \
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 
 estimate_parasitics -global_routing
+report_slacks "At global route"
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
@@ -41,10 +42,7 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_incremental.rpt
 
 estimate_parasitics -global_routing
-puts "Global route timing"
-report_worst_slack -max -corner slow -digits 3
-report_tns -digits 3
-report_worst_slack -min -corner fast -digits 3
+report_slacks "After global route repair"
 
 write_guides $out_dir/10_global_route.guide
 write_stage 10_global_route

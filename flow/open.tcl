@@ -92,3 +92,13 @@ proc sram_instances {} {
 proc write_stage {name} {
     write_db $::out_dir/$name.odb
 }
+
+proc report_slacks {title} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    puts [format "%-28s setup WNS %8.3f  TNS %10.3f  hold WNS %8.3f  TNS %9.3f" $title \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+}
