@@ -19,8 +19,6 @@ check_placement -verbose
 
 detailed_route \
     -output_drc $out_dir/reports/route_drc.rpt \
-    -bottom_routing_layer $route_min_layer \
-    -top_routing_layer $route_max_layer \
     -droute_end_iter $route_iterations \
     -verbose 1
 
