@@ -147,7 +147,8 @@ is entered in the block's sign-off configuration before the IR check.
 ================
 
 The views handed to chip integration are given in Table 4. They are
-built by make from the final routed database.
+built by ``make gds views`` from the final routed database, into
+``build/views`` and ``build/flow/final.gds``.
 
 .. table:: Table 4. Hand-off views
 
@@ -157,10 +158,13 @@ built by make from the final routed database.
    GDS             Full layout, Metal1 to TopMetal1
    LEF             Abstract with signal pins, TopMetal1 supply pins and obstructions on
                    Metal1 to TopMetal1
-   Liberty         One per corner: slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
-                   fast view uses the SRAM figures characterized at -55 C
-   Netlist         Verilog of the final netlist, with scan chains and hold cells
-   SPEF            Extracted parasitics for the slow and fast corners
+   Liberty         One per signed-off corner, slow_1p08V_125C and fast_1p32V_m40C, each
+                   written in a session of its own. The fast view uses the SRAM figures
+                   characterized at -55 C
+   Netlist         Verilog of the final netlist, with scan chains and hold cells, without
+                   fill cells
+   SPEF            Extracted parasitics from the platform's single RC extraction model,
+                   which serves both corners
    SDC             One file per mode: func (core_clk, cfg_clk) and shift (scan_clk)
    ==============  ==========================================================================
 

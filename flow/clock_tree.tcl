@@ -72,6 +72,40 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# The tree builder leaves the roots of some gated trees driving 16 or 32
+# buffers, above the kit's fanout limit of 8. Their loads are split by
+# position into groups of 8 at most, each behind a buffer of its own.
+proc split_loads {net limit master} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        lappend loads [list [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]] \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+    set sorted [lsort -real -index 1 $loads]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        set group [lrange $sorted $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        insert_buffer -buffer_cell $master -net [$net getName] -load_pins [lmap load $group {lindex $load 0}] \
+            -buffer_name clock_split -location [list $x $y]
+    }
+}
+
+set wide {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads > $cts_cluster_size} { lappend wide $net }
+}
+foreach net $wide { split_loads $net $cts_cluster_size $sram_branch_buffer }
+puts "Clock nets split for fanout: [llength $wide]"
+
 # The mux drives the long wire up to the tree's root through a buffer beside
 # it, which took 0.45 ns off every arrival. Inserted before the tree, the
 # same buffer made the tree builder balance the whole tree against it.
