@@ -8,8 +8,8 @@ CASE_NAMES   := $(patsubst tests/cases/bench_%.patch,%,$(CASE_PATCHES))
 CASE_JOBS    := 2
 CASE_TIMEOUT := 300
 
-# Compiled without C++ optimization: the build then takes about half a
-# minute instead of four, and the one run that follows is still short.
+# Compiled without C++ optimization, so the build takes about half a
+# minute instead of four. The one run that follows is still short.
 CASE_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                 -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
