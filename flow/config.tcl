@@ -191,6 +191,7 @@ set tune_tolerance       0.03
 
 set antenna_diode       sg13g2_antennanp
 set antenna_iterations  5
-set antenna_margin      10
+set antenna_margin      30
+set antenna_rounds      3
 set route_iterations    64
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

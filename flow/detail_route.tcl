@@ -22,6 +22,19 @@ detailed_route \
     -droute_end_iter $route_iterations \
     -verbose 1
 
+# Diodes for the antenna faults that routing leaves, each round followed by
+# an incremental route of the changed nets
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    if {![check_antennas -report_file $out_dir/reports/antenna.$round.rpt]} break
+    remove_fillers
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    filler_placement $fill_cells
+    global_connect
+    detailed_route \
+        -output_drc $out_dir/reports/route_drc.$round.rpt \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+}
 check_antennas -report_file $out_dir/reports/antenna.rpt
 
 write_stage 11_detail_route

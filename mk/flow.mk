@@ -117,10 +117,10 @@ check-floorplan-case: place
 .PHONY: signoff-ci signoff-early ci
 
 signoff-ci:
-	signoff run signoff/cockle_dde.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/cockle_dde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 signoff-early: place
 	signoff run signoff/cockle_dde.toml --early $(FLOW_OUT)/07_place.odb --out $(BUILD)/signoff-early
 
 ci: signoff-ci place signoff-early check-floorplan check-floorplan-case \
-    four-state four-state-case check-views-cases
+    four-state four-state-case check-views-cases bench-case bench-open

@@ -612,6 +612,7 @@ module cdde_remapper (
   // ------------------------------------------------------------------
 
   logic [3:0]  member_count;
+  logic [3:0]  members_next;
   logic [2:0]  build_position;
   logic [2:0]  position_next;
   logic        room_for_two;
@@ -704,11 +705,16 @@ module cdde_remapper (
   assign builder_ready = (member_count != 4'd0) && (round_complete != 2'd3);
   assign build_end     = round_take && (round_pair ? two_left : last_word);
 
+  // A new member count is taken only where a round starts, and the position flags are
+  // registered against the count of the round they serve. Taken in mid-round, the flags kept
+  // the old count for a cycle and a one-member group skipped part of the stream.
+  assign members_next = (position_next == 3'd0) ? 4'($countones(cfg_egress_members)) : member_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       member_count <= 4'd0;
     else
-      member_count <= 4'($countones(cfg_egress_members));
+      member_count <= members_next;
   end
 
   // ------------------------------------------------------------------
@@ -968,9 +974,9 @@ module cdde_remapper (
 
       // Where the next take lands in its round, kept beside the position for the packer's sake
       build_position   <= position_next;
-      room_for_two     <= ({1'b0, position_next} + 4'd2 <= member_count);
-      two_left         <= ({1'b0, position_next} + 4'd2 == member_count);
-      last_word        <= ({1'b0, position_next} + 4'd1 == member_count);
+      room_for_two     <= ({1'b0, position_next} + 4'd2 <= members_next);
+      two_left         <= ({1'b0, position_next} + 4'd2 == members_next);
+      last_word        <= ({1'b0, position_next} + 4'd1 == members_next);
     end
   end
 
