@@ -164,7 +164,7 @@ proc build_branch {group pins root_net} {
             set x $end_x
             set y [expr {$start_y + ($end_y > $start_y ? 1 : -1) * ($travel - $across)}]
         }
-        set next [odb::dbNet_create $block sram_clock_${group}_$index]
+        set next [odb::dbNet_create $block sram_clock_${group}_stage_$index]
         $next setSigType CLOCK
         branch_buffer sram_clock_${group}_$index $::sram_branch_buffer $x $y $net $next
         set net $next
