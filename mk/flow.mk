@@ -37,7 +37,7 @@ RTL_FILES = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON
 # ------------------------------------------------------------------
 
 .PHONY: synth floorplan scan_replace pdn global_place scan_stitch place \
-        clock_tree clock_repair global_route detail_route final
+        clock_tree clock_repair global_route detail_route eco final
 
 synth:
 	$(call stage,01_synth,flow/synth.tcl flow/config.tcl $(DESIGN_JSON) $(RTL_FILES),$(YOSYS) -l $(FLOW_OUT)/logs/01_synth.yosys.log -c flow/synth.tcl)
@@ -76,8 +76,11 @@ global_route: clock_repair
 detail_route: global_route
 	$(call stage,11_detail_route,flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_OUT)/10_global_route.stamp,$(OPENROAD) flow/detail_route.tcl)
 
-final: detail_route
-	$(call stage,final,flow/final.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,$(OPENROAD) flow/final.tcl)
+eco: detail_route
+	$(call stage,12_eco,flow/eco.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,$(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,final,flow/final.tcl $(FLOW_COMMON) $(FLOW_OUT)/12_eco.stamp,$(OPENROAD) flow/final.tcl)
 
 # The sign-off feed points follow the grid, so they are renewed from the
 # list that pdn.tcl writes whenever the core size changes
