@@ -336,19 +336,20 @@ the named message, as Table 7 gives.
                              blocks every other frame once it is due                       86178, H at 85850
    ========================  ==============================================  ============  ========================================================
 
-4.5 Open fault
---------------
+4.5 One-member egress group
+---------------------------
 
 The store_full run with an egress group of member 3 alone
-(``+egress_members=08``, ``make bench-open``) fails with
-``store full: IDLE_OUT 13296, expected 13288``, with every frame and
-every other counter as expected. The remapper's ``last_word`` is registered from the member count, so in
-the first cycle after ``EGRESS_MEMBERS`` changes it still holds the old
-group's value. With one member the first take then moves the build
-position to 1, and the builder passes seven more units of four bytes
-without writing them into a round while it counts their idle ends.
-Data in the stream at that moment would be lost. The RTL is not
-changed here, and the run stays outside the sign-off list until it is.
+(``+egress_members=08``, ``make bench-open``) failed on the RTL of
+ac58c32 with ``store full: IDLE_OUT 13296, expected 13288``. The
+remapper registered its position flags from the member count of the
+previous cycle, so in the first cycle after ``EGRESS_MEMBERS`` changed
+they still held the old group's value, and with one member the builder
+passed seven units of four bytes without writing them into a round
+while it counted their idle ends. The remapper now takes a new count
+only where a round starts and registers the flags against that count
+(commit a6ef557), and the case passes. It runs in CI beside the
+sign-off runs, since the twelve runs are the sign-off limit.
 
 5 Not Covered
 =============
@@ -365,8 +366,8 @@ These points are not checked by the runs:
   interface keeps the old layout for built rounds, so the words of a
   member dropped from the group are never asked for and the frames in
   those rounds are damaged.
-* An egress group of one member in the sign-off runs, because of the
-  open fault of section 4.5. ``make bench-open`` runs it.
+* An egress group of one member in the sign-off runs. ``make
+  bench-open`` runs it in CI (section 4.5).
 
 6 Readings of the Interface
 ===========================
