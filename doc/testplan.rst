@@ -340,7 +340,7 @@ the named message, as Table 7 gives.
 ---------------------------
 
 The store_full run with an egress group of member 3 alone
-(``+egress_members=08``, ``make bench-open``) failed on the RTL of
+(``+egress_members=08``, ``make bench-one-member``) failed on the RTL of
 ac58c32 with ``store full: IDLE_OUT 13296, expected 13288``. The
 remapper registered its position flags from the member count of the
 previous cycle, so in the first cycle after ``EGRESS_MEMBERS`` changed
@@ -367,7 +367,7 @@ These points are not checked by the runs:
   member dropped from the group are never asked for and the frames in
   those rounds are damaged.
 * An egress group of one member in the sign-off runs. ``make
-  bench-open`` runs it in CI (section 4.5).
+  bench-one-member`` runs it in CI (section 4.5).
 
 6 Readings of the Interface
 ===========================

@@ -56,13 +56,13 @@ $(addprefix bench-case-,$(CASE_NAMES)): bench-case-%: tests/cases/bench_%.patch
 
 # Variants of sign-off runs that fail on the current RTL. Each stays here,
 # and this target fails, until the RTL is fixed.
-BENCH_OPEN := "+test=store_full +egress_members=08"
+BENCH_ONE_MEMBER := "+test=store_full +egress_members=08"
 
-.PHONY: bench-open
-bench-open: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+.PHONY: bench-one-member
+bench-one-member: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	@mkdir -p $(CASE_DIR)
 	@failed=0; \
-	for args in $(BENCH_OPEN); do \
+	for args in $(BENCH_ONE_MEMBER); do \
 	    log=$(CASE_DIR)/open_$$(echo "$$args" | tr -d '+' | tr ' =' '_-').log; \
 	    timeout $(CASE_TIMEOUT) $< $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
