@@ -56,6 +56,7 @@ foreach net [$block getNets] {
 global_route \
     -congestion_iterations 30 \
     -congestion_report_file $out_dir/reports/congestion_eco.rpt
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 
 filler_placement $fill_cells
 global_connect

@@ -2,9 +2,12 @@
 # signoff.mk : whole sign-off run and the project's own checks
 # ------------------------------------------------------------------
 
-SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_OUT  ?= $(BUILD)/signoff
 
-.PHONY: signoff signoff-layout signoff-own check-floorplan-final
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff check-floorplan-final
 
 # The flow, GDS and views are built first. The sign-off command and every
 # own check then run even when one of them fails, and make fails at the end
@@ -13,7 +16,7 @@ signoff:
 	$(MAKE) final
 	$(MAKE) gds views
 	@status=0; failed=""; \
-	signoff run signoff/cockle_dde.toml --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || { status=1; failed="$$failed signoff"; }; \
+	signoff run signoff/cockle_dde.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || { status=1; failed="$$failed signoff"; }; \
 	tail -3 $(BUILD)/signoff.log; \
 	for check in scan-shift four-state check-skew hold-share check-floorplan-final; do \
 		echo "== $$check"; \
