@@ -38,7 +38,23 @@ report_slacks "Extracted, before repair"
 set eco_setup_margin 0.15
 set eco_hold_margin  0.05
 
+# Pins and places of every net, to find the nets that repair changes
+proc net_pins {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
 remove_fillers
+set before [net_pins]
+global_route -start_incremental
 
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -match_cell_footprint
@@ -46,17 +62,30 @@ repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
 detailed_placement
 check_placement -verbose
 
-# Every net is routed again. Kept wires at the SRAM pins stopped the router
-# with DRT-1010 (non-orthogonal wires) in an incremental run.
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+# Unchanged nets keep their wires, so that the repair holds for them. A net
+# whose pins changed or moved is routed again, and so is every net at an
+# SRAM pin: kept wires there stopped the router with DRT-1010
+# (non-orthogonal wires) in a trial.
+set after   [net_pins]
+set changed 0
+set at_sram 0
+dict for {name pins} $after {
+    set net [$block findNet $name]
+    set again [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
+    if {$again} {
+        incr changed
+    } else {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set again 1; incr at_sram; break }
+        }
+    }
+    if {!$again} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route \
-    -congestion_iterations 30 \
-    -congestion_report_file $out_dir/reports/congestion_eco.rpt
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+puts "Nets routed again: $changed changed, $at_sram at SRAM pins"
+
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
 
 filler_placement $fill_cells
 global_connect
