@@ -64,26 +64,29 @@ check_placement -verbose
 
 # Unchanged nets keep their wires, so that the repair holds for them. A net
 # whose pins changed or moved is routed again, and so is every net at an
-# SRAM pin: kept wires there stopped the router with DRT-1010
-# (non-orthogonal wires) in a trial.
+# SRAM pin or a port: kept wires at those off-track pins stopped the router
+# with DRT-1010 (non-orthogonal wires) in trials.
 set after   [net_pins]
 set changed 0
-set at_sram 0
+set at_edge 0
 dict for {name pins} $after {
     set net [$block findNet $name]
     set again [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
     if {$again} {
         incr changed
+    } elseif {[llength [$net getBTerms]]} {
+        set again 1
+        incr at_edge
     } else {
         foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} { set again 1; incr at_sram; break }
+            if {[[[$iterm getInst] getMaster] isBlock]} { set again 1; incr at_edge; break }
         }
     }
     if {!$again} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "Nets routed again: $changed changed, $at_sram at SRAM pins"
+puts "Nets routed again: $changed changed, $at_edge at SRAM pins or ports"
 
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
 
