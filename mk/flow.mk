@@ -76,11 +76,14 @@ global_route: clock_repair
 detail_route: global_route
 	$(call stage,11_detail_route,flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_OUT)/10_global_route.stamp,$(OPENROAD) flow/detail_route.tcl)
 
+final: detail_route
+	$(call stage,final,flow/final.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,$(OPENROAD) flow/final.tcl)
+
+# The ECO on extracted parasitics is kept apart from the chain to the final
+# database until its detailed routing converges (Cockle-DDE Flow Runs,
+# route-2). It writes 12_eco.odb only.
 eco: detail_route
 	$(call stage,12_eco,flow/eco.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,$(OPENROAD) flow/eco.tcl)
-
-final: eco
-	$(call stage,final,flow/final.tcl $(FLOW_COMMON) $(FLOW_OUT)/12_eco.stamp,$(OPENROAD) flow/final.tcl)
 
 # The sign-off feed points follow the grid, so they are renewed from the
 # list that pdn.tcl writes whenever the core size changes
