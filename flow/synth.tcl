@@ -65,7 +65,7 @@ puts $channel "set_load $synth_load_ff"
 close $channel
 abc -script $synth_abc_script -liberty $cell_lib {*}$dont_use -constr $constraints -D $synth_period_ps
 
-splitnets -ports
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X
