@@ -35,11 +35,15 @@ repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 
-# Repairs move and add cells, so the routes of changed nets are redone
+# Repairs move and add cells, so every net is routed again. The incremental
+# router stopped with GRT-0116 (congestion) after one such repair, where a
+# whole route of the same placement has none.
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_incremental.rpt
+global_route \
+    -congestion_iterations 30 \
+    -congestion_report_file $out_dir/reports/congestion_repaired.rpt \
+    -verbose
 
 estimate_parasitics -global_routing
 report_slacks "After global route repair"
