@@ -88,13 +88,15 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        continue
     } else {
         lappend cells $inst
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set placed_util [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result placed_utilization [expr {$placed_util <= $max_placed_util}] [format "%.3f after placement" $placed_util]
+result placed_utilization [expr {$placed_util <= $max_placed_util}] [format "%.3f of the core, fill cells aside" $placed_util]
 
 set unplaced [lmap inst [$block getInsts] {expr {[$inst isPlaced] ? [continue] : [$inst getName]}}]
 result placed [expr {![llength $unplaced]}] "[llength $unplaced] instances unplaced"
