@@ -10,12 +10,13 @@ Cockle-DDE Flow Runs
 ======
 
 Every run of the flow that decided something is listed in Table 1,
-newest last. Timing is at placement with ideal clocks, the SRAM clock
-pins advanced 1.2 ns as the skew schedule gives (a flow-only latency),
-scan flops, clock gates, 5% derates and the setup uncertainty in. WNS
-and TNS are setup at the slow corner in the func mode, and hold is at
-the fast corner. No run has reached global routing yet, so overflow and
-DRC counts do not exist.
+newest last. For placed runs, timing is at placement with ideal
+clocks, the SRAM clock pins advanced 1.2 ns as the skew schedule gives
+(a flow-only latency), scan flops, clock gates, 5% derates and the
+setup uncertainty in. For routed runs it is the sign-off command's,
+with extracted parasitics and 5% OCV. WNS and TNS are setup at the
+slow corner in the func mode, and hold is the worst of every mode and
+corner. DRC is the count of the kit's deck, where it was run.
 
 .. table:: Table 1. Runs
 
@@ -26,9 +27,16 @@ DRC counts do not exist.
    place-2   11c7dd8    16     placed  72,614  1.216 mm2   58.3       -4.110    -6,218.5    -0.193     not routed
    place-3   5a01b9e    8      placed  57,259  0.969 mm2   57.5       +0.030    0.0         +0.054     not routed
    place-4   5e2e83b    8      placed  60,415  1.012 mm2   57.7       +0.001    0.0         +0.057     not routed
+   route-1   5e2e83b    8      routed  63,851  1.126 mm2   60.4       -2.840    -53.9       -0.151     0 / 0
+   route-2   a6ef557    8      GDS     63,919  1.125 mm2   60.4       -1.737    -30.5       -0.145     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
-The records are Placement at FLOWS 16 (place-1 and place-2) and
-Placement at FLOWS 8 (place-3 and place-4). The picture, the summaries, the
-scan chains and the worst core_clk path of place-4 are kept beside this
-table (``make runs-place`` writes them).
+The records are Placement at FLOWS 16 (place-1 and place-2),
+Placement at FLOWS 8 (place-3 and place-4), Clock Tree on place-4,
+First Routed Pass (route-1) and First Sign-off Run (route-2). route-1
+was routed in the working build from the flow of bbf6a98; route-2 is
+``make signoff`` on a clean checkout of 4fa977e. The routed picture
+and the worst setup and hold paths of each mode of route-2 are kept
+beside this table (``make runs-route`` writes them), and
+``runs/signoff.csv`` holds the figures that ``signoff run --record``
+wrote for route-2.
