@@ -29,13 +29,16 @@ corner. DRC is the count of the kit's deck, where it was run.
    place-4   5e2e83b    8      placed  60,415  1.012 mm2   57.7       +0.001    0.0         +0.057     not routed
    route-1   5e2e83b    8      routed  63,851  1.126 mm2   60.4       -2.840    -53.9       -0.151     0 / 0
    route-2   a6ef557    8      GDS     63,919  1.125 mm2   60.4       -1.737    -30.5       -0.145     0 / 0
+   route-3   a6ef557    8      GDS     64,165  1.125 mm2   60.4       -2.834    -44.5       -0.097     0 / not run
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
 Placement at FLOWS 8 (place-3 and place-4), Clock Tree on place-4,
-First Routed Pass (route-1) and First Sign-off Run (route-2). route-1
-was routed in the working build from the flow of bbf6a98; route-2 is
-``make signoff`` on a clean checkout of 4fa977e. The routed picture
+First Routed Pass (route-1) and First Sign-off Run (route-2 and
+route-3). route-1 was routed in the working build from the flow of
+bbf6a98; route-2 is ``make signoff`` on a clean checkout of 4fa977e;
+route-3 is a clean checkout of e5f0f0f (ports kept as buses) taken to
+GDS and read by every check but DRC. The routed picture
 and the worst setup and hold paths of each mode of route-2 are kept
 beside this table (``make runs-route`` writes them), and
 ``runs/signoff.csv`` holds the figures that ``signoff run --record``

@@ -103,11 +103,52 @@ three ways, given in Table 2. None was taken into the final database.
    nets routed again                                                    violations, stopped
    ===================================  ==============================  ==============================
 
-5 Changes after the run
-=======================
+5 Rebuild with bus ports (route-3)
+==================================
 
-Synthesis keeps the ports as buses (3656813), and the incremental
+Synthesis now keeps the ports as buses (3656813), and the incremental
 global route after the repairs at global route is replaced by a whole
-route (dd78a30), which that synthesis needed. The structure allowances
-and the crossing entry are corrected (dd78a30). These changes have not
-been read by sign-off yet.
+route (dd78a30), since the incremental router stopped with GRT-0116 on
+that synthesis. The structure allowances and the crossing entry are
+corrected (dd78a30). route-3 is a clean checkout of e5f0f0f, taken to
+GDS and read by ``signoff run --only function,logic,timing,layout,lvs``
+and the own checks. DRC was left out for time. Its changes against
+route-2 are given in Table 3.
+
+.. table:: Table 3. route-2 and route-3
+
+   ======================  ======================  ======================
+   Figure                  route-2                 route-3
+   ======================  ======================  ======================
+   Setup WNS, func, slow   -1.737 ns (74)          -2.834 ns (66)
+   Setup TNS               -30.5 ns                -44.5 ns
+   Hold WNS, worst         -0.145 ns               -0.097 ns
+   Structure, crossings    open                    pass
+   Gate simulation         not built               every run fails at
+                                                   cycle 0 from ones
+   RTL comparison          2,572 registers differ  2,572 registers differ
+   Power                   not measured            61.9 mW
+   IR drop, VDD            not measured            4.54% (limit 3%)
+   Antenna                 pass                    2 nets
+   Insertion delay         2.846 ns                2.769 ns
+   Skew outside schedule   0.883 ns                0.901 ns
+   Hold-buffer share       0.617% / 0.806%         0.568% / 0.838%
+   LVS                     pass                    pass
+   DRC                     pass                    not run
+   ======================  ======================  ======================
+
+Every gate-level run fails at cycle 0 when each flop starts at one:
+
+.. code-block:: text
+
+   BENCH FAIL workload t=0.0ns cycle 0: write response without an
+   accepted write
+
+``s_axi_bvalid`` starts at 1 before the reset takes effect. Whether the
+bench's AXI check must wait for the reset or the reset's first edge is
+lost at time 0 is not yet diagnosed. The RTL comparison's 2,572
+registers are the same on both runs while equivalence between the
+synthesized and final netlists passes, so the difference lies between
+the RTL as sign-off reads it and synthesis, and is not yet diagnosed
+either. The IR drop peaks at the west edge (16.5, 823.7 um), where the
+first VDD feed point stands 80 um in.

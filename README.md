@@ -11,42 +11,46 @@ macros, implemented with the project's own Yosys and OpenROAD Tcl.
 
 ![Routed layout, run route-2](runs/route.png)
 
-The design is **not signed off**. It has been taken to GDS once by
-`make signoff` from a clean checkout (run route-2, commit 4fa977e), and
-the sign-off command returned SIGNOFF FAIL. DRC, LVS, routing, the
-power grid, the SDC checks, bench, coverage and mutants pass. Timing,
-electrical rules, clock slew, the skew schedule and the checks that
-simulate the netlist (gate simulation, power, IR drop) are open, each
-in `signoff/pending` with its figure.
+The design is **not signed off**. It has been taken to GDS by `make
+signoff` from a clean checkout (run route-2, commit 4fa977e), which
+returned SIGNOFF FAIL, and rebuilt once more with the ports kept as
+buses (run route-3, clean checkout of e5f0f0f, every check but DRC).
+DRC (route-2), LVS, routing, the power grid, equivalence, structure,
+crossings, the SDC checks, power, bench, coverage and mutants pass.
+Timing, electrical rules, clock slew, IR drop, the skew schedule, the
+gate simulation and the RTL comparison are open, each in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
-Routed figures come from `signoff run signoff/cockle_dde.toml` inside
-`make signoff` on a clean checkout of commit 4fa977e (run route-2 of
-Cockle-DDE Flow Runs, section 1), with extracted parasitics and 5% OCV.
-The RTL of that commit is the frozen RTL of commit a6ef557.
+Routed figures come from `signoff run signoff/cockle_dde.toml` with
+extracted parasitics and 5% OCV, on the runs of Cockle-DDE Flow Runs,
+section 1: route-2 (`make signoff`, clean checkout of 4fa977e) and
+route-3 (clean checkout of e5f0f0f, `make final gds views`, then
+`signoff run --only function,logic,timing,layout,lvs` and the own
+checks). Both are built from the frozen RTL of commit a6ef557.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained egress rate | at least 1200 Mb/s | 1213.2 Mb/s | bench run `workload`, route-2 |
-| Setup, func, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | WNS -1.737 ns, 74 endpoints, TNS -30.5 ns (**missed**) | route-2 |
-| Setup, shift, slow corner | 40 ns | met (WNS +19.1 ns with the views' extraction) | route-2 |
-| Hold, func | fast corner, 0.05 ns uncertainty | WNS -0.025 ns, 6 endpoints at `in_mfi` (**missed**) | route-2 |
-| Hold, shift | fast and slow corners | WNS -0.145 ns, up to 16 endpoints (**missed**) | route-2 |
-| Port budgets | in_ 3.8, slot_ 4.3, eg_ 3.4, s_axi_ 9.0 ns, shift 16 ns | sdc and constrained checks pass | route-2 |
-| Insertion delay | at most 3.0 ns | 2.846 ns | `make check-skew` with the views' extraction, route-2 |
-| Skew outside the schedule | at most 0.6 ns | 0.883 ns (**missed**) | `make check-skew`, route-2 |
-| Skew schedule | every SRAM and loop group within 100 ps | SRAMs +0.138 to +0.405 ns, loop groups -0.114 to +0.447 ns (**missed**) | `make check-skew`, route-2 |
-| Hold buffers | under 8% of standard-cell area, both modes | 0.617% func, 0.806% shift (934 hold cells) | `make hold-share`, route-2 |
-| Scan | 8 chains, lockup latches between trees | 8 chains of 1110 or 1111 flops, 1 lockup latch, every bit shifted through | `make scan-shift` on the final netlist, route-2 |
-| Four-state | no control output unknown after reset | 9 ports known in 1096 cycles | `make four-state` |
-| Outline | 2:1, long side west to east, 53% starting utilization | die 2884.32 x 1455.30 um, core 2864.16 x 1432.62 um, 53.0% | floorplan of route-2 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing and grid checks pass | route-2 |
-| DRC and LVS | no error, no waiver | both pass (SRAMs as the kit's black boxes; density not checked) | route-2 |
-| Static IR drop | 3% per rail | not measured: the netlist's split ports stopped the workload simulation | route-2 |
-| Size | about 32,000 placed cells | size check passes (bar 64,000); 99,017 synthesized cells with buffers | route-2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | route-2 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 97.9% of branches | route-2 |
+| Sustained egress rate | at least 1200 Mb/s | 1213.2 Mb/s | bench run `workload`, route-3 |
+| Setup, func, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | WNS -2.834 ns, 66 endpoints, TNS -44.5 ns (**missed**); route-2 -1.737 ns | route-3 |
+| Setup, shift, slow corner | 40 ns | met | route-3 |
+| Hold, func | fast corner, 0.05 ns uncertainty | WNS -0.043 ns, 10 endpoints (**missed**) | route-3 |
+| Hold, shift | every corner | WNS -0.097 ns, up to 16 endpoints at `scan_in` (**missed**) | route-3 |
+| Port budgets | in_ 3.8, slot_ 4.3, eg_ 3.4, s_axi_ 9.0 ns, shift 16 ns | sdc and constrained checks pass | route-3 |
+| Insertion delay | at most 3.0 ns | 2.769 ns | `make check-skew` with the views' extraction, route-3 |
+| Skew outside the schedule | at most 0.6 ns | 0.901 ns (**missed**) | `make check-skew`, route-3 |
+| Skew schedule | every SRAM and loop group within 100 ps | SRAMs up to +0.297 ns, loop groups -0.123 to +0.372 ns (**missed**) | `make check-skew`, route-3 |
+| Hold buffers | under 8% of standard-cell area, both modes | 0.568% func, 0.838% shift (913 hold cells) | `make hold-share`, route-3 |
+| Scan | 8 chains, lockup latches between trees | 8 chains of 1110 or 1111 flops, 1 lockup latch, every bit shifted through | `make scan-shift` on the final netlist, route-2 and route-3 |
+| Four-state | no control output unknown after reset | 9 ports known over 1096 cycles | `make four-state` |
+| Outline | 2:1, long side west to east, 53% starting utilization | die 2884.32 x 1455.30 um, core 2864.16 x 1432.62 um, 53.0% at the floorplan | floorplan, route-3 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing and grid checks pass | route-3 |
+| DRC and LVS | no error, no waiver | DRC passes on route-2 (not run on route-3); LVS passes on both; SRAMs as the kit's black boxes, density not checked | route-2, route-3 |
+| Static IR drop | 3% per rail | VDD 4.54% (**missed**), VSS within; 61.9 mW on the workload | route-3 |
+| Size | about 32,000 placed cells | 46,881 logic cells (size check passes, bar 96,000 at synthesis); 63,919 placed cells with the tree and repair | route-2 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | route-3 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 97.9% of branches | route-3 |
 
 ## RTL freeze
 
@@ -73,23 +77,28 @@ Done:
 
 Open (each in `signoff/pending` with its figure):
 
-- Setup at the slow corner (-1.737 ns): the transposer's lane nets run
-  round the member-buffer SRAM rows, and their extracted loads are up
-  to four times the estimates that placement and global-route repair
-  saw. An ECO stage on the routed design's own extraction is written
-  (`make eco`), but its incremental detailed route did not converge and
-  a full reroute after it moved the worst path, so the final database
-  is taken before it (Cockle-DDE Flow Runs, route-2).
-- Hold at input ports and on scan paths (up to -0.145 ns), slew on 126
-  pins, capacitance on 100 pins and clock slew at the typical corner
-  on 25 pins, from the same extracted loads.
-- Gate simulation, power, IR drop and the RTL comparison could not run
-  on route-2, whose synthesis split the ports into escaped bits.
-  Synthesis now keeps buses (commit 3656813); the rebuilt run has not
-  been read yet.
-- Insertion delay, skew outside the schedule and the loop-group
-  tolerance are missed by the tree (Cockle-DDE Flow Runs, Clock Tree
-  on place-4).
+- Setup at the slow corner (-2.834 ns on route-3, -1.737 ns on
+  route-2): the transposer's lane nets run round the member-buffer SRAM
+  rows, and their extracted loads are up to four times the estimates
+  that placement and global-route repair saw. An ECO stage on the
+  routed design's own extraction is written (`make eco`), but its
+  incremental detailed route did not converge and a full reroute after
+  it moved the worst path, so the final database is taken before it
+  (Cockle-DDE Flow Runs, First Sign-off Run).
+- Hold at input ports and on scan paths (up to -0.097 ns), slew on 109
+  pins, capacitance on 108 pins, 105 ports without a buffer, and clock
+  slew at the typical corner on 29 pins.
+- Static IR drop on VDD (4.54%, limit 3%) at the west edge.
+- Gate simulation: every run fails at cycle 0 from all-ones start
+  states; the RTL comparison finds 2,572 registers that differ. Both
+  are not yet diagnosed.
+- Two antenna faults on route-3 (none on route-2).
+- Skew outside the schedule and the skew schedule's tolerance are
+  missed by the tree, which was tuned on estimated wires.
+- DRC was not run on route-3.
+
+CI (`bash .ci/run` on a clean clone of e5f0f0f as root with CI=true)
+exited 0 in about 15 minutes.
 
 ## Building and testing
 
