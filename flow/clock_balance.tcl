@@ -84,6 +84,11 @@ proc balance_gates {rounds tolerance buffer_cell} {
 # wire ran round the row (419 ps of clock slew at the typical corner).
 # A register clock pin that lies across an SRAM from its net's driver is
 # moved to a buffer of its own, placed at the centroid of those pins.
+# Where every sink of a buffer lies across, the buffer itself moves to
+# them: on route-5 (6d006b7) 21 leaf buffers of the aligner, transposer
+# and frame writer stood below RAM2 and RAM3 with all their registers in
+# the member channel above, up to 346 ps of clock slew at the typical
+# corner on the wire round the macro.
 proc macro_between {macros x0 y0 x1 y1} {
     foreach box $macros {
         lassign $box mx0 my0 mx1 my1
@@ -104,6 +109,7 @@ proc split_across_macros {master} {
         lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     set split 0
+    set moved 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [$net getFirstOutput]
@@ -120,12 +126,21 @@ proc split_across_macros {master} {
             set sink [expr {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]}]
             if {$sink && [macro_between $macros $dx $dy $x $y] ne ""} { lappend far $load } else { lappend near $load }
         }
-        if {![llength $far] || ![llength $near]} continue
+        if {![llength $far]} continue
         set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]) / $dbu}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]) / $dbu}]
+        set inst [$driver getInst]
+        if {![llength $near] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            # Every sink lies across a macro: the buffer moves to its sinks,
+            # so that the wire round the macro is its input, with one load
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            incr moved
+            continue
+        }
         insert_buffer -buffer_cell $master -net [$net getName] -load_pins [lmap load $far {lindex $load 0}] \
             -buffer_name clock_across -location [list $x $y]
         incr split
     }
-    return $split
+    return [list $split $moved]
 }

@@ -107,7 +107,9 @@ foreach net $wide { split_loads $net $cts_cluster_size $sram_branch_buffer }
 puts "Clock nets split for fanout: [llength $wide]"
 
 source [file join $flow_dir clock_balance.tcl]
-puts "Clock nets split across macros: [split_across_macros $sram_branch_buffer]"
+lassign [split_across_macros $sram_branch_buffer] split moved
+puts "Clock nets split across macros: $split"
+puts "Clock buffers moved across macros to their sinks: $moved"
 
 # The mux drives the long wire up to the tree's root through a buffer beside
 # it, which took 0.45 ns off every arrival. Inserted before the tree, the

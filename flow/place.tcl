@@ -47,6 +47,46 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers at their pins: [llength $port_buffers]"
 
+# The registers at the boundary stand beside their port buffers. Global
+# placement sees wire length only, and on route-5 (6d006b7) it left
+# eg_data registers above the payload bank row while their pins face the
+# payload channel, so their wires ran round a bank (490 fF on one output).
+# A register whose D is driven by an input port's buffer, or whose Q
+# drives an output port's buffer, on the data ports, moves to the buffer,
+# one row inward, and legalization places it beside.
+proc is_register {inst} { string match sg13g2_*df* [[$inst getMaster] getName] }
+set boundary_moved 0
+foreach buffer $port_buffers {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    set port   [lindex [concat [$input getBTerms] [$output getBTerms]] 0]
+    if {$port eq "" || ![regexp {^(in|slot|eg|s_axi)_} [$port getName]]} continue
+    set registers {}
+    if {[llength [$input getBTerms]]} {
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [is_register [$iterm getInst]]} {
+                lappend registers [$iterm getInst]
+            }
+        }
+    } else {
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [is_register [$driver getInst]]} { lappend registers [$driver getInst] }
+    }
+    lassign [$buffer getLocation] bx by
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set row [[$buffer getMaster] getHeight]
+    set step [expr {[[$buffer getMaster] getWidth] + 2 * $row}]
+    # Inward from the buffer, away from the pin's edge
+    set dx [expr {[$pin xMin] <= [$core xMin] ? $step : [$pin xMax] >= [$core xMax] ? -$step : 0}]
+    set dy [expr {[$pin yMin] <= [$core yMin] ? 2 * $row : [$pin yMax] >= [$core yMax] ? -2 * $row : 0}]
+    foreach inst $registers {
+        $inst setLocation [expr {$bx + $dx}] [expr {$by + $dy}]
+        $inst setPlacementStatus PLACED
+        incr boundary_moved
+    }
+}
+puts "Boundary registers beside their port buffers: $boundary_moved"
+
 # ------------------------------------------------------------------
 # Electrical repair and legalization
 # ------------------------------------------------------------------

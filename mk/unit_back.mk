@@ -74,3 +74,32 @@ $(BACK_BUILD)/$(1)_flows$(2)/bench: tests/unit/back/$(1).sv $(BACK_RTL)
 endef
 
 $(foreach bench,$(BACK_SIZED),$(foreach flows,8 16 32,$(eval $(call back_sized_bench,$(bench),$(flows)))))
+
+# ------------------------------------------------------------------
+# Broken copies of the back-end RTL
+# ------------------------------------------------------------------
+
+# Each case is a patch of the RTL headed by the unit bench it breaks
+# ("# run:"), the bench's arguments ("# args:") and the message that bench
+# must print ("# expects:"). The case passes only when that bench fails
+# with that message.
+UNIT_CASES := $(patsubst tests/cases/unit_%.patch,%,$(wildcard tests/cases/unit_*.patch))
+
+.PHONY: unit-back-case $(addprefix unit-back-case-,$(UNIT_CASES))
+unit-back-case: $(addprefix unit-back-case-,$(UNIT_CASES))
+
+$(addprefix unit-back-case-,$(UNIT_CASES)): unit-back-case-%: tests/cases/unit_%.patch
+	@dir=$(BACK_BUILD)/cases/$*; rm -rf $$dir && mkdir -p $$dir/rtl; \
+	run=$$(sed -n 's/^# run: //p' $<); \
+	expects=$$(sed -n 's/^# expects: //p' $<); \
+	if [ -z "$$run" ] || [ -z "$$expects" ]; then echo "$<: no run or expected message"; exit 1; fi; \
+	cp $(BACK_RTL) $$dir/rtl/; \
+	patch -s -p1 -d $$dir < $< || { echo "$< does not apply"; exit 1; }; \
+	verilator --binary $(BACK_FLAGS) -j $(BACK_THREADS) --top-module $$run --Mdir $$dir/obj -o bench \
+	    tests/unit/back/$$run.sv $(addprefix $$dir/,$(BACK_RTL)) $(BACK_CELLS) > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; echo "$< does not build"; exit 1; }; \
+	args=$$(sed -n 's/^# args: //p' $<); \
+	(cd $$dir/obj && timeout 60 ./bench $$args > ../run.log 2>&1); \
+	if grep -q "^PASS" $$dir/run.log && ! grep -q "Assertion failed\|^FAIL" $$dir/run.log; then echo "$$run passed $<"; exit 1; fi; \
+	grep -m 1 "$$expects" $$dir/run.log || { echo "$$run failed $< without \"$$expects\""; tail -5 $$dir/run.log; exit 1; }; \
+	echo "$$run rejects $<"
