@@ -13,7 +13,11 @@ if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 set eco_mode $::env(ECO_MODE)
 if {$eco_mode ni {func shift}} { error "ECO_MODE must be func or shift, not $eco_mode" }
 
-set eco_setup_margin 0.05
+# Changed nets are timed on placement estimates until the final
+# extraction. On route-6 the func session ended at +0.054 ns and the
+# extraction after the detailed route read -0.346 ns on the same paths,
+# so setup is repaired to that 0.40 ns spread.
+set eco_setup_margin 0.40
 set eco_hold_margin  0.03
 set eco_slew_margin  10
 set eco_cap_margin   10
