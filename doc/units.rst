@@ -263,6 +263,12 @@ flow is committed, as given in Table 8.
 * The remapper raises ``frame_request`` once the frame in progress has at
   most 64 bytes left ahead of the round buffers, or when no frame is in
   progress. Idle frames go into the stream in pairs.
+* The remapper's member count changes only where a round starts. Each
+  of the eight member slots keeps its own registered copy of the count,
+  loaded from the count's next value, and decodes its lanes from that
+  copy, so the copies equal the count in every cycle and the count
+  itself drives no logic along the payload channel. The assertion
+  ``decode_copy`` holds each copy to the count.
 * ``event_frame_out`` and ``event_idle_out`` are given when the mapper
   takes the round that holds the last byte of the frame or idle frame,
   by completing it or by closing it, one event a cycle from a queue.
