@@ -147,7 +147,56 @@ The trees are built by ``flow/clock_tree.tcl`` in the order below.
    arrival is 1.2 ns before the core_clk register mean, and at the
    head of the cfg_clk tree until its mean equals the core_clk mean,
    each within 30 ps at the slow corner with estimated wires.
+6. Leaf nets are checked against the SRAM rows. Register clock pins
+   that lie across a macro row from their leaf driver get a buffer of
+   their own at their centroid, and a leaf buffer whose every sink lies
+   across a row is moved to its sinks. Both the wire round the macro
+   and the clock slew at its end are taken off the leaf nets this way.
+7. Gated branches that arrive early are given buffers in front of
+   their clock gates, in up to four rounds, until each is within
+   80 ps of the register mean. Late branches are left as they are.
+
+After the detailed route, the ECO stage reads each SRAM branch's
+arrival from the extraction of the routed design and removes or adds
+delay cells, or upsizes repeaters, until the branch is within the
+tolerance of its scheduled arrival.
 
 Setup and hold are repaired on the built trees by
 ``flow/clock_repair.tcl``, with the constraints read again so that the
 port budgets follow the tree.
+
+6 Achieved Arrivals
+===================
+
+The arrivals achieved in run route-6 (``make signoff`` on a clean
+checkout of f66c9f7) are given in Table 4, as ``make check-skew`` read
+them at the slow corner from the views' extraction. The deviation is
+from the intended arrival of Tables 1 and 2. No release run has yet
+been made, so these are the latest figures and not the release's.
+
+.. table:: Table 4. Arrivals of route-6, slow corner
+
+   ============================  ======  ===================  ======
+   Entry                         Pins    Deviation (ns)       Result
+   ============================  ======  ===================  ======
+   Member buffers RAM0 to RAM3   2 each  +0.046               pass
+   Payload banks 0 to 3          1 each  -0.016 to -0.012     pass
+   Descriptors                   1       -0.040               pass
+   Next pointers                 2       -0.049               pass
+   SRAM capture registers        431     -0.167 to +0.505     fail
+   Link-walk capture             16      +0.130 to +0.199     fail
+   cHEC hunt state               19      -0.158 to +0.002     fail
+   Remapper round state          18      -0.044 to +0.016     pass
+   Per-flow scheduler state      920     -0.087 to +0.201     fail
+   ============================  ======  ===================  ======
+
+The register mean is 2.433 ns. Insertion delay is 3.296 ns, at a
+transposer stage-one register, against the limit of 3.0 ns, and the
+skew outside the schedule is 1.071 ns over 7948 pins against 0.6 ns.
+The late end of both, and of the capture group, is the member
+channel, whose leaf buffers are fed by wires that run round RAM2 and
+RAM3.
+
+At the fast corner route-6 meets hold in both modes (worst +0.005 ns),
+with hold buffers taking 0.789% of the standard-cell area in func and
+1.181% in shift (``make hold-share``), against the limit of 8%.

@@ -742,7 +742,7 @@ mostly off, and 30% more for the tree buffers.
 A macro whose enable were held on every cycle would draw up to 9.2 mW
 (a member buffer with both ports), which the grid also carries. The
 estimate is replaced by the workload's power at sign-off, which was
-61.9 mW on the route-3 layout.
+61.9 mW on the route-3 layout and 66.9 mW on route-6's.
 
 9.2 Straps
 ----------
