@@ -36,6 +36,7 @@ corner. DRC is the count of the kit's deck, where it was run.
    eco-2     5468a8d    8      ECO     66,153  1.182 mm2   61.8       -0.862    -3.44       met        0 / 0
    route-5   5468a8d    8      GDS     66,456  1.187 mm2   62.1       -1.742    -15.76      met        0 / not run
    route-6   0215a9d    8      GDS     68,957  1.215 mm2   62.6       -0.346    -0.99       +0.005     0 / 0
+   route-7   a14342a    8      GRT     --      --          --         -11.339   --          --         2,391 / not run
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -54,7 +55,9 @@ ECO stage on copies of their routed databases (eco-2's cell count is
 route-4's). route-5 (``make signoff`` on a clean checkout of 6d006b7,
 the ECO in the chain, stopped before DRC) and route-6 (a clean
 checkout of f66c9f7) have records of their own, ECO in the Chain and
-Slot Copies and Leaf Moves. route-5's utilization is scaled from its
+Slot Copies and Leaf Moves. route-7 (a clean checkout of a366358) was
+stopped at global route and is recorded as Count Copies; its WNS is
+that of its first global route, before repair. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed and unit-coloured placement pictures and the worst sign-off
 paths of each mode (``make runs-route runs-place runs-signoff``) are
