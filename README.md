@@ -106,7 +106,10 @@ Open (each in `signoff/pending` with its figure and cause):
 - The RTL comparison and the starting utilization (0.540) of route-6,
   whose cause is fixed in a14342a (synthesis reads about 0.535), not
   yet confirmed by a finished run. A run of a14342a with the ECO
-  margin (route-7) was started and is not part of these results.
+  margin (route-7, Cockle-DDE Flow Runs, Count Copies) was stopped at
+  global route, where its first route left 2,391 edges over capacity
+  round payload banks 0 to 3 and the clean route did not converge; the
+  cause is not yet found.
 - The ECO does not route only the changed nets: with the kept wires
   the router stopped on SRAM pins and ports (DRT-1010), so it routes
   every signal net again from the existing guides.
