@@ -13,9 +13,7 @@ set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal $route_min_layer-$route_max_layer
-foreach {layer adjustment} $route_adjust {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_resources
 set_dont_use [get_lib_cells -quiet [lmap cell $dont_use_cells {string cat */ $cell}]]
 
 estimate_parasitics -placement

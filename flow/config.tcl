@@ -193,7 +193,11 @@ set route_max_layer Metal5
 # Metal3 and Metal5 keep more of their capacity. The payload channel's
 # line and round buses overflowed Metal5 by one track east of the bank
 # gap, and Metal3 overflowed where the member and payload blocks overlap.
-set route_adjust    {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.0}
+# Metal2 and Metal3 are held back for pin access only over the rows: the
+# keep-outs and the gaps between macros hold no cells, so there they keep
+# Metal4's share. Over the rows the two shares combine to 0.65 and 0.45.
+set route_adjust     {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.0}
+set route_row_adjust {Metal2 0.59 Metal3 0.35}
 
 # ------------------------------------------------------------------
 # Clock tree

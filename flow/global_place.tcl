@@ -7,9 +7,7 @@ source [file join [file dirname [info script]] open.tcl]
 open_checkpoint 04_pdn
 read_constraints
 
-foreach {layer adjustment} $route_adjust {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_resources
 set_routing_layers -signal $route_min_layer-$route_max_layer
 
 # Timing-driven placement works here with the scan pins still open. On the

@@ -89,6 +89,57 @@ proc sram_instances {} {
     return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
 
+# ------------------------------------------------------------------
+# Routing resources
+# ------------------------------------------------------------------
+
+proc set_route_resources {} {
+    foreach {layer adjustment} $::route_adjust {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    foreach box [row_areas] {
+        foreach {layer adjustment} $::route_row_adjust {
+            set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+        }
+    }
+}
+
+# Rows of one x extent that abut are merged into one box, in microns. The
+# boxes stop two routing cells short of the west and east core edges. Beside
+# a port pin Metal3 has no capacity, and an adjustment there wraps to a huge
+# capacity instead (GRT-0113).
+proc row_areas {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set margin [expr {round(2 * 15 * $::track_x_pitch * $dbu)}]
+    set west [expr {[$core xMin] + $margin}]
+    set east [expr {[$core xMax] - $margin}]
+    set spans [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set span [list [expr {max([$box xMin], $west)}] [expr {min([$box xMax], $east)}]]
+        dict lappend spans $span [list [$box yMin] [$box yMax]]
+    }
+    set areas {}
+    dict for {span ranges} $spans {
+        lassign $span x0 x1
+        set ranges [lsort -integer -index 0 $ranges]
+        lassign [lindex $ranges 0] y0 y1
+        foreach range [lrange $ranges 1 end] {
+            lassign $range low high
+            if {$low <= $y1} {
+                set y1 [expr {max($y1, $high)}]
+                continue
+            }
+            lappend areas [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]
+            lassign $range y0 y1
+        }
+        lappend areas [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]
+    }
+    return $areas
+}
+
 proc write_stage {name} {
     write_db $::out_dir/$name.odb
 }

@@ -10,9 +10,7 @@ read_constraints
 
 set block [ord::get_db_block]
 set_routing_layers -signal $route_min_layer-$route_max_layer
-foreach {layer adjustment} $route_adjust {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_resources
 
 set_dont_use [get_lib_cells -quiet [lmap cell $dont_use_cells {string cat */ $cell}]]
 

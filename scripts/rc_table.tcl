@@ -363,7 +363,7 @@ if {$stage in {place global_route}} {
         set steiner [steiner_lengths]
     } else {
         open_stage $build/flow/10_global_route.odb 1
-        foreach {layer adjustment} $route_adjust { set_global_routing_layer_adjustment $layer $adjustment }
+        set_route_resources
         global_route -congestion_iterations 30
         set clocks [clock_pins]
 
