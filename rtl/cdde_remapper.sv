@@ -724,22 +724,18 @@ module cdde_remapper (
   wire [767:0] round_flat;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
-    // Each slot keeps its own copy of the member count, registered from the count's next
-    // value, so that the count's register drives no logic across the payload channel. The
-    // copies equal the count in every cycle, reset included.
-    logic [3:0] slot_members;
-    logic       slot_used;
+    // Each slot keeps its own copy of the decode of the member count, registered from the
+    // count's next value, so that the count's register drives no logic across the payload
+    // channel. slot_used and the lanes' stream_byte equal their decode of member_count in
+    // every cycle, reset included.
+    logic slot_used;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
-        slot_members <= 4'd0;
+        slot_used <= 1'b0;
       else
-        slot_members <= members_next;
+        slot_used <= (4'(slot) < members_next);
     end
-
-    assign slot_used = (4'(slot) < slot_members);
-
-    decode_copy : assert property (@(posedge clk) disable iff (!rst_n) slot_members == member_count);
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       logic [4:0] stream_byte;
@@ -750,7 +746,38 @@ module cdde_remapper (
       logic [7:0] second_data;
 
       // Byte lane of member sequence number slot takes stream byte lane * N + slot of the round.
-      assign stream_byte = 5'(lane * slot_members) + 5'(slot);
+      // Lane 0 takes byte slot for every N, and lane 2 keeps bit 0 of slot. Those bits are
+      // wired as constants, because synthesis removes a register that holds a constant and
+      // the RTL comparison then finds its loads unlike the RTL.
+      if (lane == 0) begin : g_fixed
+        assign stream_byte = 5'(slot);
+      end else if (lane == 2) begin : g_even
+        logic [3:0] stream_half;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n)
+            stream_half <= 4'(slot / 2);
+          else
+            stream_half <= members_next + 4'(slot / 2);
+        end
+
+        assign stream_byte = {stream_half, 1'(slot % 2)};
+      end else begin : g_copy
+        logic [4:0] stream_copy;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n)
+            stream_copy <= 5'(slot);
+          else
+            stream_copy <= 5'(lane * members_next) + 5'(slot);
+        end
+
+        assign stream_byte = stream_copy;
+      end
+
+      decode_copy : assert property (@(posedge clk) disable iff (!rst_n)
+        slot_used == (4'(slot) < member_count) && stream_byte == 5'(lane * member_count) + 5'(slot));
+
       assign lane_first  = round_take && slot_used && (stream_byte[4:2] == build_position);
       assign lane_second = round_pair && slot_used && (stream_byte[4:2] == build_position + 3'd1);
       assign lane_cross  = round_cross && slot_used && (stream_byte[4:2] == 3'd0);
