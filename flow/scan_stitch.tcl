@@ -109,11 +109,45 @@ proc synchronizers_first {run} {
 }
 
 set ordered [lsort -integer -index 2 $flops]
-set chains {}
+set groups {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $flop_count / $scan_chains}]
     set last  [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-    set members [lrange $ordered $first $last]
+    lappend groups [lrange $ordered $first $last]
+}
+
+proc tree_members {members root} {
+    lmap member $members {expr {[lindex $member 1] eq $root ? $member : [continue]}}
+}
+
+proc plain_members {members} {
+    lmap member $members {expr {[lindex $member 4] ? [continue] : $member}}
+}
+
+# A tree whose only flops in a stripe are synchronizer stages would end its
+# run on a stage, so those stages join the nearest stripe that holds other
+# flops of the same tree
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    foreach root [lsort -unique [lmap member [lindex $groups $chain] {lindex $member 1}]] {
+        set tree [tree_members [lindex $groups $chain] $root]
+        if {[llength [plain_members $tree]]} continue
+        set target ""
+        for {set distance 1} {$distance < $scan_chains && $target eq ""} {incr distance} {
+            foreach other [list [expr {$chain - $distance}] [expr {$chain + $distance}]] {
+                if {$target ne "" || $other < 0 || $other >= $scan_chains} continue
+                if {[llength [plain_members [tree_members [lindex $groups $other] $root]]]} { set target $other }
+            }
+        }
+        if {$target eq ""} { error "the synchronizer stages on $root share no stripe with other flops of their tree" }
+        lset groups $target [concat [lindex $groups $target] $tree]
+        lset groups $chain [lmap member [lindex $groups $chain] {expr {[lindex $member 1] eq $root ? [continue] : $member}}]
+        puts "Stages on $root moved from chain $chain to chain $target: [llength $tree]"
+    }
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $groups $chain]
 
     # One run for each clock tree, so that a chain changes trees at most
     # once. The larger run (core_clk) goes first. The lockup latch is then
