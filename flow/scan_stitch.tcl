@@ -139,9 +139,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
         }
         if {$target eq ""} { error "the synchronizer stages on $root share no stripe with other flops of their tree" }
-        lset groups $target [concat [lindex $groups $target] $tree]
-        lset groups $chain [lmap member [lindex $groups $chain] {expr {[lindex $member 1] eq $root ? [continue] : $member}}]
-        puts "Stages on $root moved from chain $chain to chain $target: [llength $tree]"
+        set rest [lmap member [lindex $groups $chain] {expr {[lindex $member 1] eq $root ? [continue] : $member}}]
+
+        # As many of the target's other flops, nearest the stripe, come back
+        # in exchange, so that the chain lengths stay within one flop
+        set roots [lsort -unique [lmap member $rest {lindex $member 1}]]
+        set offered [lmap member [plain_members [lindex $groups $target]] {
+            expr {[lindex $member 1] in $roots ? $member : [continue]}
+        }]
+        set offered [lsort -integer [expr {$target > $chain ? "-increasing" : "-decreasing"}] -index 2 $offered]
+        set returned [lrange $offered 0 [expr {[llength $tree] - 1}]]
+        set names [lmap member $returned {[lindex $member 0] getName}]
+        set kept [lmap member [lindex $groups $target] {
+            expr {[[lindex $member 0] getName] in $names ? [continue] : $member}
+        }]
+        lset groups $target [concat $kept $tree]
+        lset groups $chain [concat $rest $returned]
+        puts "Stages on $root moved from chain $chain to chain $target: [llength $tree], [llength $returned] flops back"
     }
 }
 
