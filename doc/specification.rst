@@ -713,6 +713,34 @@ placed. The placement density target is set to keep each unit compact
 beside its macros, and channels get soft blockages where congestion
 shows.
 
+8.4 Routing resources
+---------------------
+
+Global routing holds back part of each layer's tracks for what detailed
+routing cannot use. Over the rows Metal2 keeps 35% and Metal3 55% of
+its tracks, because the cells' pins and the Metal1 rails need the rest.
+The halos and the gaps between macros hold no cells, so there Metal2 and
+Metal3 keep 85% of their tracks, as Metal4 does everywhere. Metal5 keeps
+all of its tracks.
+
+Banks 1 and 3 reach the core's east edge, so a net between the payload
+channel and the logic north of banks 0 and 1 passes through the 80 um
+gap between the bank columns or round the rows' west end at x = 1224 um.
+The gap is about 11 routing cells of 7.2 um wide, each with 15 Metal2
+and 15 Metal4 tracks. With Metal2 held back as over the rows it offered
+about 190 vertical tracks, and the first route of run route-6 used 166
+of them. With the share of the halos the gap offers about 270 tracks.
+Table 13's channel heights are unchanged by this.
+
+The remapper's lane decode sets much of the traffic along the payload
+channel. Where each slot decoded its lanes from a copy of the member
+count (run route-7), the gap needed about 280 tracks and the channel
+about 1,000 Metal3 and Metal5 tracks beside the gap's mouth, against
+166 and 700 with registered lane decodes (route-6). With the shares of
+the halos, such a design (route-8) still overflowed 167 edges beside
+the gap's mouth at its first route. The slots therefore keep
+registered decodes (Cockle-DDE Unit Boundaries, section 5).
+
 9 Power Grid
 ============
 

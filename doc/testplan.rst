@@ -358,12 +358,14 @@ message, as Table 7 gives.
                              stream register enabled and marked by emit                    (0x68, expected 0x0e)
    ========================  ==============================================  ============  ========================================================
 
-The remapper's slot copies of the member count carry the assertion
-``decode_copy``, which holds every copy to the count in every cycle.
+The remapper's slot copies of the member-count decode carry the
+assertion ``decode_copy``, which holds every copy to the decode of the
+count in every cycle.
 ``make unit-back-case`` runs the remapper's unit bench
 (``+members=5``) against the patch ``unit_remapper_decode_copy``, in
-which the copies load the current count instead of its next value and
-so lag a change of the group by one cycle. The case passes only when
+which the stream-byte copies load the decode of the current count
+instead of its next value and so lag a change of the group by one
+cycle. The case passes only when
 the bench stops with ``Assertion failed`` in ``decode_copy``. It runs
 in CI.
 

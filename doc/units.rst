@@ -264,11 +264,13 @@ flow is committed, as given in Table 8.
   most 64 bytes left ahead of the round buffers, or when no frame is in
   progress. Idle frames go into the stream in pairs.
 * The remapper's member count changes only where a round starts. Each
-  of the eight member slots keeps its own registered copy of the count,
-  loaded from the count's next value, and decodes its lanes from that
-  copy, so the copies equal the count in every cycle and the count
-  itself drives no logic along the payload channel. The assertion
-  ``decode_copy`` holds each copy to the count.
+  of the eight member slots keeps its own registered decode of the
+  count (whether the slot is used, and the stream byte of each lane),
+  loaded from the decode of the count's next value, so the copies equal
+  the decode of the count in every cycle and the count itself drives no
+  logic along the payload channel. Lane 0's stream byte and bit 0 of
+  lane 2's do not depend on the count and are constants. The assertion
+  ``decode_copy`` holds each copy to the count's decode.
 * ``event_frame_out`` and ``event_idle_out`` are given when the mapper
   takes the round that holds the last byte of the frame or idle frame,
   by completing it or by closing it, one event a cycle from a queue.

@@ -42,11 +42,40 @@ lie between x = 2000 and 2900 um and below y = 600 um, that is over
 and beside payload banks 0 to 3 and in the gap between them, where
 the payload channel's nets turn north and south.
 
-3 Not done
-==========
+3 Cause
+=======
 
-The cause of the new overflow was not found. The slot copies move the
-lane decode of each slot behind its copy register, and the placement
-of the payload channel changed with it, but the two placements were
-not compared. The congestion map and the channel densities of route-6
-and route-7 are the next thing to read.
+The two placements were compared after the run. Their cell densities in
+the payload channel differ little (route-7 is about 0.1 denser west of
+the bank gap), but the routing demand across the bank rows differs.
+Counted from the routing guides (route-6's own, and those of a first
+route of route-7's placement with the shares of section 4), nets crossing the cut
+y = 525 um inside the gap between the bank columns rose from 166
+(route-6) to 278 (route-7's placement), and nets on Metal3 and Metal5
+crossing the cut x = 2200 um inside the payload channel from 703 to
+1,025. The gap offered about 190 vertical tracks, because Metal2 was
+held back there by 0.65 for pin access as over the rows, although the
+halos and the gap hold no cells. Nets that found no track went over
+the banks, where Metal2 to Metal4 have no capacity (1,689 of the
+1,997 reported edges have none).
+
+4 Fix
+=====
+
+Metal2 and Metal3 now keep 85% of their tracks outside the rows and are
+held back as before over the rows (commit 7236420, specification
+section 8.4). A first route of route-7's own placement with the new
+shares, run by hand from its clock-repair database, left 538
+overflowing edges in place of 2,391, all of them beside the west end
+of banks 1 and 3. Run route-8 carried this fix alone and still did not
+route (Halo Routing Shares). The rest of the demand came with the
+count copies of a14342a, which run route-9 replaces by registered
+decodes.
+
+::
+
+   Metal2   37.56%   1 / 1 / 102
+   Metal3   53.49%   5 / 1 / 297
+   Metal4   18.60%   1 / 1 / 43
+   Metal5   24.63%   6 / 0 / 96
+   Total    31.35%  13 / 3 / 538
