@@ -23,9 +23,9 @@ Metal1 to TopMetal1 over the whole block, so the chip can route over
 it on TopMetal2 only. Ports, protocols and registers are given in the
 Cockle-DDE Interface.
 
-Run figures in these notes come from route-4, which is ``make
-signoff`` on a clean checkout of 41db9b3 (Cockle-DDE Flow Runs,
-Closure Run).
+Run figures in these notes come from route-10, the release run, which
+is ``make signoff`` on a clean checkout of 3967f6f (Cockle-DDE Flow
+Runs, Release Run).
 
 2 Clocks
 ========
@@ -50,7 +50,7 @@ and 0.25 ns for setup.
    ==========  =========  ===========================================  ================
 
 The specification's limit on insertion delay is 3.0 ns at the slow
-corner, and route-4 reads 3.077 ns. The Liberty views carry the
+corner, and route-10 reads 2.801 ns. The Liberty views carry the
 latency of core_clk and cfg_clk as clock tree paths, against which
 the chip can balance the clocks of the neighbours. The SRAM clock pins
 run 1.2 ns ahead of the registers inside the block, which needs
@@ -198,8 +198,8 @@ The specification's limit of 3% per rail (36 mV at 1.20 V) is the
 block's share of the supply drop, counted from the feed points of
 Table 5. The drop of the chip grid from the pads to those points adds
 to that of the block, and the chip budget must leave the block its
-3%. In route-4 the block drops 2.50 mV (0.21%) on
-VDD and 1.88 mV (0.16%) on VSS at the workload's 65.6 mW.
+3%. In route-10 the block drops 2.51 mV (0.21%) on
+VDD and 1.59 mV (0.13%) on VSS at the workload's 67.0 mW.
 
 6 Port Budgets
 ==============
@@ -230,7 +230,7 @@ before that clock edge, and a neighbour that captures an output must
 need no hold time after it. Each input is expected to be driven like
 an ``sg13g2_buf_2`` and each output to see no more than 20 fF. Each
 data port is buffered beside its pin. In scan shift the clock, reset, test_mode and scan_en
-pins are excluded from the budget. route-4 passes the port-budget
+pins are excluded from the budget. route-10 passes the port-budget
 checks.
 
 7 Test Pins and SRAM BIST
@@ -282,26 +282,26 @@ near the south edge. A chain that holds flops of both trees takes the
 flops of its larger tree first and passes through a lockup latch
 (``sg13g2_dllrq_1``) to those of the other. The latch is open while the
 launching flop's clock is low. The reset synchronizer stages lead
-their run, and no chain ends on one. The chains of route-4 are given
+their run, and no chain ends on one. The chains of route-10 are given
 in Table 9.
 
-.. table:: Table 9. Scan chains of route-4
+.. table:: Table 9. Scan chains of route-10
 
    =====  ============  =============  =====  ==============  ==================
    Chain  Input         Output         Flops  Lockup latches  Clock trees
    =====  ============  =============  =====  ==============  ==================
-   0      scan_in[0]    scan_out[0]    1151   0               core_clk
-   1      scan_in[1]    scan_out[1]    1151   0               core_clk
-   2      scan_in[2]    scan_out[2]    1151   0               core_clk
-   3      scan_in[3]    scan_out[3]    1152   1               core_clk, cfg_clk
-   4      scan_in[4]    scan_out[4]    1151   0               core_clk
-   5      scan_in[5]    scan_out[5]    1151   0               core_clk
-   6      scan_in[6]    scan_out[6]    1151   0               core_clk
-   7      scan_in[7]    scan_out[7]    1152   0               core_clk
+   0      scan_in[0]    scan_out[0]    1166   0               core_clk
+   1      scan_in[1]    scan_out[1]    1166   0               core_clk
+   2      scan_in[2]    scan_out[2]    1166   0               core_clk
+   3      scan_in[3]    scan_out[3]    1166   1               core_clk, cfg_clk
+   4      scan_in[4]    scan_out[4]    1166   0               core_clk
+   5      scan_in[5]    scan_out[5]    1166   0               core_clk
+   6      scan_in[6]    scan_out[6]    1166   0               core_clk
+   7      scan_in[7]    scan_out[7]    1167   0               core_clk
    =====  ============  =============  =====  ==============  ==================
 
-One load takes 1152 scan_clk cycles (46.08 us). The scan shift
-simulation of route-4 shifted all bits of all chains through without a
+One load takes 1167 scan_clk cycles (46.68 us). The scan shift
+simulation of route-10 shifted all bits of all chains through without a
 mismatch. The lengths and the chain that holds the lockup latch follow
 the placement. The test program must take them from the chain report
 of the release run.
@@ -355,8 +355,8 @@ level must use the netlist, the SPEF and the shift SDC.
 11 Open Items
 =============
 
-The design is not signed off. The route-4 figures that miss their
-targets are given in the Cockle-DDE Flow Runs, Closure Run.
+The design is not signed off. The route-10 figures that miss their
+targets are given in the Cockle-DDE Flow Runs, Release Run.
 
 Capture is not a signed-off mode. No SDC is delivered for it, and its
 timing is not closed at either corner. The capture sequence of

@@ -168,35 +168,33 @@ port budgets follow the tree.
 6 Achieved Arrivals
 ===================
 
-The arrivals achieved in run route-6 (``make signoff`` on a clean
-checkout of f66c9f7) are given in Table 4, as ``make check-skew`` read
-them at the slow corner from the views' extraction. The deviation is
-from the intended arrival of Tables 1 and 2. No release run has yet
-been made, so these are the latest figures and not the release's.
+The arrivals achieved in the release run, route-10 (``make signoff``
+on a clean checkout of 3967f6f), are given in Table 4, as ``make
+check-skew`` read them at the slow corner from the views' extraction.
+The deviation is from the intended arrival of Tables 1 and 2.
 
-.. table:: Table 4. Arrivals of route-6, slow corner
+.. table:: Table 4. Arrivals of route-10, slow corner
 
    ============================  ======  ===================  ======
    Entry                         Pins    Deviation (ns)       Result
    ============================  ======  ===================  ======
-   Member buffers RAM0 to RAM3   2 each  +0.046               pass
-   Payload banks 0 to 3          1 each  -0.016 to -0.012     pass
-   Descriptors                   1       -0.040               pass
-   Next pointers                 2       -0.049               pass
-   SRAM capture registers        431     -0.167 to +0.505     fail
-   Link-walk capture             16      +0.130 to +0.199     fail
-   cHEC hunt state               19      -0.158 to +0.002     fail
-   Remapper round state          18      -0.044 to +0.016     pass
-   Per-flow scheduler state      920     -0.087 to +0.201     fail
+   Member buffers RAM0 to RAM3   2 each  +0.040 to +0.045     pass
+   Payload banks 0 to 3          1 each  -0.019 to -0.015     pass
+   Descriptors                   1       +0.091               pass
+   Next pointers                 2       +0.084               pass
+   SRAM capture registers        431     -0.242 to +0.333     fail
+   Link-walk capture             16      -0.026 to +0.288     fail
+   cHEC hunt state               19      -0.107 to -0.043     fail
+   Remapper round state          18      -0.119 to +0.008     fail
+   Per-flow scheduler state      920     -0.225 to +0.312     fail
    ============================  ======  ===================  ======
 
-The register mean is 2.433 ns. Insertion delay is 3.296 ns, at a
-transposer stage-one register, against the limit of 3.0 ns, and the
-skew outside the schedule is 1.071 ns over 7948 pins against 0.6 ns.
-The late end of both, and of the capture group, is the member
-channel, whose leaf buffers are fed by wires that run round RAM2 and
-RAM3.
+The register mean is 2.349 ns. Insertion delay is 2.801 ns, at a
+transposer round register, within the limit of 3.0 ns, and the skew
+outside the schedule is 0.695 ns over 7926 pins against 0.6 ns. The
+loop groups are balanced by the tree builder only to about 0.3 ns on
+either side of the mean, which misses the tolerance of 0.1 ns.
 
-At the fast corner route-6 meets hold in both modes (worst +0.005 ns),
-with hold buffers taking 0.789% of the standard-cell area in func and
-1.181% in shift (``make hold-share``), against the limit of 8%.
+At the fast corner route-10 meets hold in both modes (worst +0.049 ns),
+with hold buffers taking 0.690% of the standard-cell area in func and
+1.326% in shift (``make hold-share``), against the limit of 8%.

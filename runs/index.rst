@@ -37,6 +37,9 @@ corner. DRC is the count of the kit's deck, where it was run.
    route-5   5468a8d    8      GDS     66,456  1.187 mm2   62.1       -1.742    -15.76      met        0 / not run
    route-6   0215a9d    8      GDS     68,957  1.215 mm2   62.6       -0.346    -0.99       +0.005     0 / 0
    route-7   a14342a    8      GRT     --      --          --         -11.339   --          --         2,391 / not run
+   route-8   a14342a    8      GRT     62,831  --          --         -1.282    --          --         167 / not run
+   route-9   ee3cb97    8      GDS     --      --          --         -0.870    -5.98       met        0 / 0
+   route-10  ee3cb97    8      GDS     67,775  1.207 mm2   62.4       -0.671    -6.06       +0.049     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -57,9 +60,13 @@ the ECO in the chain, stopped before DRC) and route-6 (a clean
 checkout of f66c9f7) have records of their own, ECO in the Chain and
 Slot Copies and Leaf Moves. route-7 (a clean checkout of a366358) was
 stopped at global route and is recorded as Count Copies; its WNS is
-that of its first global route, before repair. route-5's utilization is scaled from its
+that of its first global route, before repair. route-8 (a clean
+checkout of 7236420, Halo Routing Shares) was stopped at global route
+in the same way. route-9 (34d928d) and route-10 (3967f6f, the release
+run) are ``make signoff`` on clean checkouts and are recorded together
+as Release Run; route-10 is release 1.0. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed and unit-coloured placement pictures and the worst sign-off
 paths of each mode (``make runs-route runs-place runs-signoff``) are
-those of route-4, and ``runs/signoff.csv`` holds the figures that
-``signoff run --record`` wrote for route-4.
+those of route-10, and ``runs/signoff.csv`` holds the figures that
+``signoff run --record`` wrote for route-10.

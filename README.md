@@ -9,56 +9,56 @@ answer to the mapper's slot requests. Configuration and counters are on
 AXI4-Lite. The block is one flat level, `cockle_dde`, with ten SRAM
 macros, implemented with the project's own Yosys and OpenROAD Tcl.
 
-![Routed layout, run route-6](runs/route.png)
+![Routed layout, run route-10](runs/route.png)
 
-The design is **not signed off**, and release 1.0 has not been made.
-Its latest finished run, route-6, is `make signoff` on a clean checkout
-of commit f66c9f7 and returned SIGNOFF FAIL with 24 checks passed.
-DRC, LVS, antennas, IR drop, the gate simulation, equivalence,
-crossings, power, bench, coverage and mutants pass, and so do the scan
-shift and four-state checks. Setup (-0.346 ns on 9 endpoints), clock
-slew (1 pin), electrical rules and the skew schedule are open, each in
-`signoff/pending` with its figure. The RTL comparison failed on
-route-6 and its cause is fixed in commit a14342a, which has not yet
-been through a finished run.
+The design is **not signed off**. Release 1.0 (tag `v1.0`) is made
+from the best routed database, run route-10: `make signoff` on a clean
+checkout of commit 3967f6f, which returned SIGNOFF FAIL with 25 checks
+passed. DRC, LVS, antennas, IR drop, the RTL comparison, the gate
+simulation, equivalence, crossings, power, bench, coverage and mutants
+pass, and so do the scan shift, four-state, hold-share and floorplan
+checks and the insertion delay. Setup (-0.671 ns on 35 endpoints),
+slew and capacitance, the loop groups of the skew schedule and the
+skew outside the schedule are open, each in `signoff/pending` with its
+figure. The `clocks` check fails only on its stale pending row (clock
+slew passes), which this release removes.
 
 ## Targets and results
 
-Figures come from route-6 (`make signoff` on a clean checkout of
-f66c9f7, Cockle-DDE Flow Runs, Slot Copies and Leaf Moves) with the
-sign-off extraction and 5% OCV, and route-4 (41db9b3) is given beside
-them.
+Figures come from route-10 (`make signoff` on a clean checkout of
+3967f6f, Cockle-DDE Flow Runs, Release Run) with the sign-off
+extraction and 5% OCV, and route-6 (f66c9f7) is given beside them.
 
-| Target | Specification | route-6 (f66c9f7) | route-4 (41db9b3) |
+| Target | Specification | route-10 (3967f6f) | route-6 (f66c9f7) |
 |---|---|---|---|
 | Sustained egress rate | at least 1200 Mb/s | 1213.2 Mb/s | 1213.2 Mb/s |
-| Setup, func, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | WNS -0.346 ns, 9 endpoints, TNS -0.99 ns (**missed**) | -1.378 ns, 69 endpoints (**missed**) |
+| Setup, func, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | WNS -0.671 ns, 35 endpoints, TNS -6.06 ns (**missed**) | -0.346 ns, 9 endpoints (**missed**) |
 | Setup, shift | 40 ns | met | met |
-| Hold, func and shift | fast corner, 0.05 ns uncertainty | +0.005 ns, met | -0.021 ns (**missed**) |
+| Hold, func and shift | fast corner, 0.05 ns uncertainty | +0.049 ns, met | +0.005 ns, met |
 | Port budgets and port skew | in_ 3.8, slot_ 4.3, eg_ 3.4, s_axi_ 9.0 ns, shift 16 ns; port skew 0.5 ns | sdc, constrained and port skew pass | pass |
-| Slew and capacitance | kit limits | 31 slew and 59 capacitance pins at the slow corner (**missed**) | 42 and 73 (**missed**) |
-| Clock slew | 150 ps at the typical corner | 200 ps on 1 of 9352 pins (**missed**) | 419 ps on 108 pins (**missed**) |
-| Skew schedule, SRAMs | each of 10 within 100 ps of -1.2 ns | all within 0.049 ns | 2 off by +0.600 and +0.588 ns (**missed**) |
-| Skew schedule, loop groups | each within 100 ps of the mean | round state within; capture -0.167 to +0.505, link walk +0.130 to +0.199, hunt state -0.158, flow state +0.201 ns (**missed**) | capture -0.208 to +0.346 ns (**missed**) |
-| Insertion delay | at most 3.0 ns | 3.296 ns (**missed**) | 3.077 ns (**missed**) |
-| Skew outside the schedule | at most 0.6 ns | 1.071 ns (**missed**) | 0.839 ns (**missed**) |
-| Hold buffers | under 8% of standard-cell area, both modes | 0.789% func, 1.181% shift | 0.789%, 1.077% |
-| Scan | 8 chains, lockup latches between trees | 8 chains of 1168 or 1169 flops, 2 lockup latches, every bit shifted through | 8 chains, passes |
-| Four-state | no control output unknown after reset | 9 ports known | passes |
-| Outline | 2:1, 53% starting utilization, die at most 4,197,600 um2 | die 2884.32 x 1455.30 um (4,197,551 um2); starting utilization 0.540 (**missed**, fixed in a14342a, see Status) | 0.534 |
+| Slew and capacitance | kit limits | 19 slew and 45 capacitance pins at the slow corner (**missed**) | 31 and 59 (**missed**) |
+| Clock slew | 150 ps at the typical corner | pass | 200 ps on 1 pin (**missed**) |
+| Skew schedule, SRAMs | each of 10 within 100 ps of -1.2 ns | all within 0.091 ns | all within 0.049 ns |
+| Skew schedule, loop groups | each within 100 ps of the mean | capture -0.242 to +0.333, link walk -0.026 to +0.288, hunt state -0.107 to -0.043, round state -0.119 to +0.008, flow state -0.225 to +0.312 ns (**missed**) | capture -0.167 to +0.505 ns (**missed**) |
+| Insertion delay | at most 3.0 ns | 2.801 ns | 3.296 ns (**missed**) |
+| Skew outside the schedule | at most 0.6 ns | 0.695 ns (**missed**) | 1.071 ns (**missed**) |
+| Hold buffers | under 8% of standard-cell area, both modes | 0.690% func, 1.326% shift | 0.789%, 1.181% |
+| Scan | 8 chains, lockup latches between trees | 8 chains of 1166 or 1167 flops, 1 lockup latch, every bit shifted through | 1168 or 1169, 2 latches |
+| Four-state | no control output unknown after reset | passes | passes |
+| Outline | 2:1, 53% starting utilization, die at most 4,197,600 um2 | die 2884.32 x 1455.30 um (4,197,551 um2); starting utilization 0.538 | 0.540 (**missed**) |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing and grid checks pass | pass |
 | DRC and LVS | no error, no waiver | both pass; SRAMs as the kit's black boxes | both pass |
-| Antennas | kit rule | pass | 1 net (**missed**) |
-| Static IR drop | 3% per rail | VDD 0.18%, VSS 0.13%; 66.9 mW on the workload | 0.21%, 0.16%; 65.6 mW |
-| RTL comparison | netlist registers equal to the RTL | 72 round-buffer registers differ (**failed**, fixed in a14342a) | pass |
-| Size | about 32,000 placed cells | 68,957 placed cells with scan, trees and repair, 1.215 mm2 | 66,153 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 |
-| Coverage | 90% of lines and branches | passes | 99.47% lines, 97.96% branches |
+| Antennas | kit rule | pass | pass |
+| Static IR drop | 3% per rail | VDD 0.21%, VSS 0.13%; 67.0 mW on the workload | 0.18%, 0.13%; 66.9 mW |
+| RTL comparison | netlist registers equal to the RTL | pass | 72 registers differ (**failed**) |
+| Size | about 32,000 placed cells | 67,775 placed cells with scan, trees and repair, 1.207 mm2 | 68,957 |
+| Mutants | 26 of 30, 14 of 20 in control logic | passes | passes |
+| Coverage | 90% of lines and branches | passes | passes |
 
 ## RTL changes after freeze
 
-The RTL was frozen at commit a6ef557. Three changes followed, each for
-a path that the routed design could not meet:
+The RTL was frozen at commit a6ef557. These changes followed, each for
+a path or check that the routed design could not meet:
 
 - 5468a8d: the transposer's byte crossbar became two registered stages,
   because route-3's worst path ran from the single-stage crossbar's
@@ -66,57 +66,63 @@ a path that the routed design could not meet:
   DR-20 to DR-22).
 - 0215a9d: each remapper slot kept registered copies of the
   member-count decode, because every failing endpoint of route-4 and
-  route-5 started at the member count, whose decode reached the 96
-  round-buffer clock gates along the payload channel.
-- a14342a: the slots copy the member count itself instead of its
+  route-5 started at the member count.
+- a14342a: the slots copied the member count itself instead of its
   decode, because synthesis dropped the constant bits of the decode
-  registers and route-6's RTL comparison then found 72 registers
-  unlike the RTL.
+  registers and route-6's RTL comparison failed. Synthesis folded the
+  copies into the byte selects, and the payload channel then could not
+  be routed (route-7, route-8).
+- ee3cb97: the slots went back to registered decodes, with the bits
+  that no count changes wired as constants. The RTL comparison passes
+  on route-9 and route-10.
 
-The last two change no cycle of the design: the copies equal the
-count in every cycle, which the assertion `decode_copy` holds in the
-unit bench, and a damaged copy is caught (`make unit-back-case`). The
-bench (12 of 12) and the back-end unit benches were run on a14342a;
-coverage, mutants, equivalence and the RTL comparison were run on
-0215a9d within route-6 and are not yet run on a14342a.
+No change alters a cycle of the design: the copies equal the decode of
+the count in every cycle, which the assertion `decode_copy` holds in
+the unit bench, and a damaged copy is caught (`make unit-back-case`).
 
 ## Status
 
-Closed since route-4: hold in both modes, antennas, the port skew,
-the SRAM branches of the skew schedule (every SRAM within 0.049 ns on
-the extraction), and the clock slew of the member channel (113 pins on
-route-5 to 1 on route-6), with setup taken from -1.378 to -0.346 ns.
+Closed since route-6: clock slew, insertion delay, the RTL comparison,
+the starting utilization and the routability of the payload channel
+(routing shares of the halos and gaps, specification section 8.4).
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- Setup, 9 endpoints: the packer's round-take broadcast to the
-  round-buffer clock gates, which rises through the gap between
-  payload banks 0 and 1 and runs the width of the payload channel, and
-  the next-pointer read enable of the link walk (-0.29 ns). The ECO
-  repairs on estimates that read 0.40 ns better than the extraction
-  after its route; commit 6aa41d3 sets its setup margin to that spread.
-- Electrical rules: nets whose wires run round a macro row, which the
-  estimates do not see.
-- Clock slew on one remapper register across payload bank 1.
-- Skew schedule and insertion delay: the member-channel leaves are fed
-  by wires round RAM2 and RAM3 and arrive late (latest pin 3.296 ns).
-  A member-channel clock branch up the gap between the member-buffer
-  rows, tuned to the register mean, is the fix that the diagnosis
-  points to; it is not built.
-- The RTL comparison and the starting utilization (0.540) of route-6,
-  whose cause is fixed in a14342a (synthesis reads about 0.535), not
-  yet confirmed by a finished run. A run of a14342a with the ECO
-  margin (route-7, Cockle-DDE Flow Runs, Count Copies) was stopped at
-  global route, where its first route left 2,391 edges over capacity
-  round payload banks 0 to 3 and the clean route did not converge; the
-  cause is not yet found.
-- The ECO does not route only the changed nets: with the kept wires
-  the router stopped on SRAM pins and ports (DRT-1010), so it routes
-  every signal net again from the existing guides.
+- Setup, 35 endpoints, worst -0.671 ns from the remapper's member
+  count to its frame-end register along the payload channel. On
+  route-9 the ECO's setup repair strung 22 buffers in series on that
+  path. The flow removes such chains at placement and global route,
+  not in the ECO; that fix is the next work and has not been run.
+- Electrical rules (19 slew, 45 capacitance pins): nets whose wires
+  run round a macro row, and the descriptor SRAM outputs.
+- Skew schedule loop groups (up to 0.33 ns off) and the skew outside
+  the schedule (0.695 ns): the tree builder balances the register
+  leaves only coarsely. A member-channel clock branch is diagnosed and
+  not built.
+- The ECO routes every signal net again from the existing guides
+  rather than the changed nets only (DRT-1010 with kept wires).
 - Capture mode is not a signed-off mode.
 
-CI (`bash .ci/run` on a clean clone of a366358 as root with CI=true
-and an empty HOME) finished without a failing target in 18 minutes.
+Setup, electrical rules and the skew schedule have each missed in
+three or more recorded runs (route-4, route-6, route-10) and stay in
+`signoff/pending` with their best figures.
+
+CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
+HOME) passed in 18 minutes on 7236420; on 34d928d it failed on the
+floorplan check's chain balance, which 3967f6f fixes.
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`. Its design is that of commit 3967f6f,
+built and checked by run route-10 (Cockle-DDE Flow Runs, Release Run);
+later commits up to the tag change only documents, records and
+`signoff/pending`. It holds the RTL and testbench, the constraints of
+both modes, the skew schedule with its achieved arrivals (Cockle-DDE
+Skew Schedule, section 6), the integration notes with the pin table,
+and the flow that rebuilds the GDS and the hand-off views. It is not
+signed off: setup, electrical rules, the loop groups of the skew
+schedule and the skew outside the schedule stay open as listed above,
+and `signoff run --release` was not run.
 
 ## Building and testing
 
@@ -129,7 +135,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, the floorplan check, the four-state check, the view cases, the bench cases, the remapper's damaged case and their fault cases |
-| `make signoff` | The flow to the final database through the ECO stage, GDS and views, then `signoff run` and the own checks (scan shift, four-state, skew schedule, hold-buffer share, floorplan on the final database); route-6 took about 2.5 hours on 8 threads, DRC 35 minutes of it |
+| `make signoff` | The flow to the final database through the ECO stage, GDS and views, then `signoff run` and the own checks (scan shift, four-state, skew schedule, hold-buffer share, floorplan on the final database); route-10 took about 2.5 hours on 8 threads, DRC 37 minutes of it |
 | `make final` | The flow to `build/flow/final.odb` and `final.v`: clock tree, repair, global and detailed routing, ECO |
 | `make gds views` | `build/flow/final.gds` and the hand-off views in `build/views` (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make scan-shift four-state check-skew hold-share` | The own checks; each has a `-case` target that must fail on its damaged input |
@@ -141,7 +147,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make model` | The Murphi models (outside CI) |
 
 The hand-off views are built by `make gds views` from the final
-database and are not committed. route-6 built every one of them:
+database and are not committed. route-10 built every one of them:
 
 | View | Make target | File |
 |---|---|---|
