@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join $flow_dir clock_arrivals.tcl]
+source [file join $flow_dir buffer_chains.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
 # Each mode is repaired in a session of its own, since both SDCs set
@@ -349,6 +350,12 @@ if {$eco_mode eq "func"} {
     report_state "after repair_design"
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     report_state "after setup repair"
+
+    # On route-9 this repair strung 22 buffers on one path (2.6 ns), and
+    # the path read -0.870 ns at sign-off
+    remove_buffer_chains
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering
+    report_state "after buffer chains"
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 report_state "after hold repair"
