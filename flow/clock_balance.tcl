@@ -144,3 +144,151 @@ proc split_across_macros {master} {
     }
     return [list $split $moved]
 }
+
+# ------------------------------------------------------------------
+# Branch straightening
+# ------------------------------------------------------------------
+
+# The tree builder stacks the upper buffers of a subtree near its centre
+# and leaves the last wire to the leaves long. On route-11's tree the two
+# buffers that fed the scheduler's north-east leaves stood 600 to 670 um
+# from them, and those leaves came 0.2 to 0.3 ns after the register mean.
+# A buffer that drives only buffers, and stands far from them or off the
+# way from its driver to them, moves to the midpoint of that way, so that
+# the wire is split evenly between the two stages. Deeper buffers move
+# first, since their position is the one that their driver aims at.
+proc inst_point {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc inside_keepout {keepouts point} {
+    lassign $point x y
+    foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
+
+proc clock_buffer_depth {inst} {
+    set depth 0
+    while {$depth < 40} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+        set inst [[$net getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        incr depth
+    }
+    return $depth
+}
+
+proc straighten_branches {reach_limit detour_limit} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach_limit  [expr {$reach_limit * $dbu}]
+    set detour_limit [expr {$detour_limit * $dbu}]
+
+    set upper {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set output [$inst findITerm X]
+        if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {![llength $loads]} continue
+        if {[llength [lmap load $loads {expr {[string match sg13g2_buf_* [[$load getMaster] getName]] ? [continue] : 1}}]]} continue
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lappend upper [list $inst [clock_buffer_depth $inst] $loads [$driver getInst]]
+    }
+
+    set keepouts {}
+    set halo [expr {round($::macro_halo * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+
+    set moved 0
+    foreach entry [lsort -integer -decreasing -index 1 $upper] {
+        lassign $entry inst depth loads driver
+        set here   [inst_point $inst]
+        set source [inst_point $driver]
+        set points [lmap load $loads {inst_point $load}]
+        set centre [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+                         [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+        set reach  [manhattan $here $centre]
+        set detour [expr {[manhattan $source $here] + $reach - [manhattan $source $centre]}]
+        if {$reach <= $reach_limit && $detour <= $detour_limit} continue
+        set target ""
+        foreach share {0.5 0.4 0.6 0.3 0.7} {
+            set point [list [expr {[lindex $source 0] + $share * ([lindex $centre 0] - [lindex $source 0])}] \
+                            [expr {[lindex $source 1] + $share * ([lindex $centre 1] - [lindex $source 1])}]]
+            if {![inside_keepout $keepouts $point]} { set target $point; break }
+        }
+        if {$target eq ""} continue
+        $inst setLocation [expr {round([lindex $target 0] - [[$inst getMaster] getWidth] / 2.0)}] [expr {round([lindex $target 1])}]
+        puts [format "Clock buffer %-44s depth %2d, reach %4.0f um, detour %4.0f um, moved %4.0f um" [$inst getName] $depth \
+            [expr {$reach / $dbu}] [expr {$detour / $dbu}] [expr {[manhattan $here [inst_point $inst]] / $dbu}]]
+        incr moved
+    }
+    return $moved
+}
+
+# ------------------------------------------------------------------
+# Leaf balance
+# ------------------------------------------------------------------
+
+# The loop register groups must arrive within 100 ps of the register
+# mean, and the tree builder leaves its leaves up to 0.2 ns early of it,
+# most of all registers that hang on an upper net of the tree. The
+# registers of one clock net arrive within a few picoseconds of each
+# other, so a net whose registers are early gets one delay cell a round,
+# in front of its leaf buffer where that buffer drives nothing else, and
+# in front of the registers otherwise. Each round raises the mean, so
+# the rounds go on until no net is early. A delay cell in front of eight
+# registers overshot by up to 0.06 ns on route-11's tree.
+proc balance_leaves {rounds tolerance buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set arrivals [slow_arrivals core_clk]
+        set mean [mean_of [dict values $arrivals]]
+        set by_net [dict create]
+        dict for {name arrival} $arrivals {
+            set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} continue
+            dict lappend by_net [[$iterm getNet] getName] [list $name $arrival]
+        }
+        set delayed 0
+        dict for {net_name pins} $by_net {
+            set deviation [expr {[mean_of [lmap pin $pins {lindex $pin 1}]] - $mean}]
+            if {$deviation >= -$tolerance} continue
+            set net    [$block findNet $net_name]
+            set driver [[$net getFirstOutput] getInst]
+            set loads  [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+            if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && $loads == [llength $pins]} {
+                set point [inst_point $driver]
+                insert_buffer -buffer_cell $buffer_cell -net [[[$driver findITerm A] getNet] getName] \
+                    -load_pins [list [$driver getName]/A] -buffer_name leaf_balance \
+                    -location [list [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu + 4}]]
+            } else {
+                set load_pins [lmap pin $pins {lindex $pin 0}]
+                set point [inst_point [[sta::sta_to_db_pin [sta::find_pin [lindex $load_pins 0]]] getInst]]
+                insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $load_pins -buffer_name leaf_balance \
+                    -location [list [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu + 4}]]
+            }
+            incr delayed
+        }
+        estimate_parasitics -placement
+        puts [format "Leaf balance round %d: mean %.3f, %d register nets, %d delayed" $round $mean [dict size $by_net] $delayed]
+        if {!$delayed} break
+    }
+}

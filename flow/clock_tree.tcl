@@ -108,6 +108,7 @@ source [file join $flow_dir clock_balance.tcl]
 lassign [split_across_macros $sram_branch_buffer] split moved
 puts "Clock nets split across macros: $split"
 puts "Clock buffers moved across macros to their sinks: $moved"
+puts "Clock buffers moved onto their branch: [straighten_branches $straighten_reach $straighten_detour]"
 
 # The mux drives the long wire up to the tree's root through a buffer beside
 # it, which took 0.45 ns off every arrival. Inserted before the tree, the
@@ -220,6 +221,12 @@ balance_gates $balance_rounds $balance_tolerance $tune_fine_cell
 detailed_placement
 estimate_parasitics -placement
 report_arrivals "after gate balance"
+
+# Register leaves to the register mean
+balance_leaves $leaf_rounds $leaf_tolerance $tune_fine_cell
+detailed_placement
+estimate_parasitics -placement
+report_arrivals "after leaf balance"
 
 # Delay cells go in at the head of a branch, ahead of its first load, until
 # the branch's mean arrival is within the tolerance of its target. A coarse

@@ -219,6 +219,14 @@ set tune_tolerance       0.03
 set balance_tolerance    0.08
 set balance_rounds       4
 
+# Register leaves are delayed to within the tolerance of the register
+# mean, and upper clock buffers that stand farther than these distances
+# (um) from their loads, or off their way, are moved onto it
+set leaf_tolerance       0.03
+set leaf_rounds          12
+set straighten_reach     250.0
+set straighten_detour    200.0
+
 set antenna_diode       sg13g2_antennanp
 set antenna_iterations  5
 set antenna_margin      30
