@@ -126,7 +126,7 @@ intended arrival. ``make check-skew`` runs it on the final database.
 5 Construction
 ==============
 
-The trees are built by ``flow/clock_tree.tcl`` in the order below.
+The trees are built by ``flow/clock_tree.tcl`` with the steps below.
 
 1. Both clock muxes are placed at their ports on the south edge and
    fixed. Left to the placer, the core_clk mux stood mid-die behind
@@ -143,7 +143,8 @@ The trees are built by ``flow/clock_tree.tcl`` in the order below.
    macros, payload banks) gets a branch of its own from that buffer:
    repeaters every 450 um along the shortest path and a driver at the
    group's clock pins.
-5. Delay cells are added at the head of each SRAM branch until its
+5. Delay cells are added at the head of each SRAM branch, after
+   steps 6 to 9, until its
    arrival is 1.2 ns before the core_clk register mean, and at the
    head of the cfg_clk tree until its mean equals the core_clk mean,
    each within 30 ps at the slow corner with estimated wires.
@@ -152,9 +153,27 @@ The trees are built by ``flow/clock_tree.tcl`` in the order below.
    their own at their centroid, and a leaf buffer whose every sink lies
    across a row is moved to its sinks. Both the wire round the macro
    and the clock slew at its end are taken off the leaf nets this way.
-7. Gated branches that arrive early are given buffers in front of
+7. Upper buffers of the register trees, those that drive only other
+   buffers, are moved onto the way from their driver to their loads.
+   A buffer that stands more than 250 um from its loads' centroid, or
+   whose position lengthens that way by more than 200 um, is placed at
+   the midpoint of it, the deepest buffers first. The tree builder
+   stacks a subtree's upper buffers near its centre, and on route-11's
+   tree the scheduler's north-east leaves hung on wires of 600 to
+   670 um and arrived 0.2 to 0.3 ns after the register mean.
+8. Gated branches that arrive early are given buffers in front of
    their clock gates, in up to four rounds, until each is within
    80 ps of the register mean. Late branches are left as they are.
+9. Register leaves are balanced to the register mean. The registers
+   of one clock net arrive within a few picoseconds of each other, so
+   a net whose registers are more than 50 ps early gets one delay
+   cell a round, in front of its leaf buffer where that buffer drives
+   nothing else, and in front of the registers otherwise. Each round
+   raises the mean, and the rounds (twelve at most) go on until no
+   net is early. With a tolerance of 30 ps the delay cells overshot
+   and the mean climbed in every round (insertion 2.931 ns and skew
+   outside 0.671 ns on route-11's placement), and 50 ps settled in ten
+   rounds.
 
 After the detailed route, the ECO stage reads each SRAM branch's
 arrival from the extraction of the routed design and removes or adds

@@ -222,7 +222,7 @@ set balance_rounds       4
 # Register leaves are delayed to within the tolerance of the register
 # mean, and upper clock buffers that stand farther than these distances
 # (um) from their loads, or off their way, are moved onto it
-set leaf_tolerance       0.03
+set leaf_tolerance       0.05
 set leaf_rounds          12
 set straighten_reach     250.0
 set straighten_detour    200.0
