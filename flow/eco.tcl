@@ -352,9 +352,33 @@ if {$eco_mode eq "func"} {
     report_state "after setup repair"
 
     # On route-9 this repair strung 22 buffers on one path (2.6 ns), and
-    # the path read -0.870 ns at sign-off
+    # the path read -0.870 ns at sign-off. The chains are removed outside
+    # the incremental route, since remove_buffers inside it stops with
+    # GRT-0703 (route-11). The nets that they leave are then touched
+    # inside a new incremental route, so that it routes them again. On
+    # route-11 removing four chains (30 buffers) took the estimate from
+    # -0.326 to -0.297 ns, and a repair without buffering after it took
+    # it back to -0.504 ns, so none follows.
+    legalize_changed $before_masters
+    destroy_changed_wires $before_pins
+    global_route -end_incremental
+    set before_pins    [net_pins]
+    set before_masters [cell_masters]
+
     remove_buffer_chains
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering
+    set merged {}
+    dict for {name pins} [net_pins] {
+        if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} { lappend merged $name }
+    }
+    global_route -start_incremental
+    foreach name $merged {
+        set net [$block findNet $name]
+        set iterm [lindex [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+        if {$iterm eq ""} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "Nets left by the removed chains: [llength $merged]"
     report_state "after buffer chains"
 }
 repair_timing -hold -hold_margin $eco_hold_margin
