@@ -22,6 +22,7 @@ set eco_setup_margin 0.40
 set eco_hold_margin  0.03
 set eco_slew_margin  10
 set eco_cap_margin   10
+set eco_long_net_buffer sg13g2_buf_8
 
 # ------------------------------------------------------------------
 # Extraction
@@ -345,7 +346,69 @@ if {$eco_mode eq "func"} {
 # extraction, and branch edits made under it stop the resizer (EST-0104).
 est::set_parasitics_src placement
 
+# repair_design times every net that it visits from placement, so a net
+# whose wire runs round a macro row looks short to it and is left as it
+# is. On route-11's routed database it left 14 slew and 28 capacitance
+# violations that way, up to 0.38 pF on a remapper packer register.
+# Each net that breaks a limit in the extraction first gets a strong
+# buffer beside its driver, which then drives the whole wire. SRAM
+# outputs are left to repair_design: no row lies within a halo of their
+# pins, and on route-11 such a buffer stood 134 um from a descriptor
+# output and raised its load from 0.10 to 0.17 pF.
+proc buffer_long_nets {cell} {
+    set report $::out_dir/reports/electrical_eco_$::eco_mode.rpt
+    report_check_types -max_slew -max_capacitance -violators -corner slow > $report
+    set wanted [dict create]
+    set ports {}
+    set stream [open $report]
+    foreach line [split [read $stream] \n] {
+        if {![string match *VIOLATED* $line]} continue
+        if {[regexp {^(\S+)/(\S+)\s} $line -> inst_name term_name]} {
+            dict set wanted $inst_name $term_name 1
+        } elseif {[regexp {^(\S+)\s} $line -> port_name]} {
+            lappend ports $port_name
+        } else {
+            error "unread line in $report: $line"
+        }
+    }
+    close $stream
+
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach port_name [lsort -unique $ports] {
+        set bterm [$block findBTerm $port_name]
+        if {$bterm eq "NULL"} { error "violating port $port_name not found in the database" }
+        set net [$bterm getNet]
+        if {[$net getFirstOutput] ne "NULL"} { dict set nets [$net getName] 1 }
+    }
+    foreach inst [$block getInsts] {
+        set plain [string map {\\ ""} [$inst getName]]
+        if {![dict exists $wanted $plain]} continue
+        foreach term_name [dict keys [dict get $wanted $plain]] {
+            set net [[$inst findITerm $term_name] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+            if {[[[[$net getFirstOutput] getInst] getMaster] isBlock]} continue
+            dict set nets [$net getName] 1
+        }
+        dict unset wanted $plain
+    }
+    if {[dict size $wanted]} { error "violating pins not found in the database: [dict keys $wanted]" }
+
+    set dbu [$block getDbUnitsPerMicron]
+    foreach name [dict keys $nets] {
+        set net    [$block findNet $name]
+        set box    [[$net getFirstOutput] getBBox]
+        set loads  [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+        if {![llength $loads]} continue
+        insert_buffer -buffer_cell $cell -net $name -load_pins $loads -buffer_name long_net \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    puts "Nets over a slew or capacitance limit in the extraction, buffered at their driver: [dict size $nets]"
+}
+
 if {$eco_mode eq "func"} {
+    buffer_long_nets $eco_long_net_buffer
+    report_state "after long-net buffers"
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     report_state "after repair_design"
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
