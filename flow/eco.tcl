@@ -506,4 +506,9 @@ write_stage 12_eco
 extract_corners 12_eco
 report_state "extracted, after"
 
-if {$violations || $antennas} { error "ECO routing left $violations router and $antennas antenna violations" }
+# A pin that the antenna rounds could not mend is left to the sign-off
+# antenna check, which then fails, so that every other check still runs.
+# On route-12 and route-13 one delay cell of the leaf balance on a gated
+# root kept its Metal2 ratio over the limit through every round.
+if {$violations} { error "ECO routing left $violations router violations" }
+if {$antennas} { puts "WARNING ECO routing left $antennas antenna violations (reports/antenna_eco.rpt)" }
