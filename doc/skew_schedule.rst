@@ -173,7 +173,10 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
    net is early. With a tolerance of 30 ps the delay cells overshot
    and the mean climbed in every round (insertion 2.931 ns and skew
    outside 0.671 ns on route-11's placement), and 50 ps settled in ten
-   rounds.
+   rounds. The balance is made on estimated wires. On route-13's
+   routed extraction the loop groups read up to 0.34 ns after the
+   mean again (Cockle-DDE Flow Runs, Leaf Balance and Long Nets), so
+   it does not yet meet the schedule.
 
 After the detailed route, the ECO stage reads each SRAM branch's
 arrival from the extraction of the routed design and removes or adds

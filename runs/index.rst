@@ -40,6 +40,9 @@ corner. DRC is the count of the kit's deck, where it was run.
    route-8   a14342a    8      GRT     62,831  --          --         -1.282    --          --         167 / not run
    route-9   ee3cb97    8      GDS     --      --          --         -0.870    -5.98       met        0 / 0
    route-10  ee3cb97    8      GDS     67,775  1.207 mm2   62.4       -0.671    -6.06       +0.049     0 / 0
+   route-11  ee3cb97    8      ECO     --      --          --         -0.627    -23.47      +0.052     0 / not run
+   route-12  ee3cb97    8      ECO     --      --          --         -0.739    -24.10      +0.009     0 / not run
+   route-13  ee3cb97    8      ECO     --      --          --         +0.076    0.0         +0.007     0 / not run
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -64,7 +67,10 @@ that of its first global route, before repair. route-8 (a clean
 checkout of 7236420, Halo Routing Shares) was stopped at global route
 in the same way. route-9 (34d928d) and route-10 (3967f6f, the release
 run) are ``make signoff`` on clean checkouts and are recorded together
-as Release Run; route-10 is release 1.0. route-5's utilization is scaled from its
+as Release Run; route-10 is release 1.0. route-11 to route-13 (Leaf
+Balance and Long Nets) stopped in the ECO stage, and their figures are
+the flow's own extraction in that stage, not the sign-off command's:
+route-11's before the ECO, route-12's and route-13's after it. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed and unit-coloured placement pictures and the worst sign-off
 paths of each mode (``make runs-route runs-place runs-signoff``) are

@@ -88,28 +88,44 @@ the starting utilization and the routability of the payload channel
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- Setup, 35 endpoints, worst -0.671 ns from the remapper's member
-  count to its frame-end register along the payload channel. On
-  route-9 the ECO's setup repair strung 22 buffers in series on that
-  path. The flow removes such chains at placement and global route,
-  not in the ECO; that fix is the next work and has not been run.
-- Electrical rules (19 slew, 45 capacitance pins): nets whose wires
-  run round a macro row, and the descriptor SRAM outputs.
+- Setup, 35 endpoints on route-10, worst -0.671 ns from the remapper's
+  member count to its frame-end register along the payload channel.
+- Electrical rules (19 slew, 45 capacitance pins on route-10): nets
+  whose wires run round a macro row, and the descriptor SRAM outputs.
 - Skew schedule loop groups (up to 0.33 ns off) and the skew outside
-  the schedule (0.695 ns): the tree builder balances the register
-  leaves only coarsely. A member-channel clock branch is diagnosed and
-  not built.
+  the schedule (0.695 ns on route-10).
 - The ECO routes every signal net again from the existing guides
   rather than the changed nets only (DRT-1010 with kept wires).
 - Capture mode is not a signed-off mode.
+
+Work after release 1.0 (Cockle-DDE Flow Runs, Leaf Balance and Long
+Nets) has not yet given a sign-off run. route-11 to route-13 stopped in
+the ECO stage, so their figures are the flow's own extraction there:
+
+- The ECO removes setup repair's buffer chains (e487c25) and gives
+  every net over a slew or capacitance limit in the routed extraction
+  a strong buffer at its driver (abc45df). On route-13 setup read
+  +0.076 ns and the electrical faults 8 slew and 28 capacitance, 19 of
+  them SRAM outputs.
+- The clock-tree stage straightens the tree's upper branches and
+  balances the register leaves (27ca44c). On estimated wires every
+  loop group was within 0.09 ns of the mean, but on route-13's routed
+  extraction they read up to 0.34 ns late, so the balance must move
+  to the routed extraction.
+- route-12 and route-13 stopped on one antenna pin, a leaf-balance
+  delay cell on a gated clock root. 07db09d leaves such a pin to the
+  sign-off antenna check, and route-14 (a clean checkout of 07db09d
+  with stages 01 to 11 from route-12's build) was started with it and
+  is not recorded.
 
 Setup, electrical rules and the skew schedule have each missed in
 three or more recorded runs (route-4, route-6, route-10) and stay in
 `signoff/pending` with their best figures.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed in 18 minutes on 7236420; on 34d928d it failed on the
-floorplan check's chain balance, which 3967f6f fixes.
+HOME) passed in 17 minutes on 3060d4e and in 20 minutes on abc45df;
+on 34d928d it failed on the floorplan check's chain balance, which
+3967f6f fixes.
 
 ## Release 1.0
 
