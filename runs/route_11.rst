@@ -193,8 +193,25 @@ balance, which held every loop group within 0.09 ns on estimated
 wires, did not hold on the routed wires. The late leaves stand where
 the tree's upper buffers are crowded (x 1,520 to 1,920 um, y 750 to
 800 um) and at the west edge of the core, up to 0.33 ns after the
-mean. The tree is therefore to be balanced on the extraction of the
-routed design, as the SRAM branches already are in the ECO.
+mean. Along two of them the arrivals at each stage were read on
+estimated wires and on the extraction::
+
+   stage output                          estimated  extracted
+   clknet_7_65_0 (1634, 359 um)          1.933      2.108
+   leaf-balance cell (1631, 779 um)      2.094      2.408
+   clknet_leaf_292                       2.245      2.657
+
+   clknet_7_42_0 (118, 745 um)           1.925      1.957
+   leaf-balance cell (53, 1119 um)       2.111      2.325
+   clknet_leaf_238                       2.287      2.625
+
+Both leaf-balance cells (sg13g2_buf_2) stand at the end of a wire of
+about 420 um from their parent buffer. On the extraction that wire and
+the small cell behind it take 0.30 to 0.37 ns, against 0.16 to 0.19 ns
+on the estimate, and the balance had counted on the estimate. The tree
+is therefore to be balanced on the extraction of the routed design, as
+the SRAM branches already are in the ECO, and a delay cell should not
+be the load at the end of a long clock wire.
 
 7 Open
 ======
