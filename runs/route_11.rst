@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------
-.. route_11.rst : runs route-11 to route-13, leaf balance and long nets
+.. route_11.rst : runs route-11 to route-14, leaf balance and long nets
 .. ------------------------------------------------------------------
 
 ==============================================
-Leaf Balance and Long Nets (route-11 to 13)
+Leaf Balance and Long Nets (route-11 to 14)
 ==============================================
 
 1 Runs
@@ -224,7 +224,52 @@ be the load at the end of a long clock wire.
   extraction after the ECO, which tuned them on its estimate.
 - SRAM output loads over 0.06 pF, at the descriptor macro above all.
 
-route-14 (``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
-07db09d, stages 01 to 11 from route-12's build) lets the ECO leave an
-antenna pin that it cannot mend to the sign-off antenna check, so that
-every other check runs on route-13's design.
+8 route-14
+==========
+
+route-14 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout
+of 07db09d, with stages 01 to 11 taken from route-12's build (the same
+input hashes). 07db09d leaves an antenna pin that the ECO cannot mend
+to the sign-off antenna check, so its ECO equals route-13's and every
+check ran. The verdict read::
+
+   SIGNOFF FAIL cockle_dde (not signed off): 25 passed; failed: antenna, slack; open: electrical
+   FAIL  antenna  1 nets break an antenna rule: clknet_0_transposer.stage_clk[2] on Metal2
+                  at leaf_balance31904/A (ratio 313.98, at most 200.00)
+   FAIL  slack    nothing fails under the pending row cockle_dde:slack: remove the row
+
+.. table:: Table 6. route-14 beside route-10, sign-off extraction, slow corner unless noted
+
+   ===========================  ==========================  ==========================
+   Item                         route-10 (release 1.0)      route-14
+   ===========================  ==========================  ==========================
+   Setup, func                  -0.671 ns, 35 endpoints     +0.076 ns, met
+   Hold, both modes (fast)      +0.049 ns                   +0.007 ns, met
+   Slew / capacitance pins      19 / 45                     8 / 28
+   Antennas                     pass                        1 net (fail)
+   DRC, LVS, IR drop            pass                        pass (DRC 2,490 s)
+   Power on the workload        67.0 mW                     70.3 mW
+   Cell area                    1.207 mm2                   1.215 mm2
+   SRAMs (check-skew)           within 0.091 ns             banks within 0.002 ns,
+                                                            RAM0 to RAM3 +0.101 to
+                                                            +0.103, descriptors
+                                                            +0.183, next pointers
+                                                            +0.173 ns
+   Capture registers            -0.242 to +0.333 ns         -0.090 to +0.288 ns
+   Link-walk capture            -0.026 to +0.288 ns         -0.096 to +0.288 ns
+   cHEC hunt state              -0.107 to -0.043 ns         -0.028 to +0.069 ns (pass)
+   Remapper round state         -0.119 to +0.008 ns         -0.058 to +0.173 ns
+   Per-flow scheduler state     -0.225 to +0.312 ns         -0.115 to +0.303 ns
+   Insertion delay              2.801 ns                    2.733 ns
+   Skew outside the schedule    0.695 ns (fail)             0.528 ns (pass)
+   Hold-buffer share            0.690% / 1.326%             0.513% / 0.904%
+   Scan shift, four-state       pass                        pass
+   Floorplan check              pass                        pass (18 of 18)
+   ===========================  ==========================  ==========================
+
+Setup and hold are met at sign-off for the first time, and the skew
+outside the schedule is within its limit. The ``slack`` check fails
+only on its stale pending row, which is removed. The antenna net, the
+electrical faults at the payload-bank inputs and the SRAM outputs, the
+loop groups and the SRAM branches stay open, with the causes of
+section 7.

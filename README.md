@@ -86,41 +86,46 @@ Closed since route-6: clock slew, insertion delay, the RTL comparison,
 the starting utilization and the routability of the payload channel
 (routing shares of the halos and gaps, specification section 8.4).
 
-Open (each in `signoff/pending` with its figure and cause):
+Open on release 1.0 (route-10):
 
-- Setup, 35 endpoints on route-10, worst -0.671 ns from the remapper's
-  member count to its frame-end register along the payload channel.
-- Electrical rules (19 slew, 45 capacitance pins on route-10): nets
-  whose wires run round a macro row, and the descriptor SRAM outputs.
+- Setup, 35 endpoints, worst -0.671 ns from the remapper's member
+  count to its frame-end register along the payload channel.
+- Electrical rules (19 slew, 45 capacitance pins): nets whose wires
+  run round a macro row, and the descriptor SRAM outputs.
 - Skew schedule loop groups (up to 0.33 ns off) and the skew outside
-  the schedule (0.695 ns on route-10).
+  the schedule (0.695 ns).
 - The ECO routes every signal net again from the existing guides
   rather than the changed nets only (DRT-1010 with kept wires).
 - Capture mode is not a signed-off mode.
 
 Work after release 1.0 (Cockle-DDE Flow Runs, Leaf Balance and Long
-Nets) has not yet given a sign-off run. route-11 to route-13 stopped in
-the ECO stage, so their figures are the flow's own extraction there:
+Nets) gave route-14: `make signoff` on a clean checkout of 07db09d,
+with stages 01 to 11 taken from route-12's build (the same input
+hashes), not a release run. It returned SIGNOFF FAIL with 25 checks
+passed. Setup (+0.076 ns) and hold (+0.007 ns) are met at sign-off,
+the skew outside the schedule (0.528 ns) and the insertion delay
+(2.733 ns) pass, and DRC, LVS, IR drop (70.3 mW), gate simulation,
+the RTL comparison and every own check but the skew schedule pass.
+Open on route-14, each in `signoff/pending`:
 
-- The ECO removes setup repair's buffer chains (e487c25) and gives
-  every net over a slew or capacitance limit in the routed extraction
-  a strong buffer at its driver (abc45df). On route-13 setup read
-  +0.076 ns and the electrical faults 8 slew and 28 capacitance, 19 of
-  them SRAM outputs.
-- The clock-tree stage straightens the tree's upper branches and
-  balances the register leaves (27ca44c). On estimated wires every
-  loop group was within 0.09 ns of the mean, but on route-13's routed
-  extraction they read up to 0.34 ns late, so the balance must move
-  to the routed extraction.
-- route-12 and route-13 stopped on one antenna pin, a leaf-balance
-  delay cell on a gated clock root. 07db09d leaves such a pin to the
-  sign-off antenna check, and route-14 (a clean checkout of 07db09d
-  with stages 01 to 11 from route-12's build) was started with it and
-  is not recorded.
+- One antenna net, a leaf-balance delay cell on a gated clock root
+  (ratio 314 for 200).
+- Electrical rules, 8 slew and 28 capacitance pins, at payload-bank
+  inputs and SRAM outputs (route-10: 19 and 45).
+- The loop groups (up to +0.303 ns) and five SRAM branches (RAM0 to
+  RAM3 by 1 to 3 ps, descriptors and next pointers by 0.08 ns) of the
+  skew schedule.
 
-Setup, electrical rules and the skew schedule have each missed in
-three or more recorded runs (route-4, route-6, route-10) and stay in
-`signoff/pending` with their best figures.
+The changes that gave it: the ECO removes setup repair's buffer chains
+(e487c25) and gives every net over a slew or capacitance limit in the
+routed extraction a strong buffer at its driver (abc45df); the
+clock-tree stage straightens the tree's upper branches and balances
+the register leaves on estimated wires (27ca44c).
+
+Electrical rules and the skew schedule have each missed in three or
+more recorded runs (route-4, route-6, route-10, route-14) and stay in
+`signoff/pending` with their best figures. Setup, missed on route-4,
+route-6 and route-10, is met on route-14.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
 HOME) passed in 17 minutes on 3060d4e and in 20 minutes on abc45df;
