@@ -223,7 +223,7 @@ estimate_parasitics -placement
 report_arrivals "after gate balance"
 
 # Register leaves to the register mean
-balance_leaves $leaf_rounds $leaf_tolerance $tune_fine_cell
+balance_leaves $leaf_rounds $leaf_tolerance $leaf_balance_cell
 detailed_placement
 estimate_parasitics -placement
 report_arrivals "after leaf balance"

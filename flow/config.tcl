@@ -86,7 +86,11 @@ set floor_core_size   {2864.16 1432.62}
 set floor_die_margin  10.0
 set macro_halo        40.0
 set macro_gap         [expr {2 * $macro_halo}]
-set pointer_gap       80.0
+# The descriptor's read pins face the next-pointer macro. Two halos alone
+# left no row for its capture registers, which stood below the next
+# pointers, and 15 read nets ran round that macro (up to 0.159 pF for
+# the SRAM's 0.064 pF, route-14). About 30 um of rows now lie between.
+set pointer_gap       110.24
 
 # Channel heights from the placed area of the logic that each channel holds
 # (specification section 8.3): member buffers 195 um, payload banks 226 um
@@ -221,8 +225,13 @@ set balance_rounds       4
 
 # Register leaves are delayed to within the tolerance of the register
 # mean, and upper clock buffers that stand farther than these distances
-# (um) from their loads, or off their way, are moved onto it
+# (um) from their loads, or off their way, are moved onto it. A delay
+# cell ends the wire that fed the leaf before it, so its input gate
+# carries that wire's antenna ratio. A sg13g2_buf_2 (0.21 um2 of gate)
+# on a gated root read 314 on Metal2 for 200 (route-14), so the cell is
+# a sg13g2_buf_8 (0.73 um2).
 set leaf_tolerance       0.05
+set leaf_balance_cell    sg13g2_buf_8
 set leaf_rounds          12
 set straighten_reach     250.0
 set straighten_detour    200.0

@@ -85,6 +85,34 @@ foreach buffer $port_buffers {
 }
 puts "Boundary registers beside their port buffers: $boundary_moved"
 
+# Read data go straight into a capture register beside the macro. Global
+# placement put the descriptor's capture registers below the next-pointer
+# macro, 260 um from their pins and round that macro (route-14). A
+# register that is the only load of an SRAM output and stands farther
+# than the halo and one more halo from its pin moves to the first rows
+# outside the halo in front of the pin.
+set capture_reach [expr {round(2 * $macro_halo * [$block getDbUnitsPerMicron])}]
+set capture_moved 0
+foreach macro [sram_instances] {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads [lmap term [[$iterm getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $loads] != 1} continue
+        set register [[lindex $loads 0] getInst]
+        if {![is_register $register] || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+        lassign [$iterm getAvgXY] found px py
+        lassign [$register getLocation] rx ry
+        if {abs($rx - $px) + abs($ry - $py) <= $capture_reach} continue
+        set row [[$register getMaster] getHeight]
+        set offset [expr {round($macro_halo * [$block getDbUnitsPerMicron]) + $row}]
+        set y [expr {$py - [$box yMin] < [$box yMax] - $py ? [$box yMin] - $offset : [$box yMax] + $offset}]
+        $register setLocation $px $y
+        incr capture_moved
+    }
+}
+puts "SRAM capture registers moved in front of their pins: $capture_moved"
+
 # ------------------------------------------------------------------
 # Electrical repair and legalization
 # ------------------------------------------------------------------
