@@ -138,36 +138,121 @@ proc branch_buffer {name master x y input output} {
     return $inst
 }
 
+# Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs west to
+# east, so no clock wire crosses a macro from south to north. On route-14
+# the next-pointer branch rose straight through payload bank 0, its wire
+# went round the bank, and the branch read 0.12 ns late on the extraction
+# against its estimate. The repeaters therefore follow the shortest path of
+# three straight runs (across, up, across or up, across, up) that crosses
+# no macro, with the turns just outside a macro's edge.
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [sram_instances] {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+proc run_crosses {from to boxes} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set low_x [expr {min($x0, $x1)}]
+    set high_x [expr {max($x0, $x1)}]
+    set low_y [expr {min($y0, $y1)}]
+    set high_y [expr {max($y0, $y1)}]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$high_x > $bx0 && $low_x < $bx1 && $high_y > $by0 && $low_y < $by1} { return 1 }
+    }
+    return 0
+}
+
+proc path_length {points} {
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return $length
+}
+
+proc branch_path {start end} {
+    lassign $start sx sy
+    lassign $end ex ey
+    set boxes [macro_boxes]
+    set clearance [expr {round($::macro_halo / 2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set turns_x [list $ex $sx]
+    set turns_y [list $ey $sy]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        lappend turns_x [expr {$bx0 - $clearance}] [expr {$bx1 + $clearance}]
+        lappend turns_y [expr {$by0 - $clearance}] [expr {$by1 + $clearance}]
+    }
+    set candidates {}
+    foreach x $turns_x { lappend candidates [list $start [list $x $sy] [list $x $ey] $end] }
+    foreach y $turns_y { lappend candidates [list $start [list $sx $y] [list $ex $y] $end] }
+
+    set best ""
+    foreach points $candidates {
+        set clear 1
+        foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            if {[run_crosses $from $to $boxes]} { set clear 0; break }
+        }
+        if {!$clear} continue
+        if {$best eq "" || [path_length $points] < [path_length $best] - 1} { set best $points }
+    }
+    if {$best eq ""} { error "no path clear of the macros from $start to $end" }
+    return $best
+}
+
+proc point_along {points travel} {
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set run [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        if {$travel <= $run || $to eq [lindex $points end]} {
+            set share [expr {$run > 0 ? min(1.0, $travel / $run) : 0.0}]
+            return [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+                         [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+        }
+        set travel [expr {$travel - $run}]
+    }
+}
+
+# The driver stands at the mean of its clock pins. Where that falls on a
+# macro or its halo, it moves out of the halo above or below, on the side
+# where the middle pin lies.
+proc branch_end {pins} {
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set middle [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
+    set halo [expr {round($::macro_halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach box [macro_boxes] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x <= $bx0 - $halo || $x >= $bx1 + $halo || $y <= $by0 - $halo || $y >= $by1 + $halo} continue
+        set y [expr {$middle < ($by0 + $by1) / 2.0 ? $by0 - $halo : $by1 + $halo}]
+    }
+    return [list $x $y]
+}
+
 proc build_branch {group pins root_net} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $pins {
-        set box [$iterm getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set end_x [expr {$sum_x / [llength $pins]}]
-    set end_y [expr {$sum_y / [llength $pins]}]
-    set start [$::core_mux getLocation]
-    set start_x [lindex $start 0]
-    set start_y [lindex $start 1]
+    set end   [branch_end $pins]
+    set path  [branch_path [$::core_mux getLocation] $end]
+    puts "Branch $group path (um): [lmap point $path {format {(%.0f, %.0f)} {*}[lmap value $point {expr {$value / $dbu}}]}]"
 
-    # Repeaters along an L from the mux, first across and then up
-    set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    # Repeaters at even steps along the path from the mux
+    set length [path_length $path]
     set count  [expr {max(1, int(ceil($length / ($::branch_step * $dbu))))}]
     set net $root_net
     for {set index 0} {$index < $count} {incr index} {
-        set travel [expr {$length * $index / double($count)}]
-        set across [expr {abs($end_x - $start_x)}]
-        if {$travel <= $across} {
-            set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * $travel}]
-            set y $start_y
-        } else {
-            set x $end_x
-            set y [expr {$start_y + ($end_y > $start_y ? 1 : -1) * ($travel - $across)}]
-        }
+        lassign [point_along $path [expr {$length * $index / double($count)}]] x y
         set next [odb::dbNet_create $block sram_clock_${group}_stage_$index]
         $next setSigType CLOCK
         branch_buffer sram_clock_${group}_$index $::sram_branch_buffer $x $y $net $next
@@ -175,7 +260,7 @@ proc build_branch {group pins root_net} {
     }
     set driver [odb::dbNet_create $block sram_clock_$group]
     $driver setSigType CLOCK
-    branch_buffer sram_clock_${group}_driver $::cts_root_buffer $end_x $end_y $net $driver
+    branch_buffer sram_clock_${group}_driver $::cts_root_buffer {*}$end $net $driver
     foreach iterm $pins { $iterm connect $driver }
 }
 
