@@ -117,6 +117,7 @@ set mux_location [$core_mux getLocation]
 set trunk [insert_buffer -buffer_cell $cts_root_buffer -net [$root_net getName] -buffer_name core_clock_trunk \
     -location [list [expr {[lindex $mux_location 0] / double($dbu)}] [expr {[lindex $mux_location 1] / double($dbu) + 4}]]]
 set root_net [[[$block findInst [get_full_name $trunk]] findITerm X] getNet]
+set tree_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
 # ------------------------------------------------------------------
 # SRAM clock branches
@@ -349,6 +350,29 @@ proc group_mean {group} {
 proc cfg_mean {} { return [mean_of [dict values [slow_arrivals cfg_clk]]] }
 
 set core_mean [mean_of [dict values [slow_arrivals core_clk]]]
+
+# Delay cells only slow a branch down, so the register tree is delayed at
+# its root until the latest SRAM branch can meet the advance. With the
+# leaf balance of sg13g2_buf_8 cells the register mean settled at 2.317 ns,
+# and the member and next-pointer branches came 0.136 and 0.088 ns after
+# their target with no delay cell to remove. The cells stand at the tree's
+# root buffer, so that the trunk buffer still drives the long wire to it.
+set sram_latest [tcl::mathfunc::max {*}[lmap group [dict keys $groups] {group_mean $group}]]
+set tree_target [expr {$sram_latest + $sram_clock_advance}]
+set tree_pins   [lmap iterm $tree_loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+set tree_point  [[[lindex $tree_loads 0] getInst] getLocation]
+set tree_cells  0
+while {$core_mean < $tree_target - $tune_tolerance && $tree_cells < 8} {
+    set buffer [insert_buffer -buffer_cell $leaf_balance_cell -net [$root_net getName] -load_pins $tree_pins \
+        -buffer_name core_clock_tree_delay \
+        -location [list [expr {[lindex $tree_point 0] / double($dbu)}] [expr {[lindex $tree_point 1] / double($dbu) + 4}]]]
+    set tree_pins [list [get_full_name $buffer]/A]
+    estimate_parasitics -placement
+    set core_mean [mean_of [dict values [slow_arrivals core_clk]]]
+    incr tree_cells
+}
+puts [format "Register tree delayed by %d cells: mean %.3f, latest SRAM branch %.3f, target mean %.3f" \
+    $tree_cells $core_mean $sram_latest $tree_target]
 
 # cfg_clk registers at the core_clk mean
 set cfg_net   [[$cfg_mux findITerm X] getNet]
