@@ -141,10 +141,18 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
    balances every branch against a buffer found before it.
 4. Each SRAM group (member buffers, descriptor and next-pointer
    macros, payload banks) gets a branch of its own from that buffer:
-   repeaters every 450 um along the shortest path and a driver at the
-   group's clock pins.
-5. Delay cells are added at the head of each SRAM branch, after
-   steps 6 to 9, until its
+   repeaters every 450 um and a driver at the group's clock pins. The
+   path is the shortest of three straight runs (across, up, across or
+   up, across, up) that crosses no macro, with its turns 20 um outside
+   a macro's edge, because no clock wire can cross a macro from south
+   to north. A driver whose pin mean falls in a halo stands just
+   outside it, on the side of the middle pin. On route-14 the
+   next-pointer branch rose straight through payload bank 0 and read
+   0.12 ns late on the extraction against its estimate.
+5. After steps 6 to 9, the register tree is delayed at its root
+   buffer by ``sg13g2_buf_8`` cells until its mean is 1.2 ns after the
+   latest SRAM branch, because delay cells can only slow a branch down.
+   Delay cells are then added at the head of each SRAM branch until its
    arrival is 1.2 ns before the core_clk register mean, and at the
    head of the cfg_clk tree until its mean equals the core_clk mean,
    each within 30 ps at the slow corner with estimated wires.
@@ -167,7 +175,7 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
 9. Register leaves are balanced to the register mean. The registers
    of one clock net arrive within a few picoseconds of each other, so
    a net whose registers are more than 50 ps early gets one delay
-   cell a round, in front of its leaf buffer where that buffer drives
+   cell (``sg13g2_buf_8``) a round, in front of its leaf buffer where that buffer drives
    nothing else, and in front of the registers otherwise. Each round
    raises the mean, and the rounds (twelve at most) go on until no
    net is early. With a tolerance of 30 ps the delay cells overshot
@@ -175,13 +183,22 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
    outside 0.671 ns on route-11's placement), and 50 ps settled in ten
    rounds. The balance is made on estimated wires. On route-13's
    routed extraction the loop groups read up to 0.34 ns after the
-   mean again (Cockle-DDE Flow Runs, Leaf Balance and Long Nets), so
-   it does not yet meet the schedule.
+   mean again (Cockle-DDE Flow Runs, Leaf Balance and Long Nets). The
+   delay cell ends the wire that fed the leaf before it, so its input
+   gate carries that wire's antenna ratio. A ``sg13g2_buf_2`` (0.21 um2
+   of gate) on a gated root read 314 on Metal2 for a limit of 200 on
+   route-14, and the ``sg13g2_buf_8`` has 0.73 um2.
 
-After the detailed route, the ECO stage reads each SRAM branch's
-arrival from the extraction of the routed design and removes or adds
-delay cells, or upsizes repeaters, until the branch is within the
-tolerance of its scheduled arrival.
+After the detailed route, the ECO stage reads every arrival from the
+extraction of the routed design. Each SRAM branch loses delay cells
+while it is late, and gains fine delay cells while it is early and
+each brings it nearer to its target. Repeaters are not upsized: on
+route-14 two ``sg13g2_buf_16`` loaded the long wires before them and
+made the next-pointer branch 0.06 ns later. Each register net more
+than 50 ps late then loses leaf-balance cells from the chain above it,
+as long as each removal leaves it no more than 50 ps early, with the
+cell delays read from the extraction before any edit, and each net
+more than 50 ps early gets one delay cell.
 
 Setup and hold are repaired on the built trees by
 ``flow/clock_repair.tcl``, with the constraints read again so that the

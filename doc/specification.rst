@@ -647,15 +647,19 @@ its top edge.
    Payload bank 2             MX           1213.92        0                  Channel
    Payload bank 3             MX           2079.36        0                  Channel
    Descriptors                R0           1532.16        1313.84            South
-   Next pointers              R0           1532.16        1096.87            South
+   Next pointers              R0           1532.16        1066.63            South
    =========================  ===========  =============  =================  ===========
 
 The member buffers occupy 1451.57 um by 634.54 um in the north-west
 corner, with their channel from y = 1017.85 to 1212.85 um. The payload
 banks occupy 1650.24 um by 608.68 um in the south-east corner, with
 their channel from y = 191.34 to 417.34 um. The north edge holds RAM0,
-RAM1 and the descriptor macro. The next-pointer macro stands 80 um
-below the descriptor macro. Between the member buffers and the payload
+RAM1 and the descriptor macro. The next-pointer macro stands
+110.24 um below the descriptor macro, so that about 30 um of rows (eight
+rows less the cut at the halos) lie in front of the descriptor's read
+pins for its capture registers. With two halos alone those registers
+stood below the next-pointer macro, and on route-14 fifteen read nets
+ran round it, up to 0.159 pF for the SRAM's 0.064 pF. Between the member buffers and the payload
 banks, where they overlap west to east, 189.4 um remain, 109.4 um of
 rows outside the halos.
 
@@ -685,6 +689,13 @@ macros and the payload banks, the rest of the remapper at the payload
 channel's east end, and the register file and AXI slave in the
 south-west, with the AXI, clock, reset and test pins on the south edge
 west of the payload banks.
+
+Global placement sees wire length only, and it does not see the wire
+that runs round a macro. After it, every capture register that is the
+only load of an SRAM read pin and stands more than two halos from that
+pin is moved to the first rows in front of the pin before
+legalization, and every data port's boundary register to its port
+buffer.
 
 A channel's height is the placed area of the logic that it holds,
 divided by the channel's length and the placement density of 0.60,
@@ -869,8 +880,9 @@ the schedule with delay cells after the tree is built. The cfg_clk tree
 is balanced to the core_clk register mean. After the tree is built,
 upper buffers that stand off the way to their loads are moved onto it,
 and register leaves that arrive early of the mean are given delay cells
-until every leaf is within 50 ps of it on estimated wires (Cockle-DDE
-Skew Schedule, section 5). The fanout limit of 8 binds the clock tree too. Insertion delay is at most 3.0 ns and the planned
+until every leaf is within 50 ps of it on estimated wires. The ECO stage
+sets the SRAM branches and the register leaves again on the extraction
+of the routed design (Cockle-DDE Skew Schedule, section 5). The fanout limit of 8 binds the clock tree too. Insertion delay is at most 3.0 ns and the planned
 mean is 2.2 ns.
 
 Scan is full. Every register is a scan flop, in 8 chains of about 1,250

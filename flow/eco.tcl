@@ -23,6 +23,8 @@ set eco_hold_margin  0.03
 set eco_slew_margin  10
 set eco_cap_margin   10
 set eco_long_net_buffer sg13g2_buf_8
+set eco_sram_input_buffer sg13g2_buf_4
+set eco_electrical_margin 0.10
 
 # ------------------------------------------------------------------
 # Extraction
@@ -218,6 +220,11 @@ set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_l
 set_route_resources
 set_dont_use [get_lib_cells -quiet [lmap cell $dont_use_cells {string cat */ $cell}]]
 
+# Buffers that repair_design adds here are sized on placement estimates.
+# On route-14 four of them were sg13g2_buf_1 on wires that run round a
+# payload bank and read 306 to 390 fF at sign-off for 300 fF.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
 foreach cell [get_lib_cells *] {
     if {[$cell is_buffer]} { dict set buffer_masters [$cell name] 1 }
 }
@@ -234,6 +241,21 @@ if {$eco_mode eq "func"} {
 report_state "extracted, before"
 if {$eco_mode eq "func"} { report_sram_arrivals "extracted, before" }
 
+# The electrical faults are listed here, before any edit, with the slow
+# extraction read 10% higher. On route-14 five drivers that this
+# extraction read under their 300 fF limit came to 301 to 306 fF at
+# sign-off.
+if {$eco_mode eq "func"} {
+    set long_net_report $out_dir/reports/electrical_eco_func.rpt
+    set scale [expr {[dict get $eco_cap_scale slow] * (1 + $eco_electrical_margin)}]
+    exec sed "s/^\\*C_UNIT \[0-9.\]* PF/*C_UNIT $scale PF/" $out_dir/12_eco_before.slow.spef > $out_dir/12_eco_margin.slow.spef
+    read_spef -corner slow $out_dir/12_eco_margin.slow.spef
+    report_check_types -max_slew -max_capacitance -violators -corner slow > $long_net_report
+    read_spef -corner slow $out_dir/12_eco_before.slow.spef
+    file delete $out_dir/12_eco_margin.slow.spef
+    report_state "extracted, before, read again"
+}
+
 remove_fillers
 set before_pins    [net_pins]
 set before_masters [cell_masters]
@@ -244,9 +266,13 @@ global_route -start_incremental
 # ------------------------------------------------------------------
 
 # Each branch runs from the core_clk root through delay cells and
-# repeaters to a driver at its SRAM clock pins. A late branch first loses
-# delay cells, the one next to the root last, and then has its repeaters
-# upsized. An early branch gets a fine delay cell ahead of its driver.
+# repeaters to a driver at its SRAM clock pins. A late branch loses delay
+# cells, the one next to the root last. An early branch gets fine delay
+# cells ahead of its driver while each brings it nearer to its target.
+# Repeaters are not upsized: on route-14 two sg13g2_buf_16 in the
+# next-pointer branch loaded the long wires before them and took the
+# branch from +0.121 to +0.183 ns on the extraction after the ECO, which
+# the estimate had read as +0.026 ns.
 proc branch_chain {net_name} {
     set block [ord::get_db_block]
     set chain {}
@@ -286,13 +312,11 @@ proc tune_sram_branches {} {
     set block  [ord::get_db_block]
     set mean   [mean_of [dict values [slow_arrivals core_clk]]]
     set target [expr {$mean - $::sram_clock_advance}]
-    set bigger [[ord::get_db] findMaster [lindex $::cts_buffers end]]
     dict for {net pins} [sram_clock_groups] {
         set offset [expr {[group_arrival $pins] - $target}]
         set chain  [branch_chain $net]
         set delays [lmap inst $chain {expr {[[$inst getMaster] getName] in [list $::tune_coarse_cell $::tune_fine_cell] ? $inst : [continue]}}]
         set removed 0
-        set upsized 0
         set added   0
 
         # The delay cell next to the root is the last in the chain
@@ -306,14 +330,6 @@ proc tune_sram_branches {} {
         }
         set offset [expr {[group_arrival $pins] - $target}]
 
-        foreach inst [branch_chain $net] {
-            if {$offset <= $::tune_tolerance} break
-            if {[[$inst getMaster] getName] ne $::sram_branch_buffer} continue
-            $inst swapMaster $bigger
-            set offset [expr {[group_arrival $pins] - $target}]
-            incr upsized
-        }
-
         while {$offset < -$::tune_tolerance && $added < 8} {
             set driver [lindex [branch_chain $net] 0]
             set location [$driver getLocation]
@@ -322,17 +338,119 @@ proc tune_sram_branches {} {
             insert_buffer -buffer_cell $::tune_fine_cell -net [$input getName] \
                 -load_pins [list [$driver getName]/A] -buffer_name sram_clock_eco_delay \
                 -location [list [expr {[lindex $location 0] / double($dbu) - 6}] [expr {[lindex $location 1] / double($dbu)}]]
-            set offset [expr {[group_arrival $pins] - $target}]
+            set after [expr {[group_arrival $pins] - $target}]
+            if {abs($after) >= abs($offset)} {
+                bypass_cell [lindex [branch_chain $net] 1]
+                break
+            }
+            set offset $after
             incr added
         }
-        puts [format "Branch %-24s delay cells removed %d, repeaters upsized %d, delay cells added %d, offset %+.3f ns (estimated)" \
-            $net $removed $upsized $added $offset]
+        puts [format "Branch %-24s delay cells removed %d, delay cells added %d, offset %+.3f ns (estimated)" \
+            $net $removed $added $offset]
     }
+}
+
+# ------------------------------------------------------------------
+# Register leaves
+# ------------------------------------------------------------------
+
+# The clock tree stage balances the register leaves on estimated wires,
+# and a delay cell at the end of a long clock wire read twice its estimate
+# on route-13's extraction (0.30 to 0.37 ns against 0.16 to 0.19 ns), so
+# loop groups came up to 0.30 ns late at sign-off. Here each register net
+# is set against the register mean on the extraction. A late net loses
+# leaf-balance cells from the single-load chain above it, as long as each
+# removal leaves it no more than the tolerance early, with the delays read
+# before any edit. An early net gets one delay cell, as in the clock tree
+# stage.
+proc register_nets {} {
+    set arrivals [slow_arrivals core_clk]
+    set by_net [dict create]
+    dict for {name arrival} $arrivals {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} continue
+        dict lappend by_net [[$iterm getNet] getName] [list $name $arrival]
+    }
+    return [list [mean_of [dict values $arrivals]] $by_net]
+}
+
+proc leaf_chain {net} {
+    set chain {}
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![dict exists $::buffer_masters [[$inst getMaster] getName]]} break
+        if {[string match leaf_balance* [$inst getName]]} { lappend chain $inst }
+        set net [[$inst findITerm A] getNet]
+        set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $loads] > 1} break
+    }
+    return $chain
+}
+
+proc tune_leaves {tolerance cell} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [register_nets] mean by_net
+    set late   {}
+    set early  {}
+    set worst_before 0.0
+    dict for {net_name pins} $by_net {
+        set deviation [expr {[mean_of [lmap pin $pins {lindex $pin 1}]] - $mean}]
+        if {abs($deviation) > abs($worst_before)} { set worst_before $deviation }
+        if {$deviation > $tolerance} {
+            set cells [lmap inst [leaf_chain [$block findNet $net_name]] {list $inst [cell_delay $inst]}]
+            lappend late [list $net_name $deviation $cells]
+        } elseif {$deviation < -$tolerance} {
+            lappend early [list $net_name $pins]
+        }
+    }
+
+    set removed 0
+    set still_late 0
+    foreach entry $late {
+        lassign $entry net_name deviation cells
+        foreach pair $cells {
+            lassign $pair inst delay
+            if {$deviation <= $tolerance} break
+            if {$deviation - $delay < -$tolerance} continue
+            bypass_cell $inst
+            set deviation [expr {$deviation - $delay}]
+            incr removed
+        }
+        if {$deviation > $tolerance} { incr still_late }
+    }
+
+    foreach entry $early {
+        lassign $entry net_name pins
+        set net    [$block findNet $net_name]
+        set driver [[$net getFirstOutput] getInst]
+        set loads  [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {[dict exists $::buffer_masters [[$driver getMaster] getName]] && $loads == [llength $pins]} {
+            set point [$driver getLocation]
+            insert_buffer -buffer_cell $cell -net [[[$driver findITerm A] getNet] getName] \
+                -load_pins [list [$driver getName]/A] -buffer_name leaf_balance_eco \
+                -location [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu) + 4}]]
+        } else {
+            set load_pins [lmap pin $pins {lindex $pin 0}]
+            set point [[[sta::sta_to_db_pin [sta::find_pin [lindex $load_pins 0]]] getInst] getLocation]
+            insert_buffer -buffer_cell $cell -net $net_name -load_pins $load_pins -buffer_name leaf_balance_eco \
+                -location [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu) + 4}]]
+        }
+    }
+    puts [format "Register nets on the extraction: mean %.3f ns, worst %+.3f ns, %d late, %d early of %d" \
+        $mean $worst_before [llength $late] [llength $early] [dict size $by_net]]
+    puts [format "Leaf-balance cells removed %d, %d late nets without enough of them, delay cells added %d" \
+        $removed $still_late [llength $early]]
 }
 
 if {$eco_mode eq "func"} {
     tune_sram_branches
     report_sram_arrivals "after branch tuning, estimated"
+    tune_leaves $leaf_tolerance $leaf_balance_cell
 }
 
 # ------------------------------------------------------------------
@@ -354,10 +472,11 @@ est::set_parasitics_src placement
 # buffer beside its driver, which then drives the whole wire. SRAM
 # outputs are left to repair_design: no row lies within a halo of their
 # pins, and on route-11 such a buffer stood 134 um from a descriptor
-# output and raised its load from 0.10 to 0.17 pF.
-proc buffer_long_nets {cell} {
-    set report $::out_dir/reports/electrical_eco_$::eco_mode.rpt
-    report_check_types -max_slew -max_capacitance -violators -corner slow > $report
+# output and raised its load from 0.10 to 0.17 pF. An SRAM input over its
+# 0.6 ns slew limit also gets a buffer of its own in front of the pin:
+# on route-14 a strong buffer at the driver still left 0.75 ns at a
+# payload bank's address pin at the end of a 1.3 mm wire.
+proc buffer_long_nets {cell report} {
     set wanted [dict create]
     set ports {}
     set stream [open $report]
@@ -375,6 +494,7 @@ proc buffer_long_nets {cell} {
 
     set block [ord::get_db_block]
     set nets [dict create]
+    set sram_inputs {}
     foreach port_name [lsort -unique $ports] {
         set bterm [$block findBTerm $port_name]
         if {$bterm eq "NULL"} { error "violating port $port_name not found in the database" }
@@ -389,12 +509,23 @@ proc buffer_long_nets {cell} {
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
             if {[[[[$net getFirstOutput] getInst] getMaster] isBlock]} continue
             dict set nets [$net getName] 1
+            if {[[$inst getMaster] isBlock]} { lappend sram_inputs [$inst findITerm $term_name] }
         }
         dict unset wanted $plain
     }
     if {[dict size $wanted]} { error "violating pins not found in the database: [dict keys $wanted]" }
 
     set dbu [$block getDbUnitsPerMicron]
+    foreach iterm $sram_inputs {
+        set macro [$iterm getInst]
+        set box   [$macro getBBox]
+        lassign [$iterm getAvgXY] found px py
+        set offset [expr {$::macro_halo * $dbu + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+        set y [expr {$py - [$box yMin] < [$box yMax] - $py ? [$box yMin] - $offset : [$box yMax] + $offset}]
+        insert_buffer -buffer_cell $::eco_sram_input_buffer -net [[$iterm getNet] getName] \
+            -load_pins [list [$macro getName]/[[$iterm getMTerm] getName]] -buffer_name sram_input \
+            -location [list [expr {$px / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
     foreach name [dict keys $nets] {
         set net    [$block findNet $name]
         set box    [[$net getFirstOutput] getBBox]
@@ -403,11 +534,12 @@ proc buffer_long_nets {cell} {
         insert_buffer -buffer_cell $cell -net $name -load_pins $loads -buffer_name long_net \
             -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
+    puts "SRAM inputs over the slew limit, buffered in front of the pin: [llength $sram_inputs]"
     puts "Nets over a slew or capacitance limit in the extraction, buffered at their driver: [dict size $nets]"
 }
 
 if {$eco_mode eq "func"} {
-    buffer_long_nets $eco_long_net_buffer
+    buffer_long_nets $eco_long_net_buffer $long_net_report
     report_state "after long-net buffers"
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     report_state "after repair_design"
