@@ -194,11 +194,12 @@ extraction of the routed design. Each SRAM branch loses delay cells
 while it is late, and gains fine delay cells while it is early and
 each brings it nearer to its target. Repeaters are not upsized: on
 route-14 two ``sg13g2_buf_16`` loaded the long wires before them and
-made the next-pointer branch 0.06 ns later. Each register net more
-than 50 ps late then loses leaf-balance cells from the chain above it,
-as long as each removal leaves it no more than 50 ps early, with the
-cell delays read from the extraction before any edit, and each net
-more than 50 ps early gets one delay cell.
+made the next-pointer branch 0.06 ns later. The register leaves are
+not set again in the ECO. A trial on route-14's routed database removed
+199 leaf-balance cells and added 554 on the extraction, and after the
+detailed route the loop groups read up to 0.446 ns late, skew outside
+the schedule 0.691 ns, func hold -0.21 ns and setup -0.87 ns
+(Cockle-DDE Flow Runs, Route-15).
 
 Setup and hold are repaired on the built trees by
 ``flow/clock_repair.tcl``, with the constraints read again so that the

@@ -881,8 +881,8 @@ is balanced to the core_clk register mean. After the tree is built,
 upper buffers that stand off the way to their loads are moved onto it,
 and register leaves that arrive early of the mean are given delay cells
 until every leaf is within 50 ps of it on estimated wires. The ECO stage
-sets the SRAM branches and the register leaves again on the extraction
-of the routed design (Cockle-DDE Skew Schedule, section 5). The fanout limit of 8 binds the clock tree too. Insertion delay is at most 3.0 ns and the planned
+sets the SRAM branches again on the extraction of the routed design
+(Cockle-DDE Skew Schedule, section 5). The fanout limit of 8 binds the clock tree too. Insertion delay is at most 3.0 ns and the planned
 mean is 2.2 ns.
 
 Scan is full. Every register is a scan flop, in 8 chains of about 1,250
