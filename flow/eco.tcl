@@ -24,6 +24,7 @@ set eco_slew_margin  10
 set eco_cap_margin   10
 set eco_long_net_buffer sg13g2_buf_8
 set eco_sram_input_buffer sg13g2_buf_4
+set eco_sram_output_buffer sg13g2_buf_4
 set eco_electrical_margin 0.10
 
 # ------------------------------------------------------------------
@@ -373,12 +374,36 @@ est::set_parasitics_src placement
 # violations that way, up to 0.38 pF on a remapper packer register.
 # Each net that breaks a limit in the extraction first gets a strong
 # buffer beside its driver, which then drives the whole wire. SRAM
-# outputs are left to repair_design: no row lies within a halo of their
-# pins, and on route-11 such a buffer stood 134 um from a descriptor
-# output and raised its load from 0.10 to 0.17 pF. An SRAM input over its
-# 0.6 ns slew limit also gets a buffer of its own in front of the pin:
-# on route-14 a strong buffer at the driver still left 0.75 ns at a
-# payload bank's address pin at the end of a 1.3 mm wire.
+# outputs are not buffered at their driver, since no row lies within a
+# halo of their pins. An SRAM input over its 0.6 ns slew limit also gets
+# a buffer of its own in front of the pin: on route-14 a strong buffer at
+# the driver still left 0.75 ns at a payload bank's address pin at the
+# end of a 1.3 mm wire.
+
+# The first rows outside the halo in front of an SRAM pin, in microns
+proc pin_front {iterm} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set box   [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found px py
+    set offset [expr {$::macro_halo * $dbu + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set y [expr {$py - [$box yMin] < [$box yMax] - $py ? [$box yMin] - $offset : [$box yMax] + $offset}]
+    return [list [expr {$px / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc in_any_halo {point} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set halo [expr {$::macro_halo * $dbu}]
+    lassign $point x y
+    set x [expr {$x * $dbu}]
+    set y [expr {$y * $dbu}]
+    foreach inst [sram_instances] {
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} { return 1 }
+    }
+    return 0
+}
+
 proc buffer_long_nets {cell report} {
     set wanted [dict create]
     set ports {}
@@ -398,6 +423,7 @@ proc buffer_long_nets {cell report} {
     set block [ord::get_db_block]
     set nets [dict create]
     set sram_inputs {}
+    set sram_outputs {}
     foreach port_name [lsort -unique $ports] {
         set bterm [$block findBTerm $port_name]
         if {$bterm eq "NULL"} { error "violating port $port_name not found in the database" }
@@ -410,7 +436,12 @@ proc buffer_long_nets {cell report} {
         foreach term_name [dict keys [dict get $wanted $plain]] {
             set net [[$inst findITerm $term_name] getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
-            if {[[[[$net getFirstOutput] getInst] getMaster] isBlock]} continue
+            if {[[[[$net getFirstOutput] getInst] getMaster] isBlock]} {
+                if {[[$inst getMaster] isBlock] && [[$inst findITerm $term_name] isOutputSignal]} {
+                    lappend sram_outputs [$inst findITerm $term_name]
+                }
+                continue
+            }
             dict set nets [$net getName] 1
             if {[[$inst getMaster] isBlock]} { lappend sram_inputs [$inst findITerm $term_name] }
         }
@@ -421,13 +452,25 @@ proc buffer_long_nets {cell report} {
     set dbu [$block getDbUnitsPerMicron]
     foreach iterm $sram_inputs {
         set macro [$iterm getInst]
-        set box   [$macro getBBox]
-        lassign [$iterm getAvgXY] found px py
-        set offset [expr {$::macro_halo * $dbu + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-        set y [expr {$py - [$box yMin] < [$box yMax] - $py ? [$box yMin] - $offset : [$box yMax] + $offset}]
         insert_buffer -buffer_cell $::eco_sram_input_buffer -net [[$iterm getNet] getName] \
             -load_pins [list [$macro getName]/[[$iterm getMTerm] getName]] -buffer_name sram_input \
-            -location [list [expr {$px / double($dbu)}] [expr {$y / double($dbu)}]]
+            -location [pin_front $iterm]
+    }
+
+    # An SRAM output whose pin faces rows gets a buffer there that drives
+    # the whole net. Where another macro's halo lies in front of the pin,
+    # the buffer would stand farther than the loads (route-11), so none is
+    # added.
+    set fronted 0
+    foreach iterm $sram_outputs {
+        set net   [$iterm getNet]
+        set front [pin_front $iterm]
+        if {[in_any_halo $front]} continue
+        set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}}]
+        if {![llength $loads]} continue
+        insert_buffer -buffer_cell $::eco_sram_output_buffer -net [$net getName] -load_pins $loads \
+            -buffer_name sram_output -location $front
+        incr fronted
     }
     foreach name [dict keys $nets] {
         set net    [$block findNet $name]
@@ -438,6 +481,7 @@ proc buffer_long_nets {cell report} {
             -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
     puts "SRAM inputs over the slew limit, buffered in front of the pin: [llength $sram_inputs]"
+    puts "SRAM outputs over the capacitance limit, buffered in front of the pin: $fronted of [llength $sram_outputs]"
     puts "Nets over a slew or capacitance limit in the extraction, buffered at their driver: [dict size $nets]"
 }
 
