@@ -44,6 +44,7 @@ corner. DRC is the count of the kit's deck, where it was run.
    route-12  ee3cb97    8      ECO     --      --          --         -0.739    -24.10      +0.009     0 / not run
    route-13  ee3cb97    8      ECO     --      --          --         +0.076    0.0         +0.007     0 / not run
    route-14  ee3cb97    8      GDS     --      1.215 mm2   62.6       +0.076    0.0         +0.007     0 / 0
+   route-15  ee3cb97    8      GDS     --      1.200 mm2   62.2       -1.709    -12.5       -0.153     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -73,7 +74,10 @@ Balance and Long Nets) stopped in the ECO stage, and their figures are
 the flow's own extraction in that stage, not the sign-off command's:
 route-11's before the ECO, route-12's and route-13's after it.
 route-14 (a clean checkout of 07db09d with stages 01 to 11 from
-route-12's build) went through every check and is in the same record. route-5's utilization is scaled from its
+route-12's build) went through every check and is in the same record. route-15 (a
+clean checkout of 12b5488 brought to f53ca43 before its clock-tree
+stage and to a0ced67 before its ECO, which changes only the stages
+after each point) is recorded as Descriptor Loads and SRAM Branches. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed and unit-coloured placement pictures and the worst sign-off
 paths of each mode (``make runs-route runs-place runs-signoff``) are
