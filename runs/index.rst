@@ -45,6 +45,7 @@ corner. DRC is the count of the kit's deck, where it was run.
    route-13  ee3cb97    8      ECO     --      --          --         +0.076    0.0         +0.007     0 / not run
    route-14  ee3cb97    8      GDS     --      1.215 mm2   62.6       +0.076    0.0         +0.007     0 / 0
    route-15  ee3cb97    8      GDS     --      1.200 mm2   62.2       -1.709    -12.5       -0.153     0 / 0
+   route-16  ee3cb97    8      GDS     --      1.199 mm2   62.2       -0.622    -0.62       -0.127     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -77,7 +78,8 @@ route-14 (a clean checkout of 07db09d with stages 01 to 11 from
 route-12's build) went through every check and is in the same record. route-15 (a
 clean checkout of 12b5488 brought to f53ca43 before its clock-tree
 stage and to a0ced67 before its ECO, which changes only the stages
-after each point) is recorded as Descriptor Loads and SRAM Branches. route-5's utilization is scaled from its
+after each point) is recorded as Descriptor Loads and SRAM Branches, with route-16 (a
+clean checkout of aac5e97 with stages 01 to 11 from route-15's build). route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed and unit-coloured placement pictures and the worst sign-off
 paths of each mode (``make runs-route runs-place runs-signoff``) are

@@ -196,7 +196,30 @@ the electrical faults are nets routed round the bank row by the ECO.
 5 route-16
 ==========
 
-route-16 had not finished when this record was written.
+route-16 adds, in the ECO, a buffer in the first rows in front of each
+SRAM output over its capacitance limit (28 payload-bank read pins). Its
+stages 01 to 11 are route-15's. The ECO's own extraction after routing
+read 7 slew and 1 capacitance faults, against route-15's 45 and 12. The
+sign-off verdict::
+
+   SIGNOFF FAIL cockle_dde (not signed off): 25 passed; failed: antenna, slack; open: electrical
+   fail setup/func/slow_1p08V_125C: -0.62207 ns, remapper.read_slot[1]$_DFF_PN0_/Q to
+        remapper.eg_data[14]$_DFF_PN0_/D; 1 of 19415 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.12733 ns, 17 of 19413 endpoints miss
+   fail slew/func/slow_1p08V_125C: 6 pins over; worst g_bank[1] A_DIN[16] 0.818 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst remapper.g_gear[2].entry_data[154] Q 301.6 fF
+
+The antenna check fails only on its stale pending row. DRC, LVS, IR
+drop (70.1 mW), gate simulation, the RTL comparison, scan shift,
+four-state, hold share (0.316% and 0.765%) and the floorplan check
+(18 of 18) pass. ``make check-skew`` reads every SRAM within 0.070 ns,
+insertion 2.799 ns and skew outside the schedule 0.536 ns (all pass),
+hunt and round state within, and capture registers -0.075 to
++0.289 ns, link-walk capture -0.015 to +0.289 ns and per-flow state
+-0.096 to +0.296 ns (fail). The clock net that made route-15's
+insertion 3.310 ns was routed through the gap this time, so the
+result of the full reroute differs from run to run with the cells
+that the ECO adds.
 
 6 Open
 ======

@@ -127,8 +127,28 @@ more recorded runs (route-4, route-6, route-10, route-14) and stay in
 `signoff/pending` with their best figures. Setup, missed on route-4,
 route-6 and route-10, is met on route-14.
 
+The latest design is that of aac5e97, run route-16 (`make signoff` on
+a clean checkout of aac5e97 with stages 01 to 11 taken from route-15's
+build, the same input hashes; Cockle-DDE Flow Runs, Descriptor Loads
+and SRAM Branches). It returned SIGNOFF FAIL with 25 checks passed.
+The antenna net is gone (the check fails only on its stale row, which
+is removed), every SRAM is within 0.070 ns of the schedule, insertion
+(2.799 ns) and skew outside the schedule (0.536 ns) pass, the
+descriptor outputs are within their limit, and DRC, LVS, IR drop
+(70.1 mW), gate simulation, the RTL comparison and every own check but
+the skew schedule pass. Open on route-16, each in `signoff/pending`:
+
+- Setup -0.622 ns (1 endpoint) and hold -0.127 ns at the fast corner.
+  The ECO routes every signal net again, and on route-15 this took
+  unchanged nets round the payload bank row (setup -1.709 ns), so
+  route-14's +0.076 ns is the best setup figure.
+- Electrical rules, 6 slew and 1 capacitance pins (route-14: 8 and
+  28).
+- The loop groups of the skew schedule, capture, link walk and
+  per-flow state up to +0.296 ns.
+
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed in 17 minutes on 3060d4e and in 20 minutes on abc45df;
+HOME) passed in 20 minutes on 5b5d509, in 17 minutes on 3060d4e and in 20 minutes on abc45df;
 on 34d928d it failed on the floorplan check's chain balance, which
 3967f6f fixes.
 
