@@ -541,18 +541,22 @@ if {$eco_mode eq "func"} {
 # Detailed routing
 # ------------------------------------------------------------------
 
-# Kept wires stop this router. Those at the off-track pins of SRAMs and
-# ports fail with DRT-1010 (non-orthogonal wire), and with only those nets
-# routed again the first pass read about 585,000 violations. Every signal
-# net is therefore routed again from its guides, which outside the changed
-# nets are the ones that the routed database was built from.
-set rerouted 0
+# Only the nets whose pins changed or moved lost their wires (in either
+# session); every other net keeps the wire of the routed database. On
+# route-16 the earlier practice, every signal net routed again from its
+# guides, took unchanged nets elsewhere: a leaf clock net from 0.299 to
+# 0.462 pF, which made a scan hold path -0.127 ns, and 58 unchanged nets
+# up by more than 0.02 pF. The kept wires no longer stop this router
+# (DRT-1010, non-orthogonal wire, on route-1 to route-3): a trial on
+# route-16's routed database with 66 wires removed converged to no
+# violation in five passes and 518 s.
+set kept 0
+set open_nets 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    destroy_wire $net
-    incr rerouted
+    if {[$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} { incr open_nets } else { incr kept }
 }
-puts "Kept wires removed from $rerouted further nets"
+puts "Nets to route: $open_nets; nets keeping their wires: $kept"
 
 set start [clock seconds]
 detailed_route -output_drc $out_dir/reports/route_drc_eco.rpt -droute_end_iter $route_iterations -verbose 1
