@@ -10,9 +10,13 @@ if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 # Each mode is repaired in a session of its own, since both SDCs set
 # port delays against reference pins, which one session cannot hold twice.
 # The func session edits and routes globally, and the shift session
-# edits, routes globally and then routes in detail.
+# edits, routes globally and then routes in detail. The extraction before
+# them runs in a session of its own: the extractor rewrites the wires that
+# it reads, drops the router's patch metal and leaves paths that the
+# detailed router then rejects as kept wires (DRT-1010, non-orthogonal
+# wire, at an off-track payload-bank pin on the first trial of route-17).
 set eco_mode $::env(ECO_MODE)
-if {$eco_mode ni {func shift}} { error "ECO_MODE must be func or shift, not $eco_mode" }
+if {$eco_mode ni {extract func shift}} { error "ECO_MODE must be extract, func or shift, not $eco_mode" }
 
 # Changed nets are timed on placement estimates until the final
 # extraction. On route-6 the func session ended at +0.054 ns and the
@@ -208,6 +212,11 @@ proc destroy_changed_wires {before} {
 # Session
 # ------------------------------------------------------------------
 
+if {$eco_mode eq "extract"} {
+    open_checkpoint 11_detail_route
+    extract_corners 12_eco_before
+    exit
+}
 if {$eco_mode eq "func"} {
     open_checkpoint 11_detail_route
 } else {
@@ -230,15 +239,11 @@ foreach cell [get_lib_cells *] {
     if {[$cell is_buffer]} { dict set buffer_masters [$cell name] 1 }
 }
 
-# The func session extracts the routed design. The shift session reads
-# the same extraction, so that nets changed by the func session are timed
-# on their old wires until the final extraction.
+# Both sessions read the extraction of the routed design, so that nets
+# changed by the func session are timed on their old wires until the
+# final extraction.
 set start [clock seconds]
-if {$eco_mode eq "func"} {
-    extract_corners 12_eco_before
-} else {
-    read_corners_spef 12_eco_before
-}
+read_corners_spef 12_eco_before
 report_state "extracted, before"
 if {$eco_mode eq "func"} { report_sram_arrivals "extracted, before" }
 
@@ -546,10 +551,11 @@ if {$eco_mode eq "func"} {
 # route-16 the earlier practice, every signal net routed again from its
 # guides, took unchanged nets elsewhere: a leaf clock net from 0.299 to
 # 0.462 pF, which made a scan hold path -0.127 ns, and 58 unchanged nets
-# up by more than 0.02 pF. The kept wires no longer stop this router
-# (DRT-1010, non-orthogonal wire, on route-1 to route-3): a trial on
-# route-16's routed database with 66 wires removed converged to no
-# violation in five passes and 518 s.
+# up by more than 0.02 pF. Kept wires stop this router (DRT-1010,
+# non-orthogonal wire) only where the extractor has rewritten them, which
+# is why the extraction has a session of its own. A trial on route-16's
+# routed database, never extracted in that session, with 66 wires removed
+# converged to no violation in five passes and 518 s.
 set kept 0
 set open_nets 0
 foreach net [$block getNets] {
