@@ -242,6 +242,132 @@ proc straighten_branches {reach_limit detour_limit} {
 }
 
 # ------------------------------------------------------------------
+# Branches across macros
+# ------------------------------------------------------------------
+
+# The tree builder groups buffers on both sides of a macro under one
+# subtree. On route-16's tree four buffers stood in the payload channel
+# below payload bank 0 and drove leaf buffers above it, while their
+# driver's driver stood above it too, so that those clock wires ran twice
+# round the 785 um bank. The placement estimate sees no detour: the leaf
+# balance left those 11 leaves on the register mean, and on the
+# extraction their registers came 0.27 to 0.32 ns after it (capture and
+# per-flow state registers of the skew schedule).
+# The buffer loads of a clock buffer that lie across a macro from it are
+# handed, deepest drivers first, to the nearest buffer up its line, a few
+# levels at most and never past a clock gate, that stands on their side:
+# a single load directly, more through a new buffer at their centre. A
+# buffer left with no load is removed. The loads come out one or more
+# levels shallower, and the leaf balance that follows delays them to the
+# register mean. A trial that also let buffers of other lines take the
+# loads handed some of them to buffers 1.4 to 2.1 mm away.
+
+# The buffer that drives a clock buffer, NULL at a gate, a mux or a port
+proc tree_driver {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return NULL }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return NULL }
+    return $inst
+}
+
+proc uncross_branches {levels fanout_limit} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set macros {}
+    set keepouts {}
+    set halo [expr {round($::macro_halo * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+
+    set drivers {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        lappend drivers [list $inst [clock_buffer_depth $inst]]
+    }
+    set removed_insts [dict create]
+
+    set handed 0
+    set inserted 0
+    set removed 0
+    foreach entry [lsort -integer -decreasing -index 1 $drivers] {
+        set inst [lindex $entry 0]
+        if {[dict exists $removed_insts $inst]} continue
+        set net  [[$inst findITerm X] getNet]
+        lassign [inst_point $inst] x y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+            lassign [inst_point $load] lx ly
+            if {[macro_between $macros $x $y $lx $ly] ne ""} { lappend far $iterm }
+        }
+        if {![llength $far]} continue
+        set points [lmap iterm $far {inst_point [$iterm getInst]}]
+        set centre [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+                         [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+        if {[llength $far] > 1 && [inside_keepout $keepouts $centre]} continue
+
+        # The nearest buffer up the line that stands on the loads' side
+        set best NULL
+        set up $inst
+        for {set level 1} {$level <= $levels} {incr level} {
+            set up [tree_driver $up]
+            if {$up eq "NULL"} break
+            lassign [inst_point $up] ax ay
+            if {[llength [lmap point [list $centre {*}$points] {expr {[macro_between $macros $ax $ay {*}$point] eq "" ? [continue] : 1}}]]} continue
+            set best $up
+            break
+        }
+        if {$best eq "NULL"} {
+            puts [format "Clock loads across a macro from %-40s %2d, no buffer up the line on their side" [$inst getName] [llength $far]]
+            continue
+        }
+        set loads [llength [lmap iterm [[[$best findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {$loads + 1 > $fanout_limit} {
+            puts [format "Clock loads across a macro from %-40s %2d, %s drives %d already" [$inst getName] [llength $far] [$best getName] $loads]
+            continue
+        }
+        set target [[$best findITerm X] getNet]
+
+        set names [lmap iterm $far {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        if {[llength $far] == 1} {
+            set iterm [lindex $far 0]
+            $iterm disconnect
+            $iterm connect $target
+        } else {
+            set buffer [insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] -load_pins $names \
+                -buffer_name clock_uncross -location [list [expr {[lindex $centre 0] / $dbu}] [expr {[lindex $centre 1] / $dbu}]]]
+            set input [[$block findInst [get_full_name $buffer]] findITerm A]
+            $input disconnect
+            $input connect $target
+            incr inserted
+        }
+        incr handed [llength $far]
+        puts [format "Clock loads across a macro from %-40s %2d to %-40s %d levels up, %4.0f um" [$inst getName] [llength $far] \
+            [$best getName] $level [expr {[manhattan [inst_point $best] $centre] / $dbu}]]
+
+        set left [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {!$left} {
+            dict set removed_insts $inst 1
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    return [list $handed $inserted $removed]
+}
+
+# ------------------------------------------------------------------
 # Leaf balance
 # ------------------------------------------------------------------
 

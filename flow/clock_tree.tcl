@@ -109,6 +109,10 @@ lassign [split_across_macros $sram_branch_buffer] split moved
 puts "Clock nets split across macros: $split"
 puts "Clock buffers moved across macros to their sinks: $moved"
 puts "Clock buffers moved onto their branch: [straighten_branches $straighten_reach $straighten_detour]"
+# A clock load across a macro from its driver goes to a buffer at most
+# three levels up (clock_balance.tcl, branches across macros)
+lassign [uncross_branches 3 $cts_cluster_size] handed inserted removed
+puts "Clock loads handed across macros: $handed, through $inserted new buffers; buffers left without a load and removed: $removed"
 
 # The mux drives the long wire up to the tree's root through a buffer beside
 # it, which took 0.45 ns off every arrival. Inserted before the tree, the
