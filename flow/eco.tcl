@@ -30,6 +30,12 @@ set eco_long_net_buffer sg13g2_buf_8
 set eco_sram_input_buffer sg13g2_buf_4
 set eco_sram_output_buffer sg13g2_buf_4
 set eco_electrical_margin 0.10
+# A register leaf more than this late of the register mean on the
+# extraction is moved onto the input net of a leaf that is within the
+# settled figure of it, at most the reach away (ns, ns, um)
+set eco_leaf_late    0.08
+set eco_leaf_settled 0.04
+set eco_leaf_reach   250.0
 
 # ------------------------------------------------------------------
 # Extraction
@@ -360,6 +366,111 @@ proc tune_sram_branches {} {
 if {$eco_mode eq "func"} {
     tune_sram_branches
     report_sram_arrivals "after branch tuning, estimated"
+}
+
+# ------------------------------------------------------------------
+# Late register leaves
+# ------------------------------------------------------------------
+
+# The register tree is balanced on estimated wires, which see no detour
+# round a macro. Where a line of the tree stands on one side of a macro
+# and its leaves on the other, with no buffer up the line on their side
+# (skew schedule, section 5, step 7), the leaves arrive late on the
+# extraction: on route-18's routed extraction two leaves in the member
+# channel west of RAM2, fed from below it, read up to 0.216 ns after the
+# register mean, against 0.1 ns for the capture group. Such a leaf buffer
+# is moved onto the input net of a leaf buffer of the same tree close by,
+# on the same side of every macro, whose registers arrive on the mean
+# and whose input net drives fewer than eight loads. The leaf then sees
+# about that leaf's input arrival, and its registers come near the mean.
+proc clock_tree_top {inst} {
+    for {set level 0} {$level < 40} {incr level} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} { return [$inst getName] }
+        set driver [[[$input getNet] getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set inst $driver
+    }
+    return [$inst getName]
+}
+
+proc across_macro {a b} {
+    lassign $a x0 y0
+    lassign $b x1 y1
+    foreach inst [sram_instances] {
+        set box [$inst getBBox]
+        if {min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax] &&
+            max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax]} { return 1 }
+        if {min($x0, $x1) < [$box xMin] && max($x0, $x1) > [$box xMax] &&
+            max($y0, $y1) > [$box yMin] && min($y0, $y1) < [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
+proc move_late_leaves {late settled reach fanout_limit} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set arrivals [slow_arrivals core_clk]
+    set mean [mean_of [dict values $arrivals]]
+    set by_net [dict create]
+    dict for {name arrival} $arrivals {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} continue
+        dict lappend by_net [[$iterm getNet] getName] $arrival
+    }
+    # Leaf nets: a buffer drives them and only registers load them
+    set leaves [dict create]
+    dict for {net_name values} $by_net {
+        set net [$block findNet $net_name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]
+        if {[llength $loads] != [llength $values]} continue
+        lassign [$inst getLocation] x y
+        dict set leaves $inst [list [expr {[mean_of $values] - $mean}] [list $x $y] [clock_tree_top $inst]]
+    }
+    set moved 0
+    dict for {inst entry} $leaves {
+        lassign $entry deviation point top
+        if {$deviation <= $late} continue
+        set best NULL
+        set best_key {}
+        dict for {other other_entry} $leaves {
+            lassign $other_entry other_deviation other_point other_top
+            if {$other eq $inst || $other_top ne $top || abs($other_deviation) > $settled} continue
+            set distance [expr {(abs([lindex $point 0] - [lindex $other_point 0]) + abs([lindex $point 1] - [lindex $other_point 1])) / double($dbu)}]
+            if {$distance > $reach || [across_macro $point $other_point]} continue
+            set target [[$other findITerm A] getNet]
+            set loads [llength [lmap iterm [$target getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+            if {$loads + 1 > $fanout_limit} continue
+            set key [expr {abs($other_deviation) + $distance / 1000.0}]
+            if {$best eq "NULL" || $key < $best_key} { set best $other; set best_key $key; set best_deviation $other_deviation; set best_distance $distance }
+        }
+        if {$best eq "NULL"} {
+            puts [format "Late leaf %-44s %+.3f ns, no leaf on the mean within %.0f um" [$inst getName] $deviation $reach]
+            continue
+        }
+        set input [$inst findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect [[$best findITerm A] getNet]
+        puts [format "Late leaf %-44s %+.3f ns onto the input of %-40s (%+.3f ns, %.0f um)" [$inst getName] $deviation \
+            [$best getName] $best_deviation $best_distance]
+        incr moved
+        if {![llength [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]} {
+            set driver [[$old getFirstOutput] getInst]
+            puts "  [$driver getName] is left without a load and removed"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old
+        }
+    }
+    return $moved
+}
+
+if {$eco_mode eq "func"} {
+    puts "Late register leaves moved: [move_late_leaves $eco_leaf_late $eco_leaf_settled $eco_leaf_reach 8]"
 }
 
 # ------------------------------------------------------------------
