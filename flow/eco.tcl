@@ -214,6 +214,35 @@ proc destroy_changed_wires {before} {
     puts "Nets to route again: $changed"
 }
 
+# The incremental global route rips up unchanged nets where the changed
+# ones meet congestion, and destroys their wires: 40 buffers in the
+# payload channel of route-17's routed database took the wires of 253
+# further nets, and route-17's ECO routed 1,698 nets where 490 had
+# changed, 35 clock nets among them. Every kept wire is therefore held
+# apart from its net during that route and given back after it, so that
+# only the changed nets are routed again in detail.
+proc end_incremental_keeping_wires {args} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $wire detach
+        lappend held $net $wire
+    }
+    global_route -end_incremental {*}$args
+    set given 0
+    foreach {net wire} $held {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy $wire
+            continue
+        }
+        $wire attach $net
+        incr given
+    }
+    puts "Wires held through the incremental global route: [expr {[llength $held] / 2}], given back: $given"
+}
+
 # ------------------------------------------------------------------
 # Session
 # ------------------------------------------------------------------
@@ -375,7 +404,7 @@ if {$eco_mode eq "func"} {
 # The register tree is balanced on estimated wires, which see no detour
 # round a macro. Where a line of the tree stands on one side of a macro
 # and its leaves on the other, with no buffer up the line on their side
-# (skew schedule, section 5, step 7), the leaves arrive late on the
+# (Cockle-DDE Skew Schedule, section 5, step 7), the leaves arrive late on the
 # extraction: on route-18's routed extraction two leaves in the member
 # channel west of RAM2, fed from below it, read up to 0.216 ns after the
 # register mean, against 0.1 ns for the capture group. Such a leaf buffer
@@ -619,7 +648,7 @@ if {$eco_mode eq "func"} {
     # it back to -0.504 ns, so none follows.
     legalize_changed $before_masters
     destroy_changed_wires $before_pins
-    global_route -end_incremental
+    end_incremental_keeping_wires
     set before_pins    [net_pins]
     set before_masters [cell_masters]
 
@@ -644,7 +673,7 @@ report_state "after hold repair"
 
 legalize_changed $before_masters
 destroy_changed_wires $before_pins
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco_$eco_mode.rpt
+end_incremental_keeping_wires -congestion_report_file $out_dir/reports/congestion_eco_$eco_mode.rpt
 report_state "after global route"
 puts [format "Edit and global route: %d s" [expr {[clock seconds] - $start}]]
 
