@@ -498,7 +498,12 @@ proc move_late_leaves {late settled reach fanout_limit} {
     return $moved
 }
 
-if {$eco_mode eq "func"} {
+# Not called. In the first ECO of route-19, which moved 13 leaves this
+# way, the incremental global route after the edits ran 30 minutes and
+# stopped with GRT-0232 (congestion too high), where route-18's ECO on
+# the same routed database, without the moves, passed that route in
+# seconds. The cause is not found yet.
+if {$eco_mode eq "func" && [info exists ::env(ECO_MOVE_LATE_LEAVES)]} {
     puts "Late register leaves moved: [move_late_leaves $eco_leaf_late $eco_leaf_settled $eco_leaf_reach 8]"
 }
 
