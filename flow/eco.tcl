@@ -218,29 +218,34 @@ proc destroy_changed_wires {before} {
 # ones meet congestion, and destroys their wires: 40 buffers in the
 # payload channel of route-17's routed database took the wires of 253
 # further nets, and route-17's ECO routed 1,698 nets where 490 had
-# changed, 35 clock nets among them. Every kept wire is therefore held
-# apart from its net during that route and given back after it, so that
-# only the changed nets are routed again in detail.
+# changed, 35 clock nets among them. A copy of every kept wire is
+# therefore made before that route and given to each net that lost its
+# wire in it, so that only the changed nets are routed again in detail.
+# Holding the wires apart from their nets instead took 1 s in a trial
+# with 40 buffers, but in route-19's ECO the route then ran past six
+# minutes on 464 changed nets, where route-18's had taken seconds.
 proc end_incremental_keeping_wires {args} {
-    set held {}
-    foreach net [[ord::get_db_block] getNets] {
+    set block [ord::get_db_block]
+    set copies {}
+    foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        $wire detach
-        lappend held $net $wire
+        set copy [odb::dbWire_create $block]
+        $copy append $wire
+        lappend copies $net $copy
     }
     global_route -end_incremental {*}$args
     set given 0
-    foreach {net wire} $held {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy $wire
-            continue
+    foreach {net copy} $copies {
+        if {[$net getWire] eq "NULL"} {
+            $copy attach $net
+            incr given
+        } else {
+            odb::dbWire_destroy $copy
         }
-        $wire attach $net
-        incr given
     }
-    puts "Wires held through the incremental global route: [expr {[llength $held] / 2}], given back: $given"
+    puts "Wires copied before the incremental global route: [expr {[llength $copies] / 2}], given back after it: $given"
 }
 
 # ------------------------------------------------------------------
