@@ -222,8 +222,9 @@ proc destroy_changed_wires {before} {
 # therefore made before that route and given to each net that lost its
 # wire in it, so that only the changed nets are routed again in detail.
 # Holding the wires apart from their nets instead took 1 s in a trial
-# with 40 buffers, but in route-19's ECO the route then ran past six
-# minutes on 464 changed nets, where route-18's had taken seconds.
+# with 40 buffers, but in both first ECOs of route-19 the route then ran
+# on (30 minutes and GRT-0232 in the first), where the same edits with
+# the wires left on their nets passed in seconds.
 proc end_incremental_keeping_wires {args} {
     set block [ord::get_db_block]
     set copies {}
@@ -503,12 +504,7 @@ proc move_late_leaves {late settled reach fanout_limit} {
     return $moved
 }
 
-# Not called. In the first ECO of route-19, which moved 13 leaves this
-# way, the incremental global route after the edits ran 30 minutes and
-# stopped with GRT-0232 (congestion too high), where route-18's ECO on
-# the same routed database, without the moves, passed that route in
-# seconds. The cause is not found yet.
-if {$eco_mode eq "func" && [info exists ::env(ECO_MOVE_LATE_LEAVES)]} {
+if {$eco_mode eq "func"} {
     puts "Late register leaves moved: [move_late_leaves $eco_leaf_late $eco_leaf_settled $eco_leaf_reach 8]"
 }
 
