@@ -169,6 +169,19 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
    stacks a subtree's upper buffers near its centre, and on route-11's
    tree the scheduler's north-east leaves hung on wires of 600 to
    670 um and arrived 0.2 to 0.3 ns after the register mean.
+   Where the midpoint falls in a macro's halo the buffer stays, and
+   its loads may then lie across the macro. Those buffer loads are
+   handed, deepest drivers first, to the nearest buffer up the line
+   (three levels at most, never past a clock gate) that stands on
+   their side, a single load directly and several through a new
+   buffer at their centre; a buffer left without a load is removed.
+   On route-16's tree four level-7 buffers stood in the payload
+   channel with their leaves above payload bank 0 and their
+   grandparent above it too, so the wires ran twice round the bank,
+   and those registers read 0.27 to 0.32 ns after the mean on the
+   extraction while the estimate had them on it. Where no buffer up
+   the line stands on the loads' side (the member channel west of
+   RAM2 on that tree) the loads stay where they are.
 8. Gated branches that arrive early are given buffers in front of
    their clock gates, in up to four rounds, until each is within
    80 ps of the register mean. Late branches are left as they are.
@@ -190,16 +203,26 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
    route-14, and the ``sg13g2_buf_8`` has 0.73 um2.
 
 After the detailed route, the ECO stage reads every arrival from the
-extraction of the routed design. Each SRAM branch loses delay cells
+extraction of the routed design, made in a session of its own because
+the extractor rewrites the wires that it reads. Only the nets whose
+pins changed or moved are routed again; every other wire, clock wires
+included, stays as routed. Each SRAM branch loses delay cells
 while it is late, and gains fine delay cells while it is early and
 each brings it nearer to its target. Repeaters are not upsized: on
 route-14 two ``sg13g2_buf_16`` loaded the long wires before them and
-made the next-pointer branch 0.06 ns later. The register leaves are
-not set again in the ECO. A trial on route-14's routed database removed
+made the next-pointer branch 0.06 ns later. The leaf-balance cells
+are not set again in the ECO. A trial on route-14's routed database removed
 199 leaf-balance cells and added 554 on the extraction, and after the
 detailed route the loop groups read up to 0.446 ns late, skew outside
 the schedule 0.691 ns, func hold -0.21 ns and setup -0.87 ns
-(Cockle-DDE Flow Runs, Route-15).
+(Cockle-DDE Flow Runs, Route-15). Only a register leaf more than
+0.08 ns after the register mean on the extraction is changed: its
+buffer is moved onto the input net of a leaf of the same tree within
+250 um, on the same side of every macro, whose registers are within
+0.04 ns of the mean and whose input net drives fewer than eight loads.
+On route-18's routed database this moved 13 leaves, the two capture
+leaves west of RAM2 (+0.214 and +0.211 ns, fed from below RAM2 with no
+buffer up their line above it) among them.
 
 Setup and hold are repaired on the built trees by
 ``flow/clock_repair.tcl``, with the constraints read again so that the

@@ -879,9 +879,11 @@ after the clock mux, built apart from the register tree and tuned to
 the schedule with delay cells after the tree is built. The cfg_clk tree
 is balanced to the core_clk register mean. After the tree is built,
 upper buffers that stand off the way to their loads are moved onto it,
-and register leaves that arrive early of the mean are given delay cells
+buffer loads that lie across a macro from their driver are handed to a
+buffer up the line on their side, and register leaves that arrive early of the mean are given delay cells
 until every leaf is within 50 ps of it on estimated wires. The ECO stage
-sets the SRAM branches again on the extraction of the routed design
+sets the SRAM branches again on the extraction of the routed design and
+routes only the nets that it changed
 (Cockle-DDE Skew Schedule, section 5). The fanout limit of 8 binds the clock tree too. Insertion delay is at most 3.0 ns and the planned
 mean is 2.2 ns.
 
