@@ -46,6 +46,9 @@ corner. DRC is the count of the kit's deck, where it was run.
    route-14  ee3cb97    8      GDS     --      1.215 mm2   62.6       +0.076    0.0         +0.007     0 / 0
    route-15  ee3cb97    8      GDS     --      1.200 mm2   62.2       -1.709    -12.5       -0.153     0 / 0
    route-16  ee3cb97    8      GDS     --      1.199 mm2   62.2       -0.622    -0.62       -0.127     0 / 0
+   route-17  ee3cb97    8      ECO     --      --          --         -2.173    --          -0.688     0 / not run
+   route-18  ee3cb97    8      routed  --      --          --         -0.354    -1.14       +0.031     0 / not run
+   route-19  ee3cb97    8      GDS     --      1.197 mm2   62.2       +0.177    0.0         +0.039     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -79,9 +82,16 @@ route-12's build) went through every check and is in the same record. route-15 (
 clean checkout of 12b5488 brought to f53ca43 before its clock-tree
 stage and to a0ced67 before its ECO, which changes only the stages
 after each point) is recorded as Descriptor Loads and SRAM Branches, with route-16 (a
-clean checkout of aac5e97 with stages 01 to 11 from route-15's build). route-5's utilization is scaled from its
+clean checkout of aac5e97 with stages 01 to 11 from route-15's build). route-17 to route-19
+are recorded as Kept Wires and Crossed Branches: route-17's figures
+are the flow's own extraction after its ECO (no sign-off was run on
+it), route-18's those of its routed extraction before its ECO, which
+was stopped, and route-19 (a clean checkout of 025f96a with stages
+01 to 07 from route-16's build and 08 to 11 from route-18's) went
+through every check. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
-The routed and unit-coloured placement pictures and the worst sign-off
-paths of each mode (``make runs-route runs-place runs-signoff``) are
-those of route-10, and ``runs/signoff.csv`` holds the figures that
-``signoff run --record`` wrote for route-10.
+The routed picture and the worst sign-off paths of each mode (``make
+runs-route runs-signoff``) are those of route-19, and
+``runs/signoff.csv`` holds the figures that ``signoff run --record``
+wrote for route-19; the unit-coloured placement pictures (``make
+runs-place``) are those of route-10.

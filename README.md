@@ -9,7 +9,7 @@ answer to the mapper's slot requests. Configuration and counters are on
 AXI4-Lite. The block is one flat level, `cockle_dde`, with ten SRAM
 macros, implemented with the project's own Yosys and OpenROAD Tcl.
 
-![Routed layout, run route-10](runs/route.png)
+![Routed layout, run route-19](runs/route.png)
 
 The design is **not signed off**. Release 1.0 (tag `v1.0`) is made
 from the best routed database, run route-10: `make signoff` on a clean
@@ -27,7 +27,8 @@ slew passes), which this release removes.
 
 Figures come from route-10 (`make signoff` on a clean checkout of
 3967f6f, Cockle-DDE Flow Runs, Release Run) with the sign-off
-extraction and 5% OCV, and route-6 (f66c9f7) is given beside them.
+extraction and 5% OCV, and route-6 (f66c9f7) is given beside them. The latest run, route-19 (025f96a), meets setup and hold and is
+described under Status.
 
 | Target | Specification | route-10 (3967f6f) | route-6 (f66c9f7) |
 |---|---|---|---|
@@ -127,28 +128,39 @@ more recorded runs (route-4, route-6, route-10, route-14) and stay in
 `signoff/pending` with their best figures. Setup, missed on route-4,
 route-6 and route-10, is met on route-14.
 
-The latest design is that of aac5e97, run route-16 (`make signoff` on
-a clean checkout of aac5e97 with stages 01 to 11 taken from route-15's
-build, the same input hashes; Cockle-DDE Flow Runs, Descriptor Loads
-and SRAM Branches). It returned SIGNOFF FAIL with 25 checks passed.
-The antenna net is gone (the check fails only on its stale row, which
-is removed), every SRAM is within 0.070 ns of the schedule, insertion
-(2.799 ns) and skew outside the schedule (0.536 ns) pass, the
-descriptor outputs are within their limit, and DRC, LVS, IR drop
-(70.1 mW), gate simulation, the RTL comparison and every own check but
-the skew schedule pass. Open on route-16, each in `signoff/pending`:
+The latest design is that of 025f96a, run route-19 (`make signoff` on
+a clean checkout of 025f96a with stages 01 to 07 taken from route-16's
+build and 08 to 11 from route-18's, the same input hashes; Cockle-DDE
+Flow Runs, Kept Wires and Crossed Branches). It returned SIGNOFF FAIL
+with 26 checks passed: `slack` failed only on its stale pending row
+(setup +0.177 ns and hold +0.039 ns are met in both modes at every
+corner; the row is removed), and electrical rules are open. DRC, LVS,
+antennas, IR drop (VDD 0.26%, 70.0 mW), gate simulation, the RTL
+comparison, scan shift, four-state, hold share (0.315% and 0.619%),
+the floorplan check, insertion (2.679 ns) and skew outside the
+schedule (0.379 ns) pass. The changes that gave it: the ECO routes
+only the nets that it changed, with the routed design extracted in a
+session of its own and every kept wire given back where the
+incremental global route took it; the clock-tree stage hands clock
+loads across a macro to a buffer up their line on their side; the ECO
+moves late register leaves onto on-mean leaves nearby. Open on
+route-19, each in `signoff/pending`:
 
-- Setup -0.622 ns (1 endpoint) and hold -0.127 ns at the fast corner.
-  The ECO routes every signal net again, and on route-15 this took
-  unchanged nets round the payload bank row (setup -1.709 ns), so
-  route-14's +0.076 ns is the best setup figure.
-- Electrical rules, 6 slew and 1 capacitance pins (route-14: 8 and
-  28).
-- The loop groups of the skew schedule, capture, link walk and
-  per-flow state up to +0.296 ns.
+- Electrical rules: 2 slew pins at the slow corner and 2 at the fast
+  corner, payload-bank data and BIST inputs (route-16: 6 slew and 1
+  capacitance pins).
+- Skew schedule: two capture leaves west of RAM2 (+0.220 ns on the
+  capture group), one round-state register (+0.116 ns) and the
+  descriptor SRAM branch (+0.102 ns); every other group and SRAM is
+  within 0.1 ns.
+- Capture mode is not a signed-off mode.
+
+Electrical rules and the skew schedule have each missed in three or
+more recorded runs and stay in `signoff/pending` with their best
+figures (route-19's). Setup and hold are met on route-14 and route-19.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed in 20 minutes on 5b5d509, in 17 minutes on 3060d4e and in 20 minutes on abc45df;
+HOME) passed in 21 minutes on c0b0dbf, in 20 minutes on 5b5d509, in 17 minutes on 3060d4e and in 20 minutes on abc45df;
 on 34d928d it failed on the floorplan check's chain balance, which
 3967f6f fixes.
 
