@@ -201,8 +201,13 @@ electrical is the one sign-off item left open.
 The skew figures are ``make check-skew`` on the final database with the
 views' extraction. Open after route-19, each in ``signoff/pending``:
 
-* Electrical: the four payload-bank input pins above. The ECO's
-  buffers in front of SRAM inputs did not reach them.
+* Electrical: the four payload-bank input pins above. Read on
+  route-19's final database: ``A_DIN[50]`` and ``A_DIN[61]`` of bank 0
+  hang on nets of five and seven loads driven by the ECO's own long-net
+  buffers (``long_net31762`` and ``long_net31767``, sg13g2_buf_8), which
+  stand at their drivers 485 and 460 um west of the pins; bank 2's
+  ``A_BIST_DIN[2]`` is held low by one tie cell 1,300 um away, shared
+  with another bank. Neither kind gets a buffer in front of its pin.
 * Skew schedule: the two capture leaves west of RAM2 (+0.198 ns on
   their registers; their line stands below RAM2 and every leaf near
   them is late too, so neither the clock stage nor the ECO's leaf move
