@@ -29,6 +29,8 @@ set eco_cap_margin   10
 set eco_long_net_buffer sg13g2_buf_8
 set eco_sram_input_buffer sg13g2_buf_4
 set eco_sram_output_buffer sg13g2_buf_4
+set eco_sram_input_reach  100.0
+set tie_masters [list [lindex $tie_low 0] [lindex $tie_high 0]]
 set eco_electrical_margin 0.10
 # A register leaf more than this late of the register mean on the
 # extraction is moved onto the input net of a leaf that is within the
@@ -172,15 +174,17 @@ proc destroy_wire {net} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-# Cells that the edits left as they were are locked while the new and
-# resized ones are legalized, so that only those move
+# Cells that the edits left as they were are locked while the new,
+# resized and moved ones are legalized, so that only those move
+set eco_moved_cells [dict create]
 proc legalize_changed {masters} {
     set locked {}
     set free {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] ||
+            [dict exists $::eco_moved_cells $name]} {
             lappend free [list $inst {*}[$inst getLocation]]
             continue
         }
@@ -300,6 +304,17 @@ if {$eco_mode eq "func"} {
     report_check_types -max_slew -max_capacitance -violators -corner slow > $long_net_report
     read_spef -corner slow $out_dir/12_eco_before.slow.spef
     file delete $out_dir/12_eco_margin.slow.spef
+
+    # The fast corner's slew limit at the SRAM pins is 0.38 ns against
+    # 0.60 ns at the slow corner, and a weak driver such as a tie cell can
+    # break it there alone: route-19 signed off bank 2's A_BIST_DIN[2] at
+    # 0.424 ns fast and under the limit slow.
+    set scale [expr {[dict get $eco_cap_scale fast] * (1 + $eco_electrical_margin)}]
+    exec sed "s/^\\*C_UNIT \[0-9.\]* PF/*C_UNIT $scale PF/" $out_dir/12_eco_before.fast.spef > $out_dir/12_eco_margin.fast.spef
+    read_spef -corner fast $out_dir/12_eco_margin.fast.spef
+    report_check_types -max_slew -max_capacitance -violators -corner fast >> $long_net_report
+    read_spef -corner fast $out_dir/12_eco_before.fast.spef
+    file delete $out_dir/12_eco_margin.fast.spef
     report_state "extracted, before, read again"
 }
 
@@ -575,6 +590,7 @@ proc buffer_long_nets {cell report} {
     set nets [dict create]
     set sram_inputs {}
     set sram_outputs {}
+    set tied {}
     foreach port_name [lsort -unique $ports] {
         set bterm [$block findBTerm $port_name]
         if {$bterm eq "NULL"} { error "violating port $port_name not found in the database" }
@@ -587,6 +603,10 @@ proc buffer_long_nets {cell report} {
         foreach term_name [dict keys [dict get $wanted $plain]] {
             set net [[$inst findITerm $term_name] getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+            if {[[[[$net getFirstOutput] getInst] getMaster] getName] in $::tie_masters} {
+                lappend tied [$inst findITerm $term_name]
+                continue
+            }
             if {[[[[$net getFirstOutput] getInst] getMaster] isBlock]} {
                 if {[[$inst getMaster] isBlock] && [[$inst findITerm $term_name] isOutputSignal]} {
                     lappend sram_outputs [$inst findITerm $term_name]
@@ -601,6 +621,38 @@ proc buffer_long_nets {cell report} {
     if {[dict size $wanted]} { error "violating pins not found in the database: [dict keys $wanted]" }
 
     set dbu [$block getDbUnitsPerMicron]
+
+    # A tie cell that breaks a limit stands far from its pin, since
+    # placement spreads the cells of a full channel: on route-19 bank 2's
+    # A_BIST_DIN[2] was held by a tie cell 1,300 um away. It is moved in
+    # front of an SRAM pin, or onto a cell's own place, and legalized there.
+    foreach iterm $tied {
+        set tie [[[$iterm getNet] getFirstOutput] getInst]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [pin_front $iterm] x y
+            set x [expr {round($x * $dbu)}]
+            set y [expr {round($y * $dbu)}]
+        } else {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        $tie setLocation $x $y
+        dict set ::eco_moved_cells [$tie getName] 1
+    }
+
+    # Every other SRAM input on a net that gets a strong buffer at its
+    # driver gets a buffer of its own in front of the pin too, since the
+    # strong buffer drives the whole wire: on route-19 bank 0's A_DIN[50]
+    # hung 565 um along a 1.4 mm net to bank 1 and read 0.721 ns.
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        lassign [[$net getFirstOutput] getAvgXY] found dx dy
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock] || $iterm in $sram_inputs} continue
+            lassign [$iterm getAvgXY] found px py
+            if {(abs($px - $dx) + abs($py - $dy)) / double($dbu) <= $::eco_sram_input_reach} continue
+            lappend sram_inputs $iterm
+        }
+    }
     foreach iterm $sram_inputs {
         set macro [$iterm getInst]
         insert_buffer -buffer_cell $::eco_sram_input_buffer -net [[$iterm getNet] getName] \
@@ -631,7 +683,8 @@ proc buffer_long_nets {cell report} {
         insert_buffer -buffer_cell $cell -net $name -load_pins $loads -buffer_name long_net \
             -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
-    puts "SRAM inputs over the slew limit, buffered in front of the pin: [llength $sram_inputs]"
+    puts "Tie cells moved to the pin that they hold: [llength $tied]"
+    puts "SRAM inputs over the slew limit or on a buffered long net, buffered in front of the pin: [llength $sram_inputs]"
     puts "SRAM outputs over the capacitance limit, buffered in front of the pin: $fronted of [llength $sram_outputs]"
     puts "Nets over a slew or capacitance limit in the extraction, buffered at their driver: [dict size $nets]"
 }
