@@ -343,8 +343,10 @@ built by ``make gds views`` from the final routed database, into
                    uses the SRAM figures characterized at -55 C
    Netlist         Verilog of the final netlist, with scan chains and hold cells, without
                    fill cells
-   SPEF            Extracted parasitics from the platform's single RC extraction model,
-                   which serves both corners
+   SPEF            Extracted parasitics from the kit's single RC extraction model with the
+                   kit's via resistances: the nominal file and one for each signed-off
+                   corner, with capacitance 1.12 times nominal at the slow corner and
+                   0.88 times at the fast corner, as the sign-off extraction has them
    SDC             One file per mode: func (core_clk, cfg_clk) and shift (scan_clk)
    ==============  ==========================================================================
 

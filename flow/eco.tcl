@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join $flow_dir clock_arrivals.tcl]
 source [file join $flow_dir buffer_chains.tcl]
+source [file join $flow_dir extraction.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
 # Each mode is repaired in a session of its own, since both SDCs set
@@ -43,56 +44,14 @@ set eco_leaf_reach   250.0
 # Extraction
 # ------------------------------------------------------------------
 
-# The kit's rules give nominal capacitance. The slow corner reads it 12%
-# higher and the fast corner 12% lower, as the sign-off extraction does.
-set eco_cap_scale {slow 1.12 fast 0.88}
-
-# Cut resistances as the technology LEF gives them. The extraction reads
-# the database, which holds whatever estimate values were last set there
-# (setRC.tcl left 2 ohm a via for the kit's 20).
-proc kit_cut_resistances {} {
-    set found [dict create]
-    set layer ""
-    set type  ""
-    set file [open $::tech_lef]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} { set type ""; continue }
-        if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} { set layer ""; continue }
-        regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
-        if {$layer ne "" && $type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-            dict set found $layer $ohms
-        }
-    }
-    close $file
-    if {![dict size $found]} { error "no cut resistance in $::tech_lef" }
-    return $found
-}
-
 proc extract_corners {name} {
-    set tech [ord::get_db_tech]
-    set kept [dict create]
-    dict for {layer ohms} [kit_cut_resistances] {
-        set cut [$tech findLayer $layer]
-        if {$cut eq "NULL"} continue
-        dict set kept $layer [$cut getResistance]
-        $cut setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
-    dict for {layer ohms} $kept { [$tech findLayer $layer] setResistance $ohms }
-    write_spef $::out_dir/$name.spef
-
-    set unit [exec grep -m1 {^\*C_UNIT} $::out_dir/$name.spef]
-    if {$unit ne "*C_UNIT 1 PF"} { error "unexpected capacitance unit in $name.spef: $unit" }
-    foreach {corner scale} $::eco_cap_scale {
-        exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::out_dir/$name.spef > $::out_dir/$name.$corner.spef
-    }
+    extract_kit_corners $::out_dir/$name
     file delete $::out_dir/$name.spef
     read_corners_spef $name
 }
 
 proc read_corners_spef {name} {
-    foreach {corner scale} $::eco_cap_scale { read_spef -corner $corner $::out_dir/$name.$corner.spef }
+    foreach {corner scale} $::extraction_cap_scale { read_spef -corner $corner $::out_dir/$name.$corner.spef }
 }
 
 # ------------------------------------------------------------------
@@ -298,7 +257,7 @@ if {$eco_mode eq "func"} { report_sram_arrivals "extracted, before" }
 # sign-off.
 if {$eco_mode eq "func"} {
     set long_net_report $out_dir/reports/electrical_eco_func.rpt
-    set scale [expr {[dict get $eco_cap_scale slow] * (1 + $eco_electrical_margin)}]
+    set scale [expr {[dict get $extraction_cap_scale slow] * (1 + $eco_electrical_margin)}]
     exec sed "s/^\\*C_UNIT \[0-9.\]* PF/*C_UNIT $scale PF/" $out_dir/12_eco_before.slow.spef > $out_dir/12_eco_margin.slow.spef
     read_spef -corner slow $out_dir/12_eco_margin.slow.spef
     report_check_types -max_slew -max_capacitance -violators -corner slow > $long_net_report
@@ -309,7 +268,7 @@ if {$eco_mode eq "func"} {
     # 0.60 ns at the slow corner, and a weak driver such as a tie cell can
     # break it there alone: route-19 signed off bank 2's A_BIST_DIN[2] at
     # 0.424 ns fast and under the limit slow.
-    set scale [expr {[dict get $eco_cap_scale fast] * (1 + $eco_electrical_margin)}]
+    set scale [expr {[dict get $extraction_cap_scale fast] * (1 + $eco_electrical_margin)}]
     exec sed "s/^\\*C_UNIT \[0-9.\]* PF/*C_UNIT $scale PF/" $out_dir/12_eco_before.fast.spef > $out_dir/12_eco_margin.fast.spef
     read_spef -corner fast $out_dir/12_eco_margin.fast.spef
     report_check_types -max_slew -max_capacitance -violators -corner fast >> $long_net_report
@@ -392,6 +351,26 @@ proc tune_sram_branches {} {
         }
         set offset [expr {[group_arrival $pins] - $target}]
 
+        # Where every delay cell left would overshoot, one coarse cell is
+        # swapped for a fine one if that brings the branch nearer. On
+        # route-19 the pointer branch stayed 0.091 ns late this way, and
+        # the descriptor macro signed off at +0.102 ns.
+        set swapped 0
+        if {$offset > $::tune_tolerance} {
+            foreach inst [branch_chain $net] {
+                if {[[$inst getMaster] getName] ne $::tune_coarse_cell} continue
+                set name [$inst getName]
+                replace_cell [get_cells $name] $::tune_fine_cell
+                set after [expr {[group_arrival $pins] - $target}]
+                if {abs($after) < abs($offset)} {
+                    set offset $after
+                    incr swapped
+                    break
+                }
+                replace_cell [get_cells $name] $::tune_coarse_cell
+            }
+        }
+
         while {$offset < -$::tune_tolerance && $added < 8} {
             set driver [lindex [branch_chain $net] 0]
             set location [$driver getLocation]
@@ -408,15 +387,11 @@ proc tune_sram_branches {} {
             set offset $after
             incr added
         }
-        puts [format "Branch %-24s delay cells removed %d, delay cells added %d, offset %+.3f ns (estimated)" \
-            $net $removed $added $offset]
+        puts [format "Branch %-24s delay cells removed %d, swapped %d, added %d, offset %+.3f ns (estimated)" \
+            $net $removed $swapped $added $offset]
     }
 }
 
-if {$eco_mode eq "func"} {
-    tune_sram_branches
-    report_sram_arrivals "after branch tuning, estimated"
-}
 
 # ------------------------------------------------------------------
 # Late register leaves
@@ -519,8 +494,12 @@ proc move_late_leaves {late settled reach fanout_limit} {
     return $moved
 }
 
+# The branches are tuned after the leaf moves, since those move the
+# register mean that sets their target
 if {$eco_mode eq "func"} {
     puts "Late register leaves moved: [move_late_leaves $eco_leaf_late $eco_leaf_settled $eco_leaf_reach 8]"
+    tune_sram_branches
+    report_sram_arrivals "after branch tuning, estimated"
 }
 
 # ------------------------------------------------------------------

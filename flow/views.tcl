@@ -22,7 +22,7 @@ proc open_views_db {corners} {
     foreach corner $corners {
         set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
         foreach lib [corner_libs $corner] { read_liberty {*}$scope $lib }
-        if {$::env(VIEWS_PARASITICS) eq "spef"} { read_spef {*}$scope $::stem.spef }
+        if {$::env(VIEWS_PARASITICS) eq "spef"} { read_spef {*}$scope $::stem.$corner.spef }
     }
     if {$::env(VIEWS_PARASITICS) eq "placement"} {
         source $::platform_dir/setRC.tcl
@@ -109,13 +109,13 @@ if {$view eq "netlist"} {
 # Parasitics
 # ------------------------------------------------------------------
 
-# The platform's rules hold a single process model, so one extraction
-# serves both corners
+# The kit's rules hold a single process model. The nominal extraction is
+# the typical view, and each signed-off corner gets a copy with the
+# sign-off's capacitance scale.
 if {$view eq "spef"} {
+    source [file join $flow_dir extraction.tcl]
     read_db $::env(VIEWS_ODB)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $stem.spef
+    extract_kit_corners $stem
 }
 
 # ------------------------------------------------------------------

@@ -84,7 +84,7 @@ final: eco
 ECO_RUN := THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl
 
 eco: detail_route
-	$(call stage,12_eco,flow/eco.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,ECO_MODE=extract $(ECO_RUN) && ECO_MODE=func $(ECO_RUN) && ECO_MODE=shift $(ECO_RUN))
+	$(call stage,12_eco,flow/eco.tcl flow/buffer_chains.tcl flow/extraction.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,ECO_MODE=extract $(ECO_RUN) && ECO_MODE=func $(ECO_RUN) && ECO_MODE=shift $(ECO_RUN))
 
 # The sign-off feed points follow the grid, so they are renewed from the
 # list that pdn.tcl writes whenever the core size changes

@@ -20,7 +20,7 @@ signoff:
 	tail -3 $(BUILD)/signoff.log; \
 	for check in scan-shift four-state check-skew hold-share check-floorplan-final; do \
 		echo "== $$check"; \
-		$(MAKE) --no-print-directory $$check CLOCK_SPEF=$(BUILD)/views/cockle_dde.spef > $(BUILD)/$$check.log 2>&1 || { status=1; failed="$$failed $$check"; }; \
+		$(MAKE) --no-print-directory $$check CLOCK_SPEF=$(BUILD)/views/cockle_dde.slow.spef > $(BUILD)/$$check.log 2>&1 || { status=1; failed="$$failed $$check"; }; \
 		tail -5 $(BUILD)/$$check.log; \
 	done; \
 	echo "own checks and sign-off failed:$${failed:- none}"; \

@@ -12,7 +12,7 @@ export VIEWS_ODB VIEWS_DIR VIEWS_PARASITICS
 VIEWS_TOP     := cockle_dde
 VIEWS_CORNERS := slow fast
 VIEWS_MODES   := func shift
-VIEWS_COMMON  := $(VIEWS_ODB) flow/views.tcl flow/config.tcl
+VIEWS_COMMON  := $(VIEWS_ODB) flow/views.tcl flow/extraction.tcl flow/config.tcl
 
 # A step reruns only when the content of its inputs changes, and fails
 # when any of its outputs is missing or empty afterwards.

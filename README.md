@@ -208,7 +208,7 @@ database and are not committed. route-10 built every one of them:
 | LEF | `make views-lef` | `build/views/cockle_dde.lef` |
 | Liberty, slow and fast corners, each in a session of its own | `make views-lib` | `build/views/cockle_dde.slow.lib`, `cockle_dde.fast.lib` |
 | Final netlist | `make views-netlist` | `build/views/cockle_dde.v` |
-| SPEF | `make views-spef` | `build/views/cockle_dde.spef` |
+| SPEF, nominal and with the sign-off's slow and fast capacitance scale | `make views-spef` | `build/views/cockle_dde.spef`, `cockle_dde.slow.spef`, `cockle_dde.fast.spef` |
 | SDC of func and shift | `make views-sdc` | `build/views/cockle_dde.func.sdc`, `cockle_dde.shift.sdc` |
 
 `build/` holds every result and is not committed. Each flow stage is
