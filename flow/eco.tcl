@@ -16,8 +16,11 @@ if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 # it reads, drops the router's patch metal and leaves paths that the
 # detailed router then rejects as kept wires (DRT-1010, non-orthogonal
 # wire, at an off-track payload-bank pin on the first trial of route-17).
+# For the same reason a last session, on the database that the shift
+# session wrote, mends the slew and capacitance faults that its
+# extraction still shows (section Last faults).
 set eco_mode $::env(ECO_MODE)
-if {$eco_mode ni {extract func shift}} { error "ECO_MODE must be extract, func or shift, not $eco_mode" }
+if {$eco_mode ni {extract func shift last}} { error "ECO_MODE must be extract, func, shift or last, not $eco_mode" }
 
 # Changed nets are timed on placement estimates until the final
 # extraction. On route-6 the func session ended at +0.054 ns and the
@@ -33,6 +36,7 @@ set eco_sram_output_buffer sg13g2_buf_4
 set eco_sram_input_reach  100.0
 set tie_masters [list [lindex $tie_low 0] [lindex $tie_high 0]]
 set eco_electrical_margin 0.10
+set eco_last_margin       0.03
 # A register leaf more than this late of the register mean on the
 # extraction is moved onto the input net of a leaf that is within the
 # settled figure of it, at most the reach away (ns, ns, um)
@@ -223,12 +227,14 @@ if {$eco_mode eq "extract"} {
 }
 if {$eco_mode eq "func"} {
     open_checkpoint 11_detail_route
-} else {
+} elseif {$eco_mode eq "shift"} {
     open_checkpoint 12_eco_func
+} else {
+    open_checkpoint 12_eco
 }
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints $eco_mode
+read_constraints [expr {$eco_mode eq "last" ? "func" : $eco_mode}]
 
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
 set_route_resources
@@ -247,34 +253,55 @@ foreach cell [get_lib_cells *] {
 # changed by the func session are timed on their old wires until the
 # final extraction.
 set start [clock seconds]
-read_corners_spef 12_eco_before
+read_corners_spef [expr {$eco_mode eq "last" ? "12_eco" : "12_eco_before"}]
 report_state "extracted, before"
 if {$eco_mode eq "func"} { report_sram_arrivals "extracted, before" }
 
-# The electrical faults are listed here, before any edit, with the slow
-# extraction read 10% higher. On route-14 five drivers that this
+# The electrical faults are listed at both corners from the extraction
+# read with its capacitance raised by the margin. The fast corner's slew
+# limit at the SRAM pins is 0.38 ns against 0.60 ns at the slow corner,
+# and a weak driver such as a tie cell can break it there alone: route-19
+# signed off bank 2's A_BIST_DIN[2] at 0.424 ns fast and under the limit
+# slow.
+proc list_electrical_faults {name report margin} {
+    set out_dir $::out_dir
+    set first 1
+    foreach {corner scale} $::extraction_cap_scale {
+        set scale [expr {$scale * (1 + $margin)}]
+        exec sed "s/^\\*C_UNIT \[0-9.\]* PF/*C_UNIT $scale PF/" $out_dir/$name.$corner.spef > $out_dir/${name}_margin.$corner.spef
+        read_spef -corner $corner $out_dir/${name}_margin.$corner.spef
+        if {$first} {
+            report_check_types -max_slew -max_capacitance -violators -corner $corner > $report
+        } else {
+            report_check_types -max_slew -max_capacitance -violators -corner $corner >> $report
+        }
+        set first 0
+        read_spef -corner $corner $out_dir/$name.$corner.spef
+        file delete $out_dir/${name}_margin.$corner.spef
+    }
+    return [regexp -all -line {VIOLATED} [exec cat $report]]
+}
+
+# Before any edit the margin is 10%. On route-14 five drivers that this
 # extraction read under their 300 fF limit came to 301 to 306 fF at
 # sign-off.
 if {$eco_mode eq "func"} {
     set long_net_report $out_dir/reports/electrical_eco_func.rpt
-    set scale [expr {[dict get $extraction_cap_scale slow] * (1 + $eco_electrical_margin)}]
-    exec sed "s/^\\*C_UNIT \[0-9.\]* PF/*C_UNIT $scale PF/" $out_dir/12_eco_before.slow.spef > $out_dir/12_eco_margin.slow.spef
-    read_spef -corner slow $out_dir/12_eco_margin.slow.spef
-    report_check_types -max_slew -max_capacitance -violators -corner slow > $long_net_report
-    read_spef -corner slow $out_dir/12_eco_before.slow.spef
-    file delete $out_dir/12_eco_margin.slow.spef
-
-    # The fast corner's slew limit at the SRAM pins is 0.38 ns against
-    # 0.60 ns at the slow corner, and a weak driver such as a tie cell can
-    # break it there alone: route-19 signed off bank 2's A_BIST_DIN[2] at
-    # 0.424 ns fast and under the limit slow.
-    set scale [expr {[dict get $extraction_cap_scale fast] * (1 + $eco_electrical_margin)}]
-    exec sed "s/^\\*C_UNIT \[0-9.\]* PF/*C_UNIT $scale PF/" $out_dir/12_eco_before.fast.spef > $out_dir/12_eco_margin.fast.spef
-    read_spef -corner fast $out_dir/12_eco_margin.fast.spef
-    report_check_types -max_slew -max_capacitance -violators -corner fast >> $long_net_report
-    read_spef -corner fast $out_dir/12_eco_before.fast.spef
-    file delete $out_dir/12_eco_margin.fast.spef
+    list_electrical_faults 12_eco_before $long_net_report $eco_electrical_margin
     report_state "extracted, before, read again"
+}
+
+# After the route the ECO's own wires have changed the coupling of nets
+# that it kept: on route-21 bank 0's A_DOUT[18], whose pins the ECO left
+# as they were, came to 68.6 fF for 64 fF at sign-off, where the
+# extraction before the ECO had not listed it with the 10% margin. The
+# extraction after the route is the sign-off's, so a small margin is
+# enough.
+if {$eco_mode eq "last"} {
+    set long_net_report $out_dir/reports/electrical_eco_last.rpt
+    set faults [list_electrical_faults 12_eco $long_net_report $eco_last_margin]
+    puts "Slew and capacitance faults in the extraction after the route, read $eco_last_margin high: $faults"
+    if {!$faults} { exit }
 }
 
 remove_fillers
@@ -706,8 +733,13 @@ if {$eco_mode eq "func"} {
     puts "Nets left by the removed chains: [llength $merged]"
     report_state "after buffer chains"
 }
-repair_timing -hold -hold_margin $eco_hold_margin
-report_state "after hold repair"
+if {$eco_mode eq "last"} {
+    buffer_long_nets $eco_long_net_buffer $long_net_report
+    report_state "after long-net buffers"
+} else {
+    repair_timing -hold -hold_margin $eco_hold_margin
+    report_state "after hold repair"
+}
 
 legalize_changed $before_masters
 destroy_changed_wires $before_pins

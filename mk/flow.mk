@@ -80,11 +80,12 @@ final: eco
 	$(call stage,final,flow/final.tcl $(FLOW_COMMON) $(FLOW_OUT)/12_eco.stamp,$(OPENROAD) flow/final.tcl)
 
 # The ECO extracts the routed design in a session of its own, then repairs
-# one session a mode, func first; the final database is taken from the last
+# one session a mode, func first, and mends in a last session any slew or
+# capacitance fault that the extraction after the route still shows
 ECO_RUN := THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl
 
 eco: detail_route
-	$(call stage,12_eco,flow/eco.tcl flow/buffer_chains.tcl flow/extraction.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,ECO_MODE=extract $(ECO_RUN) && ECO_MODE=func $(ECO_RUN) && ECO_MODE=shift $(ECO_RUN))
+	$(call stage,12_eco,flow/eco.tcl flow/buffer_chains.tcl flow/extraction.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,ECO_MODE=extract $(ECO_RUN) && ECO_MODE=func $(ECO_RUN) && ECO_MODE=shift $(ECO_RUN) && ECO_MODE=last $(ECO_RUN))
 
 # The sign-off feed points follow the grid, so they are renewed from the
 # list that pdn.tcl writes whenever the core size changes
