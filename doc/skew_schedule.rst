@@ -108,7 +108,9 @@ to 0.30 ns with the SRAM view characterized at -55 C.
 =============
 
 ``scripts/check_skew.tcl`` checks the schedule on the signed-off
-database. It reads the extracted parasitics and reports the
+database. It reads the slow-corner SPEF of the hand-off views, which
+is extracted as the sign-off extracts the slow corner (the kit's via
+resistances and 1.12 times the nominal capacitance), and reports the
 propagated clock arrival of every clock pin at the slow corner in
 func mode, for the rising edge, without OCV derates. The mean is taken
 over the clock pins of every core_clk flip-flop, with SRAMs, clock
@@ -206,9 +208,12 @@ After the detailed route, the ECO stage reads every arrival from the
 extraction of the routed design, made in a session of its own because
 the extractor rewrites the wires that it reads. Only the nets whose
 pins changed or moved are routed again; every other wire, clock wires
-included, stays as routed. Each SRAM branch loses delay cells
+included, stays as routed. After the leaf moves described below,
+which shift the register mean, each SRAM branch loses delay cells
 while it is late, and gains fine delay cells while it is early and
-each brings it nearer to its target. Repeaters are not upsized: on
+each brings it nearer to its target. A late branch whose every delay
+cell would overshoot has one coarse cell swapped for a fine one where
+that brings it nearer. Repeaters are not upsized: on
 route-14 two ``sg13g2_buf_16`` loaded the long wires before them and
 made the next-pointer branch 0.06 ns later. The leaf-balance cells
 are not set again in the ECO. A trial on route-14's routed database removed
@@ -233,7 +238,8 @@ port budgets follow the tree.
 
 The arrivals achieved in the release run, route-10 (``make signoff``
 on a clean checkout of 3967f6f), are given in Table 4, as ``make
-check-skew`` read them at the slow corner from the views' extraction.
+check-skew`` read them at the slow corner from the views' nominal
+extraction of that time.
 The deviation is from the intended arrival of Tables 1 and 2.
 
 .. table:: Table 4. Arrivals of route-10, slow corner
@@ -261,3 +267,35 @@ either side of the mean, which misses the tolerance of 0.1 ns.
 At the fast corner route-10 meets hold in both modes (worst +0.049 ns),
 with hold buffers taking 0.690% of the standard-cell area in func and
 1.326% in shift (``make hold-share``), against the limit of 8%.
+
+The latest run, route-22 (``make signoff`` on a clean checkout of
+ef9a5d5, Cockle-DDE Flow Runs, Electrical Closure and Channel Clock
+Lines), passes the sign-off command. Its arrivals are given in Table 5,
+read from the slow-corner SPEF of its views.
+
+.. table:: Table 5. Arrivals of route-22, slow corner
+
+   ============================  ======  ===================  ======
+   Entry                         Pins    Deviation (ns)       Result
+   ============================  ======  ===================  ======
+   Member buffers RAM0 to RAM3   2 each  +0.062 to +0.064     pass
+   Payload banks 0 to 3          1 each  +0.007 to +0.012     pass
+   Descriptors                   1       +0.096               pass
+   Next pointers                 2       +0.084               pass
+   SRAM capture registers        431     -0.070 to +0.238     fail
+   Link-walk capture             16      -0.023 to +0.047     pass
+   cHEC hunt state               19      -0.057 to -0.030     pass
+   Remapper round state          18      -0.035 to +0.076     pass
+   Per-flow scheduler state      920     -0.097 to +0.051     pass
+   ============================  ======  ===================  ======
+
+The register mean is 2.462 ns, insertion delay 2.736 ns and the skew
+outside the schedule 0.388 ns, both within their limits. The capture
+registers that miss are those of the member channel's west part, above
+RAM2. Their leaves hang on level-7 buffers below RAM2 whose wires run
+about 1,650 um through the gap between RAM2 and RAM3, with 0.40 ns of
+slew at the leaf inputs (read on route-19's database, whose wires on
+these nets route-22 keeps). The estimate that the leaf balance uses does
+not see that detour, and the ECO finds no on-mean leaf of their tree
+within 250 um on their side. Hold buffers take 0.315% of the
+standard-cell area in func and 0.619% in shift.

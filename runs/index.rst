@@ -49,6 +49,11 @@ corner. DRC is the count of the kit's deck, where it was run.
    route-17  ee3cb97    8      ECO     --      --          --         -2.173    --          -0.688     0 / not run
    route-18  ee3cb97    8      routed  --      --          --         -0.354    -1.14       +0.031     0 / not run
    route-19  ee3cb97    8      GDS     --      1.197 mm2   62.2       +0.177    0.0         +0.039     0 / 0
+   route-20  ee3cb97    8      GDS     --      1.197 mm2   62.2       +0.143    0.0         +0.032     0 / 0
+   tree-1    ee3cb97    8      GRT     --      --          --         -2.837    -30.2       --         -- / not run
+   tree-2    ee3cb97    8      GRT     --      --          --         -2.533    -25.4       --         -- / not run
+   route-21  ee3cb97    8      GDS     --      1.197 mm2   62.2       +0.089    0.0         +0.038     0 / 0
+   route-22  ee3cb97    8      GDS     --      1.197 mm2   62.2       +0.108    0.0         +0.039     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -88,10 +93,16 @@ are the flow's own extraction after its ECO (no sign-off was run on
 it), route-18's those of its routed extraction before its ECO, which
 was stopped, and route-19 (a clean checkout of 025f96a with stages
 01 to 07 from route-16's build and 08 to 11 from route-18's) went
-through every check. route-5's utilization is scaled from its
+through every check. route-20 to route-22 (clean checkouts of
+30e5a5b, 5ea9d64 and ef9a5d5, each with stages 01 to 11 from
+route-19's build) and the clock-tree trials tree-1 and tree-2 are
+recorded as Electrical Closure and Channel Clock Lines; the trials
+were judged at global route in the working build, and their WNS and
+TNS are those of that route before repair (route-19's tree read
+-3.289 ns there). route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed picture and the worst sign-off paths of each mode (``make
-runs-route runs-signoff``) are those of route-19, and
+runs-route runs-signoff``) are those of route-22, and
 ``runs/signoff.csv`` holds the figures that ``signoff run --record``
-wrote for route-19; the unit-coloured placement pictures (``make
+wrote for route-22; the unit-coloured placement pictures (``make
 runs-place``) are those of route-10.

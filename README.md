@@ -9,52 +9,49 @@ answer to the mapper's slot requests. Configuration and counters are on
 AXI4-Lite. The block is one flat level, `cockle_dde`, with ten SRAM
 macros, implemented with the project's own Yosys and OpenROAD Tcl.
 
-![Routed layout, run route-19](runs/route.png)
+![Routed layout, run route-22](runs/route.png)
 
-The design is **not signed off**. Release 1.0 (tag `v1.0`) is made
-from the best routed database, run route-10: `make signoff` on a clean
-checkout of commit 3967f6f, which returned SIGNOFF FAIL with 25 checks
-passed. DRC, LVS, antennas, IR drop, the RTL comparison, the gate
-simulation, equivalence, crossings, power, bench, coverage and mutants
-pass, and so do the scan shift, four-state, hold-share and floorplan
-checks and the insertion delay. Setup (-0.671 ns on 35 endpoints),
-slew and capacitance, the loop groups of the skew schedule and the
-skew outside the schedule are open, each in `signoff/pending` with its
-figure. The `clocks` check fails only on its stale pending row (clock
-slew passes), which this release removes.
+The design is **not signed off**. The latest run, route-22 (`make
+signoff` on a clean checkout of commit ef9a5d5, with stages 01 to 11
+taken from route-19's build, whose input hashes they share), returns
+`SIGNOFF PASS cockle_dde: 28 passed`, and every own check passes but
+the skew schedule: 431 SRAM capture registers must arrive within
+0.1 ns of the register mean, and those of the member channel's west
+part arrive up to 0.238 ns after it. Release 1.0 (tag `v1.0`) is the
+earlier run route-10 and stays as it was.
 
 ## Targets and results
 
-Figures come from route-10 (`make signoff` on a clean checkout of
-3967f6f, Cockle-DDE Flow Runs, Release Run) with the sign-off
-extraction and 5% OCV, and route-6 (f66c9f7) is given beside them. The latest run, route-19 (025f96a), meets setup and hold and is
-described under Status.
+Figures come from route-22 (Cockle-DDE Flow Runs, Electrical Closure
+and Channel Clock Lines) and from release 1.0's run route-10 (commit
+3967f6f, Release Run), with the sign-off extraction and 5% OCV.
 
-| Target | Specification | route-10 (3967f6f) | route-6 (f66c9f7) |
+| Target | Specification | route-22 (ef9a5d5) | route-10 (3967f6f, release 1.0) |
 |---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, 25 passed |
 | Sustained egress rate | at least 1200 Mb/s | 1213.2 Mb/s | 1213.2 Mb/s |
-| Setup, func, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | WNS -0.671 ns, 35 endpoints, TNS -6.06 ns (**missed**) | -0.346 ns, 9 endpoints (**missed**) |
+| Setup, func, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.108 ns | -0.671 ns, 35 endpoints (**missed**) |
 | Setup, shift | 40 ns | met | met |
-| Hold, func and shift | fast corner, 0.05 ns uncertainty | +0.049 ns, met | +0.005 ns, met |
-| Port budgets and port skew | in_ 3.8, slot_ 4.3, eg_ 3.4, s_axi_ 9.0 ns, shift 16 ns; port skew 0.5 ns | sdc, constrained and port skew pass | pass |
-| Slew and capacitance | kit limits | 19 slew and 45 capacitance pins at the slow corner (**missed**) | 31 and 59 (**missed**) |
-| Clock slew | 150 ps at the typical corner | pass | 200 ps on 1 pin (**missed**) |
-| Skew schedule, SRAMs | each of 10 within 100 ps of -1.2 ns | all within 0.091 ns | all within 0.049 ns |
-| Skew schedule, loop groups | each within 100 ps of the mean | capture -0.242 to +0.333, link walk -0.026 to +0.288, hunt state -0.107 to -0.043, round state -0.119 to +0.008, flow state -0.225 to +0.312 ns (**missed**) | capture -0.167 to +0.505 ns (**missed**) |
-| Insertion delay | at most 3.0 ns | 2.801 ns | 3.296 ns (**missed**) |
-| Skew outside the schedule | at most 0.6 ns | 0.695 ns (**missed**) | 1.071 ns (**missed**) |
-| Hold buffers | under 8% of standard-cell area, both modes | 0.690% func, 1.326% shift | 0.789%, 1.181% |
-| Scan | 8 chains, lockup latches between trees | 8 chains of 1166 or 1167 flops, 1 lockup latch, every bit shifted through | 1168 or 1169, 2 latches |
+| Hold, func and shift | fast corner, 0.05 ns uncertainty | +0.039 ns | +0.049 ns |
+| Port budgets and port skew | in_ 3.8, slot_ 4.3, eg_ 3.4, s_axi_ 9.0 ns, shift 16 ns; port skew 0.5 ns | pass, port skew 0.203 ns | pass |
+| Slew, capacitance and fanout | kit limits, fanout 8 | no pin over a limit at any corner | 19 slew and 45 capacitance pins (**missed**) |
+| Clock slew | 150 ps at the typical corner | 102 ps | pass |
+| Skew schedule, SRAMs | each of 10 within 100 ps of -1.2 ns | all within 0.096 ns | all within 0.091 ns |
+| Skew schedule, loop groups | each within 100 ps of the mean | capture -0.070 to +0.238 ns (**missed**); link walk, hunt, round and flow state within 0.097 ns | all five groups (**missed**) |
+| Insertion delay | at most 3.0 ns | 2.736 ns | 2.801 ns |
+| Skew outside the schedule | at most 0.6 ns | 0.388 ns | 0.695 ns (**missed**) |
+| Hold buffers | under 8% of standard-cell area, both modes | 0.315% func, 0.619% shift | 0.690%, 1.326% |
+| Scan | 8 chains, lockup latches between trees | 8 chains of 1166 or 1167 flops, 1 lockup latch, every bit shifted through | same |
 | Four-state | no control output unknown after reset | passes | passes |
-| Outline | 2:1, 53% starting utilization, die at most 4,197,600 um2 | die 2884.32 x 1455.30 um (4,197,551 um2); starting utilization 0.538 | 0.540 (**missed**) |
+| Outline | 2:1, 53% starting utilization, die at most 4,197,600 um2 | die 2884.32 x 1455.30 um (4,197,551 um2); starting utilization 0.538, placed 0.622 | same die |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing and grid checks pass | pass |
 | DRC and LVS | no error, no waiver | both pass; SRAMs as the kit's black boxes | both pass |
 | Antennas | kit rule | pass | pass |
-| Static IR drop | 3% per rail | VDD 0.21%, VSS 0.13%; 67.0 mW on the workload | 0.18%, 0.13%; 66.9 mW |
-| RTL comparison | netlist registers equal to the RTL | pass | 72 registers differ (**failed**) |
-| Size | about 32,000 placed cells | 67,775 placed cells with scan, trees and repair, 1.207 mm2 | 68,957 |
+| Static IR drop | 3% per rail | VDD 0.26%, VSS 0.16%; 70.0 mW on the workload | 0.21%, 0.13%; 67.0 mW |
+| RTL comparison | netlist registers equal to the RTL | pass | pass |
+| Size | about 32,000 placed cells | 48,081 cells without buffers and ties, 1.197 mm2 of cells | 67,775 placed cells, 1.207 mm2 |
 | Mutants | 26 of 30, 14 of 20 in control logic | passes | passes |
-| Coverage | 90% of lines and branches | passes | passes |
+| Coverage | 90% of lines and branches | 99.48% lines, 97.98% branches | passes |
 
 ## RTL changes after freeze
 
@@ -128,39 +125,33 @@ more recorded runs (route-4, route-6, route-10, route-14) and stay in
 `signoff/pending` with their best figures. Setup, missed on route-4,
 route-6 and route-10, is met on route-14.
 
-The latest design is that of 025f96a, run route-19 (`make signoff` on
-a clean checkout of 025f96a with stages 01 to 07 taken from route-16's
-build and 08 to 11 from route-18's, the same input hashes; Cockle-DDE
-Flow Runs, Kept Wires and Crossed Branches). It returned SIGNOFF FAIL
-with 26 checks passed: `slack` failed only on its stale pending row
-(setup +0.177 ns and hold +0.039 ns are met in both modes at every
-corner; the row is removed), and electrical rules are open. DRC, LVS,
-antennas, IR drop (VDD 0.26%, 70.0 mW), gate simulation, the RTL
-comparison, scan shift, four-state, hold share (0.315% and 0.619%),
-the floorplan check, insertion (2.679 ns) and skew outside the
-schedule (0.379 ns) pass. The changes that gave it: the ECO routes
-only the nets that it changed, with the routed design extracted in a
-session of its own and every kept wire given back where the
-incremental global route took it; the clock-tree stage hands clock
-loads across a macro to a buffer up their line on their side; the ECO
-moves late register leaves onto on-mean leaves nearby. Open on
-route-19, each in `signoff/pending`:
+Runs route-20 to route-22 (Cockle-DDE Flow Runs, Electrical Closure
+and Channel Clock Lines) closed the electrical rules. The ECO now lists
+slew and capacitance faults at both corners, moves a tie cell that
+breaks a limit in front of its pin, buffers every SRAM input on a
+buffered long net at the pin, and in a last session mends any fault
+that the extraction after its route still shows. The skew check reads
+the views' slow-corner SPEF, which matches the sign-off's own slow
+extraction. route-22, on ef9a5d5, returned SIGNOFF PASS; open on it,
+in `signoff/pending`:
 
-- Electrical rules: 2 slew pins at the slow corner and 2 at the fast
-  corner, payload-bank data and BIST inputs (route-16: 6 slew and 1
-  capacitance pins).
-- Skew schedule: two capture leaves west of RAM2 (+0.220 ns on the
-  capture group), one round-state register (+0.116 ns) and the
-  descriptor SRAM branch (+0.102 ns); every other group and SRAM is
-  within 0.1 ns.
+- Skew schedule: the SRAM capture registers of the member channel's
+  west part, -0.070 to +0.238 ns against 0.1 ns. Their leaves hang on
+  level-7 buffers below RAM2, whose wires run about 1,650 um through
+  the gap between RAM2 and RAM3. Two changes of the clock-tree stage
+  for these lines read worse at global route than the present tree and
+  were not taken. Every other group, the ten SRAMs, insertion
+  (2.736 ns) and the skew outside the schedule (0.388 ns) pass.
 - Capture mode is not a signed-off mode.
 
-Electrical rules and the skew schedule have each missed in three or
-more recorded runs and stay in `signoff/pending` with their best
-figures (route-19's). Setup and hold are met on route-14 and route-19.
+The skew schedule has missed in route-6, route-10, route-14 to route-16
+and route-19 to route-22, and stays in `signoff/pending` with its best
+figure. Electrical rules, missed up to route-19, are met on route-20
+and route-22; route-21 missed one capacitance pin, which the ECO's
+last session now mends.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed in 21 minutes on c0b0dbf, in 20 minutes on 5b5d509, in 17 minutes on 3060d4e and in 20 minutes on abc45df;
+HOME) passed on ef9a5d5 (while two sign-off runs shared the machine), in 21 minutes on c0b0dbf, in 20 minutes on 5b5d509, in 17 minutes on 3060d4e and in 20 minutes on abc45df;
 on 34d928d it failed on the floorplan check's chain balance, which
 3967f6f fixes.
 
