@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join $flow_dir clock_arrivals.tcl]
+source [file join $flow_dir clock_config.tcl]
 
 open_checkpoint 07_place
 read_constraints
@@ -69,6 +70,8 @@ estimate_parasitics -placement
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
+    -tree_buf $cts_tree_buffer \
+    -sink_clustering_buffer $cts_sink_buffer \
     -sink_clustering_enable \
     -no_obstruction_aware \
     -sink_clustering_size $cts_cluster_size \

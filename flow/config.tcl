@@ -203,39 +203,6 @@ set route_max_layer Metal5
 set route_adjust     {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.0}
 set route_row_adjust {Metal2 0.59 Metal3 0.35}
 
-# ------------------------------------------------------------------
-# Clock tree
-# ------------------------------------------------------------------
-
-# The kit's fanout limit of 8 binds the tree, so leaves take 8 sinks at most
-set cts_root_buffer      sg13g2_buf_16
-set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_cluster_size     8
-set cts_cluster_diameter 60
-set cts_buffer_distance  400
-
-# The SRAM clock pins hang on their own branch from the core_clk root, and
-# both it and the cfg_clk tree are set by delay cells to the schedule
-set sram_branch_buffer   sg13g2_buf_8
-set tune_coarse_cell     sg13g2_dlygate4sd1_1
-set tune_fine_cell       sg13g2_buf_2
-set tune_tolerance       0.03
-set balance_tolerance    0.08
-set balance_rounds       4
-
-# Register leaves are delayed to within the tolerance of the register
-# mean, and upper clock buffers that stand farther than these distances
-# (um) from their loads, or off their way, are moved onto it. A delay
-# cell ends the wire that fed the leaf before it, so its input gate
-# carries that wire's antenna ratio. A sg13g2_buf_2 (0.21 um2 of gate)
-# on a gated root read 314 on Metal2 for 200 (route-14), so the cell is
-# a sg13g2_buf_8 (0.73 um2).
-set leaf_tolerance       0.05
-set leaf_balance_cell    sg13g2_buf_8
-set leaf_rounds          12
-set straighten_reach     250.0
-set straighten_detour    200.0
-
 set antenna_diode       sg13g2_antennanp
 set antenna_iterations  5
 set antenna_margin      30

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join $flow_dir clock_arrivals.tcl]
+source [file join $flow_dir clock_config.tcl]
 source [file join $flow_dir buffer_chains.tcl]
 source [file join $flow_dir extraction.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }

@@ -64,7 +64,7 @@ place: scan_stitch
 	@paste $(FLOW_OUT)/reports/place_summary.func.txt $(FLOW_OUT)/reports/place_summary.shift.txt | awk '{ printf "%-24s %12s %12s\n", $$1, $$2, $$4 }'
 
 clock_tree: place
-	$(call stage,08_clock_tree,flow/clock_tree.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(FLOW_OUT)/07_place.stamp,$(OPENROAD) flow/clock_tree.tcl)
+	$(call stage,08_clock_tree,flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_config.tcl $(FLOW_COMMON) $(FLOW_OUT)/07_place.stamp,$(OPENROAD) flow/clock_tree.tcl)
 	@sed -n '/Arrivals at the slow corner, after tuning/,/^  sram/p' $(FLOW_OUT)/logs/08_clock_tree.log
 
 clock_repair: clock_tree
@@ -85,7 +85,7 @@ final: eco
 ECO_RUN := THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl
 
 eco: detail_route
-	$(call stage,12_eco,flow/eco.tcl flow/buffer_chains.tcl flow/extraction.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,ECO_MODE=extract $(ECO_RUN) && ECO_MODE=func $(ECO_RUN) && ECO_MODE=shift $(ECO_RUN) && ECO_MODE=last $(ECO_RUN))
+	$(call stage,12_eco,flow/eco.tcl flow/buffer_chains.tcl flow/extraction.tcl flow/clock_config.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,ECO_MODE=extract $(ECO_RUN) && ECO_MODE=func $(ECO_RUN) && ECO_MODE=shift $(ECO_RUN) && ECO_MODE=last $(ECO_RUN))
 
 # The sign-off feed points follow the grid, so they are renewed from the
 # list that pdn.tcl writes whenever the core size changes

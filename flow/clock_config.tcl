@@ -1,0 +1,46 @@
+# ------------------------------------------------------------------
+# clock_config.tcl : cells and limits of the clock trees
+# ------------------------------------------------------------------
+
+# The clock-tree stage and the ECO read these settings, and no stage before
+# the tree does, so a change here rebuilds from the tree on.
+
+# The kit's fanout limit of 8 binds the tree, so leaves take 8 sinks at most.
+# Each level is sized from its load, not from the largest buffer. Given
+# only a list, the tree builder took sg13g2_buf_16 for its leaves and its
+# wire segments (CTS-0051, CTS-0049): 2,118 of them in release 1.1, about
+# 30 mW of its 66.5 mW on the workload. A leaf drives 8 clock pins of
+# 3.0 fF and about 10 fF of wire, which a sg13g2_buf_4 (3.9 fF of input,
+# against 17.3 fF for a sg13g2_buf_16) drives within the clock slew limit.
+# The segments between levels, up to the buffer distance apart, take a
+# sg13g2_buf_8. Only the roots, the SRAM branch drivers and the trunk keep
+# a sg13g2_buf_16.
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_tree_buffer      sg13g2_buf_8
+set cts_sink_buffer      sg13g2_buf_4
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  400
+
+# The SRAM clock pins hang on their own branch from the core_clk root, and
+# both it and the cfg_clk tree are set by delay cells to the schedule
+set sram_branch_buffer   sg13g2_buf_8
+set tune_coarse_cell     sg13g2_dlygate4sd1_1
+set tune_fine_cell       sg13g2_buf_2
+set tune_tolerance       0.03
+set balance_tolerance    0.08
+set balance_rounds       4
+
+# Register leaves are delayed to within the tolerance of the register
+# mean, and upper clock buffers that stand farther than these distances
+# (um) from their loads, or off their way, are moved onto it. A delay
+# cell ends the wire that fed the leaf before it, so its input gate
+# carries that wire's antenna ratio. A sg13g2_buf_2 (0.21 um2 of gate)
+# on a gated root read 314 on Metal2 for 200 (route-14), so the cell is
+# a sg13g2_buf_8 (0.73 um2).
+set leaf_tolerance       0.05
+set leaf_balance_cell    sg13g2_buf_8
+set leaf_rounds          12
+set straighten_reach     250.0
+set straighten_detour    200.0
