@@ -135,3 +135,45 @@ gives its findings.
           that disagree, so the cHEC hunt state                 2)
           could have been gated
    =====  ==========================================  ========  ===========================================  ===========================================
+
+3 Change for power recovery
+===========================
+
+Release 1.1 drew 66.5 mW on the workload against a goal of 55 mW, and
+its clock tree of ``sg13g2_buf_16`` cells drew 32.4 mW of it
+(Cockle-DDE Flow Runs, Power Recovery). The clock plan was changed so
+that the tree's leaves and the buffers above them are sized after the
+tree is built (Cockle-DDE Skew Schedule, section 5.1), and the change
+was read against the statement of work and the changed plan alone.
+Table 3 gives its findings.
+
+.. table:: Table 3. Findings on the clock-tree sizing
+
+   =====  ==========================================  ========  ===========================================  ===========================================
+   No.    Failing case                                Severity  Fix                                          Cover
+   =====  ==========================================  ========  ===========================================  ===========================================
+   DR-24  A leaf may land 50 ps after a target set    Serious   Leaves and the buffers above them are        Skew schedule check at global route on
+          80 ps after the register mean, 0.13 ns                sized to no more than 50 ps after the        tree-13 (loop groups -0.074 to +0.083 ns)
+          after it. A cHEC hunt leaf at +0.12 ns                register mean, with no shift                 and on the routed database of the release
+          with a ``sg13g2_buf_4`` is out of its                                                              run
+          0.1 ns window before the route
+   DR-25  The ECO moves a late leaf onto the input    Serious   The ECO first gives a late leaf that was     ECO log and skew schedule check of the
+          of a leaf on the mean. A ``sg13g2_buf_2``             sized down the ``sg13g2_buf_16`` in place    release run
+          leaf at +0.12 ns moved onto a
+          ``sg13g2_buf_16`` leaf's input stays
+          0.07 to 0.09 ns behind it
+   DR-26  At 0.20 ns of slew at the slow corner a     Minor     Slew held within 0.18 ns at the slow         Typical-corner register clock slew at
+          leaf reads 0.143 to 0.148 ns at the                   corner, also at the registers below a        global route (0.122 ns worst with the
+          typical corner, where the limit is 0.15               resized upper buffer                         0.20 ns limit on tree-11), the sign-off's
+          ns, and a routed load 3 to 5% above the                                                            clock slew on the release run
+          estimate breaks it
+   DR-27  A ``sg13g2_buf_2`` gate (0.21 um2) at the   Serious   No ``sg13g2_buf_2`` leaf or leaf-balance     The sign-off's antenna check on the release
+          end of a clock wire longer than about                 cell more than 150 um from its driver        run
+          210 um of Metal2 breaks the antenna
+          ratio of 200, as on route-14 (314)
+   =====  ==========================================  ========  ===========================================  ===========================================
+
+The review left two figures to the runs: the insertion delay, which
+the sizing moves later (2.801 ns on tree-13 at global route, against
+3.0 ns), and the power of the resized tree with its remaining delay
+cells (Cockle-DDE Flow Runs, Power Recovery, Table 5).

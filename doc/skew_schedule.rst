@@ -134,10 +134,11 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
    fixed. Left to the placer, the core_clk mux stood mid-die behind
    0.15 pF of port wire, which delayed every clock pin by 0.4 ns.
 2. The SRAM clock pins are taken off the core_clk root, and the tree
-   builder then builds the register trees of both clocks, with leaf
-   clusters of 8 sinks (the kit's fanout limit) and repeaters every
-   400 um on the trunk. With the tool's 150 um the trunk was 16
-   buffers deep. The builder's obstruction mode is off. It merges each
+   builder then builds the register trees of both clocks of
+   ``sg13g2_buf_16`` cells, with leaf clusters of 8 sinks (the kit's
+   fanout limit) and repeaters every 400 um on the trunk. Step 11
+   sizes its buffers afterwards. With the tool's 150 um the trunk was
+   16 buffers deep. The builder's obstruction mode is off. It merges each
    macro group, with the channels between its macros, into one
    blockage (CTS-0201 reports 3 blockages for the ten macros) and
    moves every buffer inside it to the group's edge. On route-22's
@@ -158,7 +159,7 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
    outside it, on the side of the middle pin. On route-14 the
    next-pointer branch rose straight through payload bank 0 and read
    0.12 ns late on the extraction against its estimate.
-5. After steps 6 to 11, the register tree is delayed at its root
+5. After steps 6 to 12, the register tree is delayed at its root
    buffer by ``sg13g2_buf_8`` cells until its mean is 1.2 ns after the
    latest SRAM branch, because delay cells can only slow a branch down.
    Delay cells are then added at the head of each SRAM branch until its
@@ -219,7 +220,9 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
 10. Gated branches that arrive early are given buffers in front of
     their clock gates, in up to four rounds, until each is within
     80 ps of the register mean. Late branches are left as they are.
-11. Register leaves are balanced to the register mean. The registers
+11. Each leaf and upper buffer of the register trees is sized to the
+    delay that its registers need, as described in section 5.1.
+12. Register leaves are balanced to the register mean. The registers
     of one clock net arrive within a few picoseconds of each other, so
     a net whose registers are more than 50 ps early gets one delay
     cell (``sg13g2_buf_8``) a round, in front of its leaf buffer where that buffer drives
@@ -235,6 +238,53 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
     gate carries that wire's antenna ratio. A ``sg13g2_buf_2`` (0.21 um2
     of gate) on a gated root read 314 on Metal2 for a limit of 200 on
     route-14, and the ``sg13g2_buf_8`` has 0.73 um2.
+
+5.1 Buffer Sizes
+----------------
+
+The tree builder balances its tree with one buffer size, and given a
+list it took ``sg13g2_buf_16`` for its leaves and its wire segments.
+In release 1.1 these 2,118 cells drew 30.2 mW of the block's 66.4 mW on
+the workload, 19.0 mW of it in the leaves (Cockle-DDE Flow Runs, Power
+Recovery). Built of smaller cells, the tree was no longer balanced: with
+``sg13g2_buf_8`` segments and ``sg13g2_buf_4`` leaves its arrivals
+spread from 1.80 to 2.59 ns, and the leaf balance of step 12 then added
+2,253 delay cells that drew 14.5 mW.
+
+The tree is therefore built of ``sg13g2_buf_16`` and sized once the
+gated branches are balanced (step 10). Each leaf buffer, one that
+drives only register clock pins, takes the smallest of
+``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` that brings its registers no later than 50 ps after
+the register mean, with the late arrivals of the slow corner. A smaller
+cell is both slower and cheaper, so a leaf that arrives early is slowed
+by a smaller buffer where a delay cell was added before. A cell is
+taken only while the slew at the registers stays within 0.18 ns at the
+slow corner, which is about 0.11 ns at the typical corner, where the
+limit is 0.15 ns. A leaf more than 150 um from its driver does not take
+the ``sg13g2_buf_2``, whose gate of 0.21 um2 read an antenna ratio of
+314 against 200 at the end of such a wire on route-14.
+
+The buffers that drive only leaf buffers are then sized among
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` in the same
+way, against the latest leaf below each and with the same slew limit
+at the registers. The levels above keep the builder's cells. Sized one
+level at a time from the deepest, they left registers up to 0.45 ns
+after the mean on route-24's placement. The roots, the trunk buffer,
+the SRAM branches and the delay cells keep their cells.
+
+Because a cell change drops the estimated wires of both nets at the
+cell, each step changes a whole group of buffers to the next cell,
+estimates every wire again and reads the arrivals, and every buffer
+still too late goes on to the next larger cell.
+
+In the ECO (section 5.2), a late leaf that was sized down is first
+given back the ``sg13g2_buf_16`` in place. Moved as it is onto the
+input of a larger leaf, it would stay behind that leaf by the
+difference of the two cells.
+
+5.2 After the Route
+-------------------
 
 After the detailed route, the ECO stage reads every arrival from the
 extraction of the routed design, made in a session of its own because

@@ -547,7 +547,9 @@ proc uncross_branches {levels fanout_limit} {
 # in front of the registers otherwise. Each round raises the mean, so
 # the rounds go on until no net is early. A delay cell in front of eight
 # registers overshot by up to 0.06 ns on route-11's tree.
-proc balance_leaves {rounds tolerance buffer_cell} {
+# A leaf within reach of its driver takes the small near_cell in front of
+# it, since its input wire is short enough for that cell's gate.
+proc balance_leaves {rounds tolerance buffer_cell {near_cell ""} {reach 0.0}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -569,7 +571,14 @@ proc balance_leaves {rounds tolerance buffer_cell} {
             set loads  [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
             if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && $loads == [llength $pins]} {
                 set point [inst_point $driver]
-                insert_buffer -buffer_cell $buffer_cell -net [[[$driver findITerm A] getNet] getName] \
+                set cell $buffer_cell
+                set feed [[[$driver findITerm A] getNet] getFirstOutput]
+                if {$near_cell ne "" && $feed ne "NULL"} {
+                    lassign [inst_point [$feed getInst]] from_x from_y
+                    set distance [expr {(abs([lindex $point 0] - $from_x) + abs([lindex $point 1] - $from_y)) / double($dbu)}]
+                    if {$distance <= $reach} { set cell $near_cell }
+                }
+                insert_buffer -buffer_cell $cell -net [[[$driver findITerm A] getNet] getName] \
                     -load_pins [list [$driver getName]/A] -buffer_name leaf_balance \
                     -location [list [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu + 4}]]
             } else {
@@ -584,4 +593,151 @@ proc balance_leaves {rounds tolerance buffer_cell} {
         puts [format "Leaf balance round %d: mean %.3f, %d register nets, %d delayed" $round $mean [dict size $by_net] $delayed]
         if {!$delayed} break
     }
+}
+
+# ------------------------------------------------------------------
+# Leaf and upper sizes
+# ------------------------------------------------------------------
+
+# The tree builder's leaves and upper buffers are sg13g2_buf_16 cells,
+# which drew 19.0 and 11.3 mW of release 1.1's 66.4 mW on the workload.
+# Once the gated branches are balanced, each buffer that drives only
+# register clock pins takes the smallest leaf cell that brings its
+# registers no later than the tolerance after the late register mean
+# (moved by a shift, if one is given). The buffers that drive only leaf
+# buffers are then sized the same way, against the latest leaf below
+# each. A cell is taken only while the slew at its loads and at the
+# registers below stays within max_slew at the slow corner. The levels
+# above keep the builder's cells: sized one level at a time from the
+# deepest, they left registers up to 0.4 ns after the mean on route-24's
+# placement. The roots, the trunk and the SRAM branches keep their cells.
+#
+# replace_cell drops the estimated wires of both nets at the cell, so
+# each step sizes a whole group, estimates every wire again and then
+# reads the arrivals: every driver still too late goes on to the next
+# larger cell.
+
+# A net's first register clock pin, and its late arrival at the slow corner
+proc leaf_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getMTerm] getName]
+        foreach pin [get_pins -of_objects [sta::find_instance [[$iterm getInst] getName]]] {
+            if {[get_property $pin lib_pin_name] eq $name} { return $pin }
+        }
+    }
+    error "no load on [$net getName]"
+}
+
+proc leaf_arrival {net} { get_property [leaf_pin $net] arrival_max_rise }
+
+# drivers: {instance {leaf nets}} pairs; returns the count of each cell
+proc size_group {drivers cells target max_slew} {
+    set pending $drivers
+    set counts [dict create]
+    if {![llength $drivers]} { return $counts }
+    foreach cell $cells {
+        foreach entry $pending {
+            set inst [sta::find_instance [[lindex $entry 0] getName]]
+            if {[get_property $inst ref_name] ne $cell} { replace_cell $inst $cell }
+        }
+        estimate_parasitics -placement
+        if {$cell eq [lindex $cells end]} {
+            dict incr counts $cell [llength $pending]
+            break
+        }
+        set later {}
+        foreach entry $pending {
+            lassign $entry driver nets
+            set output [get_pins -of_objects [sta::find_instance [$driver getName]] -filter "direction == output"]
+            set latest [tcl::mathfunc::max {*}[lmap net $nets {leaf_arrival $net}]]
+            set slew [tcl::mathfunc::max [get_property $output slew_max] {*}[lmap net $nets {get_property [leaf_pin $net] slew_max}]]
+            if {$slew > $max_slew || $latest > $target} {
+                lappend later $entry
+            } else {
+                dict incr counts $cell
+            }
+        }
+        set pending $later
+        if {![llength $pending]} break
+    }
+    return $counts
+}
+
+proc format_counts {counts cells} {
+    join [lmap cell $cells {expr {[dict exists $counts $cell] ? "[dict get $counts $cell] $cell" : [continue]}}] ", "
+}
+
+proc late_mean {registers} {
+    set block [ord::get_db_block]
+    set sum 0.0
+    set count 0
+    dict for {net_name weight} $registers {
+        set sum [expr {$sum + $weight * [leaf_arrival [$block findNet $net_name]]}]
+        incr count $weight
+    }
+    return [expr {$sum / $count}]
+}
+
+proc size_tree {leaf_cells leaf_shift upper_cells upper_shift tolerance max_slew} {
+    set block [ord::get_db_block]
+
+    # Register nets and their weights
+    set registers [dict create]
+    dict for {name arrival} [slow_arrivals core_clk] {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} continue
+        dict incr registers [[$iterm getNet] getName]
+    }
+
+    # Leaves. The smallest cell's gate is kept off long input wires, where
+    # a sg13g2_buf_2 read an antenna ratio of 314 for 200 on route-14.
+    set dbu [$block getDbUnitsPerMicron]
+    set near {}
+    set far  {}
+    dict for {net_name weight} $registers {
+        set net    [$block findNet $net_name]
+        set driver [[$net getFirstOutput] getInst]
+        if {[lsearch -exact $leaf_cells [[$driver getMaster] getName]] < 0} continue
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {$loads != $weight} continue
+        set input [[$driver findITerm A] getNet]
+        set reach 0
+        if {[$input getFirstOutput] ne "NULL"} {
+            lassign [inst_point $driver] x y
+            lassign [inst_point [[$input getFirstOutput] getInst]] from_x from_y
+            set reach [expr {(abs($x - $from_x) + abs($y - $from_y)) / double($dbu)}]
+        }
+        if {$reach > $::leaf_antenna_reach} {
+            lappend far [list $driver [list $net]]
+        } else {
+            lappend near [list $driver [list $net]]
+        }
+    }
+    set target [expr {[late_mean $registers] + $leaf_shift + $tolerance}]
+    set counts [size_group $near $leaf_cells $target $max_slew]
+    dict for {cell count} [size_group $far [lrange $leaf_cells 1 end] $target $max_slew] { dict incr counts $cell $count }
+    puts [format "Leaf sizes: late target %.3f ns, %s; %d leaves beyond %.0f um of their driver" $target \
+        [format_counts $counts $leaf_cells] [llength $far] $::leaf_antenna_reach]
+
+    # Buffers above the leaves: every load is a leaf buffer
+    set leaf_drivers [lmap entry [concat $near $far] {[lindex $entry 0] getName}]
+    set uppers {}
+    foreach entry [concat $near $far] {
+        set input [[[lindex $entry 0] findITerm A] getNet]
+        if {[$input getFirstOutput] eq "NULL"} continue
+        set upper [[$input getFirstOutput] getInst]
+        if {![regexp {^(clkbuf_[0-9]|delaybuf_|clock_way_in)} [$upper getName]]} continue
+        if {[lsearch -exact $upper_cells [[$upper getMaster] getName]] < 0} continue
+        if {[lsearch -exact [lmap item $uppers {[lindex $item 0] getName}] [$upper getName]] >= 0} continue
+        set loads [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+        if {[llength [lmap load $loads {expr {$load in $leaf_drivers ? [continue] : 1}}]]} continue
+        set nets {}
+        foreach load $loads { lappend nets [[[$block findInst $load] findITerm X] getNet] }
+        lappend uppers [list $upper $nets]
+    }
+    set target [expr {[late_mean $registers] + $upper_shift + $tolerance}]
+    set total [size_group $uppers $upper_cells $target $max_slew]
+    puts [format "Upper sizes: late target %.3f ns, %s" $target [format_counts $total $upper_cells]]
 }

@@ -6,19 +6,26 @@
 # the tree does, so a change here rebuilds from the tree on.
 
 # The kit's fanout limit of 8 binds the tree, so leaves take 8 sinks at most.
-# Each level is sized from its load, not from the largest buffer. Given
-# only a list, the tree builder took sg13g2_buf_16 for its leaves and its
-# wire segments (CTS-0051, CTS-0049): 2,118 of them in release 1.1, about
-# 30 mW of its 66.5 mW on the workload. A leaf drives 8 clock pins of
-# 3.0 fF and about 10 fF of wire, which a sg13g2_buf_4 (3.9 fF of input,
-# against 17.3 fF for a sg13g2_buf_16) drives within the clock slew limit.
-# The segments between levels, up to the buffer distance apart, take a
-# sg13g2_buf_8. Only the roots, the SRAM branch drivers and the trunk keep
-# a sg13g2_buf_16.
+# Given only a list, the tree builder takes sg13g2_buf_16 for its leaves
+# and its wire segments (CTS-0051, CTS-0049): 2,118 of them in release
+# 1.1, 30.2 mW of its 66.4 mW on the workload, 19.0 mW of that in 1,611
+# leaves. Built of sg13g2_buf_8 segments and sg13g2_buf_4 leaves, the
+# tree's arrivals spread from 1.80 to 2.59 ns, and the leaf balance added
+# 2,253 delay cells (14.5 mW); with sg13g2_buf_8 leaves it added 1,259,
+# 7.5 mW. The builder therefore keeps its balanced tree of
+# sg13g2_buf_16, and each leaf is sized afterwards to a common target
+# among the leaf cells (clock_balance.tcl, leaf sizes), with the slew at
+# its registers held within leaf_size_slew (ns) at the slow corner.
 set cts_root_buffer      sg13g2_buf_16
-set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
-set cts_tree_buffer      sg13g2_buf_8
-set cts_sink_buffer      sg13g2_buf_4
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_tree_buffer      sg13g2_buf_16
+set cts_sink_buffer      sg13g2_buf_16
+set leaf_cells           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_size_shift      0.0
+set leaf_size_slew       0.18
+set leaf_antenna_reach   150.0
+set upper_cells          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set upper_size_shift     0.0
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  400
@@ -38,7 +45,8 @@ set balance_rounds       4
 # cell ends the wire that fed the leaf before it, so its input gate
 # carries that wire's antenna ratio. A sg13g2_buf_2 (0.21 um2 of gate)
 # on a gated root read 314 on Metal2 for 200 (route-14), so the cell is
-# a sg13g2_buf_8 (0.73 um2).
+# a sg13g2_buf_8 (0.73 um2) unless the leaf stands within
+# leaf_antenna_reach of its driver, where the smallest leaf cell serves.
 set leaf_tolerance       0.05
 set leaf_balance_cell    sg13g2_buf_8
 set leaf_rounds          12

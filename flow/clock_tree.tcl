@@ -340,8 +340,14 @@ detailed_placement
 estimate_parasitics -placement
 report_arrivals "after gate balance"
 
+# Leaf and upper buffers sized to a common target after the register mean
+size_tree $leaf_cells $leaf_size_shift $upper_cells $upper_size_shift $leaf_tolerance $leaf_size_slew
+detailed_placement
+estimate_parasitics -placement
+report_arrivals "after leaf sizes"
+
 # Register leaves to the register mean
-balance_leaves $leaf_rounds $leaf_tolerance $leaf_balance_cell
+balance_leaves $leaf_rounds $leaf_tolerance $leaf_balance_cell [lindex $leaf_cells 0] $leaf_antenna_reach
 detailed_placement
 estimate_parasitics -placement
 report_arrivals "after leaf balance"

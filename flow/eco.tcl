@@ -520,6 +520,18 @@ proc move_late_leaves {late settled reach fanout_limit} {
     dict for {inst entry} $leaves {
         lassign $entry deviation point top
         if {$deviation <= $late} continue
+
+        # A leaf that the tree stage sized down is first given back the
+        # largest leaf cell in place. Moved as it is onto the input of a
+        # larger leaf, it would stay behind that leaf by the difference of
+        # the two cells.
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $::leaf_cells $master] >= 0 && $master ne [lindex $::leaf_cells end]} {
+            replace_cell [sta::find_instance [$inst getName]] [lindex $::leaf_cells end]
+            puts [format "Late leaf %-44s %+.3f ns, %s resized to %s" [$inst getName] $deviation $master [lindex $::leaf_cells end]]
+            incr moved
+            continue
+        }
         set best NULL
         set best_key {}
         dict for {other other_entry} $leaves {

@@ -1,0 +1,172 @@
+.. ------------------------------------------------------------------
+.. power_recovery.rst : workload power by class and tree sizing
+.. ------------------------------------------------------------------
+
+=====================================
+Power Recovery (tree-7 to tree-14)
+=====================================
+
+1 Release 1.1 by Class
+======================
+
+Release 1.1 (route-24, f940bf1) passed sign-off at 66.486 mW on the
+workload, against a goal of 55 mW. ``make power-breakdown`` reads its
+final database with the sign-off's typical extraction and workload
+activity (every pin of the netlist named) and splits the power by
+class. Its total, 66.416 mW, is within 0.1% of the sign-off figure.
+The classes are given in Table 1.
+
+.. table:: Table 1. Release 1.1 on the workload, typical corner
+
+   ==================================  ======  ==========
+   Class                               Cells   Power (mW)
+   ==================================  ======  ==========
+   Clock tree buffers and delay cells  2,438   32.444
+   Clock muxes and clock gates         160     0.344
+   Register clock pins                 9,330   26.540
+   Register data                       9,330   2.233
+   Combinational logic                 38,592  1.685
+   Repair, port and hold buffers       9,345   2.207
+   SRAM macros                         10      0.944
+   Leakage                                     0.020
+   Total                                       66.416
+   ==================================  ======  ==========
+
+The clock tree is 17 levels deep, 2,118 of its cells are
+``sg13g2_buf_16``, and its power by role is given in Table 2. A leaf
+drives register clock pins only. The leaves at depths 15 to 17 draw
+24.5 mW.
+
+.. table:: Table 2. Release 1.1 clock tree by role
+
+   ======  ======================  =====  ==========
+   Role    Cell                    Cells  Power (mW)
+   ======  ======================  =====  ==========
+   Leaf    sg13g2_buf_16           1,612  18.954
+   Leaf    sg13g2_buf_8            21     0.201
+   Upper   sg13g2_buf_16           506    11.251
+   Upper   sg13g2_buf_8            275    1.967
+   Upper   sg13g2_buf_2            21     0.061
+   Upper   sg13g2_dlygate4sd1_1    3      0.009
+   ======  ======================  =====  ==========
+
+Of the 9,330 register clock pins, 3,908 (41.9%) are behind one of the
+158 clock gates. The gates' enables are high for less than 1% of the
+time on 29 gates (1,049 registers), for 1 to 10% on 108 gates (1,824
+registers) and for more than 10% on 21 gates (1,035 registers). A
+gated register draws almost nothing. An ungated ``sg13g2_sdfrbpq_1``
+draws 5.1 uW of internal power (43 fJ a cycle) whether or not its data
+changes, so the 5,422 ungated registers account for the whole register
+clock class. Their output changes in fewer than 1% of the cycles on
+4,332 of them, as Table 3 gives by unit.
+
+.. table:: Table 3. Registers clocked on every cycle, release 1.1
+
+   ==========================  =========  ==============
+   Unit                        Registers  Rarely changed
+   ==========================  =========  ==============
+   Scheduler                   1,585      1,568
+   Aligner                     1,339      1,083
+   Register file               664        663
+   Remapper                    686        386
+   Frame store                 384        119
+   Flow settings (top level)   272        272
+   Transposer                  211        7
+   Delineator                  129        99
+   Frame writer                113        97
+   Descrambler                 23         22
+   AXI slave and resets        19         19
+   ==========================  =========  ==============
+
+Every SRAM enable is high only in the cycles of an access. On the
+workload the duty of each macro's ``A_MEN`` or ``B_MEN`` equals the
+sum of its read and write enables' duties: 0.064 against 0.032 and
+0.032 on the payload banks, 0.080 and 0.079 on the member buffers'
+write and read ports, 0.004 against 0.003 and 0.001 on the descriptor
+macro and 0.001 on the next-pointer macro.
+
+2 Gap to the Estimate
+=====================
+
+The estimate of 40 mW in the Cockle-DDE Specification, section 9.1,
+is set against the measured figures in Table 4. The gated share
+(40% estimated, 41.9% built) and the gates' low duty hold. The
+estimate took 22 fJ of internal energy a cycle for each register,
+where the kit's ``sg13g2_sdfrbpq_1`` draws 43 fJ, and 30% of the pins'
+power for the tree, where the tree of ``sg13g2_buf_16`` drew 122% of
+it. The SRAM figure assumed an access every cycle, and the workload's
+accesses take 3 to 8% of the cycles.
+
+.. table:: Table 4. Estimate against release 1.1
+
+   ===========================  =============  ==============
+   Part                         Estimate (mW)  Measured (mW)
+   ===========================  =============  ==============
+   SRAM accesses                6.3            0.9
+   Clock pins and tree          28.0           59.3
+   Register data and logic      5.6            6.1
+   Leakage                      < 0.1          0.02
+   Total                        40             66.4
+   ===========================  =============  ==============
+
+The specification's estimate is corrected from these figures.
+
+3 Tree Sizing Trials
+====================
+
+The trials of Table 5 each rebuild the clock-tree stage on release
+1.1's placement (four threads) and are judged by the power estimate of
+``make power-breakdown`` on the stage's database, with placement
+parasitics and release 1.1's workload activity. At the same stage
+release 1.1 reads 65.932 mW.
+
+.. table:: Table 5. Clock-tree trials, estimate after the tree
+
+   ========  ===============================================  ==========  =======  ==========
+   Trial     Tree                                             Tree (mW)   Delay    Total (mW)
+                                                                          cells
+   ========  ===============================================  ==========  =======  ==========
+   tree-7    Builder's segments ``sg13g2_buf_8``, leaves      33.460      2,253    66.801
+             ``sg13g2_buf_4``
+   tree-8    Segments ``sg13g2_buf_16``, leaves               41.274      3,257    74.620
+             ``sg13g2_buf_4``
+   tree-9    Segments ``sg13g2_buf_16``, leaves               30.970      1,314    64.494
+             ``sg13g2_buf_8``
+   tree-10   As tree-9, leaves then resized one step a        29.825      1,259    63.295
+             round towards the register mean
+   tree-11   Tree of ``sg13g2_buf_16``, each leaf sized to    19.379      524      52.367
+             the register mean plus 130 ps, slew 0.20 ns
+   tree-12   As tree-11, upper levels sized one level at a    --          --       --
+             time from the deepest
+   tree-13   Leaves sized to the mean plus 50 ps, slew        20.477      287      53.671
+             0.18 ns, no ``sg13g2_buf_2`` beyond 150 um
+   tree-14   As tree-13, with the buffers above the leaves    19.866      386      53.048
+             sized
+   ========  ===============================================  ==========  =======  ==========
+
+The tree builder balances its tree with the cell it is given. Built of
+smaller cells (tree-7 to tree-9) the tree came out unbalanced, with
+arrivals from 1.80 to 2.59 ns in tree-7, and the leaf balance added
+up to 3,257 delay cells, which cost more than the smaller buffers
+saved. Resizing the leaves towards the mean one step a round (tree-10)
+kept most of them at ``sg13g2_buf_8``. Sizing each leaf of the
+balanced ``sg13g2_buf_16`` tree to a common target (tree-11) took
+1,535 of them to ``sg13g2_buf_2`` and cut the tree from 32.3 to 19.4
+mW. In tree-12 the levels above were sized one at a time from the
+deepest, each against at most sixteen leaves below it and then against
+every leaf reached through buffers. Registers behind the clock gates
+were not all reached, and after the sizing the registers spread from
+1.83 to 2.74 ns, so that the leaf balance delayed 793 nets in its
+first round. The level is now limited to the buffers that drive only
+leaves (tree-14).
+
+The design review of the change (Cockle-DDE Design Review, section 3)
+moved tree-11's target from 130 ps after the mean to 50 ps, so that no
+loop group can leave its window at the sizing, lowered the slew limit
+from 0.20 to 0.18 ns at the slow corner, and kept the
+``sg13g2_buf_2`` off leaves more than 150 um from their driver
+(tree-13). tree-13 at global route reads 54.340 mW, setup -0.295 ns
+after repair (release 1.1: -0.401 ns), hold +0.080 ns, and every entry
+of the skew schedule within its limit: payload banks +0.060 to +0.063
+ns, loop groups -0.074 to +0.083 ns, insertion 2.801 ns and skew
+outside 0.381 ns.
