@@ -758,30 +758,43 @@ registered decodes (Cockle-DDE Unit Boundaries, section 5).
 9.1 Power estimate
 ------------------
 
-The grid is sized for 80 mW at the typical corner (1.20 V), twice the
-estimate of Table 14. The SRAM figure uses the typical Liberty access
-energies (for example 42.3 pJ per write and 36.0 pJ per read of a
-member buffer, 80.0 pJ and 68.9 pJ of a payload bank) at full load.
-The clock figure counts 10,000 scan flops at 0.022 pJ internal and
-6 fF of pin and wire each per cycle, 40% of them behind gates that are
-mostly off, and 30% more for the tree buffers.
+The grid is sized for 80 mW at the typical corner (1.20 V), and the
+goal on the workload is at most 55 mW. The estimate of Table 14 is
+built from the energies measured on release 1.1 with the workload's
+activity (Cockle-DDE Flow Runs, Power Recovery). An ungated
+``sg13g2_sdfrbpq_1`` draws 43 fJ of internal energy a cycle whether or
+not its data changes, and a gated one almost nothing, because its
+gates' enables are high for less than 10% of the time on 137 of the
+158 gates. The clock tree counts the leaves sized to their registers'
+delay and the levels above at the builder's ``sg13g2_buf_16``. The
+SRAM figure uses the typical Liberty access energies (for example
+42.3 pJ per write and 36.0 pJ per read of a member buffer, 80.0 pJ and
+68.9 pJ of a payload bank), at the workload's access rates of 3 to 8%
+of the cycles and, in brackets, at an access every cycle.
 
-.. table:: Table 14. Power estimate at full load, typical corner
+.. table:: Table 14. Power estimate on the workload, typical corner
 
-   ===========================  ===============================  ==========
-   Part                         Basis                            Power (mW)
-   ===========================  ===============================  ==========
-   SRAM accesses                53 pJ per cycle                  6.3
-   Clock pins and tree          238 pJ per cycle                 28.0
-   Register data and logic      32,000 cells, 10% activity       5.6
-   Leakage                      720 pW per flop and less         < 0.1
-   Total                                                         40
-   ===========================  ===============================  ==========
+   ===========================  ===================================  ==============
+   Part                         Basis                                Power (mW)
+   ===========================  ===================================  ==============
+   Register clock pins          5,422 ungated registers, 43 fJ       26.1
+                                a cycle
+   Clock tree and gates         1,630 leaves of ``sg13g2_buf_2`` to  19.0
+                                ``sg13g2_buf_16``, 251 upper
+                                ``sg13g2_buf_16``
+   Register data and logic      38,600 logic cells, 8,500 repair     5.7
+                                and hold buffers
+   SRAM accesses                53 pJ per cycle at full load         0.9 (6.3)
+   Leakage                      720 pW per flop and less             < 0.1
+   Total                                                             52 (57)
+   ===========================  ===================================  ==============
 
-A macro whose enable were held on every cycle would draw up to 9.2 mW
-(a member buffer with both ports), which the grid also carries. The
-estimate is replaced by the workload's power at sign-off, which was
-61.9 mW on the route-3 layout and 66.9 mW on route-6's.
+The first estimate of this table (40 mW) took 22 fJ a cycle for each
+register and 30% on top for the tree, and release 1.1 measured 66.5
+mW with a tree of ``sg13g2_buf_16`` cells (32.4 mW). A macro whose
+enable were held on every cycle would draw up to 9.2 mW (a member
+buffer with both ports), which the grid also carries. On the workload
+every SRAM enable is high only in the cycles of an access.
 
 9.2 Straps
 ----------

@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 =====================================
-Power Recovery (tree-7 to tree-14)
+Power Recovery (tree-7 to tree-15)
 =====================================
 
 1 Release 1.1 by Class
@@ -142,6 +142,8 @@ release 1.1 reads 65.932 mW.
              0.18 ns, no ``sg13g2_buf_2`` beyond 150 um
    tree-14   As tree-13, with the buffers above the leaves    19.866      386      53.048
              sized
+   tree-15   As tree-14, with ``sg13g2_buf_2`` leaf-balance   18.704      395      51.884
+             cells within 150 um of the driver
    ========  ===============================================  ==========  =======  ==========
 
 The tree builder balances its tree with the cell it is given. Built of
@@ -160,6 +162,13 @@ were not all reached, and after the sizing the registers spread from
 first round. The level is now limited to the buffers that drive only
 leaves (tree-14).
 
+Sizing the buffers that drive only leaves (tree-14) took 123 of them
+to ``sg13g2_buf_4`` and 133 to ``sg13g2_buf_8``, and the upper
+``sg13g2_buf_16`` from 9.4 to 6.7 mW, but the leaf balance then added
+99 more delay cells of ``sg13g2_buf_8``. With ``sg13g2_buf_2`` as the
+delay cell in front of a leaf within 150 um of its driver (tree-15)
+the delay cells draw 0.6 mW where they drew 2.1 mW.
+
 The design review of the change (Cockle-DDE Design Review, section 3)
 moved tree-11's target from 130 ps after the mean to 50 ps, so that no
 loop group can leave its window at the sizing, lowered the slew limit
@@ -170,3 +179,31 @@ after repair (release 1.1: -0.401 ns), hold +0.080 ns, and every entry
 of the skew schedule within its limit: payload banks +0.060 to +0.063
 ns, loop groups -0.074 to +0.083 ns, insertion 2.801 ns and skew
 outside 0.381 ns.
+
+Table 6 compares the three last trials at global route, with the
+repair of that stage done, against release 1.1's route. The worst
+register clock slew is at the typical corner on the same estimates.
+
+.. table:: Table 6. Trials at global route
+
+   ============================  ============  ============  ============  ============
+   Figure                        route-24      tree-13       tree-14       tree-15
+   ============================  ============  ============  ============  ============
+   Power estimate (mW)           --            54.340        53.689        52.540
+   Setup WNS after repair (ns)   -0.401        -0.295        -0.294        -0.312
+   Hold WNS (ns)                 +0.058        +0.080        +0.075        +0.070
+   Payload banks (ns)            +0.181 to     +0.060 to     +0.058 to     +0.050 to
+                                 +0.186        +0.063        +0.064        +0.061
+   Loop groups (ns)              -0.067 to     -0.074 to     -0.058 to     -0.059 to
+                                 +0.094        +0.083        +0.077        +0.099
+   Insertion delay (ns)          2.665 (final) 2.801         2.804         2.805
+   Skew outside (ns)             0.338 (final) 0.381         0.383         0.363
+   Register clock slew, typical  0.063         --            --            0.114
+   (ns)
+   ============================  ============  ============  ============  ============
+
+tree-15's scheduler state reaches +0.099 ns, 1 ps inside the window,
+on the estimates of global route. The ECO moves or resizes a leaf more
+than 0.08 ns after the mean on the extraction after the route, and a
+leaf that the sizing made smaller gets its ``sg13g2_buf_16`` back in
+place. tree-15 is the flow of the release-candidate run.
