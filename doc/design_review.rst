@@ -176,4 +176,4 @@ Table 3 gives its findings.
 The review left two figures to the runs: the insertion delay, which
 the sizing moves later (2.801 ns on tree-13 at global route, against
 3.0 ns), and the power of the resized tree with its remaining delay
-cells (Cockle-DDE Flow Runs, Power Recovery, Table 5).
+cells (Cockle-DDE Flow Runs, Power Recovery, Table 6).

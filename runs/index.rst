@@ -60,6 +60,10 @@ corner. DRC is the count of the kit's deck, where it was run.
    tree-6    ee3cb97    8      GRT     --      --          --         -3.179    -33.4       --         -- / not run
    route-23  ee3cb97    8      GDS     --      1.186 mm2   61.9       +0.462    0.0         +0.030     0 / 0
    route-24  ee3cb97    8      GDS     --      1.186 mm2   61.9       +0.418    0.0         +0.025     0 / 0
+   tree-11   ee3cb97    8      GRT     --      --          --         -3.488    -37.3       --         -- / not run
+   tree-13   ee3cb97    8      GRT     --      --          --         -3.612    -41.8       --         -- / not run
+   tree-14   ee3cb97    8      GRT     --      --          --         -2.891    -28.6       --         -- / not run
+   tree-15   ee3cb97    8      GRT     --      --          --         -3.044    -31.4       --         -- / not run
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -109,7 +113,10 @@ TNS are those of that route before repair (route-19's tree read
 route-22's placement, route-23 (a clean checkout of 3cedfc6 with
 stages 01 to 07 from route-22's build) and route-24 (a clean checkout
 of f940bf1 with stages 01 to 11 from route-23's build) are recorded as
-Clock Tree Entering the Channels. route-5's utilization is scaled from its
+Clock Tree Entering the Channels. The clock-tree trials tree-7 to
+tree-15 rebuild the tree stage on route-24's placement and are judged
+by the power estimate after the tree, and tree-11 and tree-13 to
+tree-15 also at global route as before (Power Recovery). route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed picture and the worst sign-off paths of each mode (``make
 runs-route runs-signoff``) are those of route-24, and

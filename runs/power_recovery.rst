@@ -32,12 +32,27 @@ The classes are given in Table 1.
    Total                                       66.416
    ==================================  ======  ==========
 
-The clock tree is 17 levels deep, 2,118 of its cells are
-``sg13g2_buf_16``, and its power by role is given in Table 2. A leaf
-drives register clock pins only. The leaves at depths 15 to 17 draw
-24.5 mW.
+The clock tree is 17 levels deep, counted in tree cells from the
+clock ports, and 2,118 of its cells are ``sg13g2_buf_16``. Its power
+by depth is given in Table 2, and by role in Table 3. A leaf drives
+register clock pins only. The gated trees add the many lightly used
+cells at depths 12 to 14.
 
-.. table:: Table 2. Release 1.1 clock tree by role
+.. table:: Table 2. Release 1.1 clock tree by depth
+
+   =======  =====================  ==================  ==========
+   Depth    ``sg13g2_buf_16``      Other cells         Power (mW)
+   =======  =====================  ==================  ==========
+   1 to 11  105                    41                  2.898
+   12       142                    25                  1.388
+   13       472                    49                  1.629
+   14       399                    46                  1.992
+   15       235                    45                  5.683
+   16       672                    109                 16.673
+   17       93                     5                   2.181
+   =======  =====================  ==================  ==========
+
+.. table:: Table 3. Release 1.1 clock tree by role
 
    ======  ======================  =====  ==========
    Role    Cell                    Cells  Power (mW)
@@ -58,9 +73,9 @@ gated register draws almost nothing. An ungated ``sg13g2_sdfrbpq_1``
 draws 5.1 uW of internal power (43 fJ a cycle) whether or not its data
 changes, so the 5,422 ungated registers account for the whole register
 clock class. Their output changes in fewer than 1% of the cycles on
-4,332 of them, as Table 3 gives by unit.
+4,332 of them, as Table 4 gives by unit.
 
-.. table:: Table 3. Registers clocked on every cycle, release 1.1
+.. table:: Table 4. Registers clocked on every cycle, release 1.1
 
    ==========================  =========  ==============
    Unit                        Registers  Rarely changed
@@ -89,7 +104,7 @@ macro and 0.001 on the next-pointer macro.
 =====================
 
 The estimate of 40 mW in the Cockle-DDE Specification, section 9.1,
-is set against the measured figures in Table 4. The gated share
+is set against the measured figures in Table 5. The gated share
 (40% estimated, 41.9% built) and the gates' low duty hold. The
 estimate took 22 fJ of internal energy a cycle for each register,
 where the kit's ``sg13g2_sdfrbpq_1`` draws 43 fJ, and 30% of the pins'
@@ -97,7 +112,7 @@ power for the tree, where the tree of ``sg13g2_buf_16`` drew 122% of
 it. The SRAM figure assumed an access every cycle, and the workload's
 accesses take 3 to 8% of the cycles.
 
-.. table:: Table 4. Estimate against release 1.1
+.. table:: Table 5. Estimate against release 1.1
 
    ===========================  =============  ==============
    Part                         Estimate (mW)  Measured (mW)
@@ -114,13 +129,13 @@ The specification's estimate is corrected from these figures.
 3 Tree Sizing Trials
 ====================
 
-The trials of Table 5 each rebuild the clock-tree stage on release
+The trials of Table 6 each rebuild the clock-tree stage on release
 1.1's placement (four threads) and are judged by the power estimate of
 ``make power-breakdown`` on the stage's database, with placement
 parasitics and release 1.1's workload activity. At the same stage
 release 1.1 reads 65.932 mW.
 
-.. table:: Table 5. Clock-tree trials, estimate after the tree
+.. table:: Table 6. Clock-tree trials, estimate after the tree
 
    ========  ===============================================  ==========  =======  ==========
    Trial     Tree                                             Tree (mW)   Delay    Total (mW)
@@ -180,11 +195,11 @@ of the skew schedule within its limit: payload banks +0.060 to +0.063
 ns, loop groups -0.074 to +0.083 ns, insertion 2.801 ns and skew
 outside 0.381 ns.
 
-Table 6 compares the three last trials at global route, with the
+Table 7 compares the three last trials at global route, with the
 repair of that stage done, against release 1.1's route. The worst
 register clock slew is at the typical corner on the same estimates.
 
-.. table:: Table 6. Trials at global route
+.. table:: Table 7. Trials at global route
 
    ============================  ============  ============  ============  ============
    Figure                        route-24      tree-13       tree-14       tree-15
