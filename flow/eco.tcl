@@ -521,7 +521,31 @@ proc move_late_leaves {late settled reach fanout_limit} {
         lassign $entry deviation point top
         if {$deviation <= $late} continue
 
-        # A leaf that the tree stage sized down is first given back the
+        # A delay cell that the leaf balance put in front of the leaf alone
+        # is taken out first, since the balance was made on estimates. On
+        # route-25 three such leaves were resized instead: their
+        # sg13g2_buf_2 delay cells then drove the larger input, and the
+        # scheduler state went from +0.094 to +0.117 ns.
+        set input [$inst findITerm A]
+        set feed  [[$input getNet] getFirstOutput]
+        if {$feed ne "NULL" && [string match leaf_balance* [[$feed getInst] getName]]} {
+            set cell     [$feed getInst]
+            set cell_net [$input getNet]
+            set loads [llength [lmap iterm [$cell_net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+            if {$loads == 1} {
+                set upstream [[$cell findITerm A] getNet]
+                $input disconnect
+                $input connect $upstream
+                puts [format "Late leaf %-44s %+.3f ns, delay cell %s (%s) taken out" [$inst getName] $deviation \
+                    [$cell getName] [[$cell getMaster] getName]]
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $cell_net
+                incr moved
+                continue
+            }
+        }
+
+        # A leaf that the tree stage sized down is then given back the
         # largest leaf cell in place. Moved as it is onto the input of a
         # larger leaf, it would stay behind that leaf by the difference of
         # the two cells.
