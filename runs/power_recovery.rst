@@ -2,9 +2,9 @@
 .. power_recovery.rst : workload power by class and tree sizing
 .. ------------------------------------------------------------------
 
-=====================================
-Power Recovery (tree-7 to tree-15)
-=====================================
+==================================================
+Power Recovery (tree-7 to tree-15, route-25)
+==================================================
 
 1 Release 1.1 by Class
 ======================
@@ -222,3 +222,104 @@ on the estimates of global route. The ECO moves or resizes a leaf more
 than 0.08 ns after the mean on the extraction after the route, and a
 leaf that the sizing made smaller gets its ``sg13g2_buf_16`` back in
 place. tree-15 is the flow of the release-candidate run.
+
+4 Release-candidate Run (route-25)
+==================================
+
+route-25 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
+checkout of 0e1e603 with an empty build folder. It took 2 h 50 min,
+and its flow up to global route repeats tree-15 figure for figure. The
+sign-off command passes and the power goal is met:
+
+.. code-block:: text
+
+   SIGNOFF PASS cockle_dde: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   power_mw 52.371   clock_power_mw 19.073   sequential_power_mw 28.387   combinational_power_mw 3.948
+
+Every own check passes but the skew schedule, whose loop groups miss
+their window of 0.1 ns by up to 17 ps:
+
+.. code-block:: text
+
+   FAIL loop_capture 431 pins, -0.082 to +0.109 ns from 0.0 ns
+   FAIL loop_flow_state 920 pins, -0.052 to +0.117 ns from 0.0 ns
+   PASS insertion_delay 2.715 ns at axi_slave.read_data[18]$_DFF_PN0_/CLK, limit 3.0 ns
+   PASS skew_outside 0.396 ns over 7926 pins, 2.319 ns at scan_lockup_3_0/GATE_N to 2.715 ns at axi_slave.read_data[18]$_DFF_PN0_/CLK, limit 0.6 ns
+
+The late scheduler registers (head, tail, due and served flow) hang on
+leaves that the tree stage had sized to ``sg13g2_buf_8`` and put
+behind a ``sg13g2_buf_2`` leaf-balance cell. On the extraction after
+the route they read +0.082 to +0.094 ns, and the ECO gave each its
+``sg13g2_buf_16`` back in place, as the review's case DR-25 asked.
+The small delay cell in front then drove twice the input capacitance,
+and the leaves came out later still, at up to +0.117 ns. Of the 35
+leaves that the ECO resized, 30 stood behind a leaf-balance cell, 27
+of them a ``sg13g2_buf_2``, among them the gated remapper leaves that
+now read up to +0.143 ns, inside the skew outside the schedule. 89801fe
+takes a leaf-balance cell that drives a late leaf alone out of the
+tree before any resize or move. Its run (route-26) repeats route-25's
+stages up to the detailed route, which 89801fe does not change, and
+had not finished when this record was written.
+
+Table 8 gives the power by class before and after, each from ``make
+power-breakdown`` on the run's final database with the sign-off's own
+typical extraction and workload activity.
+
+.. table:: Table 8. Power by class, release 1.1 and route-25
+
+   ==================================  ==========  ==========  ==========
+   Class                               route-24    route-25    Change
+                                       (mW)        (mW)        (mW)
+   ==================================  ==========  ==========  ==========
+   Clock tree buffers and delay cells  32.444      18.740      -13.704
+   Clock muxes and clock gates         0.344       0.332       -0.012
+   Register clock pins                 26.540      26.156      -0.384
+   Register data                       2.233       2.248       +0.015
+   Combinational logic                 1.685       1.680       -0.005
+   Repair, port and hold buffers       2.207       2.187       -0.020
+   SRAM macros                         0.944       0.944       0
+   Leakage                             0.020       0.018       -0.002
+   Total                               66.416      52.304      -14.112
+   Sign-off's power check              66.486      52.371      -14.115
+   ==================================  ==========  ==========  ==========
+
+The other figures of route-25 against route-24 are given in Table 9.
+
+.. table:: Table 9. Sign-off and own checks, route-24 and route-25
+
+   ==============================  ==================  ==================
+   Figure                          route-24            route-25
+   ==============================  ==================  ==================
+   Setup WNS, func slow (ns)       +0.418              +0.484
+   Hold WNS, worst (ns)            +0.025 (shift)      +0.067 (shift)
+   Clock slew, typical (ps)        60                  117
+   Port skew (ns)                  0.077               0.256
+   IR drop, VDD                    0.089%              0.069%
+   Hold share, func and shift      0.264%, 0.374%      0.357%, 0.294%
+   SRAM arrivals (ns)              -0.030 to +0.080    -0.028 to +0.017
+   Loop groups (ns)                -0.081 to +0.085    -0.082 to +0.117
+   Insertion delay (ns)            2.665               2.715
+   Skew outside (ns)               0.338               0.396
+   Egress rate (Mb/s)              1213.2              1213.2
+   ==============================  ==================  ==================
+
+The clock slew at the typical corner rose from 60 to 117 ps with the
+small leaves, against the limit of 150 ps, and the port skew from
+0.077 to 0.256 ns against 0.5 ns. The worst func setup path now runs
+from the remapper's ``read_buffer[0]`` to ``eg_data[5]`` (+0.484 ns)
+and still passes eight ``sg13g2_buf_1`` repair buffers in series, as
+release 1.1's did. The data path was not changed: the repair, port and
+hold buffers draw 2.2 mW, and the path keeps its margin.
+
+5 Not Done
+==========
+
+The 5,422 registers clocked on every cycle draw 26.2 mW, half of the
+block's power, and 4,332 of them change in fewer than 1% of the cycles
+(Table 4). Clock gates in front of the rarely loaded banks of the
+scheduler, the register file, the aligner and the flow settings would
+recover most of it. That is an RTL change with a new review, bench,
+equivalence, mutants, coverage, four-state and scan runs, and it was
+not made, since the sized tree meets the goal. The upper levels of the
+tree above the leaves' drivers keep their ``sg13g2_buf_16`` (251
+cells, 7.0 mW on route-25).
