@@ -293,7 +293,7 @@ The other figures of route-25 against route-24 are given in Table 9.
    Setup WNS, func slow (ns)       +0.418              +0.484
    Hold WNS, worst (ns)            +0.025 (shift)      +0.067 (shift)
    Clock slew, typical (ps)        60                  117
-   Port skew (ns)                  0.077               0.256
+   Port skew, func core_clk (ns)   0.077               0.083
    IR drop, VDD                    0.089%              0.069%
    Hold share, func and shift      0.264%, 0.374%      0.357%, 0.294%
    SRAM arrivals (ns)              -0.030 to +0.080    -0.028 to +0.017
@@ -304,8 +304,7 @@ The other figures of route-25 against route-24 are given in Table 9.
    ==============================  ==================  ==================
 
 The clock slew at the typical corner rose from 60 to 117 ps with the
-small leaves, against the limit of 150 ps, and the port skew from
-0.077 to 0.256 ns against 0.5 ns. The worst func setup path now runs
+small leaves, against the limit of 150 ps. The worst func setup path now runs
 from the remapper's ``read_buffer[0]`` to ``eg_data[5]`` (+0.484 ns)
 and still passes eight ``sg13g2_buf_1`` repair buffers in series, as
 release 1.1's did. The data path was not changed: the repair, port and

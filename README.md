@@ -28,7 +28,7 @@ f940bf1) is the signed-off release.
 | Setup, func, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.484 ns | +0.418 ns |
 | Setup, shift | 40 ns | met | met |
 | Hold, func and shift | fast corner, 0.05 ns uncertainty | +0.067 ns | +0.025 ns |
-| Port budgets and port skew | in_ 3.8, slot_ 4.3, eg_ 3.4, s_axi_ 9.0 ns, shift 16 ns; port skew 0.5 ns | pass, port skew 0.256 ns | pass, 0.077 ns |
+| Port budgets and port skew | in_ 3.8, slot_ 4.3, eg_ 3.4, s_axi_ 9.0 ns, shift 16 ns; port skew 0.5 ns | pass, port skew 0.083 ns (func, core_clk) | pass, 0.077 ns |
 | Slew, capacitance and fanout | kit limits, fanout 8 | no pin over a limit at any corner | none |
 | Clock slew | 150 ps at the typical corner | 117 ps | 60 ps |
 | Skew schedule, SRAMs | each of 10 within 100 ps of -1.2 ns | -0.028 to +0.017 ns | within 0.080 ns |
