@@ -70,7 +70,7 @@ Open on route-25:
 - 5,422 registers are clocked on every cycle and draw 26.2 mW; most
   change in fewer than 1% of the cycles. Gating them is an RTL change
   that was not made.
-- The integration notes give route-10's figures in sections 1 to 9.
+- The integration notes give release 1.1's figures (route-24).
 - Known mutant survivors are listed in the Cockle-DDE Test Plan.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
