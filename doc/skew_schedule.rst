@@ -271,17 +271,30 @@ way, against the latest leaf below each and with the same slew limit
 at the registers. The levels above keep the builder's cells. Sized one
 level at a time from the deepest, they left registers up to 0.45 ns
 after the mean on route-24's placement. The roots, the trunk buffer,
-the SRAM branches and the delay cells keep their cells.
+the ways in of step 8, the SRAM branches and the delay cells keep their
+cells. A way in sized to ``sg13g2_buf_8`` on route-25 left its two
+``sg13g2_buf_4`` leaves of capture registers 0.145 and 0.121 ns late on
+the extraction, where the estimate had them on the mean.
 
 Because a cell change drops the estimated wires of both nets at the
 cell, each step changes a whole group of buffers to the next cell,
 estimates every wire again and reads the arrivals, and every buffer
 still too late goes on to the next larger cell.
 
-In the ECO (section 5.2), a late leaf that was sized down is first
-given back the ``sg13g2_buf_16`` in place. Moved as it is onto the
-input of a larger leaf, it would stay behind that leaf by the
-difference of the two cells.
+In the ECO (section 5.2), a register leaf more than 0.08 ns after the
+mean on the extraction is mended by the first of these that applies:
+
+1. A leaf-balance cell that drives the leaf alone is taken out, since
+   the balance was made on estimates. On route-25 the ECO resized 30
+   leaves that stood behind such cells, 27 of them ``sg13g2_buf_2``,
+   and the small cell then drove the larger input: the scheduler state
+   went from +0.094 to +0.117 ns.
+2. A driver above the leaves that was sized down is given back the
+   ``sg13g2_buf_16``, which speeds every leaf on it.
+3. A leaf that was sized down is given back the ``sg13g2_buf_16`` in
+   place. Moved as it is onto the input of a larger leaf, it would stay
+   behind that leaf by the difference of the two cells.
+4. Any other leaf is moved as described below.
 
 5.2 After the Route
 -------------------

@@ -610,7 +610,11 @@ proc balance_leaves {rounds tolerance buffer_cell {near_cell ""} {reach 0.0}} {
 # registers below stays within max_slew at the slow corner. The levels
 # above keep the builder's cells: sized one level at a time from the
 # deepest, they left registers up to 0.4 ns after the mean on route-24's
-# placement. The roots, the trunk and the SRAM branches keep their cells.
+# placement. The roots, the trunk, the ways in across the macro rows and
+# the SRAM branches keep their cells. A way in sized to sg13g2_buf_8 on
+# route-25 left its two sg13g2_buf_4 leaves of capture registers +0.145
+# and +0.121 ns late on the extraction, where the estimate had them on
+# the mean.
 #
 # replace_cell drops the estimated wires of both nets at the cell, so
 # each step sizes a whole group, estimates every wire again and then
@@ -728,7 +732,7 @@ proc size_tree {leaf_cells leaf_shift upper_cells upper_shift tolerance max_slew
         set input [[[lindex $entry 0] findITerm A] getNet]
         if {[$input getFirstOutput] eq "NULL"} continue
         set upper [[$input getFirstOutput] getInst]
-        if {![regexp {^(clkbuf_[0-9]|delaybuf_|clock_way_in)} [$upper getName]]} continue
+        if {![regexp {^(clkbuf_[0-9]|delaybuf_)} [$upper getName]]} continue
         if {[lsearch -exact $upper_cells [[$upper getMaster] getName]] < 0} continue
         if {[lsearch -exact [lmap item $uppers {[lindex $item 0] getName}] [$upper getName]] >= 0} continue
         set loads [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]

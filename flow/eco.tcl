@@ -545,6 +545,23 @@ proc move_late_leaves {late settled reach fanout_limit} {
             }
         }
 
+        # A driver above the leaves that the tree stage sized down is given
+        # back the largest cell first, which speeds every leaf on it. A
+        # sibling leaf that is late too is then left as it is in this pass.
+        if {$feed ne "NULL"} {
+            set driver [$feed getInst]
+            set driver_master [[$driver getMaster] getName]
+            if {[info exists resized_drivers([$driver getName])]} continue
+            if {[lsearch -exact $::upper_cells $driver_master] >= 0 && $driver_master ne [lindex $::upper_cells end]} {
+                replace_cell [sta::find_instance [$driver getName]] [lindex $::upper_cells end]
+                set resized_drivers([$driver getName]) 1
+                puts [format "Late leaf %-44s %+.3f ns, its driver %s resized from %s to %s" [$inst getName] $deviation \
+                    [$driver getName] $driver_master [lindex $::upper_cells end]]
+                incr moved
+                continue
+            }
+        }
+
         # A leaf that the tree stage sized down is then given back the
         # largest leaf cell in place. Moved as it is onto the input of a
         # larger leaf, it would stay behind that leaf by the difference of
