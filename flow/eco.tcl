@@ -552,7 +552,8 @@ proc move_late_leaves {late settled reach fanout_limit} {
             set driver [$feed getInst]
             set driver_master [[$driver getMaster] getName]
             if {[info exists resized_drivers([$driver getName])]} continue
-            if {[lsearch -exact $::upper_cells $driver_master] >= 0 && $driver_master ne [lindex $::upper_cells end]} {
+            if {[regexp {^(clkbuf_[0-9]|delaybuf_|clock_way_in)} [$driver getName]] &&
+                [lsearch -exact $::upper_cells $driver_master] >= 0 && $driver_master ne [lindex $::upper_cells end]} {
                 replace_cell [sta::find_instance [$driver getName]] [lindex $::upper_cells end]
                 set resized_drivers([$driver getName]) 1
                 puts [format "Late leaf %-44s %+.3f ns, its driver %s resized from %s to %s" [$inst getName] $deviation \
