@@ -65,6 +65,7 @@ corner. DRC is the count of the kit's deck, where it was run.
    tree-14   ee3cb97    8      GRT     --      --          --         -2.891    -28.6       --         -- / not run
    tree-15   ee3cb97    8      GRT     --      --          --         -3.044    -31.4       --         -- / not run
    route-25  ee3cb97    8      GDS     66,488  1.129 mm2   60.5       +0.484    0.0         +0.067     0 / 0
+   route-26  ee3cb97    8      GDS     --      1.128 mm2   60.5       +0.461    0.0         +0.039     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -118,8 +119,9 @@ Clock Tree Entering the Channels. The clock-tree trials tree-7 to
 tree-15 rebuild the tree stage on route-24's placement and are judged
 by the power estimate after the tree, and tree-11 and tree-13 to
 tree-15 also at global route as before, and route-25 (``make signoff``
-on a clean checkout of 0e1e603 with an empty build folder) is in the
-same record (Power Recovery). route-5's utilization is scaled from its
+on a clean checkout of 0e1e603 with an empty build folder) and
+route-26 (a clean checkout of 89801fe with stages 01 to 11 from
+route-25's build) are in the same record (Power Recovery). route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed picture and the worst sign-off paths of each mode (``make
 runs-route runs-signoff``) are those of route-25, and

@@ -2,9 +2,9 @@
 .. power_recovery.rst : workload power by class and tree sizing
 .. ------------------------------------------------------------------
 
-==================================================
-Power Recovery (tree-7 to tree-15, route-25)
-==================================================
+======================================================
+Power Recovery (tree-7 to tree-15, route-25, route-26)
+======================================================
 
 1 Release 1.1 by Class
 ======================
@@ -310,7 +310,43 @@ and still passes eight ``sg13g2_buf_1`` repair buffers in series, as
 release 1.1's did. The data path was not changed: the repair, port and
 hold buffers draw 2.2 mW, and the path keeps its margin.
 
-5 Not Done
+5 Leaf Repairs in the ECO (route-26)
+====================================
+
+route-26 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
+checkout of 89801fe, with stages 01 to 11 copied from route-25's build,
+whose input hashes they share, since 89801fe changes only the ECO. The
+ECO took out the leaf-balance cells in front of 30 late leaves and
+resized 5. The sign-off command passes at 52.266 mW, and the scheduler
+state is back inside its window, but the capture registers are now
+further out:
+
+.. code-block:: text
+
+   SIGNOFF PASS cockle_dde: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   FAIL loop_capture 431 pins, -0.082 to +0.165 ns from 0.0 ns
+   PASS loop_flow_state 920 pins, -0.050 to +0.073 ns from 0.0 ns
+
+The late capture registers (``frame_store.line_data`` and the
+remapper's ``decide_valid``) hang on two leaves that the tree stage
+sized to ``sg13g2_buf_4`` behind a way in (step 8 of the skew
+schedule's construction) that the sizing of the buffers above the
+leaves had taken to ``sg13g2_buf_8``. The extraction after the route
+read them at +0.145 and +0.121 ns, where the estimate had them on the
+mean. The ECO gave the two leaves their ``sg13g2_buf_16`` back, which
+doubled the load on the small way in, and they ended at +0.165 ns. On
+route-25 the same two leaves, resized the same way, ended at +0.109
+ns. route-26 differs from it by the 30 delay cells taken out, which
+moved the mean 2 ps earlier, and the rest of the 0.056 ns was not
+traced. d1a0840
+keeps the ways in at ``sg13g2_buf_16`` in the tree stage, and has the
+ECO give a sized-down driver above a late leaf its ``sg13g2_buf_16``
+back before it resizes the leaf. It has not run as a whole flow.
+
+Setup is +0.461 ns, hold +0.039 ns, the clock slew 118 ps and the drop
+0.069% on route-26.
+
+6 Not Done
 ==========
 
 The 5,422 registers clocked on every cycle draw 26.2 mW, half of the

@@ -59,8 +59,12 @@ Open on route-25:
 - The skew schedule's SRAM capture registers (+0.109 ns) and per-flow
   scheduler state (+0.117 ns) against 0.1 ns, in `signoff/pending`.
   The ECO resized late leaves that stood behind small leaf-balance
-  cells, which made them later. 89801fe takes such a cell out instead;
-  its run, route-26, had not finished when this was written.
+  cells, which made them later. route-26 (89801fe, stages 01 to 11 from
+  route-25's build) takes such cells out: SIGNOFF PASS at 52.3 mW, the
+  scheduler state within 0.073 ns, and the capture registers at
+  +0.165 ns on two leaves behind a way in that the tree sizing had made
+  small. ec91c42 keeps the ways in at `sg13g2_buf_16` and has the ECO
+  restore a sized-down driver first; it has not run as a whole flow.
 - Release 1.2 is not made: it needs a release run on a clean checkout
   with an empty build folder that passes every own check.
 - Capture mode is not a signed-off mode (Cockle-DDE Design Review,
@@ -74,7 +78,7 @@ Open on route-25:
 - Known mutant survivors are listed in the Cockle-DDE Test Plan.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed on 0e1e603 in 18 minutes.
+HOME) passed on 0e1e603 in 18 minutes and on 0ff3164 in 14 minutes.
 
 ## Releases
 
