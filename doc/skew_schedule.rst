@@ -289,12 +289,12 @@ mean on the extraction is mended by the first of these that applies:
    leaves that stood behind such cells, 27 of them ``sg13g2_buf_2``,
    and the small cell then drove the larger input: the scheduler state
    went from +0.094 to +0.117 ns.
-2. A driver above the leaves that was sized down is given back the
-   ``sg13g2_buf_16``, which speeds every leaf on it.
-3. A leaf that was sized down is given back the ``sg13g2_buf_16`` in
-   place. Moved as it is onto the input of a larger leaf, it would stay
-   behind that leaf by the difference of the two cells.
-4. Any other leaf is moved as described below.
+2. A leaf that was sized down is given back the ``sg13g2_buf_16`` in
+   place, and so is a driver above it that was sized down, so that the
+   larger input does not slow it. Moved as it is onto the input of a
+   larger leaf, the leaf would stay behind that leaf by the difference
+   of the two cells.
+3. Any other leaf is moved as described below.
 
 5.2 After the Route
 -------------------

@@ -546,20 +546,17 @@ proc move_late_leaves {late settled reach fanout_limit} {
         }
 
         # A driver above the leaves that the tree stage sized down is given
-        # back the largest cell first, which speeds every leaf on it. A
-        # sibling leaf that is late too is then left as it is in this pass.
+        # back the largest cell as well, so that the larger leaf below does
+        # not slow it. On the trial eco-27 the driver alone took a way in's
+        # capture leaf only from +0.145 to +0.123 ns.
         if {$feed ne "NULL"} {
             set driver [$feed getInst]
             set driver_master [[$driver getMaster] getName]
-            if {[info exists resized_drivers([$driver getName])]} continue
             if {[regexp {^(clkbuf_[0-9]|delaybuf_|clock_way_in)} [$driver getName]] &&
                 [lsearch -exact $::upper_cells $driver_master] >= 0 && $driver_master ne [lindex $::upper_cells end]} {
                 replace_cell [sta::find_instance [$driver getName]] [lindex $::upper_cells end]
-                set resized_drivers([$driver getName]) 1
                 puts [format "Late leaf %-44s %+.3f ns, its driver %s resized from %s to %s" [$inst getName] $deviation \
                     [$driver getName] $driver_master [lindex $::upper_cells end]]
-                incr moved
-                continue
             }
         }
 

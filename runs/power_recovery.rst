@@ -343,6 +343,25 @@ keeps the ways in at ``sg13g2_buf_16`` in the tree stage, and has the
 ECO give a sized-down driver above a late leaf its ``sg13g2_buf_16``
 back before it resizes the leaf. It has not run as a whole flow.
 
+The ECO part of that change was tried on a copy of route-25's routed
+database (trial eco-27, the ECO stage of d1a0840 run by hand in the
+working build, judged by ``scripts/check_skew.tcl`` on the ECO's own
+slow-corner extraction after its last route). The way in went back to
+``sg13g2_buf_16``, the leaf stayed ``sg13g2_buf_4``, and the capture
+registers came to +0.123 ns, with every other entry passing and no
+router or antenna violation left:
+
+.. code-block:: text
+
+   Late leaf clkbuf_leaf_659_aligner.clk_regs             +0.145 ns, its driver clock_way_in30096 resized from sg13g2_buf_8 to sg13g2_buf_16
+   FAIL loop_capture 431 pins, -0.080 to +0.123 ns from 0.0 ns
+   PASS loop_flow_state 920 pins, -0.049 to +0.068 ns from 0.0 ns
+
+The ECO now restores the driver and the leaf together. In the tree
+stage the ways in keep their ``sg13g2_buf_16``, so the leaves behind
+them are sized against a strong driver from the start. Neither change
+has run as a whole flow.
+
 Setup is +0.461 ns, hold +0.039 ns, the clock slew 118 ps and the drop
 0.069% on route-26.
 

@@ -63,8 +63,11 @@ Open on route-25:
   route-25's build) takes such cells out: SIGNOFF PASS at 52.3 mW, the
   scheduler state within 0.073 ns, and the capture registers at
   +0.165 ns on two leaves behind a way in that the tree sizing had made
-  small. ec91c42 keeps the ways in at `sg13g2_buf_16` and has the ECO
-  restore a sized-down driver first; it has not run as a whole flow.
+  small. The flow now keeps the ways in at `sg13g2_buf_16` and has the
+  ECO restore a sized-down driver together with the leaf; with the
+  driver alone a trial ECO on route-25's routed database left the
+  capture registers at +0.123 ns. Neither change has run as a whole
+  flow.
 - Release 1.2 is not made: it needs a release run on a clean checkout
   with an empty build folder that passes every own check.
 - Capture mode is not a signed-off mode (Cockle-DDE Design Review,
