@@ -357,10 +357,24 @@ router or antenna violation left:
    FAIL loop_capture 431 pins, -0.080 to +0.123 ns from 0.0 ns
    PASS loop_flow_state 920 pins, -0.049 to +0.068 ns from 0.0 ns
 
-The ECO now restores the driver and the leaf together. In the tree
-stage the ways in keep their ``sg13g2_buf_16``, so the leaves behind
-them are sized against a strong driver from the start. Neither change
-has run as a whole flow.
+The ECO now restores the driver and the leaf together (3cc7ef4). The
+same trial with that ECO (eco-28) passes every entry of the schedule
+on its own extraction, with setup +0.315 ns and hold +0.076 ns there
+and no router or antenna violation left:
+
+.. code-block:: text
+
+   Late leaf clkbuf_leaf_659_aligner.clk_regs             +0.145 ns, its driver clock_way_in30096 resized from sg13g2_buf_8 to sg13g2_buf_16
+   Late leaf clkbuf_leaf_659_aligner.clk_regs             +0.145 ns, sg13g2_buf_4 resized to sg13g2_buf_16
+   PASS loop_capture 431 pins, -0.081 to +0.073 ns from 0.0 ns
+   PASS loop_flow_state 920 pins, -0.049 to +0.069 ns from 0.0 ns
+   19 passed, 0 failed
+
+The trials read the ECO's extraction, not the sign-off's, and went
+through no sign-off run. In the flow of 3cc7ef4 the tree stage also
+keeps the ways in at ``sg13g2_buf_16``, so the leaves behind them are
+sized against a strong driver from the start, and its whole run has
+still to be made.
 
 Setup is +0.461 ns, hold +0.039 ns, the clock slew 118 ps and the drop
 0.069% on route-26.

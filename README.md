@@ -66,8 +66,9 @@ Open on route-25:
   small. The flow now keeps the ways in at `sg13g2_buf_16` and has the
   ECO restore a sized-down driver together with the leaf; with the
   driver alone a trial ECO on route-25's routed database left the
-  capture registers at +0.123 ns. Neither change has run as a whole
-  flow.
+  capture registers at +0.123 ns, and with both every entry of the
+  schedule passed on the ECO's own extraction (capture +0.073 ns).
+  Neither change has run as a whole flow or through sign-off.
 - Release 1.2 is not made: it needs a release run on a clean checkout
   with an empty build folder that passes every own check.
 - Capture mode is not a signed-off mode (Cockle-DDE Design Review,
@@ -81,7 +82,7 @@ Open on route-25:
 - Known mutant survivors are listed in the Cockle-DDE Test Plan.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed on 0e1e603 in 18 minutes and on 0ff3164 in 14 minutes.
+HOME) passed on 0e1e603 in 18 minutes, on 0ff3164 and on 3cc7ef4 in 14 minutes.
 
 ## Releases
 
