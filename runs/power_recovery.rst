@@ -367,7 +367,7 @@ and no router or antenna violation left:
    Late leaf clkbuf_leaf_659_aligner.clk_regs             +0.145 ns, its driver clock_way_in30096 resized from sg13g2_buf_8 to sg13g2_buf_16
    Late leaf clkbuf_leaf_659_aligner.clk_regs             +0.145 ns, sg13g2_buf_4 resized to sg13g2_buf_16
    PASS loop_capture 431 pins, -0.081 to +0.073 ns from 0.0 ns
-   PASS loop_flow_state 920 pins, -0.049 to +0.069 ns from 0.0 ns
+   PASS loop_flow_state 920 pins, -0.051 to +0.069 ns from 0.0 ns
    19 passed, 0 failed
 
 The trials read the ECO's extraction, not the sign-off's, and went
