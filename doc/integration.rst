@@ -23,9 +23,9 @@ Metal1 to TopMetal1 over the whole block, so the chip can route over
 it on TopMetal2 only. Ports, protocols and registers are given in the
 Cockle-DDE Interface.
 
-Run figures in these notes come from route-24, the run of release
-1.1, which is ``make signoff`` on a clean checkout of f940bf1
-(Cockle-DDE Flow Runs, Clock Tree Entering the Channels).
+Run figures in these notes come from route-27, the run of release
+1.2, which is ``make signoff`` on a clean checkout of 0c11a65 with an
+empty build folder (Cockle-DDE Flow Runs, Power Recovery).
 
 2 Clocks
 ========
@@ -50,7 +50,7 @@ and 0.25 ns for setup.
    ==========  =========  ===========================================  ================
 
 The specification's limit on insertion delay is 3.0 ns at the slow
-corner, and route-24 reads 2.665 ns. The Liberty views carry the
+corner, and route-27 reads 2.685 ns. The Liberty views carry the
 latency of core_clk and cfg_clk as clock tree paths, against which
 the chip can balance the clocks of the neighbours. The SRAM clock pins
 run 1.2 ns ahead of the registers inside the block, which needs
@@ -198,8 +198,8 @@ The specification's limit of 3% per rail (36 mV at 1.20 V) is the
 block's share of the supply drop, counted from the feed points of
 Table 5. The drop of the chip grid from the pads to those points adds
 to that of the block, and the chip budget must leave the block its
-3%. In route-24 the block drops 1.07 mV (0.089%) on
-VDD and 1.05 mV (0.088%) on VSS at the workload's 66.5 mW.
+3%. In route-27 the block drops 0.85 mV (0.071%) on
+VDD and 0.81 mV (0.068%) on VSS at the workload's 52.4 mW.
 
 6 Port Budgets
 ==============
@@ -230,7 +230,7 @@ before that clock edge, and a neighbour that captures an output must
 need no hold time after it. Each input is expected to be driven like
 an ``sg13g2_buf_2`` and each output to see no more than 20 fF. Each
 data port is buffered beside its pin. In scan shift the clock, reset, test_mode and scan_en
-pins are excluded from the budget. route-24 passes the port-budget
+pins are excluded from the budget. route-27 passes the port-budget
 checks.
 
 7 Test Pins and SRAM BIST
@@ -282,10 +282,10 @@ near the south edge. A chain that holds flops of both trees takes the
 flops of its larger tree first and passes through a lockup latch
 (``sg13g2_dllrq_1``) to those of the other. The latch is open while the
 launching flop's clock is low. The reset synchronizer stages lead
-their run, and no chain ends on one. The chains of route-24 are given
+their run, and no chain ends on one. The chains of route-27 are given
 in Table 9.
 
-.. table:: Table 9. Scan chains of route-24
+.. table:: Table 9. Scan chains of route-27
 
    =====  ============  =============  =====  ==============  ==================
    Chain  Input         Output         Flops  Lockup latches  Clock trees
@@ -301,7 +301,7 @@ in Table 9.
    =====  ============  =============  =====  ==============  ==================
 
 One load takes 1167 scan_clk cycles (46.68 us). The scan shift
-simulation of route-24 shifted all bits of all chains through without a
+simulation of route-27 shifted all bits of all chains through without a
 mismatch. The lengths and the chain that holds the lockup latch follow
 the placement. The test program must take them from the chain report
 of the release run.
@@ -357,11 +357,12 @@ level must use the netlist, the SPEF and the shift SDC.
 11 Open Items
 =============
 
-The design is signed off on run route-24 (Cockle-DDE Flow Runs, Clock
-Tree Entering the Channels), whose figures are those of the views
-built from it. Release 1.0 was built by run route-10, which was not
-signed off, and its misses are given in the Cockle-DDE Flow Runs,
-Release Run.
+Release 1.2 is signed off on run route-27 (Cockle-DDE Flow Runs, Power
+Recovery), whose figures are those of the views built from it. Release
+1.1 was signed off on run route-24 (Cockle-DDE Flow Runs, Clock Tree
+Entering the Channels) at 66.5 mW on the workload. Release 1.0 was
+built by run route-10, which was not signed off, and its misses are
+given in the Cockle-DDE Flow Runs, Release Run.
 
 Capture is not a signed-off mode. No SDC is delivered for it, and its
 timing is not closed at either corner. The capture sequence of

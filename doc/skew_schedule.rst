@@ -399,3 +399,31 @@ driver then ends at the new cell and reads no delay until it is
 extracted again. On route-24 that took the payload banks from
 -0.059 ns to +0.079 ns. Hold buffers take 0.264% of the standard-cell
 area in func and 0.374% in shift on route-24.
+
+The run of release 1.2, route-27 (``make signoff`` on a clean checkout
+of 0c11a65 with an empty build folder, Cockle-DDE Flow Runs, Power
+Recovery), passes the sign-off command and every own check with the
+tree sized as section 5.1 gives. Its arrivals are given in Table 6
+beside those of route-24, the run of release 1.1, read the same way.
+
+.. table:: Table 6. Arrivals of route-24 and route-27, slow corner
+
+   ============================  ======  ===================  ===================  ======
+   Entry                         Pins    route-24 (ns)        route-27 (ns)        Result
+   ============================  ======  ===================  ===================  ======
+   Member buffers RAM0 to RAM3   2 each  +0.048 to +0.051     +0.005 to +0.006     pass
+   Payload banks 0 to 3          1 each  +0.078 to +0.080     +0.011 to +0.029     pass
+   Descriptors                   1       -0.019               -0.026               pass
+   Next pointers                 2       -0.030 to -0.029     -0.035               pass
+   SRAM capture registers        431     -0.081 to +0.085     -0.079 to +0.062     pass
+   Link-walk capture             16      +0.002 to +0.046     -0.001 to +0.041     pass
+   cHEC hunt state               19      -0.087 to +0.020     -0.049 to +0.005     pass
+   Remapper round state          18      -0.012 to +0.060     -0.018 to +0.048     pass
+   Per-flow scheduler state      920     -0.046 to +0.083     -0.045 to +0.060     pass
+   ============================  ======  ===================  ===================  ======
+
+The Result column is route-27's. Its register mean is 2.437 ns,
+insertion delay 2.685 ns and the skew outside the schedule 0.371 ns
+over 7926 pins, both within their limits. Hold buffers take 0.337% of
+the standard-cell area in func and 0.312% in shift, and the worst hold
+slack is +0.063 ns (shift, fast corner).

@@ -791,7 +791,11 @@ of the cycles and, in brackets, at an access every cycle.
 
 The first estimate of this table (40 mW) took 22 fJ a cycle for each
 register and 30% on top for the tree, and release 1.1 measured 66.5
-mW with a tree of ``sg13g2_buf_16`` cells (32.4 mW). A macro whose
+mW with a tree of ``sg13g2_buf_16`` cells (32.4 mW). Release 1.2, with
+the sized tree, measures 52.4 mW on the workload (run route-27,
+Cockle-DDE Flow Runs, Power Recovery): register clock pins 26.2 mW,
+clock tree and gates 19.1 mW, register data, logic and buffers
+6.1 mW, SRAMs 0.9 mW. A macro whose
 enable were held on every cycle would draw up to 9.2 mW (a member
 buffer with both ports), which the grid also carries. On the workload
 every SRAM enable is high only in the cycles of an access.

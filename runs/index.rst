@@ -66,6 +66,7 @@ corner. DRC is the count of the kit's deck, where it was run.
    tree-15   ee3cb97    8      GRT     --      --          --         -3.044    -31.4       --         -- / not run
    route-25  ee3cb97    8      GDS     66,488  1.129 mm2   60.5       +0.484    0.0         +0.067     0 / 0
    route-26  ee3cb97    8      GDS     --      1.128 mm2   60.5       +0.461    0.0         +0.039     0 / 0
+   route-27  ee3cb97    8      GDS     66,522  1.129 mm2   60.5       +0.266    0.0         +0.063     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -121,10 +122,12 @@ by the power estimate after the tree, and tree-11 and tree-13 to
 tree-15 also at global route as before, and route-25 (``make signoff``
 on a clean checkout of 0e1e603 with an empty build folder) and
 route-26 (a clean checkout of 89801fe with stages 01 to 11 from
-route-25's build) are in the same record (Power Recovery). route-5's utilization is scaled from its
+route-25's build) are in the same record (Power Recovery), as is
+route-27 (``make signoff`` on a clean checkout of 0c11a65 with an
+empty build folder), the run of release 1.2. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed picture and the worst sign-off paths of each mode (``make
-runs-route runs-signoff``) are those of route-25, and
+runs-route runs-signoff``) are those of route-27, and
 ``runs/signoff.csv`` holds the figures that ``signoff run --record``
-wrote for route-25; the unit-coloured placement pictures (``make
+wrote for route-27; the unit-coloured placement pictures (``make
 runs-place``) are those of route-10.

@@ -2,9 +2,9 @@
 .. power_recovery.rst : workload power by class and tree sizing
 .. ------------------------------------------------------------------
 
-======================================================
-Power Recovery (tree-7 to tree-15, route-25, route-26)
-======================================================
+===================================================================
+Power Recovery (tree-7 to tree-15, route-25 to route-27, release 1.2)
+===================================================================
 
 1 Release 1.1 by Class
 ======================
@@ -379,7 +379,87 @@ still to be made.
 Setup is +0.461 ns, hold +0.039 ns, the clock slew 118 ps and the drop
 0.069% on route-26.
 
-6 Not Done
+6 Release Run (route-27)
+=======================
+
+route-27 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
+checkout of 0c11a65 with an empty build folder, the flow of 3cc7ef4
+and the records that followed it. It took 2 h 24 min. The sign-off
+command passes, the power goal is met and every own check passes:
+
+.. code-block:: text
+
+   SIGNOFF PASS cockle_dde: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   power_mw 52.41   clock_power_mw 19.113   sequential_power_mw 28.392   combinational_power_mw 3.942
+   PASS loop_capture 431 pins, -0.079 to +0.062 ns from 0.0 ns
+   PASS loop_flow_state 920 pins, -0.045 to +0.060 ns from 0.0 ns
+   PASS insertion_delay 2.685 ns at axi_slave.read_data[18]$_DFF_PN0_/CLK, limit 3.0 ns
+   PASS skew_outside 0.371 ns over 7926 pins, 2.314 ns at scan_lockup_3_0/GATE_N to 2.685 ns at axi_slave.read_data[18]$_DFF_PN0_/CLK, limit 0.6 ns
+   19 passed, 0 failed
+
+With the ways in kept at ``sg13g2_buf_16`` in the tree stage, the
+extraction after the route found 55 late leaves. The ECO took the
+leaf-balance cell out in front of 19 of them, gave three sized-down
+drivers and three leaves their ``sg13g2_buf_16`` back, and left the
+rest in place where no leaf on the mean lay within 250 um; none of the
+capture leaves behind a way in was late. Table 10 gives the power by
+class of release 1.1 and of route-27, the run of release 1.2, each
+from ``make power-breakdown`` on the run's final database with the
+sign-off's typical extraction and workload activity.
+
+.. table:: Table 10. Power by class, release 1.1 (route-24) and release 1.2 (route-27)
+
+   ==================================  ==========  ==========  ==========
+   Class                               route-24    route-27    Change
+                                       (mW)        (mW)        (mW)
+   ==================================  ==========  ==========  ==========
+   Clock tree buffers and delay cells  32.444      18.780      -13.664
+   Clock muxes and clock gates         0.344       0.332       -0.012
+   Register clock pins                 26.540      26.155      -0.385
+   Register data                       2.233       2.254       +0.021
+   Combinational logic                 1.685       1.683       -0.002
+   Repair, port and hold buffers       2.207       2.178       -0.029
+   SRAM macros                         0.944       0.944       0
+   Leakage                             0.020       0.018       -0.002
+   Total                               66.416      52.343      -14.073
+   Sign-off's power check              66.486      52.410      -14.076
+   ==================================  ==========  ==========  ==========
+
+The tree of route-27 holds 402 ``sg13g2_buf_16`` (8.26 mW), 479
+``sg13g2_buf_8`` (4.71 mW), 437 ``sg13g2_buf_4`` (1.71 mW), 1,240
+``sg13g2_buf_2`` (4.09 mW) and three ``sg13g2_dlygate4sd1_1``. Its
+1,630 leaves draw 9.09 mW and the 931 cells above them 9.69 mW, of
+which the 267 upper ``sg13g2_buf_16`` draw 7.33 mW. The clock gates
+are those of release 1.1: 3,908 of 9,330 register clock pins (41.9%)
+behind 158 gates. The other figures are given in Table 11.
+
+.. table:: Table 11. Sign-off and own checks, route-24, route-25 and route-27
+
+   ==============================  ==================  ==================  ==================
+   Figure                          route-24            route-25            route-27
+   ==============================  ==================  ==================  ==================
+   Setup WNS, func slow (ns)       +0.418              +0.484              +0.266
+   Hold WNS, worst (ns)            +0.025 (shift)      +0.067 (shift)      +0.063 (shift)
+   Clock slew, typical (ps)        60                  117                 116
+   Port skew, func core_clk (ns)   0.077               0.083               0.096
+   IR drop, VDD                    0.089%              0.069%              0.071% (0.85 mV)
+   Hold share, func and shift      0.264%, 0.374%      0.357%, 0.294%      0.337%, 0.312%
+   SRAM arrivals (ns)              -0.030 to +0.080    -0.028 to +0.017    -0.035 to +0.029
+   Loop groups (ns)                -0.081 to +0.085    -0.082 to +0.117    -0.079 to +0.062
+   Insertion delay (ns)            2.665               2.715               2.685
+   Skew outside (ns)               0.338               0.396               0.371
+   Egress rate (Mb/s)              1213.2              1213.2              1213.2
+   ==============================  ==================  ==================  ==================
+
+The worst func setup path of route-27 is no longer the egress path.
+It runs from the remapper's ``round_complete[1]`` to the enable of
+the clock gate of ``g_slot[2].g_lane[0].g_buffer[1]`` (+0.266 ns),
+and its last cell, an ``sg13g2_o21ai_1``, drives 146 fF at 2.18 ns of
+slew into the gate: within the kit's limits, but a select whose load
+the repair left on a small cell, as on the egress path of route-24 and
+route-25. The data path was not changed.
+
+7 Not Done
 ==========
 
 The 5,422 registers clocked on every cycle draw 26.2 mW, half of the
@@ -390,4 +470,6 @@ recover most of it. That is an RTL change with a new review, bench,
 equivalence, mutants, coverage, four-state and scan runs, and it was
 not made, since the sized tree meets the goal. The upper levels of the
 tree above the leaves' drivers keep their ``sg13g2_buf_16`` (251
-cells, 7.0 mW on route-25).
+cells, 7.0 mW on route-25; 267 cells, 7.3 mW on route-27). The select
+that ends the worst func setup path of route-27 and the eight
+``sg13g2_buf_1`` of the egress path were not rebuilt.

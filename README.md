@@ -9,37 +9,37 @@ answer to the mapper's slot requests. Configuration and counters are on
 AXI4-Lite. The block is one flat level, `cockle_dde`, with ten SRAM
 macros, implemented with the project's own Yosys and OpenROAD Tcl.
 
-![Routed layout, run route-25](runs/route.png)
+![Routed layout, run route-27](runs/route.png)
 
 ## Targets and results
 
-The latest run is route-25: `make signoff` on a clean checkout of
-commit 0e1e603 with an empty build folder, read by the sign-off
-command with its extraction and 5% OCV (Cockle-DDE Flow Runs, Power
-Recovery). It passes the sign-off command and meets the power goal,
-and its skew schedule misses on two loop groups. Release 1.1 (route-24,
-f940bf1) is the signed-off release.
+Release 1.2 is signed off on run route-27: `make signoff` on a clean
+checkout of commit 0c11a65 with an empty build folder, read by the
+sign-off command with its extraction and 5% OCV (Cockle-DDE Flow
+Runs, Power Recovery). `signoff run --release` on its build is the
+next step.
+Release 1.1 (route-24, f940bf1) is given beside it.
 
-| Target | Specification | route-25 (0e1e603) | route-24 (f940bf1, release 1.1) |
+| Target | Specification | route-27 (0c11a65, release 1.2) | route-24 (f940bf1, release 1.1) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks; 30 with `--release` |
 | Workload power | at most 55 mW | 52.4 mW | 66.5 mW (**missed**) |
 | Sustained egress rate | at least 1200 Mb/s | 1213.2 Mb/s | 1213.2 Mb/s |
-| Setup, func, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.484 ns | +0.418 ns |
-| Setup, shift | 40 ns | met | met |
-| Hold, func and shift | fast corner, 0.05 ns uncertainty | +0.067 ns | +0.025 ns |
-| Port budgets and port skew | in_ 3.8, slot_ 4.3, eg_ 3.4, s_axi_ 9.0 ns, shift 16 ns; port skew 0.5 ns | pass, port skew 0.083 ns (func, core_clk) | pass, 0.077 ns |
+| Setup, func, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.266 ns | +0.418 ns |
+| Setup, shift | 40 ns | met (+19.03 ns) | met |
+| Hold, func and shift | fast corner, 0.05 ns uncertainty | +0.063 ns | +0.025 ns |
+| Port budgets and port skew | in_ 3.8, slot_ 4.3, eg_ 3.4, s_axi_ 9.0 ns, shift 16 ns; port skew 0.5 ns | pass, port skew 0.096 ns (func, core_clk) | pass, 0.077 ns |
 | Slew, capacitance and fanout | kit limits, fanout 8 | no pin over a limit at any corner | none |
-| Clock slew | 150 ps at the typical corner | 117 ps | 60 ps |
-| Skew schedule, SRAMs | each of 10 within 100 ps of -1.2 ns | -0.028 to +0.017 ns | within 0.080 ns |
-| Skew schedule, loop groups | each within 100 ps of the mean | capture up to +0.109 ns, scheduler state up to +0.117 ns (**missed**); the other three pass | all five within 0.087 ns |
-| Insertion delay | at most 3.0 ns | 2.715 ns | 2.665 ns |
-| Skew outside the schedule | at most 0.6 ns | 0.396 ns | 0.338 ns |
-| Hold buffers | under 8% of standard-cell area, both modes | 0.357% func, 0.294% shift | 0.264%, 0.374% |
+| Clock slew | 150 ps at the typical corner | 116 ps | 60 ps |
+| Skew schedule, SRAMs | each of 10 within 100 ps of -1.2 ns | -0.035 to +0.029 ns | within 0.080 ns |
+| Skew schedule, loop groups | each within 100 ps of the mean | all five within 0.079 ns | all five within 0.087 ns |
+| Insertion delay | at most 3.0 ns | 2.685 ns | 2.665 ns |
+| Skew outside the schedule | at most 0.6 ns | 0.371 ns | 0.338 ns |
+| Hold buffers | under 8% of standard-cell area, both modes | 0.337% func, 0.312% shift | 0.264%, 0.374% |
 | Scan | 8 chains, lockup latches between trees | 8 chains of 1166 or 1167 flops, 1 lockup latch, every bit shifted through | same |
 | Four-state | no control output unknown after reset | passes | passes |
 | Outline | 2:1, 53% starting utilization, die at most 4,197,600 um2 | die 2884.32 x 1455.30 um (4,197,551 um2), placed utilization 0.605 | same die |
-| Static IR drop | 3% per rail | 0.069% (0.83 mV) | 0.089% |
+| Static IR drop | 3% per rail | 0.071% (0.85 mV) | 0.089% |
 | DRC, LVS, antennas | no error, no waiver | pass; SRAMs as the kit's black boxes | pass |
 | Gate simulation, RTL comparison, equivalence | pass | pass | pass |
 | Size | about 32,000 placed cells | 48,081 cells without buffers and ties, 1.129 mm2 of cells | 48,081, 1.186 mm2 |
@@ -48,29 +48,16 @@ f940bf1) is the signed-off release.
 
 ## Status
 
-The clock tree was rebuilt for power (Cockle-DDE Flow Runs, Power
-Recovery): release 1.1 drew 66.5 mW on the workload, 32.4 mW of it in
-a tree of `sg13g2_buf_16` cells. The tree is now sized after it is
-built, each leaf to its registers' delay and the buffers above the
-leaves likewise, and route-25 draws 52.4 mW, 18.7 mW of it in the tree.
+Every target of the specification is met on route-27, and
+`signoff/pending` is empty. The clock tree was rebuilt for power
+(Cockle-DDE Flow Runs, Power Recovery): release 1.1 drew 66.5 mW on the
+workload, 32.4 mW of it in a tree of `sg13g2_buf_16` cells. The tree
+is now sized after it is built, each leaf to its registers' delay and
+the buffers above the leaves likewise, and the ECO restores a late
+leaf. Release 1.2 draws 52.4 mW, 18.8 mW of it in the tree.
 
-Open on route-25:
+Open, and not part of the sign-off:
 
-- The skew schedule's SRAM capture registers (+0.109 ns) and per-flow
-  scheduler state (+0.117 ns) against 0.1 ns, in `signoff/pending`.
-  The ECO resized late leaves that stood behind small leaf-balance
-  cells, which made them later. route-26 (89801fe, stages 01 to 11 from
-  route-25's build) takes such cells out: SIGNOFF PASS at 52.3 mW, the
-  scheduler state within 0.073 ns, and the capture registers at
-  +0.165 ns on two leaves behind a way in that the tree sizing had made
-  small. The flow now keeps the ways in at `sg13g2_buf_16` and has the
-  ECO restore a sized-down driver together with the leaf; with the
-  driver alone a trial ECO on route-25's routed database left the
-  capture registers at +0.123 ns, and with both every entry of the
-  schedule passed on the ECO's own extraction (capture +0.073 ns).
-  Neither change has run as a whole flow or through sign-off.
-- Release 1.2 is not made: it needs a release run on a clean checkout
-  with an empty build folder that passes every own check.
 - Capture mode is not a signed-off mode (Cockle-DDE Design Review,
   DR-6).
 - A delay cell that the ECO adds to an SRAM branch is estimated about
@@ -78,7 +65,9 @@ Open on route-25:
 - 5,422 registers are clocked on every cycle and draw 26.2 mW; most
   change in fewer than 1% of the cycles. Gating them is an RTL change
   that was not made.
-- The integration notes give release 1.1's figures (route-24).
+- The upper tree levels keep `sg13g2_buf_16` (267 cells, 7.3 mW), and
+  the worst func setup path ends on a clock-gate enable that an
+  `sg13g2_o21ai_1` drives at 2.18 ns of slew; neither was changed.
 - Known mutant survivors are listed in the Cockle-DDE Test Plan.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
@@ -88,6 +77,7 @@ HOME) passed on 0e1e603 in 18 minutes, on 0ff3164 and on 3cc7ef4 in 14 minutes.
 
 | Release | Tag | Design commit | Run | Verdict |
 |---|---|---|---|---|
+| 1.2 | `v1.2` (not yet tagged) | 0c11a65 | route-27, from an empty build folder | SIGNOFF PASS, 28 checks; `--release` not yet run |
 | 1.1 | `v1.1` | f940bf1 | route-24, stages 01 to 11 from earlier builds with the same inputs | SIGNOFF PASS, 30 checks with `--release` |
 | 1.0 | `v1.0` | 3967f6f | route-10 | SIGNOFF FAIL, 25 passed; not signed off |
 
@@ -108,7 +98,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, the floorplan check, the four-state check, the view cases, the bench cases, the remapper's damaged case and their fault cases |
-| `make signoff` | The flow to the final database through the ECO stage, GDS and views, then `signoff run` and the own checks (scan shift, four-state, skew schedule, hold-buffer share, floorplan on the final database); route-25 took 2 h 50 min on 8 threads from an empty build folder |
+| `make signoff` | The flow to the final database through the ECO stage, GDS and views, then `signoff run` and the own checks (scan shift, four-state, skew schedule, hold-buffer share, floorplan on the final database); route-27 took 2 h 24 min on 8 threads from an empty build folder |
 | `make final` | The flow to `build/flow/final.odb` and `final.v`: clock tree, repair, global and detailed routing, ECO |
 | `make gds views` | `build/flow/final.gds` and the hand-off views in `build/views` (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make power-breakdown` | Workload power by class of the final database, with the sign-off's typical extraction and activity; `POWER_ODB` and an empty `POWER_SPEF` give an estimate at an earlier stage |
