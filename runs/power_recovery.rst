@@ -397,6 +397,19 @@ command passes, the power goal is met and every own check passes:
    PASS skew_outside 0.371 ns over 7926 pins, 2.314 ns at scan_lockup_3_0/GATE_N to 2.685 ns at axi_slave.read_data[18]$_DFF_PN0_/CLK, limit 0.6 ns
    19 passed, 0 failed
 
+``signoff run signoff/cockle_dde.toml --release`` on route-27's build,
+from a checkout of f4070a4 (the commit that records route-27, whose
+design files are those of 0c11a65) with the locked files beside it,
+took 16 minutes and reads:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cockle_dde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.2 is this run.
+
 With the ways in kept at ``sg13g2_buf_16`` in the tree stage, the
 extraction after the route found 55 late leaves. The ECO took the
 leaf-balance cell out in front of 19 of them, gave three sized-down

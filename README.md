@@ -15,14 +15,14 @@ macros, implemented with the project's own Yosys and OpenROAD Tcl.
 
 Release 1.2 is signed off on run route-27: `make signoff` on a clean
 checkout of commit 0c11a65 with an empty build folder, read by the
-sign-off command with its extraction and 5% OCV (Cockle-DDE Flow
-Runs, Power Recovery). `signoff run --release` on its build is the
-next step.
+sign-off command with its extraction and 5% OCV, then `signoff run
+--release` on its build from a checkout of f4070a4, the commit that
+records it (Cockle-DDE Flow Runs, Power Recovery).
 Release 1.1 (route-24, f940bf1) is given beside it.
 
 | Target | Specification | route-27 (0c11a65, release 1.2) | route-24 (f940bf1, release 1.1) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks; 30 with `--release` |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 30 with `--release` | SIGNOFF PASS, 28 checks; 30 with `--release` |
 | Workload power | at most 55 mW | 52.4 mW | 66.5 mW (**missed**) |
 | Sustained egress rate | at least 1200 Mb/s | 1213.2 Mb/s | 1213.2 Mb/s |
 | Setup, func, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.266 ns | +0.418 ns |
@@ -77,7 +77,7 @@ HOME) passed on 0e1e603 in 18 minutes, on 0ff3164 and on 3cc7ef4 in 14 minutes.
 
 | Release | Tag | Design commit | Run | Verdict |
 |---|---|---|---|---|
-| 1.2 | `v1.2` (not yet tagged) | 0c11a65 | route-27, from an empty build folder | SIGNOFF PASS, 28 checks; `--release` not yet run |
+| 1.2 | `v1.2` | 0c11a65 | route-27, from an empty build folder | SIGNOFF PASS, 30 checks with `--release` |
 | 1.1 | `v1.1` | f940bf1 | route-24, stages 01 to 11 from earlier builds with the same inputs | SIGNOFF PASS, 30 checks with `--release` |
 | 1.0 | `v1.0` | 3967f6f | route-10 | SIGNOFF FAIL, 25 passed; not signed off |
 
