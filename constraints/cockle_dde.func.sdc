@@ -31,6 +31,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Data slew limit of the Cockle-DDE Specification, section 6.3
+set_max_transition 1.0 [current_design]
+
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -cell_delay 1.05
