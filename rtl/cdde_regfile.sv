@@ -161,9 +161,20 @@ module cdde_regfile #(
     logic [FLOWS-1:0] write_flow;
     logic [3:0]       write_flow_register;
 
+    logic             write_strobe_clk;
+
     assign write_global = captured && command_write && global_region;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A strobe is set only on the edge that ends the captured cycle and is
+    // cleared on the edge that ends the decoded cycle.
+    cdde_clock_gate write_strobe_gate (
+        .clk         (clk),
+        .enable      (captured || decoded),
+        .test_enable (scan_en),
+        .gated_clk   (write_strobe_clk)
+    );
+
+    always_ff @(posedge write_strobe_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_control         <= 1'b0;
             write_ingress_members <= 1'b0;
@@ -171,7 +182,6 @@ module cdde_regfile #(
             write_egress_sq       <= 1'b0;
             write_ring_peak       <= 1'b0;
             write_flow            <= '0;
-            write_flow_register   <= '0;
         end else begin
             write_control         <= write_global && word_index == 5'd1;
             write_ingress_members <= write_global && word_index == 5'd2;
@@ -179,8 +189,16 @@ module cdde_regfile #(
             write_egress_sq       <= write_global && word_index == 5'd4;
             write_ring_peak       <= write_global && word_index == 5'd9;
             write_flow            <= {FLOWS{captured && command_write && flow_config_region}} & flow_hit;
-            write_flow_register   <= 4'b0001 << flow_register;
         end
+    end
+
+    // Kept on the free clock. The command address has no reset, so the
+    // first load after reset differs from the reset value.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            write_flow_register <= '0;
+        else
+            write_flow_register <= 4'b0001 << flow_register;
     end
 
     // ------------------------------------------------------------------
@@ -264,14 +282,27 @@ module cdde_regfile #(
     // Flow configuration
     // ------------------------------------------------------------------
 
+    logic [FLOWS-1:0]        flow_clk;
+
+    // Each flow's slice is loaded on its own gated clock. The arrays keep
+    // their names because the netlist checks find the registers by them.
+    // verilator lint_off MULTIDRIVEN
     logic [FLOWS-1:0]        flow_enable;
     logic [FLOWS-1:0][16:0]  flow_delay;
     logic [FLOWS-1:0][7:0]   flow_hold_n;
     logic [FLOWS-1:0][3:0]   flow_hold_k;
     logic [FLOWS-1:0][16:0]  flow_hold_limit;
+    // verilator lint_on MULTIDRIVEN
 
     for (genvar f = 0; f < FLOWS; f++) begin : flow
-        always_ff @(posedge clk or negedge rst_n) begin
+        cdde_clock_gate gate (
+            .clk         (clk),
+            .enable      (write_flow[f]),
+            .test_enable (scan_en),
+            .gated_clk   (flow_clk[f])
+        );
+
+        always_ff @(posedge flow_clk[f] or negedge rst_n) begin
             if (!rst_n) begin
                 flow_enable[f]     <= 1'b0;
                 flow_delay[f]      <= '0;
@@ -364,21 +395,46 @@ module cdde_regfile #(
     end
 
     // Flow counters
+    logic [FLOWS-1:0]       frame_in_hit;
+    logic [FLOWS-1:0]       frame_out_hit;
+    logic [FLOWS-1:0]       frames_in_clk;
+    logic [FLOWS-1:0]       frames_out_clk;
+
+    // Per-flow gated clocks, as for the configuration
+    // verilator lint_off MULTIDRIVEN
     logic [FLOWS-1:0][31:0] flow_frames_in;
     logic [FLOWS-1:0][31:0] flow_frames_out;
+    // verilator lint_on MULTIDRIVEN
 
     for (genvar f = 0; f < FLOWS; f++) begin : flow_counter
-        always_ff @(posedge clk or negedge rst_n) begin
+        assign frame_in_hit[f]  = frame_in_event && frame_in_flow == 5'(f);
+        assign frame_out_hit[f] = frame_out_event && frame_out_flow == 5'(f);
+
+        cdde_clock_gate frames_in_gate (
+            .clk         (clk),
+            .enable      (frame_in_hit[f]),
+            .test_enable (scan_en),
+            .gated_clk   (frames_in_clk[f])
+        );
+
+        cdde_clock_gate frames_out_gate (
+            .clk         (clk),
+            .enable      (frame_out_hit[f]),
+            .test_enable (scan_en),
+            .gated_clk   (frames_out_clk[f])
+        );
+
+        always_ff @(posedge frames_in_clk[f] or negedge rst_n) begin
             if (!rst_n)
                 flow_frames_in[f] <= '0;
-            else if (frame_in_event && frame_in_flow == 5'(f))
+            else if (frame_in_hit[f])
                 flow_frames_in[f] <= flow_frames_in[f] + 32'd1;
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge frames_out_clk[f] or negedge rst_n) begin
             if (!rst_n)
                 flow_frames_out[f] <= '0;
-            else if (frame_out_event && frame_out_flow == 5'(f))
+            else if (frame_out_hit[f])
                 flow_frames_out[f] <= flow_frames_out[f] + 32'd1;
         end
     end
