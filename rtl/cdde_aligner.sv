@@ -46,23 +46,26 @@ module cdde_aligner (
   // ------------------------------------------------------------------
 
   logic [7:0] enabled;
+  logic [1:0] enabled_history;
   logic       two_phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enabled    <= '0;
-      group_size <= '0;
-      two_phase  <= 1'b0;
+      enabled         <= '0;
+      enabled_history <= '0;
+      group_size      <= '0;
+      two_phase       <= 1'b0;
     end else begin
-      enabled    <= cfg_ingress_members;
-      group_size <= 4'(cfg_ingress_members[0]) + 4'(cfg_ingress_members[1])
-                  + 4'(cfg_ingress_members[2]) + 4'(cfg_ingress_members[3])
-                  + 4'(cfg_ingress_members[4]) + 4'(cfg_ingress_members[5])
-                  + 4'(cfg_ingress_members[6]) + 4'(cfg_ingress_members[7]);
-      two_phase  <= (cfg_ingress_members[0] && cfg_ingress_members[1])
-                  || (cfg_ingress_members[2] && cfg_ingress_members[3])
-                  || (cfg_ingress_members[4] && cfg_ingress_members[5])
-                  || (cfg_ingress_members[6] && cfg_ingress_members[7]);
+      enabled         <= cfg_ingress_members;
+      enabled_history <= {enabled_history[0], cfg_ingress_members != enabled};
+      group_size      <= 4'(cfg_ingress_members[0]) + 4'(cfg_ingress_members[1])
+                       + 4'(cfg_ingress_members[2]) + 4'(cfg_ingress_members[3])
+                       + 4'(cfg_ingress_members[4]) + 4'(cfg_ingress_members[5])
+                       + 4'(cfg_ingress_members[6]) + 4'(cfg_ingress_members[7]);
+      two_phase       <= (cfg_ingress_members[0] && cfg_ingress_members[1])
+                       || (cfg_ingress_members[2] && cfg_ingress_members[3])
+                       || (cfg_ingress_members[4] && cfg_ingress_members[5])
+                       || (cfg_ingress_members[6] && cfg_ingress_members[7]);
     end
   end
 
@@ -135,11 +138,15 @@ module cdde_aligner (
   // Member state
   // ------------------------------------------------------------------
 
+  // Each member's elements are written under that member's gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [11:0] member_mfi      [8];
   logic [9:0]  member_index    [8];
   logic [21:0] member_position [8];
   logic [7:0]  member_sq       [8];
   logic [7:0]  member_held     [8];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [7:0]  member_clk;
   logic [7:0]  member_seen;
   logic [7:0]  member_written;
 
@@ -150,6 +157,7 @@ module cdde_aligner (
   logic [21:0] next_position [8];
 
   logic        realign_now;
+  logic        realign_early;
   logic        aligned;
   logic        position_loaded;
   logic        continuity_break;
@@ -165,21 +173,23 @@ module cdde_aligner (
     end
   end
 
-  // Member state is a loop group and is never clock gated.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int m = 0; m < 8; m++) begin
+  // Member state, one gate per member
+  for (genvar m = 0; m < 8; m++) begin : member_state
+    cdde_clock_gate member_gate (
+      .clk         (clk),
+      .enable      (take[m] || realign_early),
+      .test_enable (scan_en),
+      .gated_clk   (member_clk[m])
+    );
+
+    always_ff @(posedge member_clk[m] or negedge rst_n) begin
+      if (!rst_n) begin
         member_mfi[m]      <= '0;
         member_index[m]    <= '0;
         member_position[m] <= '0;
         member_sq[m]       <= '0;
         member_held[m]     <= '0;
-      end
-      member_seen      <= '0;
-      member_written   <= '0;
-      continuity_break <= 1'b0;
-    end else begin
-      for (int m = 0; m < 8; m++) begin
+      end else begin
         if (take[m]) begin
           member_mfi[m]      <= take_mfi;
           member_index[m]    <= next_index[m];
@@ -192,53 +202,20 @@ module cdde_aligner (
         else if (take[m] && member_held[m] != HELD_LIMIT)
           member_held[m] <= member_held[m] + 8'd1;
       end
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      member_seen      <= '0;
+      member_written   <= '0;
+      continuity_break <= 1'b0;
+    end else begin
       member_seen      <= member_seen | take;
       member_written   <= realign_now ? take : (member_written | take);
       continuity_break <= |(take & member_written & ~continuous);
     end
   end
-
-  // ------------------------------------------------------------------
-  // Sequence number check
-  // ------------------------------------------------------------------
-
-  logic       sq_invalid;
-  logic [7:0] sq_slots;
-  logic       sq_in_range;
-  logic [7:0] sq_expected;
-
-  always_comb begin
-    sq_slots    = '0;
-    sq_in_range = 1'b1;
-    for (int m = 0; m < 8; m++) begin
-      if (enabled[m]) begin
-        sq_slots[member_sq[m][2:0]] = 1'b1;
-        if (member_sq[m][7:3] != 5'd0)
-          sq_in_range = 1'b0;
-      end
-    end
-    sq_expected = 8'((9'd1 << group_size) - 9'd1);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sq_invalid <= 1'b0;
-      sq_member  <= '0;
-    end else begin
-      sq_invalid <= ((member_seen & enabled) == enabled)
-                 && (group_size != 4'd0)
-                 && !(sq_in_range && sq_slots == sq_expected);
-      for (int s = 0; s < 8; s++) begin
-        sq_member[3*s +: 3] <= 3'd0;
-        for (int m = 0; m < 8; m++)
-          if (enabled[m] && member_sq[m][2:0] == 3'(s))
-            sq_member[3*s +: 3] <= 3'(m);
-      end
-    end
-  end
-
-  assign status_sq_invalid = sq_invalid;
 
   // ------------------------------------------------------------------
   // Member buffer writes
@@ -293,6 +270,62 @@ module cdde_aligner (
     write2_data <= write1_data;
 
   // ------------------------------------------------------------------
+  // Sequence number check
+  // ------------------------------------------------------------------
+
+  logic       sq_invalid;
+  logic [7:0] sq_slots;
+  logic       sq_in_range;
+  logic [7:0] sq_expected;
+  logic       sq_clk;
+
+  always_comb begin
+    sq_slots    = '0;
+    sq_in_range = 1'b1;
+    for (int m = 0; m < 8; m++) begin
+      if (enabled[m]) begin
+        sq_slots[member_sq[m][2:0]] = 1'b1;
+        if (member_sq[m][7:3] != 5'd0)
+          sq_in_range = 1'b0;
+      end
+    end
+    sq_expected = 8'((9'd1 << group_size) - 9'd1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sq_invalid <= 1'b0;
+    else
+      sq_invalid <= ((member_seen & enabled) == enabled)
+                 && (group_size != 4'd0)
+                 && !(sq_in_range && sq_slots == sq_expected);
+  end
+
+  // The member table follows member_sq and enabled, so it can change only
+  // in the cycle after a take or after a change of the member set.
+  cdde_clock_gate sq_gate (
+    .clk         (clk),
+    .enable      (write1_valid || enabled_history[0]),
+    .test_enable (scan_en),
+    .gated_clk   (sq_clk)
+  );
+
+  always_ff @(posedge sq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sq_member <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        sq_member[3*s +: 3] <= 3'd0;
+        for (int m = 0; m < 8; m++)
+          if (enabled[m] && member_sq[m][2:0] == 3'(s))
+            sq_member[3*s +: 3] <= 3'(m);
+      end
+    end
+  end
+
+  assign status_sq_invalid = sq_invalid;
+
+  // ------------------------------------------------------------------
   // Group read pointer
   // ------------------------------------------------------------------
 
@@ -340,33 +373,77 @@ module cdde_aligner (
         || high == 14'd11704 || high == 14'd11703;
   endfunction
 
+  // Each member's elements are written under that member's gated clocks
+  /* verilator lint_off MULTIDRIVEN */
   logic [22:0]        difference [8];
   logic [7:0]         difference_held [8];
-  logic [7:0]         difference_member;
   logic signed [9:0]  lead [8];
   logic signed [10:0] excess [8];
   logic [7:0]         lead_far;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [7:0]         difference_member;
   logic [7:0]         lead_member;
+  logic [7:0]         taken;
+  logic [7:0]         taken_earlier;
+  logic [7:0]         difference_load;
+  logic [7:0]         lead_load;
+  logic [7:0]         difference_clk;
+  logic [7:0]         lead_clk;
+
+  // A difference can change only in the cycle after its member position,
+  // its held count or the read position was loaded. The take of that cycle
+  // is read back from the write pipeline. The read position loads on an
+  // advance, or on a take in a cycle that reloads settle, and a realign
+  // also reloads settle. The lead stage trails by one cycle, in which
+  // settle has counted down at most once.
+  for (genvar m = 0; m < 8; m++) begin : member_lead
+    assign taken[m]           = write1_ram[m / 2] && (write1_address[8] == 1'(m % 2));
+    assign taken_earlier[m]   = write2_ram[m / 2] && (write2_address[8] == 1'(m % 2));
+    assign difference_load[m] = taken[m] || advance_history[0] || settle == SETTLE_CYCLES;
+    assign lead_load[m]       = taken_earlier[m] || advance_history[1] || settle >= SETTLE_CYCLES - 3'd1;
+
+    cdde_clock_gate difference_gate (
+      .clk         (clk),
+      .enable      (difference_load[m]),
+      .test_enable (scan_en),
+      .gated_clk   (difference_clk[m])
+    );
+
+    cdde_clock_gate lead_gate (
+      .clk         (clk),
+      .enable      (lead_load[m]),
+      .test_enable (scan_en),
+      .gated_clk   (lead_clk[m])
+    );
+
+    always_ff @(posedge difference_clk[m] or negedge rst_n) begin
+      if (!rst_n) begin
+        difference[m]      <= '0;
+        difference_held[m] <= '0;
+      end else begin
+        difference[m]      <= {1'b0, member_position[m]} - {1'b0, read_position};
+        difference_held[m] <= member_held[m];
+      end
+    end
+
+    always_ff @(posedge lead_clk[m] or negedge rst_n) begin
+      if (!rst_n) begin
+        lead[m]     <= '0;
+        excess[m]   <= '0;
+        lead_far[m] <= 1'b0;
+      end else begin
+        lead[m]     <= difference[m][9:0];
+        excess[m]   <= 11'(signed'(difference[m][9:0])) - 11'(difference_held[m]);
+        lead_far[m] <= !near_zero(difference[m][22:9]);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int m = 0; m < 8; m++) begin
-        difference[m]      <= '0;
-        difference_held[m] <= '0;
-        lead[m]            <= '0;
-        excess[m]          <= '0;
-      end
       difference_member <= '0;
-      lead_far          <= '0;
       lead_member       <= '0;
     end else begin
-      for (int m = 0; m < 8; m++) begin
-        difference[m]      <= {1'b0, member_position[m]} - {1'b0, read_position};
-        difference_held[m] <= member_held[m];
-        lead[m]            <= difference[m][9:0];
-        excess[m]          <= 11'(signed'(difference[m][9:0])) - 11'(difference_held[m]);
-        lead_far[m]        <= !near_zero(difference[m][22:9]);
-      end
       difference_member <= member_written & enabled;
       lead_member       <= difference_member;
     end
@@ -408,21 +485,47 @@ module cdde_aligner (
   logic signed [10:0] excess_max;
   logic               any_far;
   logic               all_written;
+  logic               lead_loaded;
+  logic               half_loaded;
+  logic               half_clk;
+  logic               extremes_clk;
 
+  // lead_loaded is set in the cycle after any lead stage load and after any
+  // change of lead_member, which trails enabled by two cycles. It resets to
+  // 1 because the first edge after reset moves the halves from 0 to their
+  // empty values.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_loaded <= 1'b1;
+      half_loaded <= 1'b0;
+    end else begin
+      lead_loaded <= |lead_load || enabled_history[1];
+      half_loaded <= lead_loaded;
+    end
+  end
+
+  cdde_clock_gate half_gate (
+    .clk         (clk),
+    .enable      (lead_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  cdde_clock_gate extremes_gate (
+    .clk         (clk),
+    .enable      (half_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (extremes_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int h = 0; h < 2; h++) begin
         half_min[h]    <= '0;
         half_max[h]    <= '0;
         half_excess[h] <= '0;
       end
-      half_far     <= 1'b0;
-      half_written <= 1'b0;
-      lead_min     <= '0;
-      lead_max     <= '0;
-      excess_max   <= '0;
-      any_far      <= 1'b0;
-      all_written  <= 1'b0;
+      half_far <= 1'b0;
     end else begin
       for (int h = 0; h < 2; h++) begin
         half_min[h]    <= pick_min(pick_min(member_min[4*h],    member_min[4*h+1]),
@@ -432,13 +535,30 @@ module cdde_aligner (
         half_excess[h] <= pick_max(pick_max(member_excess[4*h],   member_excess[4*h+1]),
                                    pick_max(member_excess[4*h+2], member_excess[4*h+3]));
       end
-      half_far     <= |(lead_member & lead_far);
-      half_written <= (lead_member == enabled) && (enabled != 8'd0);
+      half_far <= |(lead_member & lead_far);
+    end
+  end
 
-      lead_min     <= pick_min(half_min[0], half_min[1]);
-      lead_max     <= pick_max(half_max[0], half_max[1]);
-      excess_max   <= pick_max(half_excess[0], half_excess[1]);
-      any_far      <= half_far;
+  always_ff @(posedge extremes_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_min   <= '0;
+      lead_max   <= '0;
+      excess_max <= '0;
+      any_far    <= 1'b0;
+    end else begin
+      lead_min   <= pick_min(half_min[0], half_min[1]);
+      lead_max   <= pick_max(half_max[0], half_max[1]);
+      excess_max <= pick_max(half_excess[0], half_excess[1]);
+      any_far    <= half_far;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_written <= 1'b0;
+      all_written  <= 1'b0;
+    end else begin
+      half_written <= (lead_member == enabled) && (enabled != 8'd0);
       all_written  <= half_written;
     end
   end
@@ -493,6 +613,13 @@ module cdde_aligner (
                      || (aligned && checks_valid && (spread_wide || members_far || sq_invalid));
   assign align_ready  = checks_valid && members_written && !members_far && !spread_wide
                      && !drag_needed && !sq_invalid;
+
+  // The member clock gates use realign_now without checks_valid, two
+  // levels shallower. Both are equal, because aligned is set only while
+  // settle is 0, and settle is reloaded only by a realign or while no
+  // position is loaded, when aligned is already clear.
+  assign realign_early = continuity_break || cfg_realign
+                      || (aligned && (spread_wide || members_far || sq_invalid));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
