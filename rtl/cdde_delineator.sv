@@ -212,6 +212,7 @@ module cdde_delineator (
   logic [1:0]  offset;
   logic [15:0] remaining;
   logic [15:0] length;
+  logic        length_clk;
 
   logic [31:0] shifted;
   logic [31:0] straddle;
@@ -252,9 +253,7 @@ module cdde_delineator (
       started       <= 1'b0;
       first_pending <= 1'b0;
       frame_open    <= 1'b0;
-      offset        <= '0;
       remaining     <= '0;
-      length        <= '0;
     end else begin
       if (frame_restart) begin
         active     <= 1'b0;
@@ -264,9 +263,7 @@ module cdde_delineator (
           active        <= 1'b1;
           started       <= 1'b0;
           first_pending <= 1'b1;
-          offset        <= frame_offset;
           remaining     <= frame_length;
-          length        <= frame_length;
         end else if (active) begin
           started <= 1'b1;
           if (emit_two || (emit_one && last_one))
@@ -282,6 +279,24 @@ module cdde_delineator (
         else if (emit_one)
           frame_open <= 1'b1;
       end
+    end
+  end
+
+  // Frame length and offset
+  cdde_clock_gate length_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+      length <= '0;
+    end else if (!frame_restart && frame_valid && frame_start) begin
+      offset <= frame_offset;
+      length <= frame_length;
     end
   end
 
@@ -302,6 +317,8 @@ module cdde_delineator (
   logic        pending_cut;
   logic        pending_clk;
   logic        output_clk;
+  logic [1:0]  start_history;
+  logic        copy_clk;
 
   logic        push_one;
   logic        take_pending;
@@ -316,28 +333,25 @@ module cdde_delineator (
       pending_count  <= '0;
       pending_first  <= 1'b0;
       pending_last   <= 1'b0;
-      pending_length <= '0;
       pending_cut    <= 1'b0;
       pa_valid       <= 1'b0;
       pa_count       <= '0;
       pa_first       <= 1'b0;
       pa_last        <= 1'b0;
-      pa_length      <= '0;
       pa_cut         <= 1'b0;
+      start_history  <= '0;
     end else begin
       if (take_pending) begin
         pa_valid  <= pending_bytes;
         pa_count  <= pending_count;
         pa_first  <= pending_first;
         pa_last   <= pending_last;
-        pa_length <= pending_length;
         pa_cut    <= pending_cut;
       end else begin
         pa_valid  <= emit_one;
         pa_count  <= count_one;
         pa_first  <= first_pending;
         pa_last   <= last_one;
-        pa_length <= length;
         pa_cut    <= cut_now;
       end
 
@@ -347,16 +361,39 @@ module cdde_delineator (
         pending_count  <= count_one;
         pending_first  <= first_pending;
         pending_last   <= last_one;
-        pending_length <= length;
         pending_cut    <= cut_now;
       end else begin
         pending_bytes  <= 1'b1;
         pending_count  <= 3'(remaining_one);
         pending_first  <= 1'b0;
         pending_last   <= 1'b1;
-        pending_length <= length;
         pending_cut    <= 1'b0;
       end
+
+      start_history <= {start_history[0], frame_start};
+    end
+  end
+
+  // length loads only on a frame start. pending_length follows it one
+  // cycle later and pa_length picks one of the two, so both copies can
+  // change only in the two cycles after a frame start.
+  cdde_clock_gate copy_gate (
+    .clk         (clk),
+    .enable      (|start_history),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_length <= '0;
+      pa_length      <= '0;
+    end else if (take_pending) begin
+      pa_length      <= pending_length;
+      pending_length <= length;
+    end else begin
+      pa_length      <= length;
+      pending_length <= length;
     end
   end
 
