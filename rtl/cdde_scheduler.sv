@@ -7,6 +7,7 @@ module cdde_scheduler #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // configuration and time base
   input  logic [17*FLOWS-1:0] cfg_flow_delay,
@@ -475,7 +476,10 @@ module cdde_scheduler #(
   logic                 oldest_in_use;
   logic                 oldest_left;
   logic                 oldest_fetching;
+  // Each bank of left is written on its own gated clock.
+  // verilator lint_off MULTIDRIVEN
   logic [255:0]         left;
+  // verilator lint_on MULTIDRIVEN
   logic [FLOWS-1:0]     need;
   logic                 need_any;
   logic [FLOW_BITS-1:0] need_flow;
@@ -567,7 +571,6 @@ module cdde_scheduler #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest             <= 9'd0;
-      left               <= '0;
       space_free_pointer <= 12'd0;
       space_stale        <= 1'b0;
       level              <= 12'd0;
@@ -575,13 +578,10 @@ module cdde_scheduler #(
     end else begin
       level <= space_claim_pointer - space_free_pointer;
       room  <= (level <= LEVEL_LIMIT) ? LEVEL_LIMIT - level : 12'd0;
-      if (fetch_done)
-        left[fetch_index] <= 1'b1;
 
       if (oldest_in_use && oldest_left) begin
-        oldest            <= oldest + 9'd1;
-        left[oldest[7:0]] <= 1'b0;
-        space_stale       <= 1'b1;
+        oldest      <= oldest + 9'd1;
+        space_stale <= 1'b1;
       end else if (oldest_in_use && oldest_fetching) begin
         space_free_pointer <= advance(space_free_pointer, fetch_address);
         space_stale        <= 1'b0;
@@ -592,6 +592,34 @@ module cdde_scheduler #(
                    (desc_sched_index == oldest[7:0] - 8'd1)) begin
         space_free_pointer <= advance(space_free_pointer, freed_end);
         space_stale        <= 1'b0;
+      end
+    end
+  end
+
+  // Fetched frames, in banks of 16 descriptors. A bank is clocked when the fetch or the
+  // sweep points into it. The sweep's term leaves out oldest_left, a 256-to-1 select, and
+  // keeps the bank under the oldest descriptor clocked while any descriptor is in use.
+  logic [15:0] left_clk;
+
+  for (genvar bank = 0; bank < 16; bank++) begin : g_left
+    cdde_clock_gate left_gate (
+      .clk         (clk),
+      .enable      ((fetch_done && (fetch_index[7:4] == 4'(bank))) ||
+                    (oldest_in_use && (oldest[7:4] == 4'(bank)))),
+      .test_enable (scan_en),
+      .gated_clk   (left_clk[bank])
+    );
+
+    always_ff @(posedge left_clk[bank] or negedge rst_n) begin
+      if (!rst_n) begin
+        left[16 * bank +: 16] <= '0;
+      end else begin
+        for (int entry = 0; entry < 16; entry++) begin
+          if (fetch_done && (fetch_index == 8'(16 * bank + entry)))
+            left[16 * bank + entry] <= 1'b1;
+          if (oldest_in_use && oldest_left && (oldest[7:0] == 8'(16 * bank + entry)))
+            left[16 * bank + entry] <= 1'b0;
+        end
       end
     end
   end

@@ -395,6 +395,7 @@ module cockle_dde #(
     ) scheduler (
         .clk                 (core_clk_mux),
         .rst_n               (core_rst_sync_n),
+        .scan_en             (scan_en),
         .cfg_flow_delay      (cfg_flow_delay),
         .cfg_flow_hold_n     (cfg_flow_hold_n),
         .cfg_flow_hold_k     (cfg_flow_hold_k),

@@ -170,6 +170,7 @@ module tb_back_end #(
   cdde_scheduler #(.FLOWS(FLOWS)) scheduler (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .cfg_flow_delay      (cfg_flow_delay),
     .cfg_flow_hold_n     (cfg_flow_hold_n),
     .cfg_flow_hold_k     (cfg_flow_hold_k),
