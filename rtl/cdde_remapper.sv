@@ -85,14 +85,11 @@ module cdde_remapper (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_state <= NEXT_EMPTY;
-      next_index <= 8'd0;
     end else begin
       case (next_state)
         NEXT_EMPTY:
-          if (frame_grant) begin
+          if (frame_grant)
             next_state <= NEXT_READ;
-            next_index <= frame_index;
-          end
         NEXT_READ:
           if (desc_remap_grant)
             next_state <= NEXT_WAIT;
@@ -105,6 +102,23 @@ module cdde_remapper (
             next_state <= NEXT_EMPTY;
       endcase
     end
+  end
+
+  // Granted frame
+  logic index_clk;
+
+  cdde_clock_gate index_gate (
+    .clk         (clk),
+    .enable      (frame_grant),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n)
+      next_index <= 8'd0;
+    else if ((next_state == NEXT_EMPTY) && frame_grant)
+      next_index <= frame_index;
   end
 
   cdde_clock_gate next_gate (
@@ -199,35 +213,52 @@ module cdde_remapper (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_active     <= 1'b0;
-      fetch_index      <= 8'd0;
-      fetch_address    <= 11'd0;
-      fetch_words      <= 8'd0;
-      fetch_last_bytes <= 3'd0;
-      fetch_first      <= 1'b0;
-      fetch_done       <= 1'b0;
-      line_read_last   <= 1'b0;
-      line_credit      <= 2'd3;
+      fetch_active   <= 1'b0;
+      fetch_done     <= 1'b0;
+      line_read_last <= 1'b0;
+      line_credit    <= 2'd3;
     end else begin
       fetch_done     <= 1'b0;
       line_read_last <= line_read;
       line_credit    <= line_credit - {1'b0, line_read} + {1'b0, line_pop};
       if (take_frame) begin
-        fetch_active     <= 1'b1;
-        fetch_index      <= next_index;
-        fetch_address    <= next_address;
-        fetch_words      <= next_words;
-        fetch_last_bytes <= next_last_bytes;
-        fetch_first      <= 1'b1;
+        fetch_active <= 1'b1;
       end else if (line_read) begin
-        fetch_address <= fetch_address + 11'(line_words);
-        fetch_words   <= fetch_words - 8'(line_words);
-        fetch_first   <= 1'b0;
         if (line_last) begin
           fetch_active <= 1'b0;
           fetch_done   <= 1'b1;
         end
       end
+    end
+  end
+
+  // Fetch position
+  logic fetch_clk;
+
+  cdde_clock_gate fetch_gate (
+    .clk         (clk),
+    .enable      (take_frame || line_read),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index      <= 8'd0;
+      fetch_address    <= 11'd0;
+      fetch_words      <= 8'd0;
+      fetch_last_bytes <= 3'd0;
+      fetch_first      <= 1'b0;
+    end else if (take_frame) begin
+      fetch_index      <= next_index;
+      fetch_address    <= next_address;
+      fetch_words      <= next_words;
+      fetch_last_bytes <= next_last_bytes;
+      fetch_first      <= 1'b1;
+    end else if (line_read) begin
+      fetch_address <= fetch_address + 11'(line_words);
+      fetch_words   <= fetch_words - 8'(line_words);
+      fetch_first   <= 1'b0;
     end
   end
 
@@ -272,11 +303,14 @@ module cdde_remapper (
   // ------------------------------------------------------------------
 
   wire  [767:0] gear_lines;
+  // Each entry of these is written on the clock of its own line.
+  // verilator lint_off MULTIDRIVEN
   logic [2:0]   gear_words      [3];
   logic         gear_first      [3];
   logic         gear_last       [3];
   logic [1:0]   gear_offset     [3];
   logic [2:0]   gear_last_bytes [3];
+  // verilator lint_on MULTIDRIVEN
   logic [1:0]   gear_write;
   logic [1:0]   gear_read;
   logic [1:0]   gear_count;
@@ -290,22 +324,9 @@ module cdde_remapper (
       gear_write <= 2'd0;
       gear_read  <= 2'd0;
       gear_count <= 2'd0;
-      for (int line = 0; line < 3; line++) begin
-        gear_words[line]      <= 3'd0;
-        gear_first[line]      <= 1'b0;
-        gear_last[line]       <= 1'b0;
-        gear_offset[line]     <= 2'd0;
-        gear_last_bytes[line] <= 3'd0;
-      end
     end else begin
-      if (gear_load) begin
-        gear_write                  <= (gear_write == 2'd2) ? 2'd0 : gear_write + 2'd1;
-        gear_words[gear_write]      <= flight_words[1];
-        gear_first[gear_write]      <= flight_first[1];
-        gear_last[gear_write]       <= flight_last[1];
-        gear_offset[gear_write]     <= flight_offset[1];
-        gear_last_bytes[gear_write] <= flight_last_bytes[1];
-      end
+      if (gear_load)
+        gear_write <= (gear_write == 2'd2) ? 2'd0 : gear_write + 2'd1;
       if (line_pop)
         gear_read <= (gear_read == 2'd2) ? 2'd0 : gear_read + 2'd1;
       gear_count <= gear_count + {1'b0, gear_load} - {1'b0, line_pop};
@@ -327,6 +348,22 @@ module cdde_remapper (
 
     always_ff @(posedge entry_clk)
       entry_data <= line_data;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gear_words[entry]      <= 3'd0;
+        gear_first[entry]      <= 1'b0;
+        gear_last[entry]       <= 1'b0;
+        gear_offset[entry]     <= 2'd0;
+        gear_last_bytes[entry] <= 3'd0;
+      end else if (gear_load && (gear_write == entry)) begin
+        gear_words[entry]      <= flight_words[1];
+        gear_first[entry]      <= flight_first[1];
+        gear_last[entry]       <= flight_last[1];
+        gear_offset[entry]     <= flight_offset[1];
+        gear_last_bytes[entry] <= flight_last_bytes[1];
+      end
+    end
 
     assign gear_lines[LINE_BASE +: 256] = entry_data;
   end
@@ -546,37 +583,20 @@ module cdde_remapper (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unit_valid      <= 1'b0;
-      unit_count      <= 4'd0;
-      unit_end        <= 1'b0;
-      unit_idle       <= 1'b0;
-      unit_flow       <= 5'd0;
-      frame_active    <= 1'b0;
-      frame_flush     <= 1'b0;
-      frame_remaining <= 12'd0;
-      frame_flow      <= 5'd0;
-      after_frame     <= 1'b0;
+      unit_valid   <= 1'b0;
+      frame_active <= 1'b0;
+      frame_flush  <= 1'b0;
     end else begin
       if (unit_load)
-        after_frame <= unit_next_end && !unit_next_idle;
-      if (unit_load) begin
         unit_valid <= 1'b1;
-        unit_count <= unit_next_count;
-        unit_end   <= unit_next_end;
-        unit_idle  <= unit_next_idle;
-        unit_flow  <= unit_next_flow;
-      end else if (pack_take) begin
+      else if (pack_take)
         unit_valid <= 1'b0;
-      end
       if (unit_load && frame_flush) begin
         frame_flush  <= 1'b0;
         frame_active <= 1'b0;
       end else if (word_used) begin
-        frame_remaining <= remaining_next;
-        if (word_first) begin
+        if (word_first)
           frame_active <= 1'b1;
-          frame_flow   <= info_flow;
-        end
         if (word_last) begin
           if (remaining_next != 12'd0)
             frame_flush <= 1'b1;
@@ -597,6 +617,22 @@ module cdde_remapper (
   always_ff @(posedge unit_clk)
     unit_data <= unit_next;
 
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_count  <= 4'd0;
+      unit_end    <= 1'b0;
+      unit_idle   <= 1'b0;
+      unit_flow   <= 5'd0;
+      after_frame <= 1'b0;
+    end else if (unit_load) begin
+      unit_count  <= unit_next_count;
+      unit_end    <= unit_next_end;
+      unit_idle   <= unit_next_idle;
+      unit_flow   <= unit_next_flow;
+      after_frame <= unit_next_end && !unit_next_idle;
+    end
+  end
+
   cdde_clock_gate low_gate (
     .clk         (clk),
     .enable      (word_used),
@@ -606,6 +642,18 @@ module cdde_remapper (
 
   always_ff @(posedge low_clk)
     frame_low <= word_data[31:0];
+
+  // word_used is never set while a flush is pending, so it is the whole load condition here.
+  always_ff @(posedge low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_remaining <= 12'd0;
+      frame_flow      <= 5'd0;
+    end else if (word_used) begin
+      frame_remaining <= remaining_next;
+      if (word_first)
+        frame_flow <= info_flow;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Byte packer
@@ -666,16 +714,53 @@ module cdde_remapper (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pack_count     <= 5'd0;
-      pack_bytes     <= 160'd0;
-      pack_idle_end  <= 20'd0;
-      pack_frame_end <= 20'd0;
-      pack_flow      <= 5'd0;
+      pack_count <= 5'd0;
+      pack_bytes <= 160'd0;
     end else begin
-      pack_count     <= pack_kept + (pack_take ? {1'b0, unit_count} : 5'd0);
-      pack_bytes     <= pack_next;
-      pack_idle_end  <= idle_end_next;
-      pack_frame_end <= frame_end_next;
+      pack_count <= pack_kept + (pack_take ? {1'b0, unit_count} : 5'd0);
+      pack_bytes <= pack_next;
+    end
+  end
+
+  // End markers are clocked while one is in the packer or a unit brings one. The marked
+  // flags are registered from the markers, which keeps a twenty-bit OR out of the enables.
+  logic idle_end_marked;
+  logic frame_end_marked;
+  logic idle_end_clk;
+  logic frame_end_clk;
+
+  cdde_clock_gate idle_end_gate (
+    .clk         (clk),
+    .enable      (idle_end_marked || (unit_valid && unit_idle)),
+    .test_enable (scan_en),
+    .gated_clk   (idle_end_clk)
+  );
+
+  always_ff @(posedge idle_end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_idle_end   <= 20'd0;
+      idle_end_marked <= 1'b0;
+    end else begin
+      pack_idle_end   <= idle_end_next;
+      idle_end_marked <= (pack_idle_end != 20'd0) || (unit_valid && unit_idle);
+    end
+  end
+
+  cdde_clock_gate frame_end_gate (
+    .clk         (clk),
+    .enable      (frame_end_marked || (unit_valid && unit_end && !unit_idle)),
+    .test_enable (scan_en),
+    .gated_clk   (frame_end_clk)
+  );
+
+  always_ff @(posedge frame_end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_frame_end   <= 20'd0;
+      pack_flow        <= 5'd0;
+      frame_end_marked <= 1'b0;
+    end else begin
+      pack_frame_end   <= frame_end_next;
+      frame_end_marked <= (pack_frame_end != 20'd0) || (unit_valid && unit_end && !unit_idle);
       if (pack_take && unit_end && !unit_idle)
         pack_flow <= unit_flow;
     end
@@ -717,6 +802,41 @@ module cdde_remapper (
       member_count <= members_next;
   end
 
+  // The count can change only in a cycle after the configuration changed or while it
+  // differs from the configuration's population count. members_seen is the configuration
+  // one cycle late and count_behind is that difference, registered. Together they clock
+  // the slot decode copies without position_next or a population count in the enable.
+  logic [7:0] members_seen;
+  logic       count_behind;
+  logic       count_change;
+  logic       count_clk;
+
+  assign count_change = count_behind || (cfg_egress_members != members_seen);
+
+  // count_behind resets to 1 on the free clock, so the copies' gates are open during reset.
+  // The copies reset to nonzero values, and a simulator applies a reset that is low from
+  // time zero only on a clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      count_behind <= 1'b1;
+    else
+      count_behind <= (4'($countones(cfg_egress_members)) != member_count);
+  end
+
+  cdde_clock_gate count_gate (
+    .clk         (clk),
+    .enable      (count_change),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      members_seen <= 8'd0;
+    else
+      members_seen <= cfg_egress_members;
+  end
+
   // ------------------------------------------------------------------
   // Round buffers
   // ------------------------------------------------------------------
@@ -729,8 +849,16 @@ module cdde_remapper (
     // channel. slot_used and the lanes' stream_byte equal their decode of member_count in
     // every cycle, reset included.
     logic slot_used;
+    logic decode_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    cdde_clock_gate decode_gate (
+      .clk         (clk),
+      .enable      (count_change),
+      .test_enable (scan_en),
+      .gated_clk   (decode_clk)
+    );
+
+    always_ff @(posedge decode_clk or negedge rst_n) begin
       if (!rst_n)
         slot_used <= 1'b0;
       else
@@ -754,7 +882,7 @@ module cdde_remapper (
       end else if (lane == 2) begin : g_even
         logic [3:0] stream_half;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge decode_clk or negedge rst_n) begin
           if (!rst_n)
             stream_half <= 4'(slot / 2);
           else
@@ -765,7 +893,7 @@ module cdde_remapper (
       end else begin : g_copy
         logic [4:0] stream_copy;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge decode_clk or negedge rst_n) begin
           if (!rst_n)
             stream_copy <= 5'(slot);
           else
@@ -858,10 +986,7 @@ module cdde_remapper (
       for (int buffer = 0; buffer < 3; buffer++) begin
         round_idles[buffer] <= 4'd0;
         round_frame[buffer] <= 1'b0;
-        round_flow[buffer]  <= 5'd0;
       end
-      for (int index = 0; index < 4; index++)
-        out_flow[index] <= 5'd0;
       idle_pending         <= 8'd0;
       out_write            <= 2'd0;
       out_read             <= 2'd0;
@@ -881,17 +1006,13 @@ module cdde_remapper (
       if (round_take) begin
         round_idles[build_buffer] <= round_idles[build_buffer] + 4'(first_idles) +
                                      (round_pair ? 4'(second_idles) : 4'd0);
-        if (first_frame || (round_pair && second_frame)) begin
+        if (first_frame || (round_pair && second_frame))
           round_frame[build_buffer] <= 1'b1;
-          round_flow[build_buffer]  <= pack_flow;
-        end
       end
       if (round_cross) begin
         round_idles[cross_buffer] <= round_idles[cross_buffer] + 4'(second_idles);
-        if (second_frame) begin
+        if (second_frame)
           round_frame[cross_buffer] <= 1'b1;
-          round_flow[cross_buffer]  <= pack_flow;
-        end
       end
 
       // One event of each kind a cycle, from the counts of the rounds taken
@@ -902,12 +1023,30 @@ module cdde_remapper (
         event_frame_out_flow <= out_flow[out_read];
         out_read             <= out_read + 2'd1;
       end
-      if (frames_closed != 2'd0)
-        out_flow[out_write] <= closed_flow[0];
-      if (frames_closed == 2'd2)
-        out_flow[out_write + 2'd1] <= closed_flow[1];
       out_write <= out_write + frames_closed;
       out_count <= out_count - {2'd0, out_count != 3'd0} + {1'b0, frames_closed};
+    end
+  end
+
+  // A frame ends in a round only from an end marker in the packer.
+  logic round_flow_clk;
+
+  cdde_clock_gate round_flow_gate (
+    .clk         (clk),
+    .enable      (frame_end_marked),
+    .test_enable (scan_en),
+    .gated_clk   (round_flow_clk)
+  );
+
+  always_ff @(posedge round_flow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int buffer = 0; buffer < 3; buffer++)
+        round_flow[buffer] <= 5'd0;
+    end else begin
+      if (round_take && (first_frame || (round_pair && second_frame)))
+        round_flow[build_buffer] <= pack_flow;
+      if (round_cross && second_frame)
+        round_flow[cross_buffer] <= pack_flow;
     end
   end
 
@@ -1021,6 +1160,29 @@ module cdde_remapper (
       room_for_two     <= ({1'b0, position_next} + 4'd2 <= members_next);
       two_left         <= ({1'b0, position_next} + 4'd2 == members_next);
       last_word        <= ({1'b0, position_next} + 4'd1 == members_next);
+    end
+  end
+
+  // Flows of closed frames. A round closes only on a decided slot request, and the queue is
+  // clocked while one is decided and some round holds a frame's end.
+  logic out_flow_clk;
+
+  cdde_clock_gate out_flow_gate (
+    .clk         (clk),
+    .enable      (decide_valid && (round_frame[0] || round_frame[1] || round_frame[2])),
+    .test_enable (scan_en),
+    .gated_clk   (out_flow_clk)
+  );
+
+  always_ff @(posedge out_flow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 4; index++)
+        out_flow[index] <= 5'd0;
+    end else begin
+      if (frames_closed != 2'd0)
+        out_flow[out_write] <= closed_flow[0];
+      if (frames_closed == 2'd2)
+        out_flow[out_write + 2'd1] <= closed_flow[1];
     end
   end
 
