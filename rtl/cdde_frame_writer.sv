@@ -118,8 +118,6 @@ module cdde_frame_writer #(
       mark_first        <= 1'b0;
       mark_length_ok    <= 1'b0;
       mark_cut          <= 1'b0;
-      frame_length      <= 11'd0;
-      frame_time        <= 20'd0;
     end else begin
       word_valid        <= word_load;
       word_last         <= pack_flush || (take_bytes && pa_last && (window_bytes <= 4'd8));
@@ -136,10 +134,8 @@ module cdde_frame_writer #(
         pack_fill <= 3'd0;
       end else if (pa_valid) begin
         if (pa_first) begin
-          in_frame     <= !pa_last;
-          discard      <= !length_ok;
-          frame_length <= pa_length[10:0];
-          frame_time   <= status_time;
+          in_frame <= !pa_last;
+          discard  <= !length_ok;
         end else if (pa_last) begin
           in_frame <= 1'b0;
           discard  <= 1'b0;
@@ -150,6 +146,26 @@ module cdde_frame_writer #(
           pack_flush <= pa_last && (window_bytes > 4'd8);
         end
       end
+    end
+  end
+
+  // Length and arrival time of a frame, from its first word
+  logic start_clk;
+
+  cdde_clock_gate start_gate (
+    .clk         (clk),
+    .enable      (pa_valid && pa_first),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_length <= 11'd0;
+      frame_time   <= 20'd0;
+    end else if (!pa_cut && pa_valid && pa_first) begin
+      frame_length <= pa_length[10:0];
+      frame_time   <= status_time;
     end
   end
 
@@ -294,10 +310,7 @@ module cdde_frame_writer #(
       desc_used             <= 9'd0;
       space_used            <= 12'd0;
       desc_claimed          <= 1'b0;
-      desc_claim_pointer    <= 9'd0;
-      space_claim_pointer   <= 12'd0;
       payload_write         <= 1'b0;
-      payload_write_address <= 11'd0;
       event_drop_header     <= 1'b0;
       event_drop_flow       <= 1'b0;
       event_drop_space      <= 1'b0;
@@ -312,6 +325,25 @@ module cdde_frame_writer #(
       event_drop_flow   <= drop_flow;
       event_drop_space  <= drop_space;
       event_drop_cut    <= drop_cut;
+    end
+  end
+
+  // Claim pointers and write address move only on a word or a cut.
+  logic claim_clk;
+
+  cdde_clock_gate claim_gate (
+    .clk         (clk),
+    .enable      (word_valid || mark_cut),
+    .test_enable (scan_en),
+    .gated_clk   (claim_clk)
+  );
+
+  always_ff @(posedge claim_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_claim_pointer    <= 9'd0;
+      space_claim_pointer   <= 12'd0;
+      payload_write_address <= 11'd0;
+    end else begin
       if (write_word)
         payload_write_address <= space_claim_pointer[10:0];
       if (rollback) begin
