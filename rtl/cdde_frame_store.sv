@@ -240,11 +240,9 @@ module cdde_frame_store (
       stale_count   <= 9'd0;
       pending_count <= 9'd0;
       desc_in_use   <= 9'd0;
-      free_last     <= 9'd0;
       time_msb_last <= 1'b0;
     end else begin
       desc_in_use   <= desc_claim_pointer - desc_free_pointer;
-      free_last     <= desc_free_pointer;
       time_msb_last <= time_msb;
       if (time_msb != time_msb_last) begin
         stale_count   <= (pending_left < desc_in_use) ? pending_left : desc_in_use;
@@ -254,6 +252,23 @@ module cdde_frame_store (
         pending_count <= (pending_left < desc_in_use) ? pending_left : desc_in_use;
       end
     end
+  end
+
+  // Free pointer of the last cycle, clocked when it moved
+  logic free_clk;
+
+  cdde_clock_gate free_gate (
+    .clk         (clk),
+    .enable      (desc_freed),
+    .test_enable (scan_en),
+    .gated_clk   (free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n)
+      free_last <= 9'd0;
+    else
+      free_last <= desc_free_pointer;
   end
 
   // ------------------------------------------------------------------
