@@ -483,15 +483,49 @@ fast corner. There the hold need is 0.333 to 0.386 ns, and the hold
 slack at the mean is 0.25 to 0.30 ns. The skew schedule and its check
 are given in the Cockle-DDE Clock Skew Schedule.
 
+6.3 Data slew limit
+-------------------
+
+Every data net, clock-gate enables and scan enables included, is held
+to a transition of 1.0 ns at the slow corner, against the kit's limit
+of 2.507 ns. The limit is set in both modes' constraints, so that
+every repair of the flow and the sign-off's electrical check hold to
+it. The kit's limit is the top of its characterization tables, and a
+net near it is timed from the last table interval (1.263 to 2.507 ns)
+alone.
+
+The limit is derived from the cost of slew at the end of a path.
+Table 8 gives, from the slow-corner Liberty, the enable setup time of
+``sg13g2_slgcp_1`` (clock slew 0.1 ns) and the delay of a following
+``sg13g2_nand2_1`` (10 fF load) against the input slew.
+
+.. table:: Table 8. Cost of input slew at the slow corner
+
+   ==========  ===================  =================  ================
+   Slew (ns)   Enable setup (ns)    NAND2 delay (ns)   Added cost (ns)
+   ==========  ===================  =================  ================
+   0.1         0.20                 0.14               0
+   0.52        0.35                 0.26               0.27
+   1.0         0.45                 0.34               0.45
+   1.263       0.51                 0.38               0.55
+   2.5         0.67                 0.50               0.83
+   ==========  ===================  =================  ================
+
+The added cost is the setup and delay above those at 0.1 ns, with the
+larger of the rise and fall figures. At 1.0 ns it is 0.45 ns, about
+5% of the period, which is the margin that placed timing must hold
+(section 6.1). A clock-gate enable has less time than a register's data
+(section 10.3), so its end of path is where the slew costs most.
+
 7 Clocks, Resets and Modes
 ==========================
 
 7.1 Clocks
 ----------
 
-The clocks are given in Table 8.
+The clocks are given in Table 9.
 
-.. table:: Table 8. Clocks
+.. table:: Table 9. Clocks
 
    ==========  ===========================================  ========  ===============================
    Clock       Source                                       Period    Domain
@@ -535,10 +569,10 @@ Cockle-DDE Interface, section 8.2.
 Each reset must be held low for at least 8 cfg_clk cycles
 (16 core_clk cycles, 136 ns). Everything that is cleared
 asynchronously is cleared at once. The steps that need clock edges
-within the reset follow each other as given in Table 9, in core_clk
+within the reset follow each other as given in Table 10, in core_clk
 cycles.
 
-.. table:: Table 9. Clock edges needed within a reset
+.. table:: Table 10. Clock edges needed within a reset
 
    ================================================  ==========  ==========
    Step                                              core reset  cfg reset
@@ -567,10 +601,10 @@ valid outputs stay 0 until the third rising edge of cfg_clk after
 7.3 Modes and scan_en
 ---------------------
 
-The modes are given in Table 10. They are set by case analysis in the
+The modes are given in Table 11. They are set by case analysis in the
 constraints.
 
-.. table:: Table 10. Modes
+.. table:: Table 11. Modes
 
    =======  =======  =========  =========  ======================
    Mode     scan_en  test_mode  Resets     Clocks timed
@@ -602,9 +636,9 @@ functional mode.
 The outline is a 2:1 rectangle, long side west to east, sized at 53%
 starting utilization of the standard cells and macros together. It
 was fixed at RTL freeze from the synthesized standard-cell area of
-0.821 mm2 and the macro areas of Table 11, and later netlists keep it.
+0.821 mm2 and the macro areas of Table 12, and later netlists keep it.
 
-.. table:: Table 11. Macro sizes
+.. table:: Table 12. Macro sizes
 
    ================================  ===============  =====  ==========
    Macro                             Size (um)        Count  Area (mm2)
@@ -629,11 +663,11 @@ utilization at 53.4% on the frozen outline.
 -------------------
 
 Macros keep a 40 um halo, so neighbouring macros stand 80 um apart.
-The placement is given in Table 12, in core coordinates from the
+The placement is given in Table 13, in core coordinates from the
 south-west corner. R0 has the pins on the macro's bottom edge, MX on
 its top edge.
 
-.. table:: Table 12. Macro placement
+.. table:: Table 13. Macro placement
 
    =========================  ===========  =============  =================  ===========
    Macro                      Orientation  x (um)         y (um)             Pins face
@@ -701,9 +735,9 @@ A channel's height is the placed area of the logic that it holds,
 divided by the channel's length and the placement density of 0.60,
 plus the two halos. The placed area is about 1.37 times the
 synthesized area, after scan, the trees and repair. The derivation is
-given in Table 13.
+given in Table 14.
 
-.. table:: Table 13. Channel heights
+.. table:: Table 14. Channel heights
 
    ==============  ==============  ===========  ======  ========  ==============
    Channel         Synthesized     Placed       Length  Rows      Height with
@@ -741,7 +775,7 @@ The gap is about 11 routing cells of 7.2 um wide, each with 15 Metal2
 and 15 Metal4 tracks. With Metal2 held back as over the rows it offered
 about 190 vertical tracks, and the first route of run route-6 used 166
 of them. With the share of the halos the gap offers about 270 tracks.
-Table 13's channel heights are unchanged by this.
+Table 14's channel heights are unchanged by this.
 
 The remapper's lane decode sets much of the traffic along the payload
 channel. Where each slot decoded its lanes from a copy of the member
@@ -759,7 +793,7 @@ registered decodes (Cockle-DDE Unit Boundaries, section 5).
 ------------------
 
 The grid is sized for 80 mW at the typical corner (1.20 V), and the
-goal on the workload is at most 55 mW. The estimate of Table 14 is
+goal on the workload is at most 55 mW. The estimate of Table 15 is
 built from the energies measured on release 1.1 with the workload's
 activity (Cockle-DDE Flow Runs, Power Recovery). An ungated
 ``sg13g2_sdfrbpq_1`` draws 43 fJ of internal energy a cycle whether or
@@ -772,7 +806,7 @@ SRAM figure uses the typical Liberty access energies (for example
 68.9 pJ of a payload bank), at the workload's access rates of 3 to 8%
 of the cycles and, in brackets, at an access every cycle.
 
-.. table:: Table 14. Power estimate on the workload, typical corner
+.. table:: Table 15. Power estimate on the workload, typical corner
 
    ===========================  ===================================  ==============
    Part                         Basis                                Power (mW)
@@ -803,10 +837,10 @@ every SRAM enable is high only in the cycles of an access.
 9.2 Straps
 ----------
 
-The grid is given in Table 15. TopMetal2 belongs to the chip, and
+The grid is given in Table 16. TopMetal2 belongs to the chip, and
 signals route on Metal1 to Metal5.
 
-.. table:: Table 15. Power grid
+.. table:: Table 16. Power grid
 
    ===============  =========  ==========  ==============  ===============================================
    Layer            Direction  Width (um)  Pitch per net   Role
@@ -844,13 +878,13 @@ counted from the chip's TopMetal2 feed points on the TopMetal1 straps,
 one every 200 um along each strap. The feed points are given in the
 Cockle-DDE Integration Notes, section 5.2, and are the sources of the
 IR analysis. The chip's drop above them is the chip's budget. The 3% is
-split as given in Table 16, which also gives the measured drop of each
+split as given in Table 17, which also gives the measured drop of each
 segment. The first three rows follow the path to the worst VDD point,
 and the Metal5 row is that of the worst SRAM supply pin. The drop was
 analysed on the route-3 placement with this grid and the workload's
 power of each instance (61.9 mW).
 
-.. table:: Table 16. IR budget and measured drop
+.. table:: Table 17. IR budget and measured drop
 
    ====================================  ==========  ===============
    Segment                               Budget      Measured
@@ -882,14 +916,8 @@ confirmed by the sign-off IR check with the feed points as sources.
 10 Clock Tree, Gating and Scan
 ==============================
 
-Every register group with an enable is behind a clock gate
-(``sg13g2_slgcp_1``, test enable from scan_en), except the loop
-register groups (Cockle-DDE Skew Schedule, Table 2). These
-are the capture registers at every SRAM output (the link walk's
-included), the cHEC hunt state, the remapper's round state and the
-per-flow scheduler state. They are clocked at the mean arrival
-and are never gated, because the tree builder balances gated against
-free branches only to 133 to 330 ps, against the 100 ps tolerance.
+10.1 Clock tree
+---------------
 
 The SRAM clock pins hang on their own branch from the core_clk root
 after the clock mux, built apart from the register tree and tuned to
@@ -904,6 +932,104 @@ routes only the nets that it changed
 (Cockle-DDE Skew Schedule, section 5). The fanout limit of 8 binds the clock tree too. Insertion delay is at most 3.0 ns and the planned
 mean is 2.2 ns.
 
+10.2 Register clock gating
+--------------------------
+
+Every register group that is loaded in few cycles is behind a clock
+gate (``sg13g2_slgcp_1`` through the ``cdde_clock_gate`` wrapper),
+except the loop register groups (Cockle-DDE Skew Schedule, Table 2).
+These are the capture registers at every SRAM output (the link walk's
+included), the cHEC hunt state, the remapper's round state and the
+per-flow scheduler state. They are clocked at the mean arrival and are
+never gated, because the tree builder balances gated against free
+branches only to 133 to 330 ps, against the 100 ps tolerance. Reset
+synchronizers, the edge-aligned reset copies and the toggles of the
+register transfer are not gated either.
+
+A group is the set of registers that one load condition writes, from
+8 to 64 bits: one member's state, one flow's configuration or counter,
+16 indexes of a bitmap. The gate's enable is true in every cycle in
+which a register behind it can change, and may be a superset of the
+registers' own load conditions, which stay in the RTL. A register
+whose data is computed every cycle from other registers can change
+only in the cycle after one of them was loaded, so its gate takes
+their load strobes delayed by one cycle. The groups are given in
+Table 18.
+
+.. table:: Table 18. Clock-gated register groups
+
+   =============  ========================================  =========  =======  ==========================================
+   Unit           Group                                     Gates      Bits     Enable from
+   =============  ========================================  =========  =======  ==========================================
+   Register file  Configuration of one flow (enable,        FLOWS      47       The flow's registered write strobe
+                  delay, hold N, hold K, hold limit)
+   Register file  Frame counter of one flow, in or out      2 x FLOWS  32       Registered frame event and a compare of
+                                                                                its flow index
+   Register file  Write strobes of the register transfer    1          13       Registered command capture or decode
+   Aligner        State of one member (MFI, index,          8          60       Take of the member, or a realignment
+                  position, sequence number, held count)                        cause (registered)
+   Aligner        Difference of one member to the read      8          31       Member write, read advance or settle end
+                  position                                                      of the previous cycle
+   Aligner        Lead and excess of one member             8          22       The difference's enable, one cycle later
+   Aligner        Lead extremes of each half                1          67       Any lead load, one cycle later
+   Aligner        Lead extremes of the group                1          34       Any lead load, two cycles later
+   Aligner        Member of each sequence slot              1          24       Member write or a change of the member set
+   Delineator     Frame offset and length                   1          18       Frame start
+   Delineator     Copies of the frame length                1          32       Frame start one or two cycles earlier
+   Scheduler      16 entries of the departed-               16         16       Fetch done in the bank, or an oldest
+                  descriptor bitmap                                             descriptor in use in the bank
+   Remapper       Next frame index                          1          8        Frame grant
+   Remapper       Fetch state                               1          31       Frame taken or a line read
+   Remapper       Idle end marks                            1          21       A marked or new idle unit
+   Remapper       Frame end marks and flow                  1          26       A marked or new frame end
+   Remapper       Member-count decode copies of one         8          15       Change of the egress member count
+                  slot, and the count seen                  1          8
+   Remapper       Flows of the rounds and of the output     2          15, 20   Frame end marked, or a decision with
+                                                                                a frame in the round
+   Frame writer   Length and time of the frame in           1          31       First word of a frame
+                  progress
+   Frame writer   Claim pointers and write address          1          32       A word or a cut
+   Frame store    Last freed descriptor                     1          9        A descriptor freed
+   =============  ========================================  =========  =======  ==========================================
+
+The remapper also puts 59 registers of its gearbox lines, unit and
+word state behind three of its existing gates, whose enables already
+covered them. Together the groups hold 2,605 registers that were
+clocked on every cycle, so 88 gates are added to the 158 and about 70%
+of the registers are gated.
+
+The test enable of every gate is scan_en, so every gate is open in
+scan shift and each chain shifts through its gated registers like the
+others. The registers keep their asynchronous resets, which act with
+the gate closed. Each gate is placed by the placer among its
+registers and is a sink of the core_clk or cfg_clk tree. The tree
+builder builds a branch below each gate, and a gated branch that is
+early of the register mean gets buffers in front of its gate (section
+10.1), so that the skew outside the schedule stays within 0.6 ns.
+
+10.3 Gate enable timing
+-----------------------
+
+A gate is clocked ahead of its registers by the delay of the branch
+below it. On release 1.2 (run route-27, slow corner, extracted) this
+advance was 0.43 to 0.89 ns over the 158 gates, 0.56 ns on average,
+so an enable has that much less time than a register's data, and
+0.2 to 0.5 ns of the gate's enable setup on top (Table 8). Each
+enable is therefore built from registers through a small decode: an
+index compare and an AND or OR of registered strobes. No enable comes
+from an SRAM output, a wide select, an adder or a compare of wide
+values, and where a load condition holds such a term the enable drops
+it and is a superset. Every enable net is held to the data slew limit
+of section 6.3. The worst enable path of release 1.2 was the setup
+path with the least slack (+0.266 ns), from the remapper's
+``round_complete`` through an ``sg13g2_nand2_1`` at fanout 7 and an
+``sg13g2_o21ai_1`` that drove 146 fF at 2.18 ns of slew into a round
+gate, and the limit of section 6.3 puts a buffer or a larger cell on
+that net.
+
+10.4 Scan
+---------
+
 Scan is full. Every register is a scan flop, in 8 chains of about 1,250
 flops stitched by placement, so one load takes about 50 us at 25 MHz.
 A chain that passes from the core_clk tree to the cfg_clk tree does so
@@ -917,10 +1043,10 @@ placement.
 
 ``FLOWS`` sets the number of flows. The scheduler's per-flow state and
 the per-flow configuration and counters scale with it at about 600
-cells per flow. Table 17 gives the derived outline at each end of the
+cells per flow. Table 19 gives the derived outline at each end of the
 accepted range, with the cell area scaled from the planned figure.
 
-.. table:: Table 17. Outline by FLOWS
+.. table:: Table 19. Outline by FLOWS
 
    =====  ======  ===============  ===========  ====  ================
    FLOWS  Cells   Cell area (mm2)  Core (um)    Rows  North row margin
@@ -937,10 +1063,10 @@ descriptors and events are 5 bits wide at every value.
 12 Hazards
 ==========
 
-Each hazard of the design is resolved by the rule given in Table 18
+Each hazard of the design is resolved by the rule given in Table 20
 and covered by the testbench run named there.
 
-.. table:: Table 18. Hazards
+.. table:: Table 20. Hazards
 
    ===============================  ====================================================  ===================
    Hazard                           Rule                                                  Run
@@ -975,10 +1101,10 @@ and covered by the testbench run named there.
 
 The reference model and this specification come before the RTL. The
 top-level testbench is written from the Cockle-DDE Interface by
-another author than the RTL's, has the twelve runs of Table 19 and
+another author than the RTL's, has the twelve runs of Table 21 and
 stays under 40 s in total.
 
-.. table:: Table 19. Testbench runs
+.. table:: Table 21. Testbench runs
 
    ========================  =============  ==================================================================
    Run                       Test name      What it checks
@@ -1009,3 +1135,29 @@ The workload figure counts whole data frames leaving at egress, core
 headers included, over a window that starts after the longest delay,
 divided by the window's duration. The sign-off configuration and the
 project's own checks are kept in ``signoff/`` and ``scripts/``.
+
+14 Changes after Freeze
+=======================
+
+The RTL was frozen with the floorplan outline. Each later change to it
+is given in Table 22 with its reason, and each went through the
+testbench, equivalence, gate simulation, coverage and mutants again.
+
+.. table:: Table 22. RTL changes after freeze
+
+   =======  ======================================  ==========================================  =====================
+   Release  Change                                  Reason                                      Sections
+   =======  ======================================  ==========================================  =====================
+   1.0      Transposer byte crossbar in two         Setup of -2.834 ns on the crossbar of the   5.1, 8.3
+            registered stages, with emit delayed    first routed pass, whose nets crossed the
+            by one cycle for stage two              macro rows (review cases DR-20 to DR-23)
+   1.0      Registered copies of the member-count   The count's register drove the 96 round-    5
+            decode in each remapper slot            buffer gates across the payload channel,
+                                                    where every failing endpoint of two routed
+                                                    passes started
+   1.3      Clock gates in front of the rarely      The power breakdown of release 1.2          9.1, 10.2, 10.3
+            loaded register groups                  (Cockle-DDE Flow Runs, Power Recovery):
+                                                    5,422 ungated registers drew 26.2 mW of
+                                                    the 52.4 mW, and 4,332 of them change in
+                                                    under 1% of the cycles
+   =======  ======================================  ==========================================  =====================

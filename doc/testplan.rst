@@ -295,7 +295,7 @@ catch them.
                                                frame only for a PLI other than 0 and gives each payload word the bytes
                                                left, at most 4, so a valid payload word never has a count of 0
    Aligner ``read_restart`` not reset          It feeds only ``rdata_restart``, which is reset. While a reset is held
-                                               with core_clk running (Cockle-DDE Specification, Table 9) it takes
+                                               with core_clk running (Cockle-DDE Specification, Table 10) it takes
                                                ``realign_now``, which is 0 in reset, so it holds its reset value before
                                                ``rdata_restart`` is released
    Scan gate input stuck at 1 at scan_out[3]   The RTL ties the chain ends to 0 ahead of the gate, so ``scan_out[3]``

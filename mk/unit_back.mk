@@ -42,6 +42,7 @@ BACK_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SY
              -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL -Wno-CMPCONST --timing -DFUNCTIONAL
 
 lint-back:
+	mkdir -p $(BACK_BUILD)
 	for top in cdde_frame_store cdde_remapper; do \
 	    $(BACK_LINT) --top-module $$top $(BACK_RTL) $(BACK_CELLS) > $(BACK_BUILD)/lint.log 2>&1; \
 	    ! grep -E "^%(Error|Warning)[^ ]*: rtl/" $(BACK_BUILD)/lint.log || exit 1; \
