@@ -155,8 +155,9 @@ asks for a frame, and frees descriptors and payload space in arrival
 order as the remapper reports its line reads. Every signal below is
 driven from a register of its source unit unless the rules say
 otherwise. ``FLOWS`` is a parameter of the frame writer and the
-scheduler. The frame writer, frame store and remapper take ``scan_en``.
-The scheduler has no clock gate.
+scheduler. Every back-end unit takes ``scan_en`` for its clock gates,
+the scheduler for those of its departed-descriptor bitmap
+(Cockle-DDE Specification, section 10.2).
 
 5.2 Signals
 -----------
