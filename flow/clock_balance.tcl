@@ -50,18 +50,37 @@ proc gated_arrivals {} {
 
 # A gated branch that is early of the register mean by more than the
 # tolerance gets buffers in front of its gate, about 0.09 ns each, three at
-# most a round. Late branches are left, since moving a gate up the tree
-# loaded the upper nets and moved the mean (Cockle-DDE Flow Runs, Clock
-# Balance).
-proc balance_gates {rounds tolerance buffer_cell} {
+# most a round. A late one has its gate fed from one buffer further up,
+# where that net has room under the fanout limit. With most registers
+# behind gates, late gated branches set the mean, and leaf balance then
+# delayed every free leaf after them (trial gate-1: 5,266 tree cells).
+proc balance_gates {rounds tolerance buffer_cell fanout_limit} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     for {set round 1} {$round <= $rounds} {incr round} {
         lassign [gated_arrivals] mean gated
         set delayed 0
+        set raised 0
         dict for {gate values} $gated {
             set deviation [expr {[mean_of $values] - $mean}]
-            if {$deviation < -$tolerance} {
+            if {$deviation > $tolerance} {
+                set input [clock_input_term $gate]
+                set feed [$input getNet]
+                set driver [$feed getFirstOutput]
+                if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+                set up [[[$driver getInst] findITerm A] getNet]
+                if {$up eq "NULL" || [$up getFirstOutput] eq "NULL"} continue
+                set loads [llength [lmap iterm [$up getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+                if {$loads + 1 > $fanout_limit} continue
+                $input disconnect
+                $input connect $up
+                # A buffer left without loads goes with its net
+                if {![llength [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]} {
+                    odb::dbInst_destroy [$driver getInst]
+                    odb::dbNet_destroy $feed
+                }
+                incr raised
+            } elseif {$deviation < -$tolerance} {
                 set location [$gate getLocation]
                 set count [expr {min(3, max(1, int(round(-$deviation / 0.09))))}]
                 for {set index 0} {$index < $count} {incr index} {
@@ -74,8 +93,9 @@ proc balance_gates {rounds tolerance buffer_cell} {
             }
         }
         estimate_parasitics -placement
-        puts [format "Gate balance round %d: mean %.3f, %d gated branches, %d delayed" $round $mean [dict size $gated] $delayed]
-        if {!$delayed} break
+        puts [format "Gate balance round %d: mean %.3f, %d gated branches, %d delayed, %d raised" $round $mean \
+            [dict size $gated] $delayed $raised]
+        if {!$delayed && !$raised} break
     }
 }
 

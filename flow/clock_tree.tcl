@@ -335,7 +335,7 @@ puts "Ways in fed from a level further up: [raise_late_entries 3 $leaf_tolerance
 report_arrivals "after the ways in"
 
 # Gated branches to the register mean
-balance_gates $balance_rounds $balance_tolerance $tune_fine_cell
+balance_gates $balance_rounds $balance_tolerance $tune_fine_cell $cts_cluster_size
 detailed_placement
 estimate_parasitics -placement
 report_arrivals "after gate balance"

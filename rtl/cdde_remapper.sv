@@ -802,41 +802,6 @@ module cdde_remapper (
       member_count <= members_next;
   end
 
-  // The count can change only in a cycle after the configuration changed or while it
-  // differs from the configuration's population count. members_seen is the configuration
-  // one cycle late and count_behind is that difference, registered. Together they clock
-  // the slot decode copies without position_next or a population count in the enable.
-  logic [7:0] members_seen;
-  logic       count_behind;
-  logic       count_change;
-  logic       count_clk;
-
-  assign count_change = count_behind || (cfg_egress_members != members_seen);
-
-  // count_behind resets to 1 on the free clock, so the copies' gates are open during reset.
-  // The copies reset to nonzero values, and a simulator applies a reset that is low from
-  // time zero only on a clock edge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      count_behind <= 1'b1;
-    else
-      count_behind <= (4'($countones(cfg_egress_members)) != member_count);
-  end
-
-  cdde_clock_gate count_gate (
-    .clk         (clk),
-    .enable      (count_change),
-    .test_enable (scan_en),
-    .gated_clk   (count_clk)
-  );
-
-  always_ff @(posedge count_clk or negedge rst_n) begin
-    if (!rst_n)
-      members_seen <= 8'd0;
-    else
-      members_seen <= cfg_egress_members;
-  end
-
   // ------------------------------------------------------------------
   // Round buffers
   // ------------------------------------------------------------------
@@ -849,16 +814,8 @@ module cdde_remapper (
     // channel. slot_used and the lanes' stream_byte equal their decode of member_count in
     // every cycle, reset included.
     logic slot_used;
-    logic decode_clk;
 
-    cdde_clock_gate decode_gate (
-      .clk         (clk),
-      .enable      (count_change),
-      .test_enable (scan_en),
-      .gated_clk   (decode_clk)
-    );
-
-    always_ff @(posedge decode_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         slot_used <= 1'b0;
       else
@@ -882,7 +839,7 @@ module cdde_remapper (
       end else if (lane == 2) begin : g_even
         logic [3:0] stream_half;
 
-        always_ff @(posedge decode_clk or negedge rst_n) begin
+        always_ff @(posedge clk or negedge rst_n) begin
           if (!rst_n)
             stream_half <= 4'(slot / 2);
           else
@@ -893,7 +850,7 @@ module cdde_remapper (
       end else begin : g_copy
         logic [4:0] stream_copy;
 
-        always_ff @(posedge decode_clk or negedge rst_n) begin
+        always_ff @(posedge clk or negedge rst_n) begin
           if (!rst_n)
             stream_copy <= 5'(slot);
           else
