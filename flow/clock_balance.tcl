@@ -72,13 +72,12 @@ proc balance_gates {rounds tolerance buffer_cell fanout_limit} {
                 if {$up eq "NULL" || [$up getFirstOutput] eq "NULL"} continue
                 set loads [llength [lmap iterm [$up getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
                 if {$loads + 1 > $fanout_limit} continue
+                # A buffer that drives only the gate stays, since a net
+                # destroyed after the estimate stops it (EST-0104)
+                set siblings [llength [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+                if {$siblings < 2} continue
                 $input disconnect
                 $input connect $up
-                # A buffer left without loads goes with its net
-                if {![llength [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]} {
-                    odb::dbInst_destroy [$driver getInst]
-                    odb::dbNet_destroy $feed
-                }
                 incr raised
             } elseif {$deviation < -$tolerance} {
                 set location [$gate getLocation]
