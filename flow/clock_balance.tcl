@@ -57,44 +57,53 @@ proc gated_arrivals {} {
 proc balance_gates {rounds tolerance buffer_cell fanout_limit} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    for {set round 1} {$round <= $rounds} {incr round} {
+    for {set round 1} {$round <= 2 * $rounds} {incr round} {
         lassign [gated_arrivals] mean gated
-        set delayed 0
+
+        # Late branches first. A reconnection leaves the estimate stale, and
+        # insert_buffer then stops (EST-0104), so delays wait for a round
+        # that raises nothing.
         set raised 0
         dict for {gate values} $gated {
+            if {[mean_of $values] - $mean <= $tolerance} continue
+            set input [clock_input_term $gate]
+            set feed [$input getNet]
+            set driver [$feed getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+            set up [[[$driver getInst] findITerm A] getNet]
+            if {$up eq "NULL" || [$up getFirstOutput] eq "NULL"} continue
+            set loads [llength [lmap iterm [$up getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+            if {$loads + 1 > $fanout_limit} continue
+            # A buffer that drives only the gate stays
+            set siblings [llength [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+            if {$siblings < 2} continue
+            $input disconnect
+            $input connect $up
+            incr raised
+        }
+        if {$raised} {
+            estimate_parasitics -placement
+            puts [format "Gate balance round %d: mean %.3f, %d gated branches, %d raised" $round $mean [dict size $gated] $raised]
+            continue
+        }
+
+        set delayed 0
+        dict for {gate values} $gated {
             set deviation [expr {[mean_of $values] - $mean}]
-            if {$deviation > $tolerance} {
+            if {$deviation >= -$tolerance} continue
+            set location [$gate getLocation]
+            set count [expr {min(3, max(1, int(round(-$deviation / 0.09))))}]
+            for {set index 0} {$index < $count} {incr index} {
                 set input [clock_input_term $gate]
-                set feed [$input getNet]
-                set driver [$feed getFirstOutput]
-                if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-                set up [[[$driver getInst] findITerm A] getNet]
-                if {$up eq "NULL" || [$up getFirstOutput] eq "NULL"} continue
-                set loads [llength [lmap iterm [$up getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-                if {$loads + 1 > $fanout_limit} continue
-                # A buffer that drives only the gate stays, since a net
-                # destroyed after the estimate stops it (EST-0104)
-                set siblings [llength [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-                if {$siblings < 2} continue
-                $input disconnect
-                $input connect $up
-                incr raised
-            } elseif {$deviation < -$tolerance} {
-                set location [$gate getLocation]
-                set count [expr {min(3, max(1, int(round(-$deviation / 0.09))))}]
-                for {set index 0} {$index < $count} {incr index} {
-                    set input [clock_input_term $gate]
-                    insert_buffer -buffer_cell $buffer_cell -load_pins [list [$gate getName]/[[$input getMTerm] getName]] \
-                        -buffer_name clock_balance \
-                        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu) + 4}]]
-                }
-                incr delayed
+                insert_buffer -buffer_cell $buffer_cell -load_pins [list [$gate getName]/[[$input getMTerm] getName]] \
+                    -buffer_name clock_balance \
+                    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu) + 4}]]
             }
+            incr delayed
         }
         estimate_parasitics -placement
-        puts [format "Gate balance round %d: mean %.3f, %d gated branches, %d delayed, %d raised" $round $mean \
-            [dict size $gated] $delayed $raised]
-        if {!$delayed && !$raised} break
+        puts [format "Gate balance round %d: mean %.3f, %d gated branches, %d delayed" $round $mean [dict size $gated] $delayed]
+        if {!$delayed} break
     }
 }
 
