@@ -177,3 +177,50 @@ The review left two figures to the runs: the insertion delay, which
 the sizing moves later (2.801 ns on tree-13 at global route, against
 3.0 ns), and the power of the resized tree with its remaining delay
 cells (Cockle-DDE Flow Runs, Power Recovery, Table 6).
+
+4 Change for register clock gating
+==================================
+
+The register clock gating of the Cockle-DDE Specification, sections
+6.3, 10.2 and 10.3, was reviewed against the statement of work by one
+reviewer who had only the requirements, the specification with the
+changed plan and the changed RTL. The cases worked were a loop group
+behind a gate or split across gates, an enable that is late or a
+subset of its load condition for a bank read in the next cycle, a gate
+that shift leaves closed, a reset of either domain while a gate is
+closed, an AXI write in the first cycle after each reset, the depth of
+every enable, the derivation of the data slew limit and the power
+goal. The reviewer ran the gated RTL beside release 1.2's in lockstep
+on all twelve bench runs and more seeds, and synthesized it to trace
+the loop groups in the netlist. None of these cases showed a fault in
+the gated design. Table 4 gives the findings.
+
+.. table:: Table 4. Findings on the register clock gating
+
+   =====  ==========================================  ========  ===========================================  ===========================================
+   No.    Failing case                                Severity  Fix                                          Cover
+   =====  ==========================================  ========  ===========================================  ===========================================
+   DR-28  With ``realign_early`` taken out of the     Minor     A lockstep check of the gated RTL against    ``make lockstep`` on the bench's twelve
+          eight aligner member-state gates' enable,             release 1.2's RTL on the bench's runs,       runs, and its damaged case
+          a realignment leaves seven members' held              with a damaged case that removes that term   ``lockstep_member_enable``. No bench run
+          counts stale, ``status_aligned`` rises 23             (Cockle-DDE Test Plan)                       covers it, and netlist equivalence cannot,
+          or more cycles early, and all twelve bench                                                         since the RTL carries the enable
+          runs still pass
+   DR-29  The specification gave the goal as 55 mW    Minor     Section 9.1 gives the goal of 40 mW once,    Sign-off power check of the release run,
+          and estimated 5,422 ungated registers,                with the estimate for the gated design, and  ``make power-breakdown`` at the tree and
+          while the limits set 40 mW, and the plan              the README follows the release run           on the final database
+          had no estimate for the gated design
+   DR-30  Section 14 said that the change had been    Minor     Section 14 says which checks ran when, and   The release run (gate simulation,
+          through equivalence and gate simulation               section 10.2 states FLOWS = 8 beside its     equivalence, scan shift, four-state, skew
+          before any netlist of it existed, and the             totals and groups of up to 67 bits           schedule)
+          totals of Table 18 held only for FLOWS =
+          8
+   =====  ==========================================  ========  ===========================================  ===========================================
+
+The review also ran two cases that fail in release 1.2 as well, outside
+this change: the resets run with seed 3 loses the egress stream at
+byte 18,465, and the registers run from a random start with the reset
+low from time zero fails on 17 of 60 seeds, because the simulator
+applies a reset that never falls only at a clock edge and gated
+registers then keep their random start. Both are listed in the
+Cockle-DDE Test Plan.

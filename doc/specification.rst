@@ -947,7 +947,7 @@ synchronizers, the edge-aligned reset copies and the toggles of the
 register transfer are not gated either.
 
 A group is the set of registers that one load condition writes, from
-8 to 64 bits: one member's state, one flow's configuration or counter,
+8 to 67 bits: one member's state, one flow's configuration or counter,
 16 indexes of a bitmap. The gate's enable is true in every cycle in
 which a register behind it can change, and may be a superset of the
 registers' own load conditions, which stay in the RTL. A register
@@ -982,8 +982,6 @@ Table 18.
    Remapper       Fetch state                               1          31       Frame taken or a line read
    Remapper       Idle end marks                            1          21       A marked or new idle unit
    Remapper       Frame end marks and flow                  1          26       A marked or new frame end
-   Remapper       Member-count decode copies of one         8          15       Change of the egress member count
-                  slot, and the count seen                  1          8
    Remapper       Flows of the rounds and of the output     2          15, 20   Frame end marked, or a decision with
                                                                                 a frame in the round
    Frame writer   Length and time of the frame in           1          31       First word of a frame
@@ -992,20 +990,30 @@ Table 18.
    Frame store    Last freed descriptor                     1          9        A descriptor freed
    =============  ========================================  =========  =======  ==========================================
 
-The remapper also puts 59 registers of its gearbox lines, unit and
-word state behind three of its existing gates, whose enables already
-covered them. Together the groups hold 2,605 registers that were
-clocked on every cycle, so 88 gates are added to the 158 and about 70%
-of the registers are gated.
+The figures are for FLOWS = 8, the built value. The remapper also puts
+59 registers of its gearbox lines, unit and word state behind three of
+its existing gates, whose enables already covered them. Together the
+groups hold 2,486 registers that were clocked on every cycle, so 79
+gates are added to the 158, and 6,395 of the 9,338 registers (68.5%)
+are gated, against 41.9% in release 1.2. The remapper's member-count
+decode copies stay on the free clock. Each slot's copies stand beside
+its lanes across the payload channel, and one gate for them gave a
+branch that arrived up to 0.6 ns after the register mean (trial
+gate-1).
 
 The test enable of every gate is scan_en, so every gate is open in
 scan shift and each chain shifts through its gated registers like the
 others. The registers keep their asynchronous resets, which act with
 the gate closed. Each gate is placed by the placer among its
 registers and is a sink of the core_clk or cfg_clk tree. The tree
-builder builds a branch below each gate, and a gated branch that is
-early of the register mean gets buffers in front of its gate (section
-10.1), so that the skew outside the schedule stays within 0.6 ns.
+builder builds a branch below each gate. A gated branch that is early
+of the register mean gets buffers in front of its gate, and one that is
+late has its gate fed from one buffer further up, where that net has
+room under the fanout limit of 8. With two thirds of the registers
+gated, the gated branches set the register mean, and a late one would
+otherwise have every free leaf delayed after it. The skew outside the
+schedule stays within 0.6 ns, and the loop groups, which are free, are
+balanced to the mean of all registers as before.
 
 10.3 Gate enable timing
 -----------------------
@@ -1140,8 +1148,9 @@ project's own checks are kept in ``signoff/`` and ``scripts/``.
 =======================
 
 The RTL was frozen with the floorplan outline. Each later change to it
-is given in Table 22 with its reason, and each went through the
-testbench, equivalence, gate simulation, coverage and mutants again.
+is given in Table 22 with its reason. Each went through the testbench,
+coverage and mutants again, and through equivalence and gate simulation
+in the sign-off run of its release.
 
 .. table:: Table 22. RTL changes after freeze
 

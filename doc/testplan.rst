@@ -467,6 +467,20 @@ These points are not checked by the runs:
   those rounds are damaged.
 * An egress group of one member in the sign-off runs. ``make
   bench-one-member`` runs it in CI (section 4.5).
+* A clock-gate enable that misses a load. The gated registers then
+  hold an old value that no run sees at the ports in several cases,
+  as design review case DR-28 shows, so the gated RTL is compared with
+  release 1.2's in lockstep instead (``make lockstep``).
+* The resets run with seed 3, which loses the egress stream at byte
+  18,465 (cycle 15,061) in release 1.2 and in the gated design alike.
+  It was found by the review of the clock gating and is open. The
+  design's runs use the seeds of Table 2.
+* A start from random register values with the reset held low from
+  time zero. Verilator applies an asynchronous reset that never falls
+  only at a clock edge, so a gated register keeps its random value
+  until its gate opens, and the registers run failed on 17 of 60 such
+  seeds in release 1.2 and in the gated design. The sign-off's gate
+  simulations from random starts pass.
 
 6 Readings of the Interface
 ===========================
