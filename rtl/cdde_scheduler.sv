@@ -74,22 +74,26 @@ module cdde_scheduler #(
   // Per-flow state
   // ------------------------------------------------------------------
 
-  logic [7:0]  head           [FLOWS];
-  logic [7:0]  tail           [FLOWS];
   logic [8:0]  count          [FLOWS];
-  logic [7:0]  head_words     [FLOWS];
-  logic [19:0] due_at         [FLOWS];
   logic        time_valid     [FLOWS];
   logic        due            [FLOWS];
   logic        held_valid     [FLOWS];
-  logic [7:0]  held_index     [FLOWS];
-  logic [7:0]  held_words     [FLOWS];
-  logic [19:0] held_time      [FLOWS];
   logic [8:0]  held_ahead     [FLOWS];
   logic [3:0]  held_later     [FLOWS];
   logic        held_expired   [FLOWS];
   logic        held_due       [FLOWS];
+
+  // Each flow's words are loaded on the flow's own gated clock
+  // verilator lint_off MULTIDRIVEN
+  logic [7:0]  head           [FLOWS];
+  logic [7:0]  tail           [FLOWS];
+  logic [7:0]  head_words     [FLOWS];
+  logic [19:0] due_at         [FLOWS];
+  logic [7:0]  held_index     [FLOWS];
+  logic [7:0]  held_words     [FLOWS];
+  logic [19:0] held_time      [FLOWS];
   logic [7:0]  hold_counter   [FLOWS];
+  // verilator lint_on MULTIDRIVEN
 
   logic [8:0]  oldest;
   logic [11:0] level;
@@ -625,28 +629,85 @@ module cdde_scheduler #(
   end
 
   // ------------------------------------------------------------------
+  // Per-flow queue and hold words
+  // ------------------------------------------------------------------
+
+  // The wide per-flow words load only on a commit, a link walk or a head
+  // read of their flow, so each flow's words are behind a clock gate. The
+  // flags and counts beside them change as time passes and stay free.
+  logic [FLOWS-1:0] head_read;
+  logic [FLOWS-1:0] flow_clk;
+
+  for (genvar flow = 0; flow < FLOWS; flow++) begin : g_flow_words
+    logic committed;
+    logic enqueued;
+    logic walked;
+    logic read_here;
+
+    assign committed       = arrival_valid && (commit_slot == FLOW_BITS'(flow));
+    assign enqueued        = committed && !commit_hold;
+    assign walked          = walk_second && walk_second_live && (walk_second_flow == FLOW_BITS'(flow));
+    assign read_here       = (read_state == READ_DATA) && (read_flow == FLOW_BITS'(flow));
+    assign head_read[flow] = read_here && !read_space && (head[flow] == desc_sched_index) && !time_valid[flow] &&
+                             !pending[flow];
+
+    cdde_clock_gate words_gate (
+      .clk         (clk),
+      .enable      (committed || walked || read_here),
+      .test_enable (scan_en),
+      .gated_clk   (flow_clk[flow])
+    );
+
+    always_ff @(posedge flow_clk[flow] or negedge rst_n) begin
+      if (!rst_n) begin
+        head[flow]         <= 8'd0;
+        tail[flow]         <= 8'd0;
+        head_words[flow]   <= 8'd0;
+        due_at[flow]       <= 20'd0;
+        held_index[flow]   <= 8'd0;
+        held_words[flow]   <= 8'd0;
+        held_time[flow]    <= 20'd0;
+        hold_counter[flow] <= 8'd0;
+      end else begin
+        if (enqueued)
+          tail[flow] <= arrival_index;
+        if (enqueued && !queue_filled[flow]) begin
+          head[flow]       <= arrival_index;
+          head_words[flow] <= arrival_words;
+          due_at[flow]     <= commit_due_at;
+        end
+        if (head_read[flow])
+          due_at[flow] <= read_due_at;
+        if (walked) begin
+          head[flow]       <= walk_entry[7:0];
+          head_words[flow] <= walk_entry[15:8];
+        end
+        if (committed && (commit_hold_n != 8'd0))
+          hold_counter[flow] <= commit_hit ? 8'd0 : commit_count_next;
+        if (committed && commit_hold) begin
+          held_index[flow] <= arrival_index;
+          held_words[flow] <= arrival_words;
+          held_time[flow]  <= arrival_time;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Per-flow updates
   // ------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int flow = 0; flow < FLOWS; flow++) begin
-        head[flow]           <= 8'd0;
-        tail[flow]           <= 8'd0;
         count[flow]          <= 9'd0;
-        head_words[flow]     <= 8'd0;
-        due_at[flow]         <= 20'd0;
         time_valid[flow]     <= 1'b0;
         due[flow]            <= 1'b0;
         held_valid[flow]     <= 1'b0;
-        held_index[flow]     <= 8'd0;
-        held_words[flow]     <= 8'd0;
-        held_time[flow]      <= 20'd0;
         held_ahead[flow]     <= 9'd0;
         held_later[flow]     <= 4'd0;
         held_expired[flow]   <= 1'b0;
         held_due[flow]       <= 1'b0;
-        hold_counter[flow]   <= 8'd0;
       end
     end else begin
       for (int flow = 0; flow < FLOWS; flow++) begin
@@ -663,18 +724,11 @@ module cdde_scheduler #(
         count[flow] <= count[flow] - {8'd0, released} + {8'd0, enqueued};
         if (time_valid[flow] && (status_time == due_at[flow]))
           due[flow] <= 1'b1;
-        if (enqueued)
-          tail[flow] <= arrival_index;
         if (enqueued && !queue_filled[flow]) begin
-          head[flow]       <= arrival_index;
-          head_words[flow] <= arrival_words;
-          due_at[flow]     <= commit_due_at;
           time_valid[flow] <= 1'b1;
           due[flow]        <= commit_due;
         end
-        if ((read_state == READ_DATA) && !read_space && (read_flow == FLOW_BITS'(flow)) &&
-            (head[flow] == desc_sched_index) && !time_valid[flow] && !released) begin
-          due_at[flow]     <= read_due_at;
+        if (head_read[flow]) begin
           time_valid[flow] <= 1'b1;
           due[flow]        <= due[flow] || read_due;
         end
@@ -682,22 +736,14 @@ module cdde_scheduler #(
           time_valid[flow] <= 1'b0;
           due[flow]        <= 1'b0;
         end
-        if (walk_second && walk_second_live && (walk_second_flow == FLOW_BITS'(flow))) begin
-          head[flow]       <= walk_entry[7:0];
-          head_words[flow] <= walk_entry[15:8];
-          due[flow]        <= 1'b0;
-        end
+        if (walk_second && walk_second_live && (walk_second_flow == FLOW_BITS'(flow)))
+          due[flow] <= 1'b0;
 
         // One-in-N hold
-        if (committed && (commit_hold_n != 8'd0))
-          hold_counter[flow] <= commit_hit ? 8'd0 : commit_count_next;
         if (released_held)
           held_valid[flow] <= 1'b0;
         if (committed && commit_hold) begin
           held_valid[flow]     <= 1'b1;
-          held_index[flow]     <= arrival_index;
-          held_words[flow]     <= arrival_words;
-          held_time[flow]      <= arrival_time;
           held_ahead[flow]     <= commit_ahead;
           held_later[flow]     <= 4'd0;
           held_expired[flow]   <= commit_expired;
