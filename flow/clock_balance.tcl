@@ -725,6 +725,11 @@ proc size_tree {leaf_cells leaf_shift upper_cells upper_shift tolerance max_slew
 
     # Leaves. The smallest cell's gate is kept off long input wires, where
     # a sg13g2_buf_2 read an antenna ratio of 314 for 200 on route-14.
+    # Leaves behind a clock gate keep their size: they switch only while
+    # the gate is open, so a small cell saves little there, and sized down
+    # they arrived up to 0.11 ns after the mean at global route, where the
+    # scheduler's gated flow words are a loop group (trial gate-3). Leaf
+    # balance delays them instead.
     set dbu [$block getDbUnitsPerMicron]
     set near {}
     set far  {}
@@ -732,6 +737,7 @@ proc size_tree {leaf_cells leaf_shift upper_cells upper_shift tolerance max_slew
         set net    [$block findNet $net_name]
         set driver [[$net getFirstOutput] getInst]
         if {[lsearch -exact $leaf_cells [[$driver getMaster] getName]] < 0} continue
+        if {[clock_gate_above $driver] ne "NULL"} continue
         set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
         if {$loads != $weight} continue
         set input [[$driver findITerm A] getNet]
