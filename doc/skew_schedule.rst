@@ -39,7 +39,9 @@ take the same arrival.
    ==============================  ==================================  ==========  =============
 
 The intended arrival of each loop register group is given in Table 2.
-None of these registers is behind a clock gate.
+Only the words of the per-flow scheduler state are behind clock gates,
+one gate for each flow (Cockle-DDE Specification, section 10.2). Its
+flags and counts and every other group are free.
 
 .. table:: Table 2. Loop register group arrivals
 

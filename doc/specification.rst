@@ -936,15 +936,24 @@ mean is 2.2 ns.
 --------------------------
 
 Every register group that is loaded in few cycles is behind a clock
-gate (``sg13g2_slgcp_1`` through the ``cdde_clock_gate`` wrapper),
-except the loop register groups (Cockle-DDE Skew Schedule, Table 2).
-These are the capture registers at every SRAM output (the link walk's
-included), the cHEC hunt state, the remapper's round state and the
-per-flow scheduler state. They are clocked at the mean arrival and are
-never gated, because the tree builder balances gated against free
-branches only to 133 to 330 ps, against the 100 ps tolerance. Reset
-synchronizers, the edge-aligned reset copies and the toggles of the
-register transfer are not gated either.
+gate (``sg13g2_slgcp_1`` through the ``cdde_clock_gate`` wrapper).
+The loop register groups (Cockle-DDE Skew Schedule, Table 2) are the
+capture registers at every SRAM output (the link walk's included), the
+cHEC hunt state, the remapper's round state and the per-flow scheduler
+state, and they are clocked at the mean arrival. The first three are
+never gated. The scheduler's per-flow state holds 920 registers at
+FLOWS = 8, of which the words (head, tail, head words, due time, held
+index, held words, held time and hold counter, 88 bits a flow) load
+only on a commit, a link walk or a descriptor read of their flow, so
+each flow's words are behind a gate of their own. Its flags and counts
+(count, due, time valid, the held flags, ahead and later counts) change
+as time passes and stay free. The tree builder alone balanced gated
+against free branches only to 133 to 330 ps, against the 100 ps
+tolerance, so the flow balances the gated branches to the register
+mean after the tree is built (section 10.1), and the skew schedule's
+check holds the whole group, gated and free, within 100 ps of the
+mean. Reset synchronizers, the edge-aligned reset copies and the
+toggles of the register transfer are not gated.
 
 A group is the set of registers that one load condition writes, from
 8 to 67 bits: one member's state, one flow's configuration or counter,
@@ -978,6 +987,8 @@ Table 18.
    Delineator     Copies of the frame length                1          32       Frame start one or two cycles earlier
    Scheduler      16 entries of the departed-               16         16       Fetch done in the bank, or an oldest
                   descriptor bitmap                                             descriptor in use in the bank
+   Scheduler      Words of one flow's queue and held        FLOWS      88       A commit, a link walk or a descriptor
+                  frame                                                         read of the flow
    Remapper       Next frame index                          1          8        Frame grant
    Remapper       Fetch state                               1          31       Frame taken or a line read
    Remapper       Idle end marks                            1          21       A marked or new idle unit
@@ -993,8 +1004,8 @@ Table 18.
 The figures are for FLOWS = 8, the built value. The remapper also puts
 59 registers of its gearbox lines, unit and word state behind three of
 its existing gates, whose enables already covered them. Together the
-groups hold 2,486 registers that were clocked on every cycle, so 79
-gates are added to the 158, and 6,395 of the 9,338 registers (68.5%)
+groups hold 3,190 registers that were clocked on every cycle, so 87
+gates are added to the 158, and 7,099 of the 9,338 registers (76.0%)
 are gated, against 41.9% in release 1.2. The remapper's member-count
 decode copies stay on the free clock. Each slot's copies stand beside
 its lanes across the payload channel, and one gate for them gave a
