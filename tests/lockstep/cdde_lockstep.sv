@@ -425,8 +425,8 @@ module cdde_lockstep #(
   end
 
   final
-    $display("LOCKSTEP %s: %0d cycles compared, %0d mismatches in %0d nets",
-             test_name, compared, mismatches, reported.num());
+    $display("LOCKSTEP %s: %0d cycles compared, %0d mismatches in %0d net%s",
+             test_name, compared, mismatches, reported.num(), reported.num() == 1 ? "" : "s");
 
 endmodule
 

@@ -69,10 +69,10 @@ while read -r args; do
     log=$name.log
     rc=$(cat "$name.rc")
     seconds=$(cat "$name.seconds")
-    summary=$(grep -E '^LOCKSTEP [^ ]+: [0-9]+ cycles compared, [0-9]+ mismatches in [0-9]+ nets$' "$log" | tail -1)
+    summary=$(grep -E '^LOCKSTEP [^ ]+: [0-9]+ cycles compared, [0-9]+ mismatches in [0-9]+ nets?$' "$log" | tail -1)
     cycles=$(echo "$summary" | sed -nE 's/.*: ([0-9]+) cycles.*/\1/p')
     mismatches=$(echo "$summary" | sed -nE 's/.*, ([0-9]+) mismatches.*/\1/p')
-    nets=$(echo "$summary" | sed -nE 's/.* in ([0-9]+) nets$/\1/p')
+    nets=$(echo "$summary" | sed -nE 's/.* in ([0-9]+) nets?$/\1/p')
     last=$(grep -v -e '^- ' -e '^LOCKSTEP ' "$log" | tail -1)
 
     if [ -z "$summary" ] || [ "${cycles:-0}" -eq 0 ] || [ "$rc" -eq 124 ]; then
@@ -89,7 +89,7 @@ while read -r args; do
 
     case $verdict in
         pass)     detail="" ;;
-        mismatch) detail="$mismatches mismatches in $nets nets" ;;
+        mismatch) detail=${summary#*, } ;;
         bench)    detail="bench failed" ;;
         broken)   detail="no summary, exit code $rc" ;;
     esac
