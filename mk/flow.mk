@@ -131,4 +131,4 @@ signoff-early: place
 	signoff run signoff/cockle_dde.toml --early $(FLOW_OUT)/07_place.odb --out $(BUILD)/signoff-early
 
 ci: signoff-ci place signoff-early check-floorplan check-floorplan-case \
-    four-state four-state-case check-views-cases bench-case bench-one-member unit-back-case
+    four-state four-state-case check-views-cases bench-case bench-one-member unit-back-case lockstep
