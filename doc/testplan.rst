@@ -311,8 +311,12 @@ catch them.
 4.3 Coverage
 ------------
 
-The sign-off coverage check reaches 99.47% of lines (1693 of 1702) and
-97.96% of branches (624 of 637), against a bar of 90%. Table 6 gives
+The sign-off coverage check reaches 99.45% of lines and 96.64% of
+branches on the gated RTL (commit c7f9a83, ``signoff run --only
+design,bench,coverage,mutants``), against a bar of 90%. Release 1.2
+reached 99.47% and 97.96%. The branches lost are the ``else`` arms of
+registers whose gate's enable equals their load condition, which the
+gate now keeps from being reached. Table 6 gives
 the three points that no input reaches, which
 ``signoff/cockle_dde.coverage.toml`` leaves out.
 
@@ -449,6 +453,48 @@ of the bench_transposer_selects case (section 4.4).
 
 The six runs that reject the early mark are the realign, startup and sq
 runs, which are the runs with a realignment.
+
+4.8 Lockstep with release 1.2
+-----------------------------
+
+The clock gates of release 1.3 only save power, so the gated RTL must
+behave exactly as release 1.2's. ``make lockstep`` binds release 1.2's
+RTL (commit 0c11a65, taken from git with its modules renamed) beside
+the design in the testbench, drives it from the design's own inputs and
+compares every top-level output and the main buses between units on
+every core_clk cycle after both resets, in all twelve runs. A run
+passes only with no mismatch and a nonzero count of compared cycles.
+The bench alone misses a gate enable that lacks a term wherever the
+stale registers do not reach the ports in a run (design review case
+DR-28). Table 10 gives the results on the gated RTL and on enables
+with one term taken out.
+
+.. table:: Table 10. Lockstep against release 1.2
+
+   =====================================  ===================  ===================
+   Design                                 Lockstep             Bench
+   =====================================  ===================  ===================
+   Gated RTL (7dd10af)                    12 of 12 pass,       12 of 12 pass
+                                          1,735,518 cycles
+   Member-state gates without             realign fails        12 of 12 pass
+   ``realign_early`` (the damaged case    (2,066 mismatches
+   ``lockstep_member_enable``)            in 8 nets)
+   Sequence-slot gate without             12 of 12 fail        12 of 12 pass
+   ``enabled_history[0]``
+   Difference gate without                11 of 12 fail        store_full fails
+   ``advance_history[0]``
+   Frame writer claim gate without        realign fails        realign fails
+   ``mark_cut``
+   Scheduler bitmap gates without the     store_full fails     store_full fails
+   sweep term
+   =====================================  ===================  ===================
+
+The rows with a term taken out ran on commit 6220fc2, before the
+scheduler's flow words were gated. Registers inside the units are seen
+only through the compared nets,
+cycles in reset are not compared, both designs start from zeros, and
+scan_en stays 0, so the gates' test enable is not exercised here (the
+scan shift check covers it on the final netlist).
 
 5 Not Covered
 =============
