@@ -1,0 +1,112 @@
+.. ------------------------------------------------------------------
+.. clock_gating.rst : register clock gating for release 1.3
+.. ------------------------------------------------------------------
+
+=====================================================================
+Register Clock Gating (slew-1, gate-1 to gate-3, route-28, route-29)
+=====================================================================
+
+1 Starting Point
+================
+
+Release 1.2 (route-27, 0c11a65) drew 52.41 mW on the workload. Its
+breakdown by class (Cockle-DDE Flow Runs, Power Recovery, Tables 4 and
+10) put 26.155 mW in the clock pins of the 5,422 registers that no
+clock gate covered, 4.8 uW each, and 4,332 of them changed in fewer
+than 1% of the cycles. Only 3,908 of the 9,330 registers (41.9%) were
+behind one of the 158 gates. The change of the Cockle-DDE
+Specification, sections 6.3, 10.2 and 10.3, gates the rarely loaded
+groups in the RTL and holds every data net to 1.0 ns of slew.
+
+Every trial below ran the flow from synthesis to the tree or to global
+route at eight threads and was judged there. Power is ``make
+power-breakdown`` on that stage's database, with wires estimated from
+the placement or the global route, the sign-off activity of release
+1.2 read by pin name, and each gated branch set to its enable's duty
+on the RTL workload run. These are estimates, not sign-off figures.
+
+2 Data Slew Limit (slew-1)
+==========================
+
+The limit of 1.0 ns was set in both modes' constraints on the RTL of
+release 1.2 (9d84e7d) and judged at placement and global route against
+route-27. On route-27's final database, 2,819 pins read more than
+1.0 ns at the slow corner, up to 2.42 ns (``remapper.read_word``), and
+the round-gate enable of the worst setup path read 2.18 ns.
+
+.. table:: Table 1. Data slew limit, placement and global route
+
+   ======================  ==========  ==========
+   Figure                  route-27    slew-1
+   ======================  ==========  ==========
+   Cells at placement      62,888      63,753
+   Cell area (um2)         1,064,322   1,073,181
+   Setup at placement      +0.663 ns   +0.930 ns
+   Setup at global route   -0.328 ns   -0.536 ns
+   ======================  ==========  ==========
+
+The repairs add 865 cells (0.8% of the area). The setup figure at global
+route is a single endpoint and is repaired after the route, as on
+route-27.
+
+3 Gating Trials
+===============
+
+gate-1 (e5f9601) gated 2,605 registers behind 88 new gates, among
+them the remapper's member-count decode copies behind one gate for
+each slot. The tree builder treats a gate's clock pin as a register
+pin, so every gated branch came out one gate and one or two buffer
+levels later than a free one. With 70% of the registers gated, these
+branches set the register mean, and the leaf balance delayed every
+free leaf after them: 5,266 tree cells against 2,561 on route-27,
+nine rounds without converging, the mean moved from 2.30 to 2.59 ns.
+The decode copies, which stand beside their lanes across the payload
+channel, arrived 0.6 ns after the mean behind their slot's gate.
+
+.. code-block:: text
+
+   Leaf balance round 1: mean 2.304, 1925 register nets, 505 delayed
+   Leaf balance round 9: mean 2.423, 1925 register nets, 101 delayed
+   FAIL insertion_delay 3.096 ns at remapper.g_slot[7].g_lane[1].g_copy.stream_copy[1]$_DFF_PN1_/CLK, limit 3.0 ns
+   FAIL skew_outside 0.878 ns over 7943 pins, limit 0.6 ns
+
+gate-2 (6220fc2) keeps the decode copies on the free clock and feeds a
+late gate from one buffer further up where that net has room under the
+fanout limit (139 gates raised in eight rounds). Every entry of the
+skew schedule passed after the tree and at global route, but the
+estimate stayed at 40.3 mW after the tree and 41.2 mW at global
+route. The leaf balance still delayed 2,248 nets, 662 of them free
+(2.5 mW), because the branches that could not be raised stayed late.
+
+gate-3 (e55e795) also gates the scheduler's per-flow words, 88 bits a
+flow, which load only on a commit, a link walk or a descriptor read of
+their flow (0.05% of the cycles on the workload). The per-flow state is
+a loop group, so it is split between eight gated branches and the
+free flags. The estimate fell to 34.8 mW after the tree and 35.6 mW at
+global route, but the gated words read up to +0.111 ns from the mean at
+global route, sized-down leaves below gates whose subtrees the builder
+made four levels deep. route-29's flow leaves a gated leaf at the
+builder's size, since it switches only while its gate is open, and lets
+the leaf balance delay it.
+
+.. table:: Table 2. Trials, estimate after the tree and at global route
+
+   ==========  =======  =========  ==========  ==============  ================  ==========  =============
+   Trial       Gates    Gated      Tree cells  Power, tree     Power, global     Setup,      Skew schedule
+                        registers              (mW)            route (mW)        global      at global
+                                                                                 route (ns)  route
+   ==========  =======  =========  ==========  ==============  ================  ==========  =============
+   route-27    158      41.9%      2,561       52.5 (tree-15)  n/a               -0.328      19 of 19
+   gate-1      246      69.8%      5,266       42.5            not routed        n/a         17 of 19 at
+                                                                                             the tree
+   gate-2      237      68.5%      4,856       40.3            41.2              -0.230      19 of 19
+   gate-3      245      76.0%      4,106       34.8            35.6              -0.230      18 of 19
+                                                                                             (flow state
+                                                                                             +0.111)
+   route-29    245      76.0%      4,620       36.9            37.7              -0.186      19 of 19
+   ==========  =======  =========  ==========  ==============  ================  ==========  =============
+
+gate-1's estimate counts its nine decode gates' branches at the full
+clock rate, since the duty run was made without them. route-29 keeps
+its gated leaves larger than gate-3, so that its leaf balance delays
+more of the early ones, and reads 2.1 mW more at global route.
