@@ -224,3 +224,54 @@ low from time zero fails on 17 of 60 seeds, because the simulator
 applies a reset that never falls only at a clock edge and gated
 registers then keep their random start. Both are listed in the
 Cockle-DDE Test Plan.
+
+5 Clock gates inside a loop group
+=================================
+
+Gating the scheduler's per-flow words (Cockle-DDE Specification,
+section 10.2) splits a loop group of the skew schedule between eight
+gated branches and the free tree, so the change was reviewed again by
+one reviewer with the requirements, the specification and the changed
+RTL and flow. The reviewer reran the tree and global route on the
+placement of trial gate-3 in four versions of the flow, and ran the
+gated RTL beside release 1.2's with the scheduler's words and flags
+compared in every cycle (twelve runs and 88 more on other seeds, no
+mismatch). Every assignment to the gated words is covered by its
+gate's enable in the same cycle, in the old order of priority, and the
+enables come from registers through a 3-bit compare. Table 5 gives the
+findings.
+
+.. table:: Table 5. Findings on the gated loop group
+
+   =====  ==========================================  ========  ===========================================  ===========================================
+   No.    Failing case                                Severity  Fix                                          Cover
+   =====  ==========================================  ========  ===========================================  ===========================================
+   DR-31  The words read +0.111 ns at global route    Minor     Not in release 1.3, which is built with the  Skew schedule check on the final database
+          on gate-3 behind ``sg13g2_buf_16`` leaves             flow of c7f9a83. Planned: leaves behind a    of the release run. The reviewer's trial of
+          that leaf balance had put a ``sg13g2_buf_2``          gate are sized again, and leaf balance puts  the fix on gate-3's placement read -0.068
+          in front of (0.154 ns on average), not                no ``sg13g2_buf_2`` in front of a            to +0.072 ns at global route at 34.8 mW
+          behind sized-down leaves. Keeping every               ``sg13g2_buf_16`` leaf                       after the tree
+          gated leaf at ``sg13g2_buf_16`` (c7f9a83)
+          made 1,060 such pairs and cost 2.1 mW
+   DR-32  The ECO moves a late leaf only onto a leaf  Serious   Not made. Planned: the ECO feeds a gate      Skew schedule check on the final database;
+          behind the same gate, and no step after               whose leaves are all late from one buffer    a late gated flow-word branch fails the
+          the tree raises a gate, so a gated branch             further up, as the tree stage does           release run
+          late as a whole stays late. With the flow
+          words gated this can now break a loop
+          group. Delaying gate 3's input by 0.1 ns
+          put the words at +0.179 ns, and the ECO
+          brought them to +0.076 ns only by taking
+          out leaf-balance cells
+   DR-33  The lockstep check was on a branch of its   Minor     Merged, run on the gated RTL of c7f9a83      ``make lockstep`` (also in CI), 12 of 12
+          own and had not run on the RTL with the               (12 of 12, 1,735,518 cycles). A damaged      runs
+          gated flow words                                      case for the flow-word gate is not added
+   DR-34  The documents described a balance that the  Minor     Skew Schedule section 5 steps 10 and 11 and  None beyond the documents
+          flow does not make: late gated branches               Specification section 10.2 now say what the
+          "left as they are", every leaf sized, and             flow does
+          the loop groups "free"
+   =====  ==========================================  ========  ===========================================  ===========================================
+
+The reviewer also found that the store_full run with seed 5 loses the
+egress stream at byte 97,570 with no difference from release 1.2, the
+same symptom as the resets run with seed 3 (Cockle-DDE Test Plan,
+section 5).

@@ -219,11 +219,17 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
    Clock Tree Entering the Channels) the leaves under payload bank 1,
    entered through the gap from a level-5 buffer above the bank, read
    0.24 ns late on the estimate.
-10. Gated branches that arrive early are given buffers in front of
-    their clock gates, in up to four rounds, until each is within
-    80 ps of the register mean. Late branches are left as they are.
-11. Each leaf and upper buffer of the register trees is sized to the
-    delay that its registers need, as described in section 5.1.
+10. Gated branches are balanced to the register mean in up to eight
+    rounds. A late branch has its gate fed from one buffer further up,
+    where that net has fewer than eight loads and the buffer keeps
+    other loads, and once no branch can be raised an early one is
+    given buffers in front of its gate, until each branch's mean is
+    within 80 ps of the register mean. The step holds a branch's mean,
+    not each register, and no later step raises a gate (Cockle-DDE
+    Design Review, DR-32).
+11. Each leaf and upper buffer of the free register trees is sized to
+    the delay that its registers need, as described in section 5.1.
+    Leaves behind a gate keep the builder's size.
 12. Register leaves are balanced to the register mean. The registers
     of one clock net arrive within a few picoseconds of each other, so
     a net whose registers are more than 50 ps early gets one delay

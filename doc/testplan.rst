@@ -518,8 +518,10 @@ These points are not checked by the runs:
   as design review case DR-28 shows, so the gated RTL is compared with
   release 1.2's in lockstep instead (``make lockstep``).
 * The resets run with seed 3, which loses the egress stream at byte
-  18,465 (cycle 15,061) in release 1.2 and in the gated design alike.
-  It was found by the review of the clock gating and is open. The
+  18,465 (cycle 15,061), and the store_full run with seed 5, which
+  loses it at byte 97,570 (cycle 76,431), in release 1.2 and in the
+  gated design alike. Both were found by the reviews of the clock
+  gating and are open. The
   design's runs use the seeds of Table 2.
 * A start from random register values with the reset held low from
   time zero. Verilator applies an asynchronous reset that never falls
