@@ -110,3 +110,25 @@ gate-1's estimate counts its nine decode gates' branches at the full
 clock rate, since the duty run was made without them. route-29 keeps
 its gated leaves larger than gate-3, so that its leaf balance delays
 more of the early ones, and reads 2.1 mW more at global route.
+
+4 Release-candidate Run (route-28)
+==================================
+
+route-28 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
+checkout of 6220fc2 (gate-2's design and flow) with an empty build
+folder. It took 3 h 2 min, beside other runs on the machine. Every check
+passed but the power goal:
+
+.. code-block:: text
+
+   figures: ... power_mw=40.169 period_ns=8.51 setup_slack_ns=0.01354 hold_slack_ns=0.067795 ...
+   SIGNOFF OPEN cockle_dde (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The estimate at global route (41.2 mW) and after the tree (40.3 mW)
+were within 1 mW of the sign-off's 40.17 mW. The own checks all passed:
+the skew schedule 19 of 19 (capture -0.077 to +0.079 ns, flow state
+-0.079 to +0.063 ns, insertion 2.757 ns, skew outside 0.518 ns), hold
+share 0.387% and 0.443%, scan shift through eight chains, four-state
+and the floorplan, 18 of 18. Setup was +0.014 ns at the slow corner and
+hold +0.068 ns. This is the first of the attempts at the goal, and the
+scheduler's flow words (gate-3) were gated for the second.
