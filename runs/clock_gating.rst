@@ -132,3 +132,101 @@ share 0.387% and 0.443%, scan shift through eight chains, four-state
 and the floorplan, 18 of 18. Setup was +0.014 ns at the slow corner and
 hold +0.068 ns. This is the first of the attempts at the goal, and the
 scheduler's flow words (gate-3) were gated for the second.
+
+5 Second Attempt (route-29)
+===========================
+
+route-29 is ``make global_route`` and then ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` in one empty build folder on a clean checkout
+of c7f9a83 (gate-3's design with the gated leaves left at the builder's
+size). Before detailed routing it was judged at global route: every
+entry of the skew schedule passed (flow state -0.072 to +0.090 ns,
+capture -0.083 to +0.061 ns, insertion 2.814 ns, skew outside
+0.557 ns), setup read -0.186 ns after repair and the estimate 37.7 mW.
+The sign-off run met the power goal and failed hold on 16 endpoints,
+and the skew schedule failed on the final database:
+
+.. code-block:: text
+
+   fail hold/func/fast_1p32V_m40C: -0.23171 ns (at least 0), remapper.word_data[19]$_DFF_P_/Q to remapper.gear_words[2]$_DFFE_PN0P_/SCD; 16 of 19516 endpoints miss, by 1.766 ns in all
+   FAIL loop_capture 431 pins, -0.095 to +0.122 ns from 0.0 ns
+   FAIL insertion_delay 3.068 ns at remapper.gear_last_bytes[0]$_DFFE_PN0P_/CLK, limit 3.0 ns
+   FAIL skew_outside 0.873 ns over 7934 pins, 2.196 ns at scan_lockup_3_0/GATE_N to 3.068 ns at remapper.gear_last_bytes[0]$_DFFE_PN0P_/CLK, limit 0.6 ns
+
+All three misses of the tree sit on one gated branch. The gearbox's
+line gates (``remapper.g_gear[*].gear_gate``), which now also hold the
+line fields that gate-1 put behind them, feed their registers through
+a way in, ``clock_way_in32325``, that takes 0.467 ns at the fast corner
+on a wire of 84 fF. The branch reads up to 0.24 ns after the mean in
+the ECO's extraction, and the ECO can move a late leaf only onto a leaf
+behind the same gate (Cockle-DDE Design Review, DR-32), so it stayed
+late. Its registers' scan inputs come from free registers beside them,
+so the late capture clock fails hold on the ``SCD`` pins. The ECO's
+hold repair ran in the shift session before the slew repair of the same
+session, which met the 1.0 ns slew limit on 170 pins and left hold at
+-0.260 ns; the last session repairs no hold.
+
+Table 3 gives the power by class of release 1.2 and of the two runs,
+from ``make power-breakdown`` on each final database with the run's own
+typical extraction and workload activity.
+
+.. table:: Table 3. Power by class, release 1.2 (route-27), route-28 and route-29
+
+   ==========================================  ===========  ===========  ===========
+   Class                                       route-27     route-28     route-29
+                                               (mW)         (mW)         (mW)
+   ==========================================  ===========  ===========  ===========
+   Clock tree buffers and delay cells          18.780       17.498       17.275
+   Clock muxes and gates                       0.332        0.502        0.531
+   Register clock pins                         26.155       15.136       11.983
+   Register data                               2.254        2.063        2.028
+   Combinational logic                         1.683        1.579        1.577
+   Repair, port and hold buffers               2.178        2.361        2.387
+   SRAM macros                                 0.944        0.944        0.944
+   Leakage                                     0.018        0.019        0.021
+   Total (breakdown)                           52.343       40.104       36.747
+   Sign-off ``power_mw``                       52.410       40.169       36.807
+   Registers behind a gate                     41.9%        68.5%        76.0%
+   ==========================================  ===========  ===========  ===========
+
+The other figures are given in Table 4.
+
+.. table:: Table 4. Sign-off and own checks, route-27, route-28 and route-29
+
+   ==============================  ======================  ======================  ======================
+   Figure                          route-27                route-28                route-29
+   ==============================  ======================  ======================  ======================
+   Verdict                         PASS, 28 checks         OPEN, power goal        FAIL, hold
+   Setup, func, slow               +0.266 ns               +0.014 ns               met
+   Hold, worst                     +0.063 ns               +0.068 ns               -0.232 ns (16 endpoints)
+   Skew schedule                   19 of 19                19 of 19                16 of 19
+   Capture registers               -0.079 to +0.062 ns     -0.077 to +0.079 ns     -0.095 to +0.122 ns
+   Per-flow scheduler state        -0.045 to +0.060 ns     -0.079 to +0.063 ns     -0.081 to +0.093 ns
+   Insertion delay                 2.685 ns                2.757 ns                3.068 ns
+   Skew outside the schedule       0.371 ns                0.518 ns                0.873 ns
+   Hold buffers, func and shift    0.337%, 0.312%          0.387%, 0.443%          not run
+   Coverage, lines and branches    99.48%, 97.98%          99.44%, 96.59%          99.45%, 96.64%
+   Mutants                         26 of 30, 17 of 20      26 of 30, 16 of 20      26 of 30, 17 of 20
+   ==============================  ======================  ======================  ======================
+
+route-29's coverage and mutant figures are those of ``signoff run
+--only design,bench,coverage,mutants`` on gate-3's RTL, which equals
+c7f9a83's. Its own checks after the sign-off command, and the sign-off
+checks that had not ended when this record was written (DRC, LVS, IR
+drop, mutants and goals of the run itself), are not given here.
+
+6 Open
+======
+
+No run has yet met the power goal together with every other target,
+so release 1.3 is not made, and release 1.2 stays the signed-off
+release. The next run takes these fixes:
+
+* The gear line gates' branch is balanced again: the ECO feeds a gated
+  branch that is late as a whole from one buffer further up (DR-32),
+  and the way in of 0.467 ns is looked at first.
+* The ECO's last session repairs hold after its slew repair.
+* Gated leaves are sized again, and leaf balance puts no
+  ``sg13g2_buf_2`` in front of a ``sg13g2_buf_16`` leaf (DR-31), which
+  the review's trial put at 34.8 mW after the tree with the flow words
+  within 0.072 ns at global route.
