@@ -793,46 +793,49 @@ registered decodes (Cockle-DDE Unit Boundaries, section 5).
 ------------------
 
 The grid is sized for 80 mW at the typical corner (1.20 V), and the
-goal on the workload is at most 55 mW. The estimate of Table 15 is
-built from the energies measured on release 1.1 with the workload's
-activity (Cockle-DDE Flow Runs, Power Recovery). An ungated
-``sg13g2_sdfrbpq_1`` draws 43 fJ of internal energy a cycle whether or
-not its data changes, and a gated one almost nothing, because its
-gates' enables are high for less than 10% of the time on 137 of the
-158 gates. The clock tree counts the leaves sized to their registers'
-delay and the levels above at the builder's ``sg13g2_buf_16``. The
-SRAM figure uses the typical Liberty access energies (for example
-42.3 pJ per write and 36.0 pJ per read of a member buffer, 80.0 pJ and
-68.9 pJ of a payload bank), at the workload's access rates of 3 to 8%
-of the cycles and, in brackets, at an access every cycle.
+goal on the workload is at most 40 mW. The estimate of Table 15 is
+for the gated design of section 10.2, at global route of run route-29
+(``make power-breakdown`` with wires from the global route). An
+ungated ``sg13g2_sdfrbpq_1`` draws 41 fJ of internal energy a cycle
+whether or not its data changes (26.155 mW over 5,422 registers on
+release 1.2), and a gated one only in the cycles in which its gate is
+open. The activity is the sign-off workload's of release 1.2, read by
+pin name, with each gated branch, its leaves and its registers set to
+its enable's duty on the workload run of the RTL, since the new gates
+and the cells below them have no name in it. The SRAM figure uses the
+typical Liberty access energies (for example 42.3 pJ per write and
+36.0 pJ per read of a member buffer, 80.0 pJ and 68.9 pJ of a payload
+bank), at the workload's access rates of 3 to 8% of the cycles and, in
+brackets, at an access every cycle.
 
 .. table:: Table 15. Power estimate on the workload, typical corner
 
    ===========================  ===================================  ==============
    Part                         Basis                                Power (mW)
    ===========================  ===================================  ==============
-   Register clock pins          5,422 ungated registers, 43 fJ       26.1
-                                a cycle
-   Clock tree and gates         1,630 leaves of ``sg13g2_buf_2`` to  19.0
-                                ``sg13g2_buf_16``, 251 upper
-                                ``sg13g2_buf_16``
-   Register data and logic      38,600 logic cells, 8,500 repair     5.7
+   Register clock pins          2,239 ungated registers, 7,099       12.0
+                                gated, open 5% of cycles on average
+   Clock tree and gates         4,620 tree cells, 245 gates          18.2
+   Register data and logic      38,600 logic cells, 10,200 repair    6.6
                                 and hold buffers
    SRAM accesses                53 pJ per cycle at full load         0.9 (6.3)
    Leakage                      720 pW per flop and less             < 0.1
-   Total                                                             52 (57)
+   Total                                                             37.7 (43.1)
    ===========================  ===================================  ==============
 
-The first estimate of this table (40 mW) took 22 fJ a cycle for each
-register and 30% on top for the tree, and release 1.1 measured 66.5
-mW with a tree of ``sg13g2_buf_16`` cells (32.4 mW). Release 1.2, with
-the sized tree, measures 52.4 mW on the workload (run route-27,
-Cockle-DDE Flow Runs, Power Recovery): register clock pins 26.2 mW,
-clock tree and gates 19.1 mW, register data, logic and buffers
-6.1 mW, SRAMs 0.9 mW. A macro whose
-enable were held on every cycle would draw up to 9.2 mW (a member
-buffer with both ports), which the grid also carries. On the workload
-every SRAM enable is high only in the cycles of an access.
+The first estimate of this goal (40 mW) took 22 fJ a cycle for each
+register and 30% on top for the tree. Release 1.1 measured 66.5 mW with
+a tree of ``sg13g2_buf_16`` cells (32.4 mW), and release 1.2, with the
+sized tree, 52.4 mW (run route-27, Cockle-DDE Flow Runs, Power
+Recovery), 26.2 mW of it in the clock pins of 5,422 ungated registers.
+The gated design measured 40.17 mW on run route-28 and, with the
+scheduler's flow words gated as well, 36.81 mW on run route-29
+(Cockle-DDE Flow Runs, Register Clock Gating), where the run missed
+hold and the skew schedule on one gated branch, so neither figure is a
+signed-off one yet. A macro whose enable were held on every cycle would draw up
+to 9.2 mW (a member buffer with both ports), which the grid also
+carries. On the workload every SRAM enable is high only in the cycles
+of an access.
 
 9.2 Straps
 ----------
@@ -950,9 +953,9 @@ each flow's words are behind a gate of their own. Its flags and counts
 as time passes and stay free. The tree builder alone balanced gated
 against free branches only to 133 to 330 ps, against the 100 ps
 tolerance, so the flow balances the gated branches to the register
-mean after the tree is built (section 10.1), and the skew schedule's
-check holds the whole group, gated and free, within 100 ps of the
-mean. Reset synchronizers, the edge-aligned reset copies and the
+mean after the tree is built (Cockle-DDE Skew Schedule, section 5),
+and the skew schedule's check on the final database holds the whole
+group, gated and free, within 100 ps of the mean. Reset synchronizers, the edge-aligned reset copies and the
 toggles of the register transfer are not gated.
 
 A group is the set of registers that one load condition writes, from
@@ -1023,8 +1026,8 @@ late has its gate fed from one buffer further up, where that net has
 room under the fanout limit of 8. With two thirds of the registers
 gated, the gated branches set the register mean, and a late one would
 otherwise have every free leaf delayed after it. The skew outside the
-schedule stays within 0.6 ns, and the loop groups, which are free, are
-balanced to the mean of all registers as before.
+schedule stays within 0.6 ns, and the loop groups are balanced to the
+mean of all registers as before.
 
 10.3 Gate enable timing
 -----------------------

@@ -197,7 +197,7 @@ The other figures are given in Table 4.
    Figure                          route-27                route-28                route-29
    ==============================  ======================  ======================  ======================
    Verdict                         PASS, 28 checks         OPEN, power goal        FAIL, hold
-   Setup, func, slow               +0.266 ns               +0.014 ns               met
+   Setup, func, slow               +0.266 ns               +0.014 ns               +0.356 ns
    Hold, worst                     +0.063 ns               +0.068 ns               -0.232 ns (16 endpoints)
    Skew schedule                   19 of 19                19 of 19                16 of 19
    Capture registers               -0.079 to +0.062 ns     -0.077 to +0.079 ns     -0.095 to +0.122 ns
