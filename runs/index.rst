@@ -67,6 +67,12 @@ corner. DRC is the count of the kit's deck, where it was run.
    route-25  ee3cb97    8      GDS     66,488  1.129 mm2   60.5       +0.484    0.0         +0.067     0 / 0
    route-26  ee3cb97    8      GDS     --      1.128 mm2   60.5       +0.461    0.0         +0.039     0 / 0
    route-27  ee3cb97    8      GDS     66,522  1.129 mm2   60.5       +0.266    0.0         +0.063     0 / 0
+   slew-1    ee3cb97    8      GRT     63,753  1.073 mm2   59.1       -0.548    -0.5        --         -- / not run
+   gate-1    e5f9601    8      CTS     64,384  1.083 mm2   59.4       --        --          --         -- / not run
+   gate-2    6e43823    8      GRT     --      --          --         -0.238    -0.4        --         -- / not run
+   gate-3    e55e795    8      GRT     --      --          --         -0.441    -0.6        --         -- / not run
+   route-28  6e43823    8      GDS     70,730  1.193 mm2   62.1       +0.014    0.0         +0.068     0 / 0
+   route-29  e55e795    8      GDS     --      --          --         +0.356    0.0         -0.232     -- / --
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -124,7 +130,15 @@ on a clean checkout of 0e1e603 with an empty build folder) and
 route-26 (a clean checkout of 89801fe with stages 01 to 11 from
 route-25's build) are in the same record (Power Recovery), as is
 route-27 (``make signoff`` on a clean checkout of 0c11a65 with an
-empty build folder), the run of release 1.2. route-5's utilization is scaled from its
+empty build folder), the run of release 1.2. The data slew trial slew-1, the gating
+trials gate-1 to gate-3 (gate-1 judged after the tree, the others at
+global route, with WNS and TNS before repair, and cells, area and
+utilization at placement), route-28 (``make signoff`` on a clean
+checkout of 6220fc2 with an empty build folder) and route-29 (``make
+global_route`` then ``make signoff`` in one empty build folder on a
+clean checkout of c7f9a83) are recorded as Register Clock Gating.
+route-29's cell figures and DRC count were not read before its record
+was written. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed picture and the worst sign-off paths of each mode (``make
 runs-route runs-signoff``) are those of route-27, and
