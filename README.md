@@ -23,13 +23,13 @@ Release 1.1 (route-24, f940bf1) is given beside it.
 | Target | Specification | route-27 (0c11a65, release 1.2) | route-24 (f940bf1, release 1.1) |
 |---|---|---|---|
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 30 with `--release` | SIGNOFF PASS, 28 checks; 30 with `--release` |
-| Workload power | at most 55 mW | 52.4 mW | 66.5 mW (**missed**) |
+| Workload power | at most 55 mW at release 1.2 (now 40 mW) | 52.4 mW | 66.5 mW (**missed**) |
 | Sustained egress rate | at least 1200 Mb/s | 1213.2 Mb/s | 1213.2 Mb/s |
 | Setup, func, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.266 ns | +0.418 ns |
 | Setup, shift | 40 ns | met (+19.03 ns) | met |
 | Hold, func and shift | fast corner, 0.05 ns uncertainty | +0.063 ns | +0.025 ns |
 | Port budgets and port skew | in_ 3.8, slot_ 4.3, eg_ 3.4, s_axi_ 9.0 ns, shift 16 ns; port skew 0.5 ns | pass, port skew 0.096 ns (func, core_clk) | pass, 0.077 ns |
-| Slew, capacitance and fanout | kit limits, fanout 8 | no pin over a limit at any corner | none |
+| Slew, capacitance and fanout | kit limits, fanout 8 (data slew now 1.0 ns) | no pin over a limit at any corner | none |
 | Clock slew | 150 ps at the typical corner | 116 ps | 60 ps |
 | Skew schedule, SRAMs | each of 10 within 100 ps of -1.2 ns | -0.035 to +0.029 ns | within 0.080 ns |
 | Skew schedule, loop groups | each within 100 ps of the mean | all five within 0.079 ns | all five within 0.087 ns |
@@ -48,26 +48,39 @@ Release 1.1 (route-24, f940bf1) is given beside it.
 
 ## Status
 
-Every target of the specification is met on route-27, and
-`signoff/pending` is empty. The clock tree was rebuilt for power
-(Cockle-DDE Flow Runs, Power Recovery): release 1.1 drew 66.5 mW on the
-workload, 32.4 mW of it in a tree of `sg13g2_buf_16` cells. The tree
-is now sized after it is built, each leaf to its registers' delay and
-the buffers above the leaves likewise, and the ECO restores a late
-leaf. Release 1.2 draws 52.4 mW, 18.8 mW of it in the tree.
+Release 1.2 (route-27) is the signed-off release. The specification's
+power goal is now 40 mW, against release 1.2's 52.4 mW, and the work
+toward release 1.3 puts the rarely loaded register groups behind clock
+gates (Cockle-DDE Specification, sections 6.3, 10.2 and 10.3; Cockle-DDE
+Flow Runs, Register Clock Gating). Two full runs were made:
+
+| Figure | route-27, release 1.2 (0c11a65) | route-28 (6220fc2) | route-29 (c7f9a83) |
+|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF OPEN, power goal only | SIGNOFF FAIL, hold |
+| Workload power (goal 40 mW) | 52.41 mW | 40.17 mW (**missed**) | 36.81 mW |
+| Registers behind a clock gate | 41.9% | 68.5% | 76.0% |
+| Setup / hold | +0.266 / +0.063 ns | +0.014 / +0.068 ns | +0.356 / **-0.232** ns |
+| Skew schedule | 19 of 19 | 19 of 19 | **16 of 19** |
+| Insertion / skew outside | 2.685 / 0.371 ns | 2.757 / 0.518 ns | **3.068 / 0.873** ns |
+
+route-29 also gates the scheduler's per-flow words. Its hold and
+skew-schedule misses are all on one late gated branch, the gearbox
+line gates', which the ECO has no step to raise (Cockle-DDE Design
+Review, DR-32). `signoff/pending` lists the power goal and route-29's
+misses. Every data net is now held to 1.0 ns of slew in both modes.
 
 Open, and not part of the sign-off:
 
+- Release 1.3 is not made. The next run raises late gated branches in
+  the ECO, repairs hold in the ECO's last session and sizes gated
+  leaves again (Cockle-DDE Design Review, DR-31 and DR-32).
 - Capture mode is not a signed-off mode (Cockle-DDE Design Review,
   DR-6).
 - A delay cell that the ECO adds to an SRAM branch is estimated about
   0.03 ns early (Cockle-DDE Skew Schedule, section 6).
-- 5,422 registers are clocked on every cycle and draw 26.2 mW; most
-  change in fewer than 1% of the cycles. Gating them is an RTL change
-  that was not made.
-- The upper tree levels keep `sg13g2_buf_16` (267 cells, 7.3 mW), and
-  the worst func setup path ends on a clock-gate enable that an
-  `sg13g2_o21ai_1` drives at 2.18 ns of slew; neither was changed.
+- The resets run with seed 3 and the store_full run with seed 5 lose
+  the egress stream in release 1.2 and in the gated design alike
+  (Cockle-DDE Test Plan, section 5).
 - Known mutant survivors are listed in the Cockle-DDE Test Plan.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
@@ -98,13 +111,14 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, the floorplan check, the four-state check, the view cases, the bench cases, the remapper's damaged case and their fault cases |
+| `make ci` | The test command: sign-off lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, the floorplan check, the four-state check, the view cases, the bench cases, the remapper's damaged case and their fault cases, and the lockstep check against release 1.2 |
 | `make signoff` | The flow to the final database through the ECO stage, GDS and views, then `signoff run` and the own checks (scan shift, four-state, skew schedule, hold-buffer share, floorplan on the final database); route-27 took 2 h 24 min on 8 threads from an empty build folder |
 | `make final` | The flow to `build/flow/final.odb` and `final.v`: clock tree, repair, global and detailed routing, ECO |
 | `make gds views` | `build/flow/final.gds` and the hand-off views in `build/views` (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make power-breakdown` | Workload power by class of the final database, with the sign-off's typical extraction and activity; `POWER_ODB` and an empty `POWER_SPEF` give an estimate at an earlier stage |
 | `make scan-shift four-state check-skew hold-share` | The own checks; each has a `-case` target that must fail on its damaged input |
 | `make bench` | Builds the testbench with Verilator and runs its twelve runs |
+| `make lockstep` | The twelve runs with release 1.2's RTL beside the design, compared every cycle; `make lockstep-case` must fail on its damaged enable |
 | `make unit-front unit-back unit-ctrl` | Unit benches; `make unit-back-case` runs the remapper bench against its damaged case |
 | `make pin-table` | Regenerates the Cockle-DDE Pin Table from `build/flow/final.odb` |
 | `make runs-place runs-route runs-signoff` | The layout pictures, placement excerpts and the worst sign-off paths of `runs/` |
