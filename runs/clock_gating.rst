@@ -211,9 +211,10 @@ The other figures are given in Table 4.
 
 route-29's coverage and mutant figures are those of ``signoff run
 --only design,bench,coverage,mutants`` on gate-3's RTL, which equals
-c7f9a83's. Its own checks after the sign-off command, and the sign-off
-checks that had not ended when this record was written (DRC, LVS, IR
-drop, mutants and goals of the run itself), are not given here.
+c7f9a83's. In the run itself gate simulation, equivalence, RTL
+comparison, routing, antennas, IR drop, LVS and mutants passed. Its DRC
+and goals checks and its own checks after the sign-off command had not
+ended when this record was written and are not given here.
 
 6 Open
 ======
