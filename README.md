@@ -84,8 +84,8 @@ Open, and not part of the sign-off:
 - Known mutant survivors are listed in the Cockle-DDE Test Plan.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed on 41869d7, the commit of tag `v1.2`, in 868 s (14 minutes),
-and before it on 0e1e603, 0ff3164 and 3cc7ef4.
+HOME) passed on 85ae542 in 1254 s (21 minutes, the lockstep check
+included), and before it on 41869d7, the commit of tag `v1.2`, in 868 s.
 
 ## Releases
 
