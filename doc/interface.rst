@@ -84,7 +84,9 @@ index within its 125 us frame (0 to 584). The block counts ``I`` itself:
 a word whose ``in_mfi`` differs from the member's previous word starts
 at ``I = 0``, and every other word takes the previous index plus one.
 Positions are counted modulo 4096 x 585. A member is continuous while
-each word's position is its previous word's position plus one.
+each word's position is its previous word's position plus one. A
+member's first word after a core reset or a realignment is not checked
+against its earlier words.
 
 3.2 Group stream
 ----------------
@@ -94,7 +96,8 @@ the enabled members must be 0 to N-1, each once. A round is the word of
 each enabled member at one position, 4N bytes. Byte ``k`` of a round
 (k = 0 to 4N-1) is byte ``k div N`` of the word of the member whose
 sequence number is ``k mod N``, where byte 0 of a word is bits 31:24.
-The group stream is the rounds in position order.
+The group stream is the rounds in position order. Rounds are transposed
+with the sequence numbers that the members sent last.
 
 3.3 Alignment
 -------------
@@ -112,10 +115,15 @@ A realignment is started by any of:
 * a spread of newest positions of more than 187 words;
 * ``in_sq`` values of the enabled members that are not 0 to N-1 once each.
 
+A spread that exceeds 187 words again after the group has aligned
+starts another realignment.
+
 On a realignment the stream stops, the frame being received is dropped
 (counter ``DROP_CUT``), the delineator returns to HUNT and counter
-``REALIGNMENTS`` is incremented. Reading restarts at the oldest position
-that every member holds, once the group is aligned again.
+``REALIGNMENTS`` is incremented. The frame being received is the one
+whose payload area has been read in part, unless it is already dropped.
+Reading restarts at the oldest position that every member holds, once
+the group is aligned again.
 
 4 GFP Processing
 ================
@@ -185,7 +193,8 @@ committed with its last word. The time base reaches its first word
 after the ingress round that holds the frame's first payload byte is
 complete (every enabled member's word at that position received),
 after the alignment wait of interface section 3.3 and at most 64 further
-cycles.
+cycles. A frame is committed at most 64 cycles after the alignment wait
+of the ingress round that holds the 32nd byte after its end.
 
 5.2 Release
 -----------
@@ -219,9 +228,11 @@ delay before it reaches the head is marked due in the same way.
 -----------
 
 ``FLOW_HOLD`` gives N (0 is off) and K (1 to 15), and
-``FLOW_HOLD_LIMIT`` gives the hold limit H in core_clk cycles. Counting the flow's accepted frames from 1 after a
-core reset, every N-th frame is held, unless another frame of the flow
-is held at that moment. A held frame is not a candidate for release
+``FLOW_HOLD_LIMIT`` gives the hold limit H in core_clk cycles. A count
+of the flow's committed frames, cleared by a core reset and stopped
+while N is 0, holds the frame at which it reaches N or more, unless
+another frame of the flow is held at that moment, and then restarts
+from 0. A held frame is not a candidate for release
 until K later frames of its flow have left or H cycles have passed since
 its arrival, whichever comes first, and it is then released as the
 flow's head frame, no earlier than its own due time. For the ring rule of 5.2 a held frame counts as due
@@ -259,8 +270,8 @@ any order. The answers are:
    =========================================  ==============================================
    Enabled member, not yet asked this round   That member's word of the current round
    Enabled member, already asked this round   The round is closed and its words not yet asked
-                                              are discarded (``SLOT_ERRORS``); the member's
-                                              word of the next round
+                                              are discarded (``SLOT_ERRORS``, one per
+                                              request); the member's word of the next round
    Member not enabled, or egress disabled     A word of zero (``SLOT_ERRORS`` if not enabled)
    Enabled member whose round is not yet      A word of zero (``SLOT_ERRORS``); only a mapper
    built                                      that closes rounds faster than one round per
@@ -268,11 +279,14 @@ any order. The answers are:
    =========================================  ==============================================
 
 When every enabled member has been asked, the next round becomes
-current. ``FRAMES_OUT`` and ``IDLE_OUT`` count a frame when the mapper
-takes the round that holds its last byte, closed rounds included. A
-write to ``EGRESS_MEMBERS`` or ``EGRESS_SQ`` applies to rounds built
-after it, and rounds already built keep the old layout. Clearing the
-egress enable pauses the stream without discarding built rounds.
+current. ``FRAMES_OUT`` and ``IDLE_OUT`` count a frame at most 32
+cycles after the mapper takes the round that holds its last byte,
+closed rounds included. ``SLOT_ERRORS`` counts at most 16 cycles after
+the request. A write to ``EGRESS_MEMBERS`` or ``EGRESS_SQ`` applies to
+rounds built after it, and rounds already built keep the old layout.
+Clearing the egress enable pauses the stream without discarding built
+rounds. The stream generator still fills the rounds and lines that it
+holds ahead, so a frame can be read out of the store during the pause.
 
 7 Registers
 ===========
@@ -365,8 +379,9 @@ cycles (16 core_clk cycles).
 
 The outcome depends on the cycle in which the reset is asserted. Table 6
 gives it, counting core_clk cycles c from the cfg_clk edge H at which
-the slave accepts the transfer. The register file performs the access
-at core_clk edge H + 4. A read answered with SLVERR returns data 0.
+the slave accepts the transfer, where cycle c starts at core_clk edge
+H + c. The register file performs the access at core_clk edge H + 4. A
+read answered with SLVERR returns data 0.
 
 .. table:: Table 6. Reset during a register transfer
 
@@ -374,8 +389,10 @@ at core_clk edge H + 4. A read answered with SLVERR returns data 0.
    Reset        Asserted in cycle       Outcome
    ===========  ======================  ===========================================
    cfg alone    c = -4 to -1            Not accepted, nothing performed
-   cfg alone    c = 0 to 10             Performed once in full, no response
-   cfg alone    c >= 11                 Response OKAY already given
+   cfg alone    c = 0 to 9              Performed once in full, no response
+   cfg alone    c >= 10                 Performed. The response is valid from edge
+                                        H + 8 and is given if the master takes it
+                                        before the reset
    core alone   c = -4                  Accepted after the core leaves reset,
                                         performed, OKAY
    core alone   c = -3 to 3             SLVERR, not performed
@@ -383,7 +400,9 @@ at core_clk edge H + 4. A read answered with SLVERR returns data 0.
                                         reset
    core alone   c >= 5                  OKAY, performed and then cleared
    both         c = -4 to -1            Not accepted
-   both         c = 0 to 10             No response, configuration cleared
+   both         c = 0 to 9              No response, configuration cleared
+   both         c >= 10                 Response as for cfg alone, configuration
+                                        cleared
    ===========  ======================  ===========================================
 
 The slave learns of a core reset through its own registered view of it,

@@ -501,9 +501,9 @@ scan shift check covers it on the final netlist).
 
 These points are not checked by the runs:
 
-* The number of realignments counted while a spread of more than 187
-  words lasts, which the interface leaves open (at least one is
-  checked).
+* The number of realignments while one drifting member takes the
+  spread past 187 words more than once (interface section 3.3). The
+  runs check that at least one is counted.
 * An ingress word in the first cycle after a core reset, because the
   cleared ``INGRESS_MEMBERS`` makes it invisible at the ports.
 * A change of ``FLOW_DELAY`` while frames of the flow are stored.
