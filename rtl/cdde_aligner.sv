@@ -99,6 +99,9 @@ module cdde_aligner (
   // ------------------------------------------------------------------
 
   logic        take_valid;
+  logic        store_valid;
+  logic        ingress_enabled;
+  logic        ingress_stop;
   logic [2:0]  take_member;
   logic [11:0] take_mfi;
   logic [11:0] take_mfi_prev;
@@ -107,11 +110,22 @@ module cdde_aligner (
   logic [31:0] take_data;
   logic        take_data_clk;
 
+  // Every word of an enabled member is taken, so that its member counts
+  // positions on while the ingress enable is clear, and stored only while
+  // the enable is set. The stop realigns one cycle after the enable falls,
+  // in the first cycle that stores no word, so no word of the pause or
+  // from before it counts as written after the realignment.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      take_valid <= 1'b0;
+      take_valid      <= 1'b0;
+      store_valid     <= 1'b0;
+      ingress_enabled <= 1'b0;
+      ingress_stop    <= 1'b0;
     end else begin
-      take_valid <= in_valid_q && cfg_ingress_enable && enabled[in_member_q];
+      take_valid      <= in_valid_q && enabled[in_member_q];
+      store_valid     <= in_valid_q && cfg_ingress_enable && enabled[in_member_q];
+      ingress_enabled <= cfg_ingress_enable;
+      ingress_stop    <= ingress_enabled && !cfg_ingress_enable;
     end
   end
 
@@ -151,6 +165,7 @@ module cdde_aligner (
   logic [7:0]  member_written;
 
   logic [7:0]  take;
+  logic [7:0]  store;
   logic [7:0]  same_frame;
   logic [7:0]  continuous;
   logic [9:0]  next_index    [8];
@@ -165,6 +180,7 @@ module cdde_aligner (
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       take[m]          = take_valid && (take_member == 3'(m));
+      store[m]         = store_valid && (take_member == 3'(m));
       same_frame[m]    = member_seen[m] && (take_mfi == member_mfi[m]);
       continuous[m]    = same_frame[m] ? (member_index[m] != LAST_INDEX)
                                        : (member_mfi[m] == take_mfi_prev && member_index[m] == LAST_INDEX);
@@ -198,8 +214,8 @@ module cdde_aligner (
         end
 
         if (realign_now)
-          member_held[m] <= {7'd0, take[m]};
-        else if (take[m] && member_held[m] != HELD_LIMIT)
+          member_held[m] <= {7'd0, store[m]};
+        else if (store[m] && member_held[m] != HELD_LIMIT)
           member_held[m] <= member_held[m] + 8'd1;
       end
     end
@@ -212,8 +228,8 @@ module cdde_aligner (
       continuity_break <= 1'b0;
     end else begin
       member_seen      <= member_seen | take;
-      member_written   <= realign_now ? take : (member_written | take);
-      continuity_break <= |(take & member_written & ~continuous);
+      member_written   <= realign_now ? store : (member_written | store);
+      continuity_break <= |(store & member_written & ~continuous);
     end
   end
 
@@ -241,8 +257,8 @@ module cdde_aligner (
       write2_ram     <= '0;
       write2_address <= '0;
     end else begin
-      write1_valid   <= take_valid;
-      write1_ram     <= take_valid ? 4'(1 << take_member[2:1]) : 4'd0;
+      write1_valid   <= store_valid;
+      write1_ram     <= store_valid ? 4'(1 << take_member[2:1]) : 4'd0;
       write1_address <= {take_member[0], next_position[take_member][7:0]};
       write2_ram     <= write1_ram;
       write2_address <= write1_address;
@@ -251,7 +267,7 @@ module cdde_aligner (
 
   cdde_clock_gate write1_gate (
     .clk         (clk),
-    .enable      (take_valid),
+    .enable      (store_valid),
     .test_enable (scan_en),
     .gated_clk   (write1_clk)
   );
@@ -278,6 +294,7 @@ module cdde_aligner (
   logic       sq_in_range;
   logic [7:0] sq_expected;
   logic       sq_clk;
+  logic       take_delayed;
 
   always_comb begin
     sq_slots    = '0;
@@ -293,19 +310,22 @@ module cdde_aligner (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      sq_invalid <= 1'b0;
-    else
-      sq_invalid <= ((member_seen & enabled) == enabled)
-                 && (group_size != 4'd0)
-                 && !(sq_in_range && sq_slots == sq_expected);
+    if (!rst_n) begin
+      sq_invalid   <= 1'b0;
+      take_delayed <= 1'b0;
+    end else begin
+      sq_invalid   <= ((member_seen & enabled) == enabled)
+                   && (group_size != 4'd0)
+                   && !(sq_in_range && sq_slots == sq_expected);
+      take_delayed <= take_valid;
+    end
   end
 
   // The member table follows member_sq and enabled, so it can change only
   // in the cycle after a take or after a change of the member set.
   cdde_clock_gate sq_gate (
     .clk         (clk),
-    .enable      (write1_valid || enabled_history[0]),
+    .enable      (take_delayed || enabled_history[0]),
     .test_enable (scan_en),
     .gated_clk   (sq_clk)
   );
@@ -345,9 +365,9 @@ module cdde_aligner (
       settle          <= SETTLE_CYCLES;
     end else begin
       if (realign_now || !position_loaded) begin
-        if (take_valid)
+        if (store_valid)
           read_position <= next_position[take_member];
-        position_loaded <= take_valid;
+        position_loaded <= store_valid;
       end else if (advance) begin
         read_position <= read_position_next;
       end
@@ -391,11 +411,13 @@ module cdde_aligner (
   logic [7:0]         lead_clk;
 
   // A difference can change only in the cycle after its member position,
-  // its held count or the read position was loaded. The take of that cycle
-  // is read back from the write pipeline. The read position loads on an
-  // advance, or on a take in a cycle that reloads settle, and a realign
-  // also reloads settle. The lead stage trails by one cycle, in which
-  // settle has counted down at most once.
+  // its held count or the read position was loaded. A stored take of that
+  // cycle is read back from the write pipeline. A take that is not stored
+  // comes only in the realignment of an ingress stop or while no read
+  // position is loaded, and both reload settle. The read position loads
+  // on an advance, or on a take in a cycle that reloads settle, and a
+  // realign also reloads settle. The lead stage trails by one cycle, in
+  // which settle has counted down at most once.
   for (genvar m = 0; m < 8; m++) begin : member_lead
     assign taken[m]           = write1_ram[m / 2] && (write1_address[8] == 1'(m % 2));
     assign taken_earlier[m]   = write2_ram[m / 2] && (write2_address[8] == 1'(m % 2));
@@ -610,6 +632,7 @@ module cdde_aligner (
   assign checks_valid = (settle == 3'd0);
   assign realign_now  = continuity_break
                      || cfg_realign
+                     || ingress_stop
                      || (aligned && checks_valid && (spread_wide || members_far || sq_invalid));
   assign align_ready  = checks_valid && members_written && !members_far && !spread_wide
                      && !drag_needed && !sq_invalid;
@@ -618,7 +641,7 @@ module cdde_aligner (
   // levels shallower. Both are equal, because aligned is set only while
   // settle is 0, and settle is reloaded only by a realign or while no
   // position is loaded, when aligned is already clear.
-  assign realign_early = continuity_break || cfg_realign
+  assign realign_early = continuity_break || cfg_realign || ingress_stop
                       || (aligned && (spread_wide || members_far || sq_invalid));
 
   always_ff @(posedge clk or negedge rst_n) begin
