@@ -699,24 +699,26 @@ module cdde_aligner (
     end else begin
       second_phase <= read_first && two_phase;
 
-      // The next round may load the round registers only after the
-      // transposer has sent the N stream words of this one.
+      // One round every N cycles, the rate at which the transposer sends
+      // them. A round in two phases reads the even member of each RAM
+      // that holds two enabled members first, and every other member in
+      // its last phase, so the transposer can load the whole round at once.
       if (realign_now)
         round_gap <= 4'd0;
-      else if ((read_first && !two_phase) || read_second)
+      else if (read_first)
         round_gap <= group_size - 4'd1;
       else if (round_gap != 4'd0)
         round_gap <= round_gap - 4'd1;
 
       for (int k = 0; k < 4; k++) begin
         if (read_first) begin
-          read_ram[k]     <= enabled[2*k] || enabled[2*k+1];
+          read_ram[k]     <= two_phase ? (enabled[2*k] && enabled[2*k+1]) : (enabled[2*k] || enabled[2*k+1]);
           read_odd[k]     <= !enabled[2*k];
           read_address[k] <= {!enabled[2*k], read_position[7:0]};
         end else if (read_second) begin
-          read_ram[k]     <= enabled[2*k] && enabled[2*k+1];
-          read_odd[k]     <= 1'b1;
-          read_address[k] <= {1'b1, read_position[7:0]};
+          read_ram[k]     <= enabled[2*k] || enabled[2*k+1];
+          read_odd[k]     <= enabled[2*k+1];
+          read_address[k] <= {enabled[2*k+1], read_position[7:0]};
         end else begin
           read_ram[k]     <= 1'b0;
         end

@@ -50,6 +50,44 @@ module cdde_transposer (
   end
 
   // ------------------------------------------------------------------
+  // First phase hold
+  // ------------------------------------------------------------------
+
+  // A round in two phases brings the even member of a RAM that holds two
+  // enabled members one cycle ahead of the rest. Its word waits here, so
+  // that the round registers load the whole round in one cycle, after the
+  // last emitting cycle of the round before.
+  logic [31:0] early_word [4];
+  logic [3:0]  early_load;
+  logic [3:0]  early_clk;
+  logic [3:0]  early_pending;
+
+  for (genvar k = 0; k < 4; k++) begin : first_phase
+    assign early_load[k] = capture_mask[k] && !capture_last;
+
+    cdde_clock_gate early_gate (
+      .clk         (clk),
+      .enable      (early_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (early_clk[k])
+    );
+
+    logic [31:0] word;
+
+    always_ff @(posedge early_clk[k])
+      word <= capture_data[32 * k +: 32];
+
+    assign early_word[k] = word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      early_pending <= '0;
+    else
+      early_pending <= early_load;
+  end
+
+  // ------------------------------------------------------------------
   // Round registers by member
   // ------------------------------------------------------------------
 
@@ -58,8 +96,20 @@ module cdde_transposer (
   logic [7:0]  round_clk;
   logic        round_ready;
 
+  // Only the last capture of a round loads the round registers
   for (genvar m = 0; m < 8; m++) begin : round_member
-    assign round_load[m] = capture_mask[m / 2] && (capture_odd[m / 2] == 1'(m % 2));
+    localparam int K = m / 2;
+
+    logic        from_early;
+    logic [31:0] word;
+
+    if (m % 2 == 0) begin : even
+      assign from_early    = early_pending[K];
+      assign round_load[m] = capture_last && (early_pending[K] || (capture_mask[K] && !capture_odd[K]));
+    end else begin : odd
+      assign from_early    = 1'b0;
+      assign round_load[m] = capture_mask[K] && capture_odd[K];
+    end
 
     cdde_clock_gate round_gate (
       .clk         (clk),
@@ -68,10 +118,8 @@ module cdde_transposer (
       .gated_clk   (round_clk[m])
     );
 
-    logic [31:0] word;
-
     always_ff @(posedge round_clk[m])
-      word <= capture_data[32 * (m / 2) +: 32];
+      word <= from_early ? early_word[K] : capture_data[32 * K +: 32];
 
     assign round_word[m] = word;
   end
