@@ -26,7 +26,9 @@ FRONT_RUNS    := basic:01:1 basic:81:2 basic:52:3 basic:0f:4 basic:b5:5 basic:7e
                  hec:ff:1 hec:24:2 hec:01:3 \
                  jumbo:ff:1 jumbo:03:2 \
                  sq:ff:1 sq:30:2 \
-                 spread:ff:1:190 spread:03:2:190
+                 spread:ff:1:190 spread:03:2:190 \
+                 burst:30:1 burst:ff:2 burst:31:3 burst:55:4 \
+                 pause:ff:1 pause:30:2 pause:01:3 pause:5a:4
 
 .PHONY: unit-front lint-front
 unit-front: lint-front $(FRONT_BUILD)/bench/bench

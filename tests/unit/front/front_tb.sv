@@ -17,6 +17,7 @@ module front_tb;
   int          seed;
   logic [7:0]  members;
   int          spread;
+  int          burst_most;
 
   // ------------------------------------------------------------------
   // Clock, reset and units
@@ -254,6 +255,14 @@ module front_tb;
   bit          member_on   [8];
   int          base_position;
   int          start_position;
+  int          burst_left;
+  int          round_done  [int];
+  int          round_words [int];
+
+  // Rising edges of clk up to now
+  function automatic int edges();
+    return int'(($time + 5) / 10);
+  endfunction
 
   function automatic logic [31:0] member_word(int member, int position);
     int round;
@@ -264,6 +273,9 @@ module front_tb;
     return word;
   endfunction
 
+  // Words of a round are counted by the edge that samples them. In the
+  // burst run the words come one a cycle, in bursts of 100 to burst_most
+  // words with enough silence after each to hold one word per 3.3 cycles.
   task automatic send_word(int member, int position, logic [7:0] sq);
     int wrapped;
     wrapped = position % POSITIONS;
@@ -273,6 +285,24 @@ module front_tb;
     in_mfi    = 12'(wrapped / 585);
     in_sq     = sq;
     in_data   = member_word(member, position);
+    if (members[member]) begin
+      round_done[position - base_position]  = edges() + 1;
+      round_words[position - base_position] = round_words.exists(position - base_position)
+                                            ? round_words[position - base_position] + 1 : 1;
+    end
+    if (mode == "burst") begin
+      if (burst_left > 0) begin
+        burst_left--;
+        return;
+      end
+      burst_left = $urandom_range(100, burst_most);
+      @(negedge clk);
+      in_valid = 1'b0;
+      in_data  = 'x;
+      repeat (burst_left * 23 / 10 + $urandom_range(0, 200))
+        @(negedge clk);
+      return;
+    end
     @(negedge clk);
     in_valid  = 1'b0;
     in_data   = 'x;
@@ -304,6 +334,15 @@ module front_tb;
   int           sync_seen;
   bit           ever_aligned;
   bit           sq_invalid_seen;
+  bit           was_aligned;
+  int           aligned_edge;
+  int           got_edge;
+  int           latency_max;
+  int           latency_checked;
+  int           pause_state;
+  int           pause_start;
+  bit           aligned_in_pause;
+  bit           cut_frame_passed;
 
   task automatic fail(string text);
     errors++;
@@ -356,6 +395,28 @@ module front_tb;
     end
     last_data = found;
     delivered++;
+    if (mode == "pause" && data_index[found] == forced_frame[0])
+      cut_frame_passed = 1'b1;
+    check_latency(data_index[found]);
+  endtask
+
+  // Interface 5.1: the frame's first payload word (8 bytes) leaves the
+  // front end at most 64 cycles after every member has written the round
+  // four on from the one that holds it. Rounds complete before the group
+  // aligned are exempt, and so are frames shorter than a payload word,
+  // which wait in the delineator for the stream word after them.
+  task automatic check_latency(int frame);
+    int round;
+    int latency;
+    round = (frame_start[frame] + 4 + 7) / (4 * group_n) + 4;
+    if (frame_length[frame] < 8 || !round_done.exists(round) || round_words[round] != group_n || round_done[round] < aligned_edge)
+      return;
+    latency = got_edge - round_done[round];
+    latency_checked++;
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency > 64)
+      fail($sformatf("frame %0d left %0d cycles after its round %0d was complete", frame, latency, round));
   endtask
 
   always @(posedge clk) begin
@@ -373,6 +434,7 @@ module front_tb;
           got.delete();
           got_length = pa_length;
           got_open   = 1'b1;
+          got_edge   = edges();
         end else if (!got_open) begin
           fail("payload bytes outside a frame");
         end
@@ -399,6 +461,11 @@ module front_tb;
         sync_seen++;
       if (status_aligned)
         ever_aligned = 1'b1;
+      if (status_aligned && !was_aligned)
+        aligned_edge = edges();
+      if (pause_state == 1 && status_aligned && edges() > pause_start + 4)
+        aligned_in_pause = 1'b1;
+      was_aligned = status_aligned;
       if (status_sq_invalid)
         sq_invalid_seen = 1'b1;
     end
@@ -516,6 +583,8 @@ module front_tb;
   int sq_round;
   int sq_member_bad;
   bit delay_changed;
+  int pause_round;
+  int pause_end;
 
   initial begin
     if (!$value$plusargs("mode=%s", mode))
@@ -528,6 +597,8 @@ module front_tb;
       spread = 186;
     if (!$value$plusargs("rounds=%d", rounds))
       rounds = 3000;
+    if (!$value$plusargs("burst=%d", burst_most))
+      burst_most = 800;
     void'($urandom(seed));
 
     // Sequence numbers and delays
@@ -592,6 +663,16 @@ module front_tb;
       build_stream(4 * group_n * (rounds + 700));
     end
 
+    // The ingress enable is cleared once every member has sent the first
+    // 700 payload bytes of a frame of 1500, and set again 500 to 3000
+    // cycles later, with words sent all along.
+    if (mode == "pause") begin
+      forced_frame[0]  = frame_total * 4 / 10;
+      forced_length[0] = 1500;
+      build_stream(4 * group_n * (rounds + 700));
+      pause_round = (frame_start[forced_frame[0]] + 4 + 700) / (4 * group_n);
+    end
+
     resync_limit  = (mode == "hec") ? 8 : 80;
     last_data     = -1;
     got_open      = 1'b0;
@@ -653,7 +734,22 @@ module front_tb;
         @(negedge clk);
         cfg_realign = 1'b0;
       end
+
+      if (mode == "pause" && pause_state == 0 && round_words.exists(pause_round)
+          && round_words[pause_round] == group_n) begin
+        cfg_ingress_enable = 1'b0;
+        pause_start = edges();
+        pause_end   = pause_start + $urandom_range(500, 3000);
+        pause_state = 1;
+      end
+      if (mode == "pause" && pause_state == 1 && edges() >= pause_end) begin
+        cfg_ingress_enable = 1'b1;
+        pause_state = 2;
+      end
     end
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_data  = 'x;
     repeat (200) @(negedge clk);
 
     // Results
@@ -682,7 +778,7 @@ module front_tb;
           fail($sformatf("last frame passed %0d, last frame sent %0d", last_data, last_complete));
       end
 
-      if (mode == "basic" || mode == "jumbo" || mode == "startup") begin
+      if (mode == "basic" || mode == "jumbo" || mode == "startup" || mode == "burst") begin
         if (gaps != 0)
           fail($sformatf("%0d gaps in an undisturbed run", gaps));
         if (realigns != startup_realigns || restarts != startup_realigns)
@@ -717,6 +813,20 @@ module front_tb;
         if (realigns != 0)
           fail("realignment in the cHEC run");
       end
+      if (mode == "pause") begin
+        if (pause_state != 2)
+          fail("the ingress enable was not cleared and set again");
+        if (realigns != 1 || restarts != 1)
+          fail($sformatf("%0d realignments and %0d restarts, expected one each at the clear", realigns, restarts));
+        if (cuts != 1)
+          fail($sformatf("%0d cut frames, expected the frame in progress", cuts));
+        if (cut_frame_passed)
+          fail($sformatf("frame %0d, received across the pause, was passed", forced_frame[0]));
+        if (aligned_in_pause)
+          fail("aligned while the ingress enable was clear");
+        if (hec_errors != 0)
+          fail("cHEC errors after the pause");
+      end
       if (mode == "sq") begin
         if (!sq_invalid_seen)
           fail("sequence number fault not flagged");
@@ -728,11 +838,13 @@ module front_tb;
         fail($sformatf("%0d marks on buf_restart for %0d realignments", marks, realigns));
       if (mode != "spread" && stream_words == unchecked_words)
         fail("no stream word compared with the transposer reference");
+      if (mode != "spread" && latency_checked == 0)
+        fail("no frame latency checked");
 
-      $display("RESULT mode=%s members=%02h n=%0d spread=%0d seed=%0d frames_sent=%0d passed=%0d first=%0d last=%0d/%0d gaps=%0d cuts=%0d restarts=%0d realigns=%0d (start-up %0d) hec_errors=%0d unknown=%0d stream_words=%0d unchecked=%0d errors=%0d",
+      $display("RESULT mode=%s members=%02h n=%0d spread=%0d seed=%0d frames_sent=%0d passed=%0d first=%0d last=%0d/%0d gaps=%0d cuts=%0d restarts=%0d realigns=%0d (start-up %0d) hec_errors=%0d unknown=%0d stream_words=%0d unchecked=%0d latency=%0d errors=%0d",
                mode, members, group_n, spread, seed, data_total, delivered, first_frame, last_data,
                last_complete, gaps, cuts, restarts, realigns, startup_realigns, hec_errors, unknown,
-               stream_words, unchecked_words, errors);
+               stream_words, unchecked_words, latency_max, errors);
       if (errors == 0)
         $display("PASS");
       else
