@@ -127,7 +127,11 @@ VC-4 (585 words per 125 us). The read pointer trails the newest
 position of every member by at least four words, and the members may
 spread by at most 187 words (40 us) before a realignment, so 256 words
 leave 65 words of margin and a member buffer never has a read and a
-write of one address in one cycle.
+write of one address in one cycle. The margin also covers the words
+that a member writes in the six cycles that the alignment checks take
+to see them. The aligner reads one round every N cycles, the rate at
+which a burst of one word per cycle completes rounds, so the read
+pointer keeps its distance through a burst.
 
 A stored frame starts on a 64-bit word. Any four consecutive words lie
 in four different banks, so the remapper reads a line of four words
@@ -330,11 +334,16 @@ line read. A frame of at least 64 bytes spans more than one round of
 
 The read data of each member buffer go into a capture register beside
 the macro, with no logic in front of it and no clock gate, and from
-there into the round register of the member that was read. A complete
-round is sent as N stream words in N consecutive cycles, the emitting
-cycles. The lane selects of each word give, for every stream byte, the
-member and the byte of its word (interface section 3.2). They are
-computed one cycle ahead and registered once for each RAM, beside it.
+there into the round register of the member that was read. A RAM
+that holds two enabled members is read twice for one round, so such a
+round is read in two cycles: first the even member of each such RAM,
+then every other enabled member. The first word waits in a hold
+register beside its RAM, and the round registers take the whole round
+from the second read. A complete round is sent as N stream words in N
+consecutive cycles, the emitting cycles. The lane selects of each word
+give, for every stream byte, the member and the byte of its word
+(interface section 3.2). They are computed one cycle ahead and
+registered once for each RAM, beside it.
 
 Stage one picks, for each stream byte, one of the eight bytes of the
 two members that one RAM holds, into a 32-bit register beside that RAM,
@@ -359,9 +368,11 @@ in which the round's last read data are at the member buffers'
 outputs, and the other words of the round follow in the next N - 1
 cycles. A realignment mark, which travels with the read data on
 ``buf_restart``, reaches ``stream_restart`` three cycles later. The
-delineator acts on ``stream_valid`` and ``stream_restart`` alone, and
-the aligner spaces its round reads by the cycles in which stage one
-reads the round registers, which do not move. The arrival-time bound of Cockle-DDE
+delineator acts on ``stream_valid`` and ``stream_restart`` alone. The
+aligner starts a round read at most once every N cycles, so the round
+registers take a round no earlier than the cycle after the last
+emitting cycle of the round before, and stage one never reads a round
+register that has changed under it. The arrival-time bound of Cockle-DDE
 Interface section 5.1 and the egress latency L are unchanged.
 
 6 Timing Plan
