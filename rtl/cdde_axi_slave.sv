@@ -62,7 +62,9 @@ module cdde_axi_slave (
     // Core domain view
     // ------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_edge_n) begin
+    // Both reset copies are sampled at cfg_clk edges, which are core_clk
+    // edges as well, so each copy has had a full period to settle.
+    always_ff @(posedge clk) begin
         if (!rst_edge_n) begin
             core_active      <= 1'b0;
             acknowledge_seen <= 1'b0;
@@ -119,10 +121,8 @@ module cdde_axi_slave (
         request_strobe  <= s_axi_wstrb[2:0];
     end
 
-    always_ff @(posedge clk or negedge rst_edge_n) begin
-        if (!rst_edge_n)
-            request_toggle <= 1'b0;
-        else if (!core_active)
+    always_ff @(posedge clk) begin
+        if (!rst_edge_n || !core_active)
             request_toggle <= 1'b0;
         else if (accept)
             request_toggle <= !request_toggle;

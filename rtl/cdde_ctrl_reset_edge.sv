@@ -11,8 +11,10 @@ module cdde_ctrl_reset_edge (
 
     logic copy;
 
-    // The copy has no reset of its own, so it falls as well as rises on a
-    // clock edge. Registers cleared by it never change between edges.
+    // The copy has no reset of its own and follows rst_in_n one edge later.
+    // rst_in_n falls at any moment, so this flop can go metastable, and its
+    // readers therefore sample it at clock edges and never use it as an
+    // asynchronous clear.
     always_ff @(posedge clk)
         copy <= rst_in_n;
 

@@ -61,18 +61,25 @@ module cdde_regfile #(
     // ------------------------------------------------------------------
 
     logic request_seen;
+    logic cfg_reset_seen;
     logic cfg_active;
     logic captured;
     logic decoded;
     logic start;
 
-    always_ff @(posedge clk or negedge rst_edge_n) begin
+    // The cfg copy is also sampled at the core_clk edge between two cfg_clk
+    // edges, only half a cfg_clk period after it was taken. The cfg side is
+    // counted as reset only on two low samples in a row, so a copy that
+    // settles high before its next edge is never seen as a reset.
+    always_ff @(posedge clk) begin
         if (!rst_edge_n) begin
-            request_seen <= 1'b0;
-            cfg_active   <= 1'b0;
+            request_seen   <= 1'b0;
+            cfg_reset_seen <= 1'b0;
+            cfg_active     <= 1'b0;
         end else begin
-            request_seen <= request_toggle;
-            cfg_active   <= cfg_rst_edge_n;
+            request_seen   <= request_toggle;
+            cfg_reset_seen <= !cfg_rst_edge_n;
+            cfg_active     <= cfg_rst_edge_n || (cfg_active && !cfg_reset_seen);
         end
     end
 
@@ -91,10 +98,8 @@ module cdde_regfile #(
     // An access that started is carried to the end even when the cfg side
     // is reset meanwhile, but it is only acknowledged while the cfg side
     // is running, so both toggles come out of any reset equal.
-    always_ff @(posedge clk or negedge rst_edge_n) begin
-        if (!rst_edge_n)
-            acknowledge_toggle <= 1'b0;
-        else if (!cfg_active)
+    always_ff @(posedge clk) begin
+        if (!rst_edge_n || !cfg_active)
             acknowledge_toggle <= 1'b0;
         else if (decoded)
             acknowledge_toggle <= !acknowledge_toggle;
