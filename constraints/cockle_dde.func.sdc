@@ -74,9 +74,11 @@ set_output_delay {*}$cfg_reference -min 0.0 $axi_outputs
 # Resets
 # ------------------------------------------------------------------
 
-# core_rst_n and cfg_rst_n are asynchronous and reach only the first stages
-# of their two-flop synchronizers. The bound keeps each port-to-synchronizer
-# path within half a core_clk period.
+# core_rst_n and cfg_rst_n are asynchronous and clear both stages of their
+# two-flop synchronizers. The bound keeps each port-to-synchronizer path
+# within half a core_clk period. Through the second stage's clear arc, which
+# is not timed, each pin also reaches the input of its edge-aligned reset copy,
+# a flop that is read only at clock edges and needs no exception.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 
 # An asynchronous reset release has no hold requirement at the port
