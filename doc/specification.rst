@@ -548,50 +548,61 @@ until the acknowledge returns.
 ----------
 
 Both resets are asserted asynchronously and released through two
-stages on their own clock. While ``test_mode`` is 1 the synchronizer
-is bypassed, so shifting never resets a register. Each side also keeps
-an edge-aligned copy of its reset, asserted and released on its own
-clock edge, which clears the toggle registers and the other side's
-view of that reset. Each side holds its toggle cleared while it sees
-its peer in reset, so both toggles restart equal and no request is
-replayed or invented. A register whose value crosses between the
-clocks (the access address, write data and read data) has either no
-reset or the edge-aligned copy. No crossing signal can then change
-between edges, and a register write can never take a cleared address
-or data.
+stages on their own clock. A core reset clears the data path, the frame
+store pointers, the time base, the configuration and the counters. A
+cfg reset clears only the AXI slave, and traffic continues with the
+configuration unchanged. The outcome of an access that meets either
+reset is given in the Cockle-DDE Interface, section 8.2. While
+``test_mode`` is 1 the synchronizer and the reset copy below are
+bypassed, so shifting never resets a register.
 
-A core reset clears the data path, the frame store pointers, the time
-base, the configuration and the counters. A cfg reset clears only the
-AXI slave, and traffic continues with the configuration unchanged.
-The outcome of an access that meets either reset is given in the
-Cockle-DDE Interface, section 8.2.
+Each side of a register transfer must know when the other is in reset,
+so each also keeps an edge-aligned copy of its reset, a flop without
+reset that takes the synchronizer output at every edge of its own
+clock. The reset pin clears both synchronizer stages at once, so the
+copy's input falls at any moment and the copy can go metastable. No
+register is cleared asynchronously by a copy. The toggles and each
+side's view of the other side's reset take the copies at clock edges,
+at least one core_clk period after the copy's own edge. The register
+file also samples the cfg copy at the core_clk edge between two cfg_clk
+edges, so it counts the cfg side as reset only when the copy is low at
+two core_clk edges in a row. A copy that settles before its own next
+edge is then seen alike by every register that reads it. Each side
+holds its toggle cleared while it sees the other side in reset, so both
+toggles restart equal and no request is replayed or invented. No
+register whose value crosses between the clocks (the toggles, the
+access address, write data and read data) has an asynchronous reset, so
+no crossing signal changes between edges and a register write never
+takes a cleared address or data.
 
 Each reset must be held low for at least 8 cfg_clk cycles
 (16 core_clk cycles, 136 ns). Everything that is cleared
 asynchronously is cleared at once. The steps that need clock edges
-within the reset follow each other as given in Table 10, in core_clk
-cycles.
+within the reset are given in Table 10, as the latest core_clk edge
+after the pin falls by which each is complete. The copy is asserted at
+the first edge of its own clock, or at the second if the pin falls in
+the setup window of the first.
 
 .. table:: Table 10. Clock edges needed within a reset
 
-   ================================================  ==========  ==========
-   Step                                              core reset  cfg reset
-   ================================================  ==========  ==========
-   Assertion reaches the first own edge              1           2
-   Own edge-aligned copy asserted (at most two)      2           4
-   Peer registers the copy (one peer edge)           2           1
-   Peer holds its toggle cleared (next peer edge)    2           1
-   Total                                             7           8
-   ================================================  ==========  ==========
+   =============================================  ==========  ==========
+   Step complete by core_clk edge                 core reset  cfg reset
+   =============================================  ==========  ==========
+   Own reset copy asserted                        2           3
+   Own toggle and view registers cleared          3           5
+   Other side sees the reset                      4           5
+   Other side's toggle held cleared               6           6
+   =============================================  ==========  ==========
 
 The SRAM input registers need one core_clk edge with the controls
 idle, which falls within the same cycles. An access that the register
 file had already taken when a cfg reset is asserted is completed,
 because a transfer is performed completely or not at all, but its
-acknowledge is not toggled while the core side sees the AXI slave in
-reset. The longest chain is 8 cycles, so 16 core_clk cycles leave a
-margin of 8. The same length covers both resets together, since the
-two chains run side by side.
+acknowledge is not toggled once the core side sees the AXI slave in
+reset. The longest chain ends at the sixth core_clk edge, so the 16
+core_clk cycles of the shortest reset leave a margin of 10. The same
+length covers both resets together, since the two chains run side by
+side.
 
 Ingress words and slot requests are ignored until the third rising
 edge of core_clk after ``core_rst_n`` rises, and the AXI ready and
