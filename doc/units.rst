@@ -10,12 +10,16 @@ Cockle-DDE Unit Boundaries
 ===========
 
 The top module ``cockle_dde`` holds the units below, the two clock
-muxes and the two reset synchronizers. Every unit but ``cdde_axi_slave``
-runs on the core clock after its mux (``core_clk_mux``); the AXI slave
-runs on ``cfg_clk_mux``. Every unit takes ``clk``, an active-low
-``rst_n`` from its domain's synchronizer, and ``scan_en`` where it holds
-a clock gate. Table 1 gives the units and the memories that each one
-instantiates.
+muxes, the two reset synchronizers and the two edge-aligned reset
+copies. Every unit but ``cdde_axi_slave`` runs on the core clock after
+its mux (``core_clk_mux``); the AXI slave runs on ``cfg_clk_mux``.
+Every unit takes ``clk``, an active-low ``rst_n`` from its domain's
+synchronizer, and ``scan_en`` where it holds a clock gate. The AXI slave
+and the register file also take both reset copies, their own as
+``rst_edge_n`` and the other domain's as ``core_rst_edge_n`` or
+``cfg_rst_edge_n``. They sample the copies at clock edges and never use
+them as asynchronous clears (Cockle-DDE Specification, section 7.2).
+Table 1 gives the units and the memories that each one instantiates.
 
 .. table:: Table 1. Units and memories
 
@@ -48,13 +52,14 @@ is named ``macro``.
 
 .. table:: Table 2. Other wrappers
 
-   ================  ====================================  ======================
-   Module            Ports                                 Cell
-   ================  ====================================  ======================
-   cdde_clock_gate   clk, enable, test_enable, gated_clk   sg13g2_slgcp_1
-   cdde_clock_mux    clk_func, clk_scan, select, clk_out   sg13g2_mux2_2
-   cdde_reset_sync   clk, rst_in_n, test_mode, rst_out_n   two flops, bypass mux
-   ================  ====================================  ======================
+   ====================  ====================================  ======================
+   Module                Ports                                 Cell
+   ====================  ====================================  ======================
+   cdde_clock_gate       clk, enable, test_enable, gated_clk   sg13g2_slgcp_1
+   cdde_clock_mux        clk_func, clk_scan, select, clk_out   sg13g2_mux2_2
+   cdde_reset_sync       clk, rst_in_n, test_mode, rst_out_n   two flops, bypass mux
+   cdde_ctrl_reset_edge  clk, rst_in_n, test_mode, rst_edge_n  one flop, bypass mux
+   ====================  ====================================  ======================
 
 3 Stream Between Units
 ======================
