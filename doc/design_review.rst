@@ -39,10 +39,10 @@ the testbench run or flow run that covers it.
                                                                 frames are dropped and counted
                                                                 (specification 4.4)
    DR-4   req = ack = 1 after an odd number of        Serious   Toggles and each side's view of its peer's   Resets in traffic, resets at minimum length
-          transfers. A core reset clears ack and                reset cleared by an edge-aligned reset       in every cycle of a transfer, an access in
-          the core replays the last write. An                   copy, toggle held cleared while the peer     the first cycle after each reset
-          asynchronous cfg reset clears req                     is in reset (specification 7.2)
-          between core_clk edges
+          transfers. A core reset clears ack and                reset cleared at clock edges from the        in every cycle of a transfer, an access in
+          the core replays the last write. An                   edge-aligned reset copies, toggle held       the first cycle after each reset, short
+          asynchronous cfg reset clears req                     cleared while the peer is in reset           pulses out of each reset copy (control unit
+          between core_clk edges                                (specification 7.2)                          bench)
    DR-5   Flow A at 100 us, then flow B at 0 us,      Serious   Oldest candidate first, space freed line     Mixed delays run with zero drops, hold run
           full load. Round-robin release lets the               by line, hold limit counted from arrival     checking release at the hold limit
           ring span reach 108 us at 116 us and
@@ -86,8 +86,8 @@ the testbench run or flow run that covers it.
           held frame waits for, so holding never                passed (interface 5.3)
           reorders
    DR-18  An asynchronous cfg reset clears a          Serious   Every register whose value crosses between   Resets at minimum length in each cycle of a
-          write's address and data while its                    the clocks has no reset or the edge-aligned  transfer
-          request toggle is live, and address 0                 reset copy
+          write's address and data while its                    the clocks has no asynchronous reset        transfer
+          request toggle is live, and address 0
           is written with zero
    DR-19  The ring margin at full load and 100 us     Serious   Space claimed word by word, a frame          Workload and mixed delays runs with zero
           (about 1.2 KB) is less than one                       dropped only when a word finds the ring      drops

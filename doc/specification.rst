@@ -1124,9 +1124,9 @@ and covered by the testbench run named there.
    Frame cut before its commit      A frame is committed only with its last word. A cut   member delay change,
                                     frame gives back its space and descriptor and is      header errors
                                     never seen by the scheduler
-   Reset of one domain during a     Edge-aligned reset copies, toggles held cleared       resets in traffic,
-   register transfer                while the peer is in reset, no reset on crossing      resets at minimum
-                                    address and data (section 7.2)                        length
+   Reset of one domain during a     Edge-aligned reset copies read only at clock edges,   resets in traffic,
+   register transfer                toggles held cleared while the peer is in reset, no   resets at minimum
+                                    reset on crossing address and data (section 7.2)      length
    Held frame with no later frame   Released when its hold limit passes since arrival     hold
    Holding at full load near        Bound of section 4.4. Beyond it frames are dropped    hold
    100 us                           and counted in ``DROP_SPACE``
