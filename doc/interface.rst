@@ -77,7 +77,9 @@ Each cycle in which ``in_valid`` is 1 carries one 32-bit word of member
 ``in_member``. Ingress is never stalled. Words may arrive in bursts of
 one per cycle, and the sustained rate of the whole group is at most one
 word per 3.1 cycles. Words of an enabled member (register
-``INGRESS_MEMBERS``) are used; other words are ignored.
+``INGRESS_MEMBERS``) are used; other words are ignored. While the
+ingress enable (``CONTROL`` bit 0) is clear, the words of enabled
+members are counted for their positions but not stored.
 
 A member's position is ``P = MFI * 585 + I``, where ``I`` is the word's
 index within its 125 us frame (0 to 584). The block counts ``I`` itself:
@@ -112,6 +114,7 @@ A realignment is started by any of:
 
 * a word of an enabled member that breaks its continuity;
 * a write to ``INGRESS_MEMBERS``;
+* a clear of the ingress enable;
 * a spread of newest positions of more than 187 words;
 * ``in_sq`` values of the enabled members that are not 0 to N-1 once each.
 
@@ -124,6 +127,11 @@ On a realignment the stream stops, the frame being received is dropped
 whose payload area has been read in part, unless it is already dropped.
 Reading restarts at the oldest position that every member holds, once
 the group is aligned again.
+
+While the ingress enable is clear the group does not align. Setting
+the enable starts no realignment of its own. The group aligns on the
+words received after it, and frames are taken again once it has
+aligned.
 
 4 GFP Processing
 ================
@@ -303,7 +311,7 @@ global registers.
    Offset  Name              Type  Fields
    ======  ================  ====  ============================================================
    0x000   ID                RO    0xCDDE0100
-   0x004   CONTROL           RW    0: ingress enable, 1: egress enable
+   0x004   CONTROL           RW    0: ingress enable (section 3.3), 1: egress enable
    0x008   INGRESS_MEMBERS   RW    7:0 member enable mask
    0x00C   EGRESS_MEMBERS    RW    7:0 member enable mask
    0x010   EGRESS_SQ         RW    3m+2:3m sequence number of egress member m
