@@ -8,6 +8,7 @@ LOCK_PREFIX  := r12_
 LOCK_SHADOW  := $(LOCK_DIR)/release
 LOCK_FILES   := tests/lockstep/cdde_lockstep.sv
 LOCK_RUNS    := tests/lockstep/lockstep_runs.sh
+LOCK_MENDS   := tests/lockstep/release_mends.patch
 LOCK_JOBS    := 4
 LOCK_CASES   := $(patsubst tests/cases/lockstep_%.patch,%,$(wildcard tests/cases/lockstep_*.patch))
 
@@ -19,7 +20,9 @@ LOCK_CASES   := $(patsubst tests/cases/lockstep_%.patch,%,$(wildcard tests/cases
 # in one build. Macros and kit cells keep their names and are shared.
 # A name that escaped the prefix would bind silently to the gated
 # module under -Wno-MODDUP, so the copies are checked for it.
-$(LOCK_SHADOW)/files.txt: mk/lockstep.mk
+# Functional mends made after the release are applied to its copy as
+# well, from $(LOCK_MENDS), so that only the clock gating differs.
+$(LOCK_SHADOW)/files.txt: mk/lockstep.mk $(wildcard $(LOCK_MENDS))
 	@rm -rf $(LOCK_SHADOW) && mkdir -p $(LOCK_SHADOW)
 	@git cat-file -e $(LOCK_RELEASE)^{commit} 2>/dev/null \
 	    || { echo "release commit $(LOCK_RELEASE) is not in this clone"; exit 1; }
@@ -30,6 +33,10 @@ $(LOCK_SHADOW)/files.txt: mk/lockstep.mk
 	    git show $(LOCK_RELEASE):$$file > $(LOCK_SHADOW)/original/$$file \
 	        || { echo "$$file is not in $(LOCK_RELEASE)"; exit 1; }; \
 	done
+	@if [ -f $(LOCK_MENDS) ]; then \
+	    patch -s -p1 -d $(LOCK_SHADOW)/original < $(LOCK_MENDS) \
+	        || { echo "$(LOCK_MENDS) does not apply to release $(LOCK_RELEASE)"; exit 1; }; \
+	    echo "release $(LOCK_RELEASE) with $(LOCK_MENDS)"; fi
 	@sed -nE 's/^\s*module\s+(\w+).*/\1/p' $$(sed 's|^|$(LOCK_SHADOW)/original/|' $(LOCK_SHADOW)/sources.txt) \
 	    > $(LOCK_SHADOW)/modules.txt
 	@sed -E 's/.*/s\/\\b&\\b\/$(LOCK_PREFIX)&\/g/' $(LOCK_SHADOW)/modules.txt > $(LOCK_SHADOW)/rename.sed
