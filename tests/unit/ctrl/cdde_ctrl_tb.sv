@@ -802,6 +802,142 @@ module cdde_ctrl_tb;
     endfunction
 
     // ------------------------------------------------------------------
+    // Metastable reset copies
+    // ------------------------------------------------------------------
+
+    // The reset falls in the setup window of an edge of the copy's clock.
+    // The copy's first flop then gives a short low pulse after that edge,
+    // settles at 1 and falls cleanly at the next edge. The force is
+    // released just after that edge, when the flop holds 0 of its own.
+    localparam realtime SETUP_WINDOW = 0.2;
+    localparam realtime PULSE_DELAY  = 0.05;
+    localparam realtime PULSE_WIDTH  = 2.0;
+
+    task automatic cfg_copy_pulse();
+        @(posedge cfg_clk);
+        #(PULSE_DELAY);
+        force cfg_edge.copy = 1'b0;
+        #(PULSE_WIDTH);
+        force cfg_edge.copy = 1'b1;
+        @(posedge cfg_clk);
+        #(PULSE_DELAY);
+        release cfg_edge.copy;
+    endtask
+
+    task automatic core_copy_pulse();
+        @(posedge core_clk);
+        #(PULSE_DELAY);
+        force core_edge.copy = 1'b0;
+        #(PULSE_WIDTH);
+        force core_edge.copy = 1'b1;
+        @(posedge core_clk);
+        #(PULSE_DELAY);
+        release core_edge.copy;
+    endtask
+
+    // cfg reset alone with the slave idle, both toggles at parity, after a
+    // write of target. The write must not be performed again.
+    task automatic cfg_copy_trial(input logic [11:0] target, input bit parity);
+        int realign_before;
+        int peak_before;
+
+        if (request_toggle == parity)
+            read_checked(12'h000);
+        write_checked(target, $urandom, 4'hF);
+        if (request_toggle !== parity || acknowledge_toggle !== parity)
+            fail($sformatf("bench: toggles %b and %b before the cfg copy pulse, expected %0d", request_toggle,
+                           acknowledge_toggle, parity));
+        wait_cfg(4);
+        realign_before = realign_pulses;
+        peak_before    = peak_pulses;
+
+        @(posedge cfg_clk);
+        #(2 * PERIOD - SETUP_WINDOW);
+        abort     = 1'b1;
+        cfg_rst_n = 1'b0;
+        force cfg_edge.copy = 1'b1;
+        cfg_copy_pulse();
+        wait_core(RESET_LONG);
+        cfg_rst_n = 1'b1;
+        wait_cfg(4);
+        abort = 1'b0;
+        wait_core(24);
+
+        checks++;
+        if (realign_pulses != realign_before || peak_pulses != peak_before)
+            fail($sformatf("cfg reset with a short pulse out of the reset copy, toggles at %0d: write to 0x%03h performed again (%0d realign and %0d ring peak clear pulses)",
+                           parity, target, realign_pulses - realign_before, peak_pulses - peak_before));
+        if (design_config() !== model_config())
+            fail($sformatf("cfg reset with a short pulse out of the reset copy, toggles at %0d: configuration changed after a write to 0x%03h",
+                           parity, target));
+        write_checked(12'h00C, $urandom, 4'hF);
+        read_checked(12'h00C);
+        $display("OUTCOME cfg  copy pulse, toggles %0d, idle after a write to 0x%03h: %0d realign, %0d ring peak clear pulses",
+                 parity, target, realign_pulses - realign_before, peak_pulses - peak_before);
+    endtask
+
+    // core reset alone in cycle c of a read, both toggles at parity before
+    // it. Interface Table 6 gives SLVERR with data 0 for c = -3 to 3.
+    task automatic core_copy_trial(input int cycle, input bit parity);
+        logic [11:0] previous;
+        logic [11:0] target;
+        logic [31:0] old_data;
+        logic [31:0] data;
+        logic [1:0]  response;
+        int          status;
+        string       answer;
+        string       note;
+
+        // Last transfer a read of a nonzero value
+        previous = 12'h404 + 12'(16 * ($urandom % FLOWS));
+        target   = 12'h40C + 12'(16 * ($urandom % FLOWS));
+        write_checked(previous, 32'h1_0000 | 32'($urandom), 4'hF);
+        if (request_toggle == parity)
+            write_checked(target, $urandom, 4'hF);
+        read_checked(previous);
+        old_data = expected_read(previous);
+        if (request_toggle !== parity || acknowledge_toggle !== parity)
+            fail($sformatf("bench: toggles %b and %b before the core copy pulse, expected %0d", request_toggle,
+                           acknowledge_toggle, parity));
+        wait_cfg(4);
+
+        // Reset in the setup window of the core_clk edge that ends cycle c
+        fork
+            axi_read(target, data, response, status);
+            begin
+                wait (request_toggle !== parity);
+                #((cycle + 1) * PERIOD - SETUP_WINDOW);
+                core_rst_n = 1'b0;
+                force core_edge.copy = 1'b1;
+                core_copy_pulse();
+                wait_core(RESET_LONG);
+                core_rst_n = 1'b1;
+            end
+        join
+        model_clear_config();
+        model_clear_counters();
+        wait_core(8);
+        if (status != 0)
+            answer = "no response";
+        else
+            answer = response == OKAY ? "OKAY" : "SLVERR";
+        note = data === old_data ? " (the previous read's data)" : "";
+
+        checks++;
+        if (status != 0)
+            fail($sformatf("core reset with a short pulse out of the reset copy in cycle %0d of a read: no response", cycle));
+        else if (response !== SLVERR || data !== 32'd0)
+            fail($sformatf("core reset with a short pulse out of the reset copy in cycle %0d of a read, toggles at %0d: answered %s with 0x%08h%s, expected SLVERR with 0",
+                           cycle, parity, answer, data, note));
+        if (design_config() !== model_config())
+            fail($sformatf("core reset with a short pulse out of the reset copy in cycle %0d: configuration not cleared", cycle));
+        write_checked(12'h00C, $urandom, 4'hF);
+        read_checked(12'h00C);
+        $display("OUTCOME core copy pulse, toggles %0d, read with reset in cycle %0d: %s, data 0x%08h", parity, cycle,
+                 answer, data);
+    endtask
+
+    // ------------------------------------------------------------------
     // Test sequence
     // ------------------------------------------------------------------
 
@@ -988,6 +1124,15 @@ module cdde_ctrl_tb;
                     reset_trial(domain_t'(d), 1'b0, offset, 12'h400 + 12'(16 * ($urandom % FLOWS)) + 12'hC, parity[0]);
                 end
         $display("PHASE resets done, %0d errors", errors);
+
+        // Short pulses out of the first flop of each reset copy
+        for (int parity = 1; parity >= 0; parity--) begin
+            cfg_copy_trial(12'h008, parity[0]);
+            cfg_copy_trial(12'h024, parity[0]);
+            core_copy_trial(0, parity[0]);
+            core_copy_trial(2, parity[0]);
+        end
+        $display("PHASE reset copy pulses done, %0d errors", errors);
 
         $display("%0d checks, %0d errors", checks, errors);
         if (errors == 0)
