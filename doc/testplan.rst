@@ -217,6 +217,23 @@ descrambler's history in step with the encoder.
                     later frames stored and a flow 0 frame cut off after its first words, then the
                     order flow 0, flow 0, later flows, and the cut-off frame ahead of a later flow 1
                     frame (queue model 6.1, DR-7)
+   ingress_pause    Eight members with ``in_sq`` m for member m. In two frames of PLI 1500, once every
+                    member has sent the words of the first 700 payload bytes, ``CONTROL`` is written
+                    2, and 3 again 500 to 1000 and 2000 to 3000 cycles later while the framer keeps
+                    sending. The frame must be counted in ``DROP_CUT`` and never stored or sent, one
+                    realignment is counted for each pause, ``HEC_ERRORS`` stays 0, and the frames
+                    after the new hunt must arrive intact
+   member_bursts    Members 4 and 5 (``+ingress_members=30``, the default) with lags of 187 and 0
+                    words (``+member_lag``), members 0 to 3 and all eight, lags falling with the
+                    member index and words sent in member order. Three times 6000 silent cycles,
+                    then one word a cycle until every member has sent 300, with frames of PLI 64 to
+                    400 at a delay of 1500 and idle frames between them, and egress at one request
+                    per cycle. No member buffer overrun (the aligner's own assertion), and every
+                    frame must start within its latest due cycle, or the end of the frame before it,
+                    plus the idle pair, three egress rounds, L and 32 cycles (interface sections 5.1
+                    and 5.2). Each silence starts 16 rounds after the last frame and its alignment
+                    wait, because the interface does not bound the commit of a frame whose stream
+                    stops right behind it
    ===============  ===================================================================================
 
 4 Status
@@ -249,6 +266,12 @@ list. The twelve runs take 16.6 s of simulation together.
    resets           Pass
    reset_sweep      Pass
    time_wrap        Pass      9.1 s of the 16.6 s
+   ingress_pause    Fail      On the RTL of 67184e3 the cut frame is stored and sent, ``DROP_CUT``
+                              stays 0 and ``HEC_ERRORS`` reaches 3
+   member_bursts    Fail      On the RTL of 67184e3, members 4 and 5 with a lag of 187 stop on
+                              the aligner's ``member_buffer`` assertion, and the other three runs
+                              start frames up to 291 cycles after their latest due cycle (62
+                              allowed)
    ===============  ========  ====================================================================
 
 Earlier RTL failed the workload (newer frames started ahead of older
