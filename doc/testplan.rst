@@ -270,7 +270,7 @@ list. The twelve runs take 16.6 s of simulation together.
                               stays 0 and ``HEC_ERRORS`` reaches 3
    member_bursts    Fail      On the RTL of 67184e3, members 4 and 5 with a lag of 187 stop on
                               the aligner's ``member_buffer`` assertion, and the other three runs
-                              start frames up to 291 cycles after their latest due cycle (62
+                              start frames up to 295 cycles after their latest due cycle (62
                               allowed)
    ===============  ========  ====================================================================
 
