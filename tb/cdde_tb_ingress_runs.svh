@@ -86,6 +86,13 @@
         fail($sformatf("bench: frame %0d was complete before the ingress enable was cleared", cut_frame));
       pause = trial == 0 ? rng.range(500, 1000) : rng.range(2000, 3000);
       core_cycles(pause);
+      reg_read(A_REALIGNMENTS, value);
+      if (value != model.counter[C_REALIGNMENTS])
+        fail($sformatf("ingress enable cleared for %0d cycles: REALIGNMENTS %0d, expected %0d",
+                       pause, value, model.counter[C_REALIGNMENTS]));
+      reg_read(A_STATUS, value);
+      if (value[0])
+        fail($sformatf("ingress enable cleared for %0d cycles: STATUS reads aligned", pause));
       reg_write(A_CONTROL, 32'h3);
 
       // Realignment, then a new hunt on idle frames
@@ -95,7 +102,7 @@
         reg_read(A_REALIGNMENTS, value);
       end while (value < model.counter[C_REALIGNMENTS] && cyc < deadline);
       if (value != model.counter[C_REALIGNMENTS])
-        fail($sformatf("ingress enable set again after %0d cycles: REALIGNMENTS %0d, expected %0d, as for a write of INGRESS_MEMBERS",
+        fail($sformatf("ingress enable set again after %0d cycles: REALIGNMENTS %0d, expected %0d",
                        pause, value, model.counter[C_REALIGNMENTS]));
       wait_sync();
       push_sync();
