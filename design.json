@@ -12,6 +12,7 @@
             "files": ["model/cdde_ref_model.sv", "tb/cdde_tb_pkg.sv", "tb/cockle_dde_tb.sv"],
             "inc": ["tb"], "data": [], "seconds": 20,
             "plusargs": ["+test=workload", "+test=mixed_delays", "+test=release_burst", "+test=realign",
+                         "+test=egress_layout", "+test=single_member", "+test=stored_frames",
                          "+test=header_errors", "+test=store_full", "+test=hold", "+test=registers",
                          "+test=slot_orders", "+test=resets", "+test=reset_sweep", "+test=time_wrap"]},
   "spec": "doc/interface.rst",
