@@ -201,6 +201,23 @@ descrambler's history in step with the encoder.
                     close them and members that are not enabled, 18 directed closes with gaps of 0
                     to 2 cycles and one member closing rounds in two cycles in a row, each checked
                     on its own, and egress disabled
+   egress_layout    Eight members at sequence numbers in member order, one frame of PLI 1200 at a
+                    time with a delay of 100 cycles, a request in each cycle with a chance of 0.3.
+                    The mapper stops with 2 to 5 members of a round asked, and 10 cycles later a new
+                    ``EGRESS_MEMBERS`` and ``EGRESS_SQ`` are written (members 4 to 7, then a new order
+                    alone, random groups and last one member). The rest of that round and the next
+                    two are asked in the old layout and later rounds in the new one (interface
+                    section 6.2), with no word of zero, ``SLOT_ERRORS`` 0 and the frame intact
+   single_member    Egress member 1 alone, asked in every cycle, eight ingress members, delay 0. 400
+                    pairs of frames of PLI 69 + 8k back to back, a long frame and then a short one
+                    that is committed about 45 cycles before the long one ends at egress, where the
+                    long frame's last byte takes a flush unit of its own. Every request must be
+                    answered with the member's word, with ``SLOT_ERRORS`` 0 and every frame intact
+                    (interface Table 3)
+   stored_frames    Seven egress members asked in every cycle, delay 0. Three times, about 9,000
+                    bytes of frames of PLI 64 to 700 are stored with ``CONTROL`` = 1 and sent after
+                    ``CONTROL`` = 3, with no idle frame between two of the stored frames (interface
+                    section 5.2)
    resets           cfg reset alone in traffic with a read offered from the first cycle after it, core
                     reset alone in traffic with requests at the second and third edge after it, a read
                     offered during a core reset, then traffic again. Last, with ``test_mode`` 1
@@ -246,6 +263,11 @@ list. The twelve runs take 16.6 s of simulation together.
    hold             Pass      6 frames dropped for space at 100 us, the known limit
    registers        Pass
    slot_orders      Pass
+   egress_layout    Fail      Words of zero for members dropped by the write, and built rounds sent
+                              in the new layout, in every trial
+   single_member    Fail      A word of zero where a frame's last byte takes a flush unit, 11 times
+                              in 400 pairs (3 to 12 times with seeds 1 to 6)
+   stored_frames    Fail      Idle pairs between stored frames, in every pass
    resets           Pass
    reset_sweep      Pass
    time_wrap        Pass      9.1 s of the 16.6 s
