@@ -227,16 +227,25 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
     within 80 ps of the register mean. The step holds a branch's mean,
     not each register, and no later step raises a gate (Cockle-DDE
     Design Review, DR-32).
-11. Each leaf and upper buffer of the free register trees is sized to
-    the delay that its registers need, as described in section 5.1.
-    Leaves behind a gate keep the builder's size.
+11. Each leaf and upper buffer of the register trees, behind a gate or
+    not, is sized to the delay that its registers need, as described
+    in section 5.1.
 12. Register leaves are balanced to the register mean. The registers
     of one clock net arrive within a few picoseconds of each other, so
-    a net whose registers are more than 50 ps early gets one delay
-    cell (``sg13g2_buf_8``) a round, in front of its leaf buffer where that buffer drives
-    nothing else, and in front of the registers otherwise. Each round
-    raises the mean, and the rounds (twelve at most) go on until no
-    net is early. With a tolerance of 30 ps the delay cells overshot
+    a net whose registers are more than 50 ps early is slowed by one
+    step a round. A leaf buffer that drives nothing else takes the next
+    smaller leaf cell of section 5.1, and once it is at the smallest
+    cell that its input wire allows it gets a delay cell in front. A
+    sized-down leaf that breaks the slew limit of section 5.1 or comes
+    more than 50 ps late is given its cell back and a delay cell
+    instead. The delay cell is a ``sg13g2_buf_8``, or a
+    ``sg13g2_buf_2`` in front of a leaf of ``sg13g2_buf_4`` or less
+    within 150 um of its driver. On trial gate-3 a ``sg13g2_buf_2`` in
+    front of a ``sg13g2_buf_16`` leaf took 0.154 ns on average on the
+    estimate, and the scheduler's flow words behind such pairs read
+    +0.111 ns at global route. A net with other loads gets its delay
+    cell in front of the registers. Each round raises the mean, and
+    the rounds (twelve at most) go on until no net is early. With a tolerance of 30 ps the delay cells overshot
     and the mean climbed in every round (insertion 2.931 ns and skew
     outside 0.671 ns on route-11's placement), and 50 ps settled in ten
     rounds. The balance is made on estimated wires. On route-13's

@@ -570,17 +570,32 @@ proc uncross_branches {levels fanout_limit} {
 # mean, and the tree builder leaves its leaves up to 0.2 ns early of it,
 # most of all registers that hang on an upper net of the tree. The
 # registers of one clock net arrive within a few picoseconds of each
-# other, so a net whose registers are early gets one delay cell a round,
-# in front of its leaf buffer where that buffer drives nothing else, and
-# in front of the registers otherwise. Each round raises the mean, so
-# the rounds go on until no net is early. A delay cell in front of eight
-# registers overshot by up to 0.06 ns on route-11's tree.
-# A leaf within reach of its driver takes the small near_cell in front of
-# it, since its input wire is short enough for that cell's gate.
-proc balance_leaves {rounds tolerance buffer_cell {near_cell ""} {reach 0.0}} {
+# other, so a net whose registers are early is slowed by one step a
+# round, and each round raises the mean, so the rounds go on until no net
+# is early. A delay cell in front of eight registers overshot by up to
+# 0.06 ns on route-11's tree.
+#
+# A leaf buffer that drives nothing else is first sized down one cell a
+# round, which saves power where a delay cell would add it. Once it is
+# at the smallest cell that its input wire allows, or a smaller one broke
+# the slew limit or overshot, a delay cell goes in front of it. Only a
+# leaf of sg13g2_buf_4 or less, within reach of its driver, takes the
+# small near cell there. On trial gate-3 a sg13g2_buf_2 in front of a
+# sg13g2_buf_16 leaf took 0.154 ns on average on the estimate and left
+# the scheduler's flow words +0.111 ns late at global route. A net with
+# other loads gets its delay cell in front of the registers.
+proc leaf_slew {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins [lindex $pin 0]] slew_max}]
+}
+
+proc balance_leaves {rounds tolerance buffer_cell leaf_cells reach max_slew} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    for {set round 1} {$round <= $rounds} {incr round} {
+    set near_cell [lindex $leaf_cells 0]
+    set resized [dict create]
+    set held    [dict create]
+    # A last round only checks the leaves that the round before sized down
+    for {set round 1} {$round <= $rounds + 1} {incr round} {
         set arrivals [slow_arrivals core_clk]
         set mean [mean_of [dict values $arrivals]]
         set by_net [dict create]
@@ -590,36 +605,70 @@ proc balance_leaves {rounds tolerance buffer_cell {near_cell ""} {reach 0.0}} {
             if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} continue
             dict lappend by_net [[$iterm getNet] getName] [list $name $arrival]
         }
-        set delayed 0
+
+        # Last round's smaller leaves that broke the slew limit or overshot
+        set restored {}
+        dict for {net_name previous} $resized {
+            set pins [dict get $by_net $net_name]
+            set deviation [expr {[mean_of [lmap pin $pins {lindex $pin 1}]] - $mean}]
+            if {$deviation <= $tolerance && [leaf_slew $pins] <= $max_slew} continue
+            lappend restored [list [[[$block findNet $net_name] getFirstOutput] getInst] $previous]
+            dict set held $net_name 1
+        }
+        set resized [dict create]
+
+        set delays {}
+        set smaller {}
         dict for {net_name pins} $by_net {
+            if {$round > $rounds} break
             set deviation [expr {[mean_of [lmap pin $pins {lindex $pin 1}]] - $mean}]
             if {$deviation >= -$tolerance} continue
             set net    [$block findNet $net_name]
             set driver [[$net getFirstOutput] getInst]
+            set master [[$driver getMaster] getName]
             set loads  [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-            if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && $loads == [llength $pins]} {
-                set point [inst_point $driver]
-                set cell $buffer_cell
-                set feed [[[$driver findITerm A] getNet] getFirstOutput]
-                if {$near_cell ne "" && $feed ne "NULL"} {
-                    lassign [inst_point [$feed getInst]] from_x from_y
-                    set distance [expr {(abs([lindex $point 0] - $from_x) + abs([lindex $point 1] - $from_y)) / double($dbu)}]
-                    if {$distance <= $reach} { set cell $near_cell }
-                }
-                insert_buffer -buffer_cell $cell -net [[[$driver findITerm A] getNet] getName] \
-                    -load_pins [list [$driver getName]/A] -buffer_name leaf_balance \
-                    -location [list [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu + 4}]]
-            } else {
+            if {![string match sg13g2_buf_* $master] || $loads != [llength $pins]} {
                 set load_pins [lmap pin $pins {lindex $pin 0}]
                 set point [inst_point [[sta::sta_to_db_pin [sta::find_pin [lindex $load_pins 0]]] getInst]]
-                insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $load_pins -buffer_name leaf_balance \
-                    -location [list [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu + 4}]]
+                lappend delays [list $net_name $load_pins $buffer_cell $point]
+                continue
             }
-            incr delayed
+            set input [[[$driver findITerm A] getNet] getName]
+            if {[lsearch -index 0 $restored $driver] >= 0} {
+                lappend delays [list $input [list [$driver getName]/A] $buffer_cell [inst_point $driver]]
+                continue
+            }
+            set near 0
+            set feed [[[$driver findITerm A] getNet] getFirstOutput]
+            if {$feed ne "NULL"} {
+                set distance [expr {[manhattan [inst_point $driver] [inst_point [$feed getInst]]] / double($dbu)}]
+                set near [expr {$distance <= $reach}]
+            }
+            set index    [lsearch -exact $leaf_cells $master]
+            set smallest [expr {$near ? 0 : 1}]
+            if {$index > $smallest && ![dict exists $held $net_name]} {
+                lappend smaller [list $driver [lindex $leaf_cells [expr {$index - 1}]]]
+                dict set resized $net_name $master
+                continue
+            }
+            set cell [expr {$near && $index >= 0 && $index <= 1 ? $near_cell : $buffer_cell}]
+            lappend delays [list $input [list [$driver getName]/A] $cell [inst_point $driver]]
+        }
+
+        # Delay cells first, since a resize leaves the estimate stale
+        foreach entry $delays {
+            lassign $entry net_name load_pins cell point
+            insert_buffer -buffer_cell $cell -net $net_name -load_pins $load_pins -buffer_name leaf_balance \
+                -location [list [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu + 4}]]
+        }
+        foreach entry [concat $restored $smaller] {
+            lassign $entry inst cell
+            replace_cell [sta::find_instance [$inst getName]] $cell
         }
         estimate_parasitics -placement
-        puts [format "Leaf balance round %d: mean %.3f, %d register nets, %d delayed" $round $mean [dict size $by_net] $delayed]
-        if {!$delayed} break
+        puts [format "Leaf balance round %d: mean %.3f, %d register nets, %d delayed, %d sized down, %d sized back" \
+            $round $mean [dict size $by_net] [llength $delays] [llength $smaller] [llength $restored]]
+        if {![llength $delays] && ![llength $smaller] && ![llength $restored]} break
     }
 }
 
@@ -725,11 +774,6 @@ proc size_tree {leaf_cells leaf_shift upper_cells upper_shift tolerance max_slew
 
     # Leaves. The smallest cell's gate is kept off long input wires, where
     # a sg13g2_buf_2 read an antenna ratio of 314 for 200 on route-14.
-    # Leaves behind a clock gate keep their size: they switch only while
-    # the gate is open, so a small cell saves little there, and sized down
-    # they arrived up to 0.11 ns after the mean at global route, where the
-    # scheduler's gated flow words are a loop group (trial gate-3). Leaf
-    # balance delays them instead.
     set dbu [$block getDbUnitsPerMicron]
     set near {}
     set far  {}
@@ -737,7 +781,6 @@ proc size_tree {leaf_cells leaf_shift upper_cells upper_shift tolerance max_slew
         set net    [$block findNet $net_name]
         set driver [[$net getFirstOutput] getInst]
         if {[lsearch -exact $leaf_cells [[$driver getMaster] getName]] < 0} continue
-        if {[clock_gate_above $driver] ne "NULL"} continue
         set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
         if {$loads != $weight} continue
         set input [[$driver findITerm A] getNet]

@@ -46,7 +46,8 @@ set balance_rounds       4
 # carries that wire's antenna ratio. A sg13g2_buf_2 (0.21 um2 of gate)
 # on a gated root read 314 on Metal2 for 200 (route-14), so the cell is
 # a sg13g2_buf_8 (0.73 um2) unless the leaf stands within
-# leaf_antenna_reach of its driver, where the smallest leaf cell serves.
+# leaf_antenna_reach of its driver and is a sg13g2_buf_4 or smaller,
+# where the smallest leaf cell serves. An early leaf is sized down first.
 set leaf_tolerance       0.05
 set leaf_balance_cell    sg13g2_buf_8
 set leaf_rounds          12

@@ -347,7 +347,7 @@ estimate_parasitics -placement
 report_arrivals "after leaf sizes"
 
 # Register leaves to the register mean
-balance_leaves $leaf_rounds $leaf_tolerance $leaf_balance_cell [lindex $leaf_cells 0] $leaf_antenna_reach
+balance_leaves $leaf_rounds $leaf_tolerance $leaf_balance_cell $leaf_cells $leaf_antenna_reach $leaf_size_slew
 detailed_placement
 estimate_parasitics -placement
 report_arrivals "after leaf balance"
