@@ -225,8 +225,8 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
     other loads, and once no branch can be raised an early one is
     given buffers in front of its gate, until each branch's mean is
     within 80 ps of the register mean. The step holds a branch's mean,
-    not each register, and no later step raises a gate (Cockle-DDE
-    Design Review, DR-32).
+    not each register. The ECO raises a gate again where its branch
+    reads late as a whole on the routed extraction (section 5.2).
 11. Each leaf and upper buffer of the register trees, behind a gate or
     not, is sized to the delay that its registers need, as described
     in section 5.1.
@@ -340,6 +340,16 @@ buffer is moved onto the input net of a leaf of the same tree within
 On route-18's routed database this moved 13 leaves, the two capture
 leaves west of RAM2 (+0.214 and +0.211 ns, fed from below RAM2 with no
 buffer up their line above it) among them.
+
+A leaf is moved only onto a leaf behind the same gate, so a gated
+branch whose mean is more than 0.08 ns after the register mean is
+raised before the leaves are moved. Its gate is fed from one buffer
+further up, where that net drives fewer than eight loads and the buffer
+keeps other loads, as in step 10. A buffer that drives the gate alone
+is a delay cell of step 10 and is taken out. Either edit is made only
+where the arrival one level up brings the branch nearer the mean. On
+route-29's routed extraction the gear line gates' branch
+(``remapper.g_gear[*].gear_gate``) read up to 0.24 ns after the mean.
 
 Setup and hold are repaired on the built trees by
 ``flow/clock_repair.tcl``, with the constraints read again so that the

@@ -605,9 +605,96 @@ proc move_late_leaves {late settled reach fanout_limit} {
     return $moved
 }
 
-# The branches are tuned after the leaf moves, since those move the
-# register mean that sets their target
+# ------------------------------------------------------------------
+# Late gated branches
+# ------------------------------------------------------------------
+
+# A leaf moves only onto a leaf behind the same gate, so a gated branch
+# that is late as a whole stays late. Its gate is fed instead from one
+# buffer further up, as the tree stage does, where that net drives fewer
+# than eight loads and the buffer keeps other loads. A buffer that
+# drives the gate alone is a delay cell of the gate balance and is taken
+# out. Either edit is made only where the arrival one level up brings the
+# branch nearer the mean. On route-29's routed database the gear line
+# gates' branch read up to 0.24 ns after the mean.
+proc gate_above {inst} {
+    for {set level 0} {$level < 40} {incr level} {
+        if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { return $inst }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} { return NULL }
+        set inst [[[$input getNet] getFirstOutput] getInst]
+    }
+    return NULL
+}
+
+proc raise_late_gates {late fanout_limit} {
+    set block [ord::get_db_block]
+    set arrivals [slow_arrivals core_clk]
+    set mean [mean_of [dict values $arrivals]]
+    set above [dict create]
+    set gated [dict create]
+    dict for {name arrival} $arrivals {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {![dict exists $above $leaf]} { dict set above $leaf [gate_above $leaf] }
+        set gate [dict get $above $leaf]
+        if {$gate ne "NULL"} { dict lappend gated $gate $arrival }
+    }
+
+    set raised 0
+    dict for {gate values} $gated {
+        set deviation [expr {[mean_of $values] - $mean}]
+        if {$deviation <= $late} continue
+        set input  [$gate findITerm CLK]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set feed   [$input getNet]
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            puts [format "Late gated branch %-40s %+.3f ns over %3d registers, not fed by a buffer" [$gate getName] $deviation [llength $values]]
+            continue
+        }
+        set buffer [$driver getInst]
+        set up [[$buffer findITerm A] getNet]
+        if {$up eq "NULL" || [$up getFirstOutput] eq "NULL"} continue
+        set gain [expr {[pin_slow_arrival [get_pins [$gate getName]/CLK]] - [pin_slow_arrival [get_pins [$buffer getName]/A]]}]
+        set after [expr {$deviation - $gain}]
+        if {abs($after) >= abs($deviation)} {
+            puts [format "Late gated branch %-40s %+.3f ns, %+.3f ns one level up, left" [$gate getName] $deviation $after]
+            continue
+        }
+        set siblings [llength [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        set loads    [llength [lmap iterm [$up getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {$siblings < 2} {
+            $input disconnect
+            $input connect $up
+            puts [format "Late gated branch %-40s %+.3f ns over %3d registers, delay cell %s (%s) taken out, %+.3f ns estimated" \
+                [$gate getName] $deviation [llength $values] [$buffer getName] [[$buffer getMaster] getName] $after]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $feed
+        } elseif {$loads + 1 <= $fanout_limit} {
+            $input disconnect
+            $input connect $up
+            puts [format "Late gated branch %-40s %+.3f ns over %3d registers, fed from %s, %+.3f ns estimated" \
+                [$gate getName] $deviation [llength $values] [[[$up getFirstOutput] getInst] getName] $after]
+        } else {
+            puts [format "Late gated branch %-40s %+.3f ns, %s drives %d already" [$gate getName] $deviation \
+                [[[$up getFirstOutput] getInst] getName] $loads]
+            continue
+        }
+        incr raised
+    }
+    return $raised
+}
+
+# Gates are raised before the leaves are moved, so that a leaf that is
+# still late behind a raised gate is judged on its new arrival. The
+# branches are tuned after both, since they move the register mean that
+# sets their target.
 if {$eco_mode eq "func"} {
+    puts "Late gated branches raised: [raise_late_gates $eco_leaf_late 8]"
     puts "Late register leaves moved: [move_late_leaves $eco_leaf_late $eco_leaf_settled $eco_leaf_reach 8]"
     tune_sram_branches
     report_sram_arrivals "after branch tuning, estimated"
