@@ -355,6 +355,13 @@ Setup and hold are repaired on the built trees by
 ``flow/clock_repair.tcl``, with the constraints read again so that the
 port budgets follow the tree.
 
+The ECO's last session mends the slew and capacitance faults that the
+extraction after the route still shows. Its buffers come after the
+hold repair of the sessions before, so it then repairs hold in func
+mode and checks slew again. On route-29 the hold repair had run before
+the last slew repair, and 16 scan inputs of the gear line registers
+failed hold by up to 0.232 ns at the fast corner.
+
 6 Achieved Arrivals
 ===================
 

@@ -19,7 +19,7 @@ if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 # wire, at an off-track payload-bank pin on the first trial of route-17).
 # For the same reason a last session, on the database that the shift
 # session wrote, mends the slew and capacitance faults that its
-# extraction still shows (section Last faults).
+# extraction still shows and then repairs hold (section Repair).
 set eco_mode $::env(ECO_MODE)
 if {$eco_mode ni {extract func shift last}} { error "ECO_MODE must be extract, func, shift or last, not $eco_mode" }
 
@@ -308,7 +308,9 @@ if {$eco_mode eq "last"} {
         expr {abs([group_arrival $pins] - ([mean_of [dict values [slow_arrivals core_clk]]] - $sram_clock_advance)) > $tune_tolerance ? 1 : [continue]}
     }]]
     puts "SRAM branches more than $tune_tolerance ns off their target in the extraction after the route: $branches_off"
-    if {!$faults && !$branches_off} { exit }
+    set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+    puts [format "Fast hold WNS in the extraction after the route: %.3f ns" $hold_slack]
+    if {!$faults && !$branches_off && $hold_slack >= 0} { exit }
 }
 
 remove_fillers
@@ -913,9 +915,21 @@ if {$eco_mode eq "func"} {
     puts "Nets left by the removed chains: [llength $merged]"
     report_state "after buffer chains"
 }
+# The last session's buffers and branch edits come after the hold repair
+# of the sessions before, so it repairs func hold after them and then
+# checks slew again. Hold buffers that break a slew or capacitance limit
+# are mended, and hold is repaired once more.
 if {$eco_mode eq "last"} {
     buffer_long_nets $eco_long_net_buffer $long_net_report
     report_state "after long-net buffers"
+    repair_timing -hold -hold_margin $eco_hold_margin
+    report_state "after hold repair"
+    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+        report_state "after repair_design"
+        repair_timing -hold -hold_margin $eco_hold_margin
+        report_state "after hold repair again"
+    }
 } else {
     repair_timing -hold -hold_margin $eco_hold_margin
     report_state "after hold repair"
