@@ -210,7 +210,16 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
    the core are not used. A first trial placed the buffer halfway
    along the last run, where its input wire was estimated straight
    across payload bank 1 and read 0.09 ns slower at global route.
-   After this step, steps 6 and 7 find little to do.
+   Where the driver's input net already drives eight loads, the new
+   buffer hangs below the driver, one level deeper, unless every load
+   across is a clock buffer. Those buffers are then moved to the way in
+   themselves and keep their depth. The line fields of the gear line
+   gates (``remapper.g_gear[*].gear_gate``), which stand above payload
+   bank 0 across it from their gates, came one level deeper behind such
+   a buffer below a full gated root, and read +0.12 to +0.16 ns at global
+   route after the leaf balance. Fed from the gate's output instead, they
+   read +0.7 ns, because the ``sg13g2_slgcp_1`` then drove the wire round
+   the bank. After this step, steps 6 and 7 find little to do.
 9. A way in of step 8 whose registers arrive more than 50 ps after the
    register mean is fed from one level further up, where that net
    drives fewer than eight loads, in up to three rounds. The detour

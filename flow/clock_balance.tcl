@@ -310,7 +310,14 @@ proc straighten_branches {reach_limit detour_limit} {
 # wire, estimated straight across payload bank 1, read 0.09 ns slower at
 # global route.
 # Where the driver's input net is full, the new buffer hangs below the
-# driver instead, one level deeper.
+# driver instead, one level deeper. Where the loads across are all clock
+# buffers, those buffers move to the way in themselves and keep their
+# depth. The gear line gates' line fields above payload bank 0, entered
+# through the gap to bank 1 below a gated root that drove eight loads,
+# came one level deeper behind such a buffer and read +0.12 to +0.16 ns
+# at global route after the leaf balance, and up to +0.24 ns on
+# route-29's routed extraction. Fed from the gate's own output instead,
+# they read +0.7 ns, since the gate then drove the wire round the bank.
 proc enter_round_macros {fanout_limit} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -331,6 +338,7 @@ proc enter_round_macros {fanout_limit} {
 
     set entered 0
     set deeper 0
+    set moved 0
     foreach entry [lsort -integer -increasing -index 1 $drivers] {
         set inst [lindex $entry 0]
         set net  [[$inst findITerm X] getNet]
@@ -351,23 +359,34 @@ proc enter_round_macros {fanout_limit} {
                              [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
             set feed [[$inst findITerm A] getNet]
             set source [list $x $y]
+            set full 1
             if {$feed ne "NULL" && [$feed getFirstOutput] ne "NULL"} {
                 set loads [llength [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
                 if {$loads + 1 <= $fanout_limit} {
                     set source [inst_point [[$feed getFirstOutput] getInst]]
-                } else {
-                    set feed $net
-                    incr deeper [llength $far]
+                    set full 0
                 }
-            } else {
-                set feed $net
-                incr deeper [llength $far]
             }
+            if {$full} { set feed $net }
             if {[catch {branch_path $source $centre} path]} {
                 puts "Clock loads across a macro from [$inst getName]: $path"
                 continue
             }
             lassign [lindex $path end-1] way_x way_y
+
+            # Buffers across a full line move to the way in
+            set buffers [lmap iterm $far {expr {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}}]
+            if {$full && [llength $buffers] == [llength $far]} {
+                foreach load $buffers {
+                    $load setLocation [expr {round($way_x - [[$load getMaster] getWidth] / 2.0)}] [expr {round($way_y)}]
+                    $load setPlacementStatus PLACED
+                }
+                incr moved [llength $far]
+                puts [format "Clock buffers across a macro from %-40s %2d moved to the way in at (%.0f, %.0f)" [$inst getName] \
+                    [llength $far] [expr {$way_x / double($dbu)}] [expr {$way_y / double($dbu)}]]
+                continue
+            }
+            if {$full} { incr deeper [llength $far] }
             set way_x [expr {$way_x / double($dbu)}]
             set way_y [expr {$way_y / double($dbu)}]
             set names [lmap iterm $far {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -388,7 +407,7 @@ proc enter_round_macros {fanout_limit} {
             odb::dbNet_destroy $net
         }
     }
-    return [list $entered $deeper]
+    return [list $entered $deeper $moved]
 }
 
 # A way in adds the detour to its registers' arrival, and the leaf balance

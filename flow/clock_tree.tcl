@@ -274,8 +274,9 @@ proc build_branch {group pins root_net} {
 # ------------------------------------------------------------------
 
 source [file join $flow_dir clock_balance.tcl]
-lassign [enter_round_macros $cts_cluster_size] entered extra
+lassign [enter_round_macros $cts_cluster_size] entered extra moved
 puts "Clock loads across macros moved to buffers at the way in: $entered, $extra of them a level deeper"
+puts "Clock buffers across macros moved to the way in: $moved"
 lassign [split_across_macros $sram_branch_buffer] split moved
 puts "Clock nets split across macros: $split"
 puts "Clock buffers moved across macros to their sinks: $moved"
