@@ -210,7 +210,16 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
    the core are not used. A first trial placed the buffer halfway
    along the last run, where its input wire was estimated straight
    across payload bank 1 and read 0.09 ns slower at global route.
-   After this step, steps 6 and 7 find little to do.
+   Where the driver's input net already drives eight loads, the new
+   buffer hangs below the driver, one level deeper, unless every load
+   across is a clock buffer. Those buffers are then moved to the way in
+   themselves and keep their depth. The line fields of the gear line
+   gates (``remapper.g_gear[*].gear_gate``), which stand above payload
+   bank 0 across it from their gates, came one level deeper behind such
+   a buffer below a full gated root, and read +0.12 to +0.16 ns at global
+   route after the leaf balance. Fed from the gate's output instead, they
+   read +0.7 ns, because the ``sg13g2_slgcp_1`` then drove the wire round
+   the bank. After this step, steps 6 and 7 find little to do.
 9. A way in of step 8 whose registers arrive more than 50 ps after the
    register mean is fed from one level further up, where that net
    drives fewer than eight loads, in up to three rounds. The detour
@@ -225,18 +234,27 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
     other loads, and once no branch can be raised an early one is
     given buffers in front of its gate, until each branch's mean is
     within 80 ps of the register mean. The step holds a branch's mean,
-    not each register, and no later step raises a gate (Cockle-DDE
-    Design Review, DR-32).
-11. Each leaf and upper buffer of the free register trees is sized to
-    the delay that its registers need, as described in section 5.1.
-    Leaves behind a gate keep the builder's size.
+    not each register. The ECO raises a gate again where its branch
+    reads late as a whole on the routed extraction (section 5.2).
+11. Each leaf and upper buffer of the register trees, behind a gate or
+    not, is sized to the delay that its registers need, as described
+    in section 5.1.
 12. Register leaves are balanced to the register mean. The registers
     of one clock net arrive within a few picoseconds of each other, so
-    a net whose registers are more than 50 ps early gets one delay
-    cell (``sg13g2_buf_8``) a round, in front of its leaf buffer where that buffer drives
-    nothing else, and in front of the registers otherwise. Each round
-    raises the mean, and the rounds (twelve at most) go on until no
-    net is early. With a tolerance of 30 ps the delay cells overshot
+    a net whose registers are more than 50 ps early is slowed by one
+    step a round. A leaf buffer that drives nothing else takes the next
+    smaller leaf cell of section 5.1, and once it is at the smallest
+    cell that its input wire allows it gets a delay cell in front. A
+    sized-down leaf that breaks the slew limit of section 5.1 or comes
+    more than 50 ps late is given its cell back and a delay cell
+    instead. The delay cell is a ``sg13g2_buf_8``, or a
+    ``sg13g2_buf_2`` in front of a leaf of ``sg13g2_buf_4`` or less
+    within 150 um of its driver. On trial gate-3 a ``sg13g2_buf_2`` in
+    front of a ``sg13g2_buf_16`` leaf took 0.154 ns on average on the
+    estimate, and the scheduler's flow words behind such pairs read
+    +0.111 ns at global route. A net with other loads gets its delay
+    cell in front of the registers. Each round raises the mean, and
+    the rounds (twelve at most) go on until no net is early. With a tolerance of 30 ps the delay cells overshot
     and the mean climbed in every round (insertion 2.931 ns and skew
     outside 0.671 ns on route-11's placement), and 50 ps settled in ten
     rounds. The balance is made on estimated wires. On route-13's
@@ -332,9 +350,26 @@ On route-18's routed database this moved 13 leaves, the two capture
 leaves west of RAM2 (+0.214 and +0.211 ns, fed from below RAM2 with no
 buffer up their line above it) among them.
 
+A leaf is moved only onto a leaf behind the same gate, so a gated
+branch whose mean is more than 0.08 ns after the register mean is
+raised before the leaves are moved. Its gate is fed from one buffer
+further up, where that net drives fewer than eight loads and the buffer
+keeps other loads, as in step 10. A buffer that drives the gate alone
+is a delay cell of step 10 and is taken out. Either edit is made only
+where the arrival one level up brings the branch nearer the mean. On
+route-29's routed extraction the gear line gates' branch
+(``remapper.g_gear[*].gear_gate``) read up to 0.24 ns after the mean.
+
 Setup and hold are repaired on the built trees by
 ``flow/clock_repair.tcl``, with the constraints read again so that the
 port budgets follow the tree.
+
+The ECO's last session mends the slew and capacitance faults that the
+extraction after the route still shows. Its buffers come after the
+hold repair of the sessions before, so it then repairs hold in func
+mode and checks slew again. On route-29 the hold repair had run before
+the last slew repair, and 16 scan inputs of the gear line registers
+failed hold by up to 0.232 ns at the fast corner.
 
 6 Achieved Arrivals
 ===================
