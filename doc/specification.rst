@@ -998,6 +998,10 @@ Table 18.
    Remapper       Frame end marks and flow                  1          26       A marked or new frame end
    Remapper       Flows of the rounds and of the output     2          15, 20   Frame end marked, or a decision with
                                                                                 a frame in the round
+   Remapper       Egress layout of the round in build       1          32       Builder at a round's start or in its
+                                                                                last two words
+   Remapper       Egress layout of one built round          3          32       A take that starts the buffer's round
+                                                                                or crosses into it
    Frame writer   Length and time of the frame in           1          31       First word of a frame
                   progress
    Frame writer   Claim pointers and write address          1          32       A word or a cut
@@ -1007,9 +1011,10 @@ Table 18.
 The figures are for FLOWS = 8, the built value. The remapper also puts
 59 registers of its gearbox lines, unit and word state behind three of
 its existing gates, whose enables already covered them. Together the
-groups hold 3,190 registers that were clocked on every cycle, so 87
-gates are added to the 158, and 7,099 of the 9,338 registers (76.0%)
-are gated, against 41.9% in release 1.2. The remapper's member-count
+groups that were clocked on every cycle hold 3,190 registers, and 87
+gates are added for them to the 158. With the remapper's egress layouts
+(4 gates, 128 registers), 7,227 of the 9,466 registers (76.3%) are
+gated, against 41.9% in release 1.2. The remapper's member-count
 decode copies stay on the free clock. Each slot's copies stand beside
 its lanes across the payload channel, and one gate for them gave a
 branch that arrived up to 0.6 ns after the register mean (trial

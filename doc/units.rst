@@ -264,6 +264,11 @@ flow is committed, as given in Table 8.
 * The remapper raises ``frame_request`` once the frame in progress has at
   most 64 bytes left ahead of the round buffers, or when no frame is in
   progress. Idle frames go into the stream in pairs.
+* Each round keeps the egress layout (``cfg_egress_members`` and
+  ``cfg_egress_sq``) that stood where the round started, taken with the
+  member count, and slot requests are decided on the layout of the
+  round that answers them. With no round built, whether a member is
+  enabled is taken from the layout in build.
 * The remapper's member count changes only where a round starts. Each
   of the eight member slots keeps its own registered decode of the
   count (whether the slot is used, and the stream byte of each lane),

@@ -802,6 +802,69 @@ module cdde_remapper (
       member_count <= members_next;
   end
 
+  // Egress layout beside the member count. It is loaded wherever a round can start, which
+  // covers every load of the count, so that it equals the layout of the count at position 0.
+  // The registered flags keep it off the count's path to the slot decode copies.
+  logic [7:0]  build_members;
+  logic [23:0] build_sq;
+  logic        build_load;
+  logic        build_layout_clk;
+
+  assign build_load = (build_position == 3'd0) || last_word || two_left;
+
+  cdde_clock_gate build_layout_gate (
+    .clk         (clk),
+    .enable      (build_load),
+    .test_enable (scan_en),
+    .gated_clk   (build_layout_clk)
+  );
+
+  always_ff @(posedge build_layout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_members <= 8'd0;
+      build_sq      <= 24'd0;
+    end else if (build_load) begin
+      build_members <= cfg_egress_members;
+      build_sq      <= cfg_egress_sq;
+    end
+  end
+
+  // Layout of each built round, written with its first word. A round entered by a cross takes
+  // the layout of the round it follows. Slot requests are decided on these, so a write to the
+  // egress group changes only rounds built after it.
+  wire  [95:0] layouts;
+  logic [31:0] cross_layout;
+
+  assign cross_layout = (build_position == 3'd0) ? {build_members, build_sq} : layouts[32 * build_buffer +: 32];
+
+  for (genvar buffer = 0; buffer < 3; buffer++) begin : g_layout
+    logic        layout_clk;
+    logic [7:0]  layout_members;
+    logic [23:0] layout_sq;
+
+    cdde_clock_gate layout_gate (
+      .clk         (clk),
+      .enable      (round_take && (((build_position == 3'd0) && (build_buffer == buffer)) ||
+                                   (last_word && (cross_buffer == buffer)))),
+      .test_enable (scan_en),
+      .gated_clk   (layout_clk)
+    );
+
+    always_ff @(posedge layout_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        layout_members <= 8'd0;
+        layout_sq      <= 24'd0;
+      end else if (round_cross && (cross_buffer == buffer)) begin
+        {layout_members, layout_sq} <= cross_layout;
+      end else if (round_take && (build_position == 3'd0) && (build_buffer == buffer)) begin
+        layout_members <= build_members;
+        layout_sq      <= build_sq;
+      end
+    end
+
+    assign layouts[32 * buffer +: 32] = {layout_members, layout_sq};
+  end
+
   // ------------------------------------------------------------------
   // Round buffers
   // ------------------------------------------------------------------
@@ -1011,44 +1074,52 @@ module cdde_remapper (
   // Slot requests
   // ------------------------------------------------------------------
 
-  logic       request_valid;
-  logic [2:0] request_member;
-  logic       delay_valid;
-  logic [2:0] delay_member;
-  logic       decide_valid;
-  logic [2:0] decide_member;
-  logic [7:0] decide_bit;
-  logic       decide_enabled;
-  logic [2:0] decide_slot;
-  logic       answer_word;
-  logic       answer_error;
-  logic [1:0] answer_buffer;
-  logic [7:0] asked_next;
-  logic       read_valid;
-  logic       read_word;
-  logic [1:0] read_buffer;
-  logic [2:0] read_slot;
+  logic        request_valid;
+  logic [2:0]  request_member;
+  logic        delay_valid;
+  logic [2:0]  delay_member;
+  logic        decide_valid;
+  logic [2:0]  decide_member;
+  logic [7:0]  decide_bit;
+  logic [1:0]  following_buffer;
+  logic [7:0]  current_members;
+  logic [23:0] current_sq;
+  logic [7:0]  following_members;
+  logic [23:0] following_sq;
+  logic        answer_word;
+  logic        answer_error;
+  logic [1:0]  answer_buffer;
+  logic [2:0]  answer_slot;
+  logic [7:0]  asked_next;
+  logic        read_valid;
+  logic        read_word;
+  logic [1:0]  read_buffer;
+  logic [2:0]  read_slot;
 
-  assign decide_bit     = 8'd1 << decide_member;
-  assign decide_enabled = cfg_egress_members[decide_member];
-  assign decide_slot    = cfg_egress_sq[3 * decide_member +: 3];
+  // Layouts of the current round and of the one after it
+  assign following_buffer                 = ring_add(round_current, 2'd1);
+  assign {current_members, current_sq}     = layouts[32 * round_current +: 32];
+  assign {following_members, following_sq} = layouts[32 * following_buffer +: 32];
+  assign decide_bit                       = 8'd1 << decide_member;
 
   always_comb begin
     answer_word   = 1'b0;
     answer_error  = 1'b0;
     answer_buffer = round_current;
+    answer_slot   = current_sq[3 * decide_member +: 3];
     round_close   = 2'd0;
     asked_next    = round_asked;
     if (decide_valid) begin
-      if (!decide_enabled) begin
+      if (round_complete == 2'd0) begin
+        // No round is built, so the layout in build tells whether the member is enabled.
+        answer_error = cfg_egress_enable || !build_members[decide_member];
+      end else if (!current_members[decide_member]) begin
         answer_error = 1'b1;
       end else if (!cfg_egress_enable) begin
         answer_word = 1'b0;
-      end else if (round_complete == 2'd0) begin
-        answer_error = 1'b1;
       end else if (!round_asked[decide_member]) begin
         answer_word = 1'b1;
-        if ((round_asked | decide_bit) == cfg_egress_members) begin
+        if ((round_asked | decide_bit) == current_members) begin
           round_close = 2'd1;
           asked_next  = 8'd0;
         end else begin
@@ -1058,11 +1129,12 @@ module cdde_remapper (
         // A repeated member closes the round and is answered from the next one.
         answer_error  = 1'b1;
         round_close   = 2'd1;
-        answer_buffer = ring_add(round_current, 2'd1);
+        answer_buffer = following_buffer;
+        answer_slot   = following_sq[3 * decide_member +: 3];
         asked_next    = 8'd0;
-        if (round_complete >= 2'd2) begin
+        if ((round_complete >= 2'd2) && following_members[decide_member]) begin
           answer_word = 1'b1;
-          if (decide_bit == cfg_egress_members)
+          if (decide_bit == following_members)
             round_close = 2'd2;
           else
             asked_next = decide_bit;
@@ -1107,7 +1179,7 @@ module cdde_remapper (
       read_valid       <= decide_valid;
       read_word        <= answer_word;
       read_buffer      <= answer_buffer;
-      read_slot        <= decide_slot;
+      read_slot        <= answer_slot;
       event_slot_error <= answer_error;
       eg_valid         <= read_valid;
       eg_data          <= read_word ? round_flat[256 * read_buffer + 32 * read_slot +: 32] : 32'd0;
