@@ -1002,6 +1002,7 @@ Table 18.
                                                                                 last two words
    Remapper       Egress layout of one built round          3          32       A take that starts the buffer's round
                                                                                 or crosses into it
+   Remapper       Bytes of the chosen frames                1          12       Descriptor load, word or flush ready
    Frame writer   Length and time of the frame in           1          31       First word of a frame
                   progress
    Frame writer   Claim pointers and write address          1          32       A word or a cut
@@ -1013,8 +1014,8 @@ The figures are for FLOWS = 8, the built value. The remapper also puts
 its existing gates, whose enables already covered them. Together the
 groups that were clocked on every cycle hold 3,190 registers, and 87
 gates are added for them to the 158. With the remapper's egress layouts
-(4 gates, 128 registers), 7,227 of the 9,466 registers (76.3%) are
-gated, against 41.9% in release 1.2. The remapper's member-count
+and chosen bytes (5 gates, 140 registers), 7,239 of the 9,479 registers
+(76.4%) are gated, against 41.9% in release 1.2. The remapper's member-count
 decode copies stay on the free clock. Each slot's copies stand beside
 its lanes across the payload channel, and one gate for them gave a
 branch that arrived up to 0.6 ns after the register mean (trial

@@ -261,9 +261,18 @@ flow is committed, as given in Table 8.
   Grants are at least two cycles apart.
 * ``fetch_done`` comes with ``fetch_active`` at 0 and ``fetch_address``
   at the frame's last word plus one.
-* The remapper raises ``frame_request`` once the frame in progress has at
-  most 64 bytes left ahead of the round buffers, or when no frame is in
-  progress. Idle frames go into the stream in pairs.
+* The remapper raises ``frame_request`` while no next frame is waiting,
+  once the frames already chosen have at most 96 bytes left ahead of the
+  unit stage and at most 12N + 76 bytes left ahead of the mapper, where
+  the rounds, the packer and the unit hold 12N + 28 (N members). The
+  test is registered, so it is made on the previous cycle's counts. The
+  new frame's first unit is ready 11 cycles after the request, and the
+  chosen frames take at least that long to load, so with a grant in the
+  next cycle no idle frame goes between them. A chosen frame is counted
+  from its descriptor read.
+* Right after a frame, the remapper waits for the next frame once that
+  frame's first line is in the gearbox. Otherwise idle frames go out,
+  always in pairs.
 * Each round keeps the egress layout (``cfg_egress_members`` and
   ``cfg_egress_sq``) that stood where the round started, taken with the
   member count, and slot requests are decided on the layout of the

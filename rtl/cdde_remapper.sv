@@ -70,9 +70,9 @@ module cdde_remapper (
   logic [10:0] desc_length;
   logic [15:0] desc_hec;
   logic        take_frame;
-  logic        next_wanted;
+  logic        request_ready;
 
-  assign frame_request      = next_wanted;
+  assign frame_request      = (next_state == NEXT_EMPTY) && request_ready;
   assign desc_remap_request = (next_state == NEXT_READ);
   assign desc_remap_index   = next_index;
   assign desc_length        = desc_read_data[21:11];
@@ -540,12 +540,6 @@ module cdde_remapper (
                            (word_first ? first_remaining : frame_remaining);
   assign remaining_next  = (word_first ? first_remaining : frame_remaining) - unit_bytes;
   assign frame_near      = (gear_count != 2'd0) || raw_valid;
-
-  // The next frame is chosen once the frame in progress has at most 64 bytes left ahead of
-  // the round buffers (44 here, the unit and the packer), so a frame that falls due
-  // meanwhile is not passed over.
-  assign next_wanted = (next_state == NEXT_EMPTY) && (info_count == 3'd0) &&
-                       (!frame_active || (frame_remaining <= 12'd44));
 
   // Right after a frame, the next frame is waited for once its first line is in the gearbox,
   // so that frames follow each other with no idle frame between them. Otherwise idle frames
@@ -1213,6 +1207,68 @@ module cdde_remapper (
       if (frames_closed == 2'd2)
         out_flow[out_write + 2'd1] <= closed_flow[1];
     end
+  end
+
+  // ------------------------------------------------------------------
+  // Next frame request
+  // ------------------------------------------------------------------
+
+  // The next frame is requested as late as still lets its first unit, ready 11 cycles after
+  // the request, follow the last unit of the frames already chosen, so that a frame falling due
+  // meanwhile is not passed over. The unit stage loads at most 8 bytes a cycle, and 4 once the
+  // rounds, the packer and the unit (12N + 28 bytes) are full. The test is registered, so its
+  // limits of 96 bytes to load and 12N + 76 bytes ahead of the mapper hold one cycle more.
+  logic [11:0] chosen_bytes;
+  logic [11:0] chosen_next;
+  logic [11:0] chosen_loaded;
+  logic [11:0] chosen_added;
+  logic [4:0]  rounds_free;
+  logic [5:0]  round_room;
+  logic [11:0] held_bytes;
+  logic [11:0] held_limit;
+  logic        chosen_clk;
+
+  assign chosen_added  = (next_state == NEXT_LOAD) ? 12'(desc_length) + 12'd4 : 12'd0;
+  assign chosen_loaded = (unit_load && !unit_next_idle) ? 12'(unit_next_count) : 12'd0;
+  assign chosen_next   = chosen_bytes + chosen_added - chosen_loaded;
+
+  cdde_clock_gate chosen_gate (
+    .clk         (clk),
+    .enable      ((next_state == NEXT_LOAD) || word_valid || frame_flush),
+    .test_enable (scan_en),
+    .gated_clk   (chosen_clk)
+  );
+
+  // Bytes of the chosen frames not yet in a unit, counted from the descriptor read
+  always_ff @(posedge chosen_clk or negedge rst_n) begin
+    if (!rst_n)
+      chosen_bytes <= 12'd0;
+    else if ((next_state == NEXT_LOAD) || (unit_load && !unit_next_idle))
+      chosen_bytes <= chosen_next;
+  end
+
+  // Room in the rounds, in words, with the words already asked of the current round
+  always_comb begin
+    case (round_complete)
+      2'd0:    rounds_free = 5'({member_count, 1'b0}) + 5'(member_count);
+      2'd1:    rounds_free = 5'({member_count, 1'b0});
+      2'd2:    rounds_free = 5'(member_count);
+      default: rounds_free = 5'd0;
+    endcase
+  end
+
+  assign round_room = 6'(rounds_free) - 6'(build_position) + 6'($countones(round_asked));
+  assign held_bytes = chosen_bytes + (unit_valid ? 12'(unit_count) : 12'd0) + 12'(pack_count);
+  assign held_limit = 12'({round_room, 2'b00}) + 12'd76;
+
+  // Idle units loaded while a chosen frame is still on its way raise the held bytes, so a
+  // request is kept until it is granted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      request_ready <= 1'b0;
+    else
+      request_ready <= ((chosen_bytes <= 12'd96) && (held_bytes <= held_limit)) ||
+                       (frame_request && !frame_grant);
   end
 
 endmodule
