@@ -270,9 +270,9 @@ flow is committed, as given in Table 8.
   chosen frames take at least that long to load, so with a grant in the
   next cycle no idle frame goes between them. A chosen frame is counted
   from its descriptor read.
-* Right after a frame, the remapper waits for the next frame once that
-  frame's first line is in the gearbox. Otherwise idle frames go out,
-  always in pairs.
+* Right after a frame, the remapper waits for the next frame only while
+  that frame's first word is in the raw stage, one cycle from the unit.
+  Otherwise idle frames go out, always in pairs.
 * Each round keeps the egress layout (``cfg_egress_members`` and
   ``cfg_egress_sq``) that stood where the round started, taken with the
   member count, and slot requests are decided on the layout of the

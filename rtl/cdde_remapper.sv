@@ -531,7 +531,6 @@ module cdde_remapper (
   logic        low_clk;
   logic [11:0] unit_bytes;
   logic [11:0] first_remaining;
-  logic        frame_near;
   logic        after_frame;
 
   assign unit_free       = !unit_valid || pack_take;
@@ -539,12 +538,11 @@ module cdde_remapper (
   assign unit_bytes      = (word_first ? first_remaining : frame_remaining) >= 12'd8 ? 12'd8 :
                            (word_first ? first_remaining : frame_remaining);
   assign remaining_next  = (word_first ? first_remaining : frame_remaining) - unit_bytes;
-  assign frame_near      = (gear_count != 2'd0) || raw_valid;
 
-  // Right after a frame, the next frame is waited for once its first line is in the gearbox,
-  // so that frames follow each other with no idle frame between them. Otherwise idle frames
-  // go out, because the rounds ahead of the mapper may be too short to wait longer. Idle
-  // frames go in pairs, eight bytes a unit, so that the rounds fill as fast as from a frame.
+  // Right after a frame, the next frame is waited for only while its first word is in the raw
+  // stage, one cycle away. A longer wait, on top of a flush unit, can empty the rounds of a
+  // one-member group at one request a cycle, so idle frames go out instead. Idle frames go in
+  // pairs, eight bytes a unit, so that the rounds fill as fast as from a frame.
   always_comb begin
     unit_load       = 1'b0;
     word_used       = 1'b0;
@@ -569,7 +567,7 @@ module cdde_remapper (
         unit_next_end   = word_last && (remaining_next == 12'd0);
         unit_next_idle  = 1'b0;
         unit_next_flow  = word_first ? info_flow : frame_flow;
-      end else if (!frame_active && !(after_frame && frame_near)) begin
+      end else if (!frame_active && !(after_frame && raw_valid)) begin
         unit_load       = 1'b1;
       end
     end
