@@ -123,8 +123,8 @@
     old_sq            = sq_in_member_order(old_mask);
     egress_mask       = old_mask;
     egress_sq_written = old_sq;
-    reg_write(A_EGRESS_MEMBERS, 32'(old_mask));
     reg_write(A_EGRESS_SQ, 32'(old_sq));
+    reg_write(A_EGRESS_MEMBERS, 32'(old_mask));
     reg_write(A_INGRESS_MEMBERS, 32'hFF);
     model.counter[C_REALIGNMENTS]++;
     egress_mode = 2;
