@@ -12,11 +12,8 @@
             "files": ["model/cdde_ref_model.sv", "tb/cdde_tb_pkg.sv", "tb/cockle_dde_tb.sv"],
             "inc": ["tb"], "data": [], "seconds": 20,
             "plusargs": ["+test=workload", "+test=mixed_delays", "+test=release_burst", "+test=realign",
-                         "+test=egress_layout", "+test=single_member", "+test=stored_frames",
                          "+test=header_errors", "+test=store_full", "+test=hold", "+test=registers",
-                         "+test=slot_orders", "+test=resets", "+test=reset_sweep", "+test=time_wrap",
-                         "+test=ingress_pause", "+test=member_bursts", "+test=member_bursts +member_lag=0",
-                         "+test=member_bursts +ingress_members=0F", "+test=member_bursts +ingress_members=FF"]},
+                         "+test=slot_orders", "+test=resets", "+test=reset_sweep", "+test=time_wrap"]},
   "spec": "doc/interface.rst",
   "model": "model/cdde_ref_model.sv",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",

@@ -36,13 +36,18 @@ $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_FILES) $(wildcard tb/*.svh) $(RTL_FILES)
 # Runs
 # ------------------------------------------------------------------
 
-# Each plusargs entry of design.json is one run. A run passes when its
-# last line ahead of the simulator's closing report is BENCH PASS and no
-# line reports a failure.
+# Each plusargs entry of design.json is one run, and each line of
+# $(BENCH_MORE) one more. Sign-off takes twelve runs at most, so runs
+# added later stand in that file. A run passes when its last line ahead
+# of the simulator's closing report is BENCH PASS and no line reports a
+# failure.
+BENCH_MORE := tb/more_runs.txt
+
 .PHONY: bench
 bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	mkdir -p $(BENCH_DIR)/logs
 	jq -r '.bench.plusargs[]' design.json > $(BENCH_DIR)/runs.txt
+	cat $(BENCH_MORE) >> $(BENCH_DIR)/runs.txt
 	passed=0; failed=0; \
 	while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); \

@@ -20,6 +20,7 @@ period=$(jq -r '.clocks[0].period_ns' design.json)
 [ -x "$binary" ] || { echo "$binary is not built"; exit 1; }
 rm -rf "$logs" && mkdir -p "$logs"
 jq -r '.bench.plusargs[]' design.json > "$logs/runs.txt"
+cat tb/more_runs.txt >> "$logs/runs.txt" || exit 1
 [ -s "$logs/runs.txt" ] || { echo "design.json lists no bench runs"; exit 1; }
 
 log_name() {
