@@ -830,6 +830,8 @@ module cdde_remapper (
   assign cross_layout = (build_position == 3'd0) ? {build_members, build_sq} : layouts[32 * build_buffer +: 32];
 
   for (genvar buffer = 0; buffer < 3; buffer++) begin : g_layout
+    localparam int LAYOUT_BASE = 32 * buffer;
+
     logic        layout_clk;
     logic [7:0]  layout_members;
     logic [23:0] layout_sq;
@@ -854,7 +856,7 @@ module cdde_remapper (
       end
     end
 
-    assign layouts[32 * buffer +: 32] = {layout_members, layout_sq};
+    assign layouts[LAYOUT_BASE +: 32] = {layout_members, layout_sq};
   end
 
   // ------------------------------------------------------------------
