@@ -261,38 +261,44 @@ descrambler's history in step with the encoder.
 
 Table 3 gives the result of every run against the RTL at the time of
 writing. A run stays in the list while it fails, and a failing run has
-a row in ``tb/pending``. The figures come from ``signoff run`` with
-``--only design,bench,coverage,mutants`` on the RTL of commit 5468a8d,
-with ``signoff/cockle_dde.coverage.toml`` in the configuration's include
-list. The twelve runs take 16.6 s of simulation together.
+a row in ``tb/pending``. Sign-off takes twelve runs at most, those of
+design.json. The eight runs added with the mends of the ingress enable,
+the member-pair read rate and the egress generator stand in
+``tb/more_runs.txt``, and ``make bench`` runs both lists. The figures
+come from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
+on the RTL of commit 249822d, with ``signoff/cockle_dde.coverage.toml``
+in the configuration's include list, and from ``make bench``. The
+twelve runs take 21.1 s of simulation together. Each added run
+failed on the RTL of 67184e3, before the mends, with the failure given
+in the table.
 
 .. table:: Table 3. Status
 
    ===============  ========  ====================================================================
    Run              Result    Note
    ===============  ========  ====================================================================
-   workload         Pass      ``FIGURE egress_mbps`` 1213.2 (goal 1200), ``RING_PEAK`` 1985 words
-   mixed_delays     Pass      ``RING_PEAK`` 1894 and 2009 words
+   workload         Pass      ``FIGURE egress_mbps`` 1213.2 (goal 1200), ``RING_PEAK`` 1983 words
+   mixed_delays     Pass
    release_burst    Pass
    realign          Pass
    header_errors    Pass
-   store_full       Pass      With all eight egress members. One member fails (section 4.5)
+   store_full       Pass      With all eight egress members. One member passes too (section 4.5)
    hold             Pass      6 frames dropped for space at 100 us, the known limit
    registers        Pass
    slot_orders      Pass
-   egress_layout    Fail      Words of zero for members dropped by the write, and built rounds sent
-                              in the new layout, in every trial
-   single_member    Fail      A word of zero where a frame's last byte takes a flush unit, 11 times
-                              in 400 pairs (3 to 12 times with seeds 1 to 6)
-   stored_frames    Fail      Idle pairs between stored frames, in every pass
    resets           Pass
    reset_sweep      Pass
-   time_wrap        Pass      9.1 s of the 16.6 s
-   ingress_pause    Fail      On the RTL of 67184e3 the cut frame is stored and sent, ``DROP_CUT``
-                              stays 0 and ``HEC_ERRORS`` reaches 3
-   member_bursts    Fail      On the RTL of 67184e3, members 4 and 5 with a lag of 187 stop on
-                              the aligner's ``member_buffer`` assertion, and the other three runs
-                              start frames up to 295 cycles after their latest due cycle (62
+   time_wrap        Pass
+   egress_layout    Pass      Before: words of zero for members dropped by the write, and built
+                              rounds sent in the new layout, in every trial
+   single_member    Pass      Before: a word of zero where a frame's last byte takes a flush unit,
+                              11 times in 400 pairs (3 to 12 times with seeds 1 to 6)
+   stored_frames    Pass      Before: idle pairs between stored frames, in every pass
+   ingress_pause    Pass      Before: the cut frame stored and sent, ``DROP_CUT`` 0 and
+                              ``HEC_ERRORS`` 3
+   member_bursts    Pass      Four runs. Before: members 4 and 5 with a lag of 187 stopped on the
+                              aligner's ``member_buffer`` assertion, and the other three runs
+                              started frames up to 295 cycles after their latest due cycle (62
                               allowed)
    ===============  ========  ====================================================================
 
@@ -349,17 +355,18 @@ catch them.
    Remapper ``round_frame`` double close       The wrong clear acts only when two rounds close in one cycle. That needs
                                                the one enabled egress member to be asked again in a round in which it
                                                was asked, which only a write that shrinks ``EGRESS_MEMBERS`` in
-                                               mid-round gives, and such a write damages the frames in built rounds
-                                               (section 5)
+                                               mid-round gives. The egress_layout run makes such writes outside the
+                                               sign-off's twelve runs, which the mutant check repeats
    ==========================================  ========================================================================
 
 4.3 Coverage
 ------------
 
-The sign-off coverage check reaches 99.45% of lines and 96.64% of
-branches on the gated RTL (commit c7f9a83, ``signoff run --only
-design,bench,coverage,mutants``), against a bar of 90%. Release 1.2
-reached 99.47% and 97.96%. The branches lost are the ``else`` arms of
+The sign-off coverage check reaches 99.57% of lines and 96.89% of
+branches on the mended RTL (commit 249822d, ``signoff run --only
+lock,design,bench,coverage,mutants``, the twelve sign-off runs only),
+against a bar of 90%. Release 1.2 reached 99.47% and 97.96%. The
+branches lost are mostly the ``else`` arms of
 registers whose gate's enable equals their load condition, which the
 gate now keeps from being reached. Table 6 gives
 the three points that no input reaches, which
@@ -377,20 +384,22 @@ the three points that no input reaches, which
    Remapper, ``desc_remap_grant`` refused  The remapper's descriptor request is granted in the cycle it is made
    ======================================  =====================================================================
 
-The 13 branches still open are listed in ``coverage/uncovered.txt`` of
-the run. Among them are an egress group of one member (section 4.5), a
-mapper that closes rounds faster than one per N/2 cycles, two rounds
-closed in one cycle, a realignment while a frame is being dropped, a
-member that keeps one MFI for 1024 words and a held frame passed by 15
-later frames.
+The 23 branches still open are listed in ``coverage/uncovered.txt`` of
+the run. Among them are the close of a round by a repeated request
+while the next round is built, two rounds closed in one cycle, two
+frames ending in one round, a realignment while a frame is being
+dropped, a member that keeps one MFI for 1024 words and a held frame
+passed by 15 later frames. The eight runs of ``tb/more_runs.txt`` are
+not counted by the check.
 
 4.4 Broken designs
 ------------------
 
 The directed cases of DR-16 (light load in mixed_delays) and DR-17
 (hold before limit in hold) are run against patched copies of the
-scheduler, and the DR-22 case against a patched copy of the
-transposer, by ``make bench-case``. Each case is a patch file in
+scheduler, the DR-22 case against a patched copy of the transposer,
+and the runs added with the mends against the RTL as it stood before
+each mend, by ``make bench-case``. Each case is a patch file in
 ``tests/cases`` and passes only when its run fails with the named
 message, as Table 7 gives.
 
@@ -405,6 +414,16 @@ message, as Table 7 gives.
                              blocks every other frame once it is due                       86178, H at 85850
    bench_transposer_selects  Stage two's selects delayed alone, with the     workload      frame 24 of flow 7: 18 bytes differ, first at byte 16
                              stream register enabled and marked by emit                    (0x68, expected 0x0e)
+   bench_layout_live         Slot requests decided on the live egress        egress_layout 11 words of zero, the first for member 3 of round 103,
+                             layout                                                        built before the write
+   bench_frame_wait_gearbox  The next frame waited for while its first line  single_member the request at edge 12668 was answered with a word of
+                             is in the gearbox                                             zero
+   bench_frame_request_late  The next frame requested at 44 bytes left       stored_frames 2 idle frames between frames 2 and 3, both stored before
+                                                                                           egress was enabled
+   bench_ingress_enable_     The aligner and transposer before their mends   ingress_pause ingress enable cleared for 689 cycles: REALIGNMENTS 1,
+   kept                                                                                    expected 2
+   bench_member_pair_rate    The same, run with the lag of 0 words           member_bursts time stamp bound: frame 14 left at cycle 12404, 76
+                                                                                           cycles after its latest due cycle
    ========================  ==============================================  ============  ========================================================
 
 The remapper's slot copies of the member-count decode carry the
@@ -431,7 +450,9 @@ passed seven units of four bytes without writing them into a round
 while it counted their idle ends. The remapper now takes a new count
 only where a round starts and registers the flags against that count
 (commit a6ef557), and the case passes. It runs in CI beside the
-sign-off runs, since the twelve runs are the sign-off limit.
+sign-off runs, since the twelve runs are the sign-off limit. The
+single_member run of ``tb/more_runs.txt`` asks one member in every
+cycle.
 
 4.6 Gate-level simulation
 -------------------------
@@ -462,7 +483,7 @@ points to the design.
 ------------------------
 
 The front-end unit bench ``front_tb`` (``make unit-front``) connects the
-aligner, transposer, delineator and descrambler and makes 21 runs. Beside
+aligner, transposer, delineator and descrambler and makes 29 runs. Beside
 the frame checks at the descrambler output, it holds a cycle-by-cycle
 reference of the transposer that is driven from the read side of the
 member buffers with the timing of Cockle-DDE Specification, section 5.1.
@@ -474,7 +495,14 @@ follow it, because the stream stops on a realignment (interface section
 3.3). ``stream_valid`` and ``stream_restart`` are compared in every cycle
 after reset. The words of a round during which ``sq_member`` changed are
 counted but not compared, which leaves 2 of 4,090 words open in run
-sq:30:2 and none elsewhere.
+sq:30:2 and none elsewhere. Every frame passed is also held to the
+arrival bound of interface section 5.1. The burst runs send 100 to 800
+words at one a cycle between silences, and the pause runs clear the
+ingress enable inside a frame of 1500 bytes. The RTL before the mends
+of the member-pair read rate and the ingress enable fails 7 of the 29
+runs: burst:30:1, burst:ff:2, burst:31:3 and the four pause runs.
+Table 9 was measured on the 21 runs before the burst and pause runs
+were added.
 
 Table 9 gives the runs that fail with and without the reference. The
 early mark is a transposer with ``stream_restart`` taken from
@@ -552,22 +580,20 @@ These points are not checked by the runs:
 * An ingress word in the first cycle after a core reset, because the
   cleared ``INGRESS_MEMBERS`` makes it invisible at the ports.
 * A change of ``FLOW_DELAY`` while frames of the flow are stored.
-* A write to ``EGRESS_MEMBERS`` while frames are in built rounds. The
-  interface keeps the old layout for built rounds, so the words of a
-  member dropped from the group are never asked for and the frames in
-  those rounds are damaged.
-* An egress group of one member in the sign-off runs. ``make
-  bench-one-member`` runs it in CI (section 4.5).
+* The eight runs of ``tb/more_runs.txt`` in the sign-off's gate
+  simulations and mutant check, which take the twelve runs of
+  design.json only. ``make bench`` and the lockstep check run all
+  twenty, in CI.
 * A clock-gate enable that misses a load. The gated registers then
   hold an old value that no run sees at the ports in several cases,
   as design review case DR-28 shows, so the gated RTL is compared with
   release 1.2's in lockstep instead (``make lockstep``).
 * The resets run with seed 3, which loses the egress stream at byte
   18,465 (cycle 15,061), and the store_full run with seed 5, which
-  loses it at byte 97,570 (cycle 76,431), in release 1.2 and in the
-  gated design alike. Both were found by the reviews of the clock
-  gating and are open. The
-  design's runs use the seeds of Table 2.
+  loses it at byte 97,570 (cycle 76,431), in release 1.2, in the
+  gated design and with the egress mends alike. Both were found by the
+  reviews of the clock gating and are open. The design's runs use the
+  seeds of Table 2.
 * A start from random register values with the reset held low from
   time zero. Verilator applies an asynchronous reset that never falls
   only at a clock edge, so a gated register keeps its random value

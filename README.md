@@ -111,14 +111,14 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, the floorplan check, the four-state check, the view cases, the bench cases, the remapper's damaged case and their fault cases, and the lockstep check against release 1.2 |
+| `make ci` | The test command: sign-off lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, the floorplan check, the four-state check, the view cases, the bench cases, the remapper's damaged case and their fault cases, and the lockstep check against release 1.2 with the later mends |
 | `make signoff` | The flow to the final database through the ECO stage, GDS and views, then `signoff run` and the own checks (scan shift, four-state, skew schedule, hold-buffer share, floorplan on the final database); route-27 took 2 h 24 min on 8 threads from an empty build folder |
 | `make final` | The flow to `build/flow/final.odb` and `final.v`: clock tree, repair, global and detailed routing, ECO |
 | `make gds views` | `build/flow/final.gds` and the hand-off views in `build/views` (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make power-breakdown` | Workload power by class of the final database, with the sign-off's typical extraction and activity; `POWER_ODB` and an empty `POWER_SPEF` give an estimate at an earlier stage |
 | `make scan-shift four-state check-skew hold-share` | The own checks; each has a `-case` target that must fail on its damaged input |
-| `make bench` | Builds the testbench with Verilator and runs its twelve runs |
-| `make lockstep` | The twelve runs with release 1.2's RTL beside the design, compared every cycle; `make lockstep-case` must fail on its damaged enable |
+| `make bench` | Builds the testbench with Verilator and runs the twelve sign-off runs of `design.json` and the eight of `tb/more_runs.txt` |
+| `make lockstep` | The twenty runs with release 1.2's RTL, taking the later functional mends from `tests/lockstep/release_mends.patch`, beside the design, compared every cycle; `make lockstep-case` must fail on its damaged enable |
 | `make unit-front unit-back unit-ctrl` | Unit benches; `make unit-back-case` runs the remapper bench against its damaged case |
 | `make pin-table` | Regenerates the Cockle-DDE Pin Table from `build/flow/final.odb` |
 | `make runs-place runs-route runs-signoff` | The layout pictures, placement excerpts and the worst sign-off paths of `runs/` |
