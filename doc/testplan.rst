@@ -405,26 +405,26 @@ message, as Table 7 gives.
 
 .. table:: Table 7. Broken-design cases
 
-   ========================  ==============================================  ============  ========================================================
-   Case in tests/cases       Change                                          Run           Failure printed
-   ========================  ==============================================  ============  ========================================================
-   bench_ring_light_load     Only the ring's oldest frame may start          mixed_delays  light load: 10 us frame 0 started 10644 cycles after its
-                                                                                           latest due cycle
-   bench_hold_due            A held frame at the ring's oldest position      hold          hold before limit: egress order F1 at 86000, F2 at
-                             blocks every other frame once it is due                       86178, H at 85850
-   bench_transposer_selects  Stage two's selects delayed alone, with the     workload      frame 24 of flow 7: 18 bytes differ, first at byte 16
-                             stream register enabled and marked by emit                    (0x68, expected 0x0e)
-   bench_layout_live         Slot requests decided on the live egress        egress_layout 11 words of zero, the first for member 3 of round 103,
-                             layout                                                        built before the write
-   bench_frame_wait_gearbox  The next frame waited for while its first line  single_member the request at edge 12668 was answered with a word of
-                             is in the gearbox                                             zero
-   bench_frame_request_late  The next frame requested at 44 bytes left       stored_frames 2 idle frames between frames 2 and 3, both stored before
-                                                                                           egress was enabled
-   bench_ingress_enable_     The aligner and transposer before their mends   ingress_pause ingress enable cleared for 689 cycles: REALIGNMENTS 1,
-   kept                                                                                    expected 2
-   bench_member_pair_rate    The same, run with the lag of 0 words           member_bursts time stamp bound: frame 14 left at cycle 12404, 76
-                                                                                           cycles after its latest due cycle
-   ========================  ==============================================  ============  ========================================================
+   ========================  ==============================================  =============  ========================================================
+   Case in tests/cases       Change                                          Run            Failure printed
+   ========================  ==============================================  =============  ========================================================
+   bench_ring_light_load     Only the ring's oldest frame may start          mixed_delays   light load: 10 us frame 0 started 10644 cycles after its
+                                                                                            latest due cycle
+   bench_hold_due            A held frame at the ring's oldest position      hold           hold before limit: egress order F1 at 86000, F2 at
+                             blocks every other frame once it is due                        86178, H at 85850
+   bench_transposer_selects  Stage two's selects delayed alone, with the     workload       frame 24 of flow 7: 18 bytes differ, first at byte 16
+                             stream register enabled and marked by emit                     (0x68, expected 0x0e)
+   bench_layout_live         Slot requests decided on the live egress        egress_layout  11 words of zero, the first for member 3 of round 103,
+                             layout                                                         built before the write
+   bench_frame_wait_gearbox  The next frame waited for while its first line  single_member  the request at edge 12668 was answered with a word of
+                             is in the gearbox                                              zero
+   bench_frame_request_late  The next frame requested at 44 bytes left       stored_frames  2 idle frames between frames 2 and 3, both stored before
+                                                                                            egress was enabled
+   bench_ingress_enable      The aligner and transposer before their mends   ingress_pause  ingress enable cleared for 689 cycles: REALIGNMENTS 1,
+                                                                                            expected 2
+   bench_member_pair_rate    The same, run with the lag of 0 words           member_bursts  time stamp bound: frame 14 left at cycle 12404, 76
+                                                                                            cycles after its latest due cycle
+   ========================  ==============================================  =============  ========================================================
 
 The remapper's slot copies of the member-count decode carry the
 assertion ``decode_copy``, which holds every copy to the decode of the
