@@ -86,7 +86,7 @@ the testbench run or flow run that covers it.
           held frame waits for, so holding never                passed (interface 5.3)
           reorders
    DR-18  An asynchronous cfg reset clears a          Serious   Every register whose value crosses between   Resets at minimum length in each cycle of a
-          write's address and data while its                    the clocks has no asynchronous reset        transfer
+          write's address and data while its                    the clocks has no asynchronous reset         transfer
           request toggle is live, and address 0
           is written with zero
    DR-19  The ring margin at full load and 100 us     Serious   Space claimed word by word, a frame          Workload and mixed delays runs with zero
@@ -248,11 +248,12 @@ findings.
    =====  ==========================================  ========  ===========================================  ===========================================
    DR-31  The words read +0.111 ns at global route    Minor     Not in release 1.3, which is built with the  Skew schedule check on the final database
           on gate-3 behind ``sg13g2_buf_16`` leaves             flow of c7f9a83. Planned: leaves behind a    of the release run. The reviewer's trial of
-          that leaf balance had put a ``sg13g2_buf_2``          gate are sized again, and leaf balance puts  the fix on gate-3's placement read -0.068
-          in front of (0.154 ns on average), not                no ``sg13g2_buf_2`` in front of a            to +0.072 ns at global route at 34.8 mW
-          behind sized-down leaves. Keeping every               ``sg13g2_buf_16`` leaf                       after the tree
-          gated leaf at ``sg13g2_buf_16`` (c7f9a83)
-          made 1,060 such pairs and cost 2.1 mW
+          that leaf balance had put a                           gate are sized again, and leaf balance puts  the fix on gate-3's placement read -0.068
+          ``sg13g2_buf_2`` in front of (0.154 ns on             no ``sg13g2_buf_2`` in front of a            to +0.072 ns at global route at 34.8 mW
+          average), not behind sized-down leaves.               ``sg13g2_buf_16`` leaf                       after the tree
+          Keeping every gated leaf at
+          ``sg13g2_buf_16`` (c7f9a83) made 1,060
+          such pairs and cost 2.1 mW
    DR-32  The ECO moves a late leaf only onto a leaf  Serious   Not made. Planned: the ECO feeds a gate      Skew schedule check on the final database;
           behind the same gate, and no step after               whose leaves are all late from one buffer    a late gated flow-word branch fails the
           the tree raises a gate, so a gated branch             further up, as the tree stage does           release run
