@@ -33,9 +33,14 @@ estimate_parasitics -global_routing
 report_slacks "At global route"
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -match_cell_footprint
-global_route -start_incremental
+
+# The chains are taken out and the design routed again whole. With an
+# incremental route around the removal, the second repair's own reroute
+# stopped with GRT-0229 (an edge usage of 65534) on the mended RTL.
 remove_buffer_chains
-global_route -end_incremental -allow_congestion
+global_route \
+    -congestion_iterations 30 \
+    -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -match_cell_footprint -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
