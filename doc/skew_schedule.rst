@@ -360,6 +360,15 @@ where the arrival one level up brings the branch nearer the mean. On
 route-29's routed extraction the gear line gates' branch
 (``remapper.g_gear[*].gear_gate``) read up to 0.24 ns after the mean.
 
+No edit of the ECO routes a clock net again whose driver and one of its
+loads lie across a macro from each other, counted as the edit would
+leave the net, because the incremental route can take such a net farther
+round the macro. Taking a leaf-balance cell out onto the level-3 net of
+one gear line gate, which reaches its line fields above payload bank 0
+through the gap to bank 1, took that net from 0.20 to 0.40 pF and those
+registers from about +0.13 to +0.48 ns. The routed database of that tree
+has 13 such nets among 3,628 clock nets.
+
 Setup and hold are repaired on the built trees by
 ``flow/clock_repair.tcl``, with the constraints read again so that the
 port budgets follow the tree.

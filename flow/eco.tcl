@@ -484,12 +484,35 @@ proc clock_tree_top {inst} {
 proc across_macro {a b} {
     lassign $a x0 y0
     lassign $b x1 y1
-    foreach inst [sram_instances] {
-        set box [$inst getBBox]
-        if {min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax] &&
-            max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax]} { return 1 }
-        if {min($x0, $x1) < [$box xMin] && max($x0, $x1) > [$box xMax] &&
-            max($y0, $y1) > [$box yMin] && min($y0, $y1) < [$box yMax]} { return 1 }
+    if {![info exists ::eco_macro_boxes]} {
+        set ::eco_macro_boxes [lmap inst [sram_instances] {set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    }
+    foreach box $::eco_macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {min($y0, $y1) < $by0 && max($y0, $y1) > $by1 && max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1} { return 1 }
+        if {min($x0, $x1) < $bx0 && max($x0, $x1) > $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} { return 1 }
+    }
+    return 0
+}
+
+# A clock net whose driver and one of its loads lie across a macro from
+# each other runs round it. An edit on such a net has it routed again from
+# the start, and the incremental route can take it farther round: on the
+# gear line gates' level-3 net of entry 1, which reaches the leaves above
+# payload bank 0 through the gap to bank 1, taking a delay cell out onto
+# it took the net from 0.20 to 0.40 pF and the entry's line fields from
+# +0.13 to +0.48 ns. Edits that would route such a net again are left
+# out. The loads are counted as they would be after the edit.
+proc round_macro {net {added {}} {dropped {}}} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set from [[$driver getInst] getLocation]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] in $dropped} continue
+        if {[across_macro $from [[$iterm getInst] getLocation]]} { return 1 }
+    }
+    foreach inst $added {
+        if {[across_macro $from [$inst getLocation]]} { return 1 }
     }
     return 0
 }
@@ -536,6 +559,10 @@ proc move_late_leaves {late settled reach fanout_limit} {
             set loads [llength [lmap iterm [$cell_net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
             if {$loads == 1} {
                 set upstream [[$cell findITerm A] getNet]
+                if {[round_macro $upstream [list $inst] [list $cell]]} {
+                    puts [format "Late leaf %-44s %+.3f ns, left, since %s runs round a macro" [$inst getName] $deviation [$upstream getName]]
+                    continue
+                }
                 $input disconnect
                 $input connect $upstream
                 puts [format "Late leaf %-44s %+.3f ns, delay cell %s (%s) taken out" [$inst getName] $deviation \
@@ -551,15 +578,12 @@ proc move_late_leaves {late settled reach fanout_limit} {
         # back the largest cell as well, so that the larger leaf below does
         # not slow it. On the trial eco-27 the driver alone took a way in's
         # capture leaf only from +0.145 to +0.123 ns.
+        set driver NULL
         if {$feed ne "NULL"} {
             set driver [$feed getInst]
             set driver_master [[$driver getMaster] getName]
-            if {[regexp {^(clkbuf_[0-9]|delaybuf_|clock_way_in)} [$driver getName]] &&
-                [lsearch -exact $::upper_cells $driver_master] >= 0 && $driver_master ne [lindex $::upper_cells end]} {
-                replace_cell [sta::find_instance [$driver getName]] [lindex $::upper_cells end]
-                puts [format "Late leaf %-44s %+.3f ns, its driver %s resized from %s to %s" [$inst getName] $deviation \
-                    [$driver getName] $driver_master [lindex $::upper_cells end]]
-            }
+            if {![regexp {^(clkbuf_[0-9]|delaybuf_|clock_way_in)} [$driver getName]] ||
+                [lsearch -exact $::upper_cells $driver_master] < 0 || $driver_master eq [lindex $::upper_cells end]} { set driver NULL }
         }
 
         # A leaf that the tree stage sized down is then given back the
@@ -567,7 +591,20 @@ proc move_late_leaves {late settled reach fanout_limit} {
         # larger leaf, it would stay behind that leaf by the difference of
         # the two cells.
         set master [[$inst getMaster] getName]
-        if {[lsearch -exact $::leaf_cells $master] >= 0 && $master ne [lindex $::leaf_cells end]} {
+        set resize [expr {[lsearch -exact $::leaf_cells $master] >= 0 && $master ne [lindex $::leaf_cells end]}]
+
+        # A resized cell has the nets at its pins routed again
+        if {$driver ne "NULL" && ([round_macro [[$driver findITerm A] getNet]] || [round_macro [$input getNet]])} { set driver NULL }
+        if {$resize && [round_macro [$input getNet]]} {
+            puts [format "Late leaf %-44s %+.3f ns, left, since %s runs round a macro" [$inst getName] $deviation [[$input getNet] getName]]
+            continue
+        }
+        if {$driver ne "NULL"} {
+            replace_cell [sta::find_instance [$driver getName]] [lindex $::upper_cells end]
+            puts [format "Late leaf %-44s %+.3f ns, its driver %s resized from %s to %s" [$inst getName] $deviation \
+                [$driver getName] $driver_master [lindex $::upper_cells end]]
+        }
+        if {$resize} {
             replace_cell [sta::find_instance [$inst getName]] [lindex $::leaf_cells end]
             puts [format "Late leaf %-44s %+.3f ns, %s resized to %s" [$inst getName] $deviation $master [lindex $::leaf_cells end]]
             incr moved
@@ -592,6 +629,11 @@ proc move_late_leaves {late settled reach fanout_limit} {
         }
         set input [$inst findITerm A]
         set old [$input getNet]
+        if {[round_macro $old {} [list $inst]] || [round_macro [[$best findITerm A] getNet] [list $inst]]} {
+            puts [format "Late leaf %-44s %+.3f ns, left, since its net or that of %s runs round a macro" [$inst getName] \
+                $deviation [$best getName]]
+            continue
+        }
         $input disconnect
         $input connect [[$best findITerm A] getNet]
         puts [format "Late leaf %-44s %+.3f ns onto the input of %-40s (%+.3f ns, %.0f um)" [$inst getName] $deviation \
@@ -614,11 +656,11 @@ proc move_late_leaves {late settled reach fanout_limit} {
 # A leaf moves only onto a leaf behind the same gate, so a gated branch
 # that is late as a whole stays late. Its gate is fed instead from one
 # buffer further up, as the tree stage does, where that net drives fewer
-# than eight loads and the buffer keeps other loads. A buffer that
-# drives the gate alone is a delay cell of the gate balance and is taken
-# out. Either edit is made only where the arrival one level up brings the
-# branch nearer the mean. On route-29's routed database the gear line
-# gates' branch read up to 0.24 ns after the mean.
+# than eight loads and the buffer keeps other loads. A buffer that drives
+# the gate alone is taken out, and the gate takes its place on the net
+# above, whose load count stays as it was. Either edit is made only where
+# the arrival one level up brings the branch nearer the mean, and on no
+# net that runs round a macro.
 proc gate_above {inst} {
     for {set level 0} {$level < 40} {incr level} {
         if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { return $inst }
@@ -669,10 +711,15 @@ proc raise_late_gates {late fanout_limit} {
         }
         set siblings [llength [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
         set loads    [llength [lmap iterm [$up getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {[round_macro $up [list $gate] [list $buffer]] || ($siblings > 1 && [round_macro $feed {} [list $gate]])} {
+            puts [format "Late gated branch %-40s %+.3f ns, left, since %s or %s runs round a macro" [$gate getName] $deviation \
+                [$feed getName] [$up getName]]
+            continue
+        }
         if {$siblings < 2} {
             $input disconnect
             $input connect $up
-            puts [format "Late gated branch %-40s %+.3f ns over %3d registers, delay cell %s (%s) taken out, %+.3f ns estimated" \
+            puts [format "Late gated branch %-40s %+.3f ns over %3d registers, %s (%s) taken out, %+.3f ns estimated" \
                 [$gate getName] $deviation [llength $values] [$buffer getName] [[$buffer getMaster] getName] $after]
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $feed
