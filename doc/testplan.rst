@@ -307,10 +307,10 @@ the workload.
 4.2 Mutants
 -----------
 
-The sign-off mutant check catches 26 of the 30 mutants drawn over all
-modules (86.7%, bar 26) and 17 of the 20 in control logic (85%, bar
-14). The draw is the one that left 23 of 30 before. Table 4 gives the
-three mutants that the new cases of this version catch.
+The sign-off mutant check (``signoff run --only mutants`` on the RTL of
+commit 95765d7) catches 26 of the 30 mutants drawn over all modules
+(86.7%, bar 26) and 16 of the 20 in control logic (80%, bar 14). Table
+4 gives the four mutants of the draw that the newer cases catch.
 
 .. table:: Table 4. Mutants caught by the new cases
 
@@ -320,16 +320,21 @@ three mutants that the new cases of this version catch.
    Core reset-edge bypass select stuck at 0    In test mode the AXI slave sees the core reset one        resets: ``s_axi_arready`` high after the first
                                                cfg_clk edge late, so a read offered in that cycle is     cfg_clk edge of a core reset, read answered SLVERR
                                                accepted and ends with SLVERR
-   Aligner ``member_min`` bit 2 of member 2    Member 2's lead counts up to 4 words more when it is the  realign: ``STATUS`` 0x00000001 with a spread of 189
-                                               least, so a spread of 188 to 191 words behind member 2    words
+   Aligner ``read_first`` without alignment    Rounds are read while the group is not aligned. With      realign: ``STATUS`` 0x00000004 with member 2 silent
+                                               member 2 silent after a realignment, the words of the     after the realignment, then ``FRAMES_IN``,
+                                               other members are read beside stale words of member 2,    ``DROP_HEADER`` and ``HEC_ERRORS`` above the model
+                                               so the delineator reaches SYNC on idle frames, and
+                                               frames sent then are stored or fail their cHEC
+   Aligner ``member_min`` bit 2 of member 2    Member 2's lead counts up to 4 words more when it is the  realign: ``STATUS`` 0x00000005 with member 2 189
+                                               least, so a spread of 188 to 191 words behind member 2    words behind, and ``REALIGNMENTS`` 41 against 4
                                                looks like at most 187 and the group aligns
    Scheduler ``held_words`` bit 3 of flow 7    The held frame's length flips between W and W xor 8 in    hold: a frame started with 52 words free where 56
                                                every cycle, so a 24-word held frame starts with 16       are needed, and the 24-word held frame ahead of the
                                                words counted                                             ring's oldest frame
    ==========================================  ========================================================  ====================================================
 
-Table 5 gives the four survivors and why no run at the ports can
-catch them.
+Table 5 gives the four survivors of the draw over all modules and why
+no run at the ports can catch them.
 
 .. table:: Table 5. Surviving mutants
 
