@@ -477,31 +477,63 @@ of the bench_transposer_selects case (section 4.4).
 The six runs that reject the early mark are the realign, startup and sq
 runs, which are the runs with a realignment.
 
-4.8 Lockstep with release 1.2
------------------------------
+4.8 Lockstep with the mended release 1.2
+----------------------------------------
 
-The clock gates of release 1.3 only save power, so the gated RTL must
-behave exactly as release 1.2's. ``make lockstep`` binds release 1.2's
-RTL (commit 0c11a65, taken from git with its modules renamed) beside
-the design in the testbench, drives it from the design's own inputs and
-compares every top-level output and the main buses between units on
-every core_clk cycle after both resets, in all twelve runs. A run
+The clock gates added after release 1.2 only save power, so the gated
+RTL must behave in every cycle as release 1.2's RTL with the functional
+mends made since. ``make lockstep`` takes release 1.2's RTL (commit
+0c11a65) from git, applies ``tests/lockstep/release_mends.patch``,
+renames the modules and binds this reference beside the design in the
+testbench. The reference is driven from the design's own inputs, and
+every top-level output and the main buses between units are compared on
+every core_clk cycle after both resets, in every run of Table 2. A run
 passes only with no mismatch and a nonzero count of compared cycles.
 The bench alone misses a gate enable that lacks a term wherever the
 stale registers do not reach the ports in a run (design review case
-DR-28). Table 10 gives the results on the gated RTL and on enables
-with one term taken out.
+DR-28).
 
-.. table:: Table 10. Lockstep against release 1.2
+The patch carries each mend in release 1.2's structure and adds no
+clock gate. The transposer's first-phase hold, which the design loads
+through a clock gate of its own, is loaded under the same enable on the
+free clock. Table 10 gives the mends and the runs that fail against a
+reference without the mend.
+
+.. table:: Table 10. Mends in the reference
+
+   ======================  ============================================  ===============================
+   Units                   Mend                                          Runs that fail without it
+   ======================  ============================================  ===============================
+   Aligner                 A clear of the ingress enable realigns the    ingress_pause
+                           group, and members count positions through
+                           the pause
+   Aligner, transposer     One round every N cycles, with the even       header_errors, slot_orders,
+                           member of a two-member buffer held for one    reset_sweep and the four
+                           cycle in the transposer                       member_bursts runs
+   AXI slave, register     Toggles and reset views cleared at clock      None
+   file                    edges from the reset copies
+   ======================  ============================================  ===============================
+
+The mends of the AXI slave and the register file change the design only
+in cycles in which a reset pin is low. Those cycles are not compared, so
+no run can tell a reference without them from one with them.
+
+Table 11 gives the results on the gated RTL and on enables with one
+term taken out.
+
+.. table:: Table 11. Lockstep against the mended release 1.2
 
    =====================================  ===================  ===================
    Design                                 Lockstep             Bench
    =====================================  ===================  ===================
-   Gated RTL (7dd10af)                    12 of 12 pass,       12 of 12 pass
-                                          1,735,518 cycles
-   Member-state gates without             realign fails        12 of 12 pass
-   ``realign_early`` (the damaged case    (2,066 mismatches
-   ``lockstep_member_enable``)            in 8 nets)
+   Gated RTL with the aligner,            17 of 17 pass,       17 of 17 pass
+   transposer and reset-copy mends        1,928,255 cycles,
+   (a0eaefe)                              no mismatch
+   Member-state gates without             realign and          17 of 17 pass
+   ``realign_early`` (the damaged case    ingress_pause fail
+   ``lockstep_member_enable``)            (2,066 mismatches
+                                          in 8 nets and
+                                          27,102 in 11)
    Sequence-slot gate without             12 of 12 fail        12 of 12 pass
    ``enabled_history[0]``
    Difference gate without                11 of 12 fail        store_full fails
@@ -512,9 +544,36 @@ with one term taken out.
    sweep term
    =====================================  ===================  ===================
 
-The rows with a term taken out ran on commit 6220fc2, before the
-scheduler's flow words were gated. Registers inside the units are seen
-only through the compared nets,
+The last four rows were measured on commit 6220fc2, before the
+scheduler's flow words were gated. Table 2 then held twelve runs and no
+mend had been made, so the reference was release 1.2 alone. Table 12
+gives the cycles compared in each run on the gated RTL.
+
+.. table:: Table 12. Cycles compared by run
+
+   ==========================================  ==========
+   Run                                         Cycles
+   ==========================================  ==========
+   workload                                    78,295
+   mixed_delays                                126,383
+   release_burst                               31,399
+   realign                                     37,379
+   header_errors                               15,399
+   store_full                                  88,767
+   hold                                        199,279
+   registers                                   6,195
+   slot_orders                                 23,721
+   resets                                      31,213
+   reset_sweep                                 29,037
+   time_wrap                                   1,068,451
+   ingress_pause                               34,565
+   member_bursts                               33,485
+   member_bursts ``+member_lag=0``             28,329
+   member_bursts ``+ingress_members=0F``       40,787
+   member_bursts ``+ingress_members=FF``       55,571
+   ==========================================  ==========
+
+Registers inside the units are seen only through the compared nets,
 cycles in reset are not compared, both designs start from zeros, and
 scan_en stays 0, so the gates' test enable is not exercised here (the
 scan shift check covers it on the final netlist).
