@@ -70,9 +70,9 @@ module cdde_remapper (
   logic [10:0] desc_length;
   logic [15:0] desc_hec;
   logic        take_frame;
-  logic        next_wanted;
+  logic        request_ready;
 
-  assign frame_request      = next_wanted;
+  assign frame_request      = (next_state == NEXT_EMPTY) && request_ready;
   assign desc_remap_request = (next_state == NEXT_READ);
   assign desc_remap_index   = next_index;
   assign desc_length        = desc_read_data[21:11];
@@ -531,7 +531,6 @@ module cdde_remapper (
   logic        low_clk;
   logic [11:0] unit_bytes;
   logic [11:0] first_remaining;
-  logic        frame_near;
   logic        after_frame;
 
   assign unit_free       = !unit_valid || pack_take;
@@ -539,18 +538,11 @@ module cdde_remapper (
   assign unit_bytes      = (word_first ? first_remaining : frame_remaining) >= 12'd8 ? 12'd8 :
                            (word_first ? first_remaining : frame_remaining);
   assign remaining_next  = (word_first ? first_remaining : frame_remaining) - unit_bytes;
-  assign frame_near      = (gear_count != 2'd0) || raw_valid;
 
-  // The next frame is chosen once the frame in progress has at most 64 bytes left ahead of
-  // the round buffers (44 here, the unit and the packer), so a frame that falls due
-  // meanwhile is not passed over.
-  assign next_wanted = (next_state == NEXT_EMPTY) && (info_count == 3'd0) &&
-                       (!frame_active || (frame_remaining <= 12'd44));
-
-  // Right after a frame, the next frame is waited for once its first line is in the gearbox,
-  // so that frames follow each other with no idle frame between them. Otherwise idle frames
-  // go out, because the rounds ahead of the mapper may be too short to wait longer. Idle
-  // frames go in pairs, eight bytes a unit, so that the rounds fill as fast as from a frame.
+  // Right after a frame, the next frame is waited for only while its first word is in the raw
+  // stage, one cycle away. A longer wait, on top of a flush unit, can empty the rounds of a
+  // one-member group at one request a cycle, so idle frames go out instead. Idle frames go in
+  // pairs, eight bytes a unit, so that the rounds fill as fast as from a frame.
   always_comb begin
     unit_load       = 1'b0;
     word_used       = 1'b0;
@@ -575,7 +567,7 @@ module cdde_remapper (
         unit_next_end   = word_last && (remaining_next == 12'd0);
         unit_next_idle  = 1'b0;
         unit_next_flow  = word_first ? info_flow : frame_flow;
-      end else if (!frame_active && !(after_frame && frame_near)) begin
+      end else if (!frame_active && !(after_frame && raw_valid)) begin
         unit_load       = 1'b1;
       end
     end
@@ -802,6 +794,69 @@ module cdde_remapper (
       member_count <= members_next;
   end
 
+  // Egress layout beside the member count. It is loaded wherever a round can start, which
+  // covers every load of the count, so that it equals the layout of the count at position 0.
+  // The registered flags keep it off the count's path to the slot decode copies.
+  logic [7:0]  build_members;
+  logic [23:0] build_sq;
+  logic        build_load;
+  logic        build_layout_clk;
+
+  assign build_load = (build_position == 3'd0) || last_word || two_left;
+
+  cdde_clock_gate build_layout_gate (
+    .clk         (clk),
+    .enable      (build_load),
+    .test_enable (scan_en),
+    .gated_clk   (build_layout_clk)
+  );
+
+  always_ff @(posedge build_layout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_members <= 8'd0;
+      build_sq      <= 24'd0;
+    end else if (build_load) begin
+      build_members <= cfg_egress_members;
+      build_sq      <= cfg_egress_sq;
+    end
+  end
+
+  // Layout of each built round, written with its first word. A round entered by a cross takes
+  // the layout of the round it follows. Slot requests are decided on these, so a write to the
+  // egress group changes only rounds built after it.
+  wire  [95:0] layouts;
+  logic [31:0] cross_layout;
+
+  assign cross_layout = (build_position == 3'd0) ? {build_members, build_sq} : layouts[32 * build_buffer +: 32];
+
+  for (genvar buffer = 0; buffer < 3; buffer++) begin : g_layout
+    logic        layout_clk;
+    logic [7:0]  layout_members;
+    logic [23:0] layout_sq;
+
+    cdde_clock_gate layout_gate (
+      .clk         (clk),
+      .enable      (round_take && (((build_position == 3'd0) && (build_buffer == buffer)) ||
+                                   (last_word && (cross_buffer == buffer)))),
+      .test_enable (scan_en),
+      .gated_clk   (layout_clk)
+    );
+
+    always_ff @(posedge layout_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        layout_members <= 8'd0;
+        layout_sq      <= 24'd0;
+      end else if (round_cross && (cross_buffer == buffer)) begin
+        {layout_members, layout_sq} <= cross_layout;
+      end else if (round_take && (build_position == 3'd0) && (build_buffer == buffer)) begin
+        layout_members <= build_members;
+        layout_sq      <= build_sq;
+      end
+    end
+
+    assign layouts[32 * buffer +: 32] = {layout_members, layout_sq};
+  end
+
   // ------------------------------------------------------------------
   // Round buffers
   // ------------------------------------------------------------------
@@ -1011,44 +1066,52 @@ module cdde_remapper (
   // Slot requests
   // ------------------------------------------------------------------
 
-  logic       request_valid;
-  logic [2:0] request_member;
-  logic       delay_valid;
-  logic [2:0] delay_member;
-  logic       decide_valid;
-  logic [2:0] decide_member;
-  logic [7:0] decide_bit;
-  logic       decide_enabled;
-  logic [2:0] decide_slot;
-  logic       answer_word;
-  logic       answer_error;
-  logic [1:0] answer_buffer;
-  logic [7:0] asked_next;
-  logic       read_valid;
-  logic       read_word;
-  logic [1:0] read_buffer;
-  logic [2:0] read_slot;
+  logic        request_valid;
+  logic [2:0]  request_member;
+  logic        delay_valid;
+  logic [2:0]  delay_member;
+  logic        decide_valid;
+  logic [2:0]  decide_member;
+  logic [7:0]  decide_bit;
+  logic [1:0]  following_buffer;
+  logic [7:0]  current_members;
+  logic [23:0] current_sq;
+  logic [7:0]  following_members;
+  logic [23:0] following_sq;
+  logic        answer_word;
+  logic        answer_error;
+  logic [1:0]  answer_buffer;
+  logic [2:0]  answer_slot;
+  logic [7:0]  asked_next;
+  logic        read_valid;
+  logic        read_word;
+  logic [1:0]  read_buffer;
+  logic [2:0]  read_slot;
 
-  assign decide_bit     = 8'd1 << decide_member;
-  assign decide_enabled = cfg_egress_members[decide_member];
-  assign decide_slot    = cfg_egress_sq[3 * decide_member +: 3];
+  // Layouts of the current round and of the one after it
+  assign following_buffer                 = ring_add(round_current, 2'd1);
+  assign {current_members, current_sq}     = layouts[32 * round_current +: 32];
+  assign {following_members, following_sq} = layouts[32 * following_buffer +: 32];
+  assign decide_bit                       = 8'd1 << decide_member;
 
   always_comb begin
     answer_word   = 1'b0;
     answer_error  = 1'b0;
     answer_buffer = round_current;
+    answer_slot   = current_sq[3 * decide_member +: 3];
     round_close   = 2'd0;
     asked_next    = round_asked;
     if (decide_valid) begin
-      if (!decide_enabled) begin
+      if (round_complete == 2'd0) begin
+        // No round is built, so the layout in build tells whether the member is enabled.
+        answer_error = cfg_egress_enable || !build_members[decide_member];
+      end else if (!current_members[decide_member]) begin
         answer_error = 1'b1;
       end else if (!cfg_egress_enable) begin
         answer_word = 1'b0;
-      end else if (round_complete == 2'd0) begin
-        answer_error = 1'b1;
       end else if (!round_asked[decide_member]) begin
         answer_word = 1'b1;
-        if ((round_asked | decide_bit) == cfg_egress_members) begin
+        if ((round_asked | decide_bit) == current_members) begin
           round_close = 2'd1;
           asked_next  = 8'd0;
         end else begin
@@ -1058,11 +1121,12 @@ module cdde_remapper (
         // A repeated member closes the round and is answered from the next one.
         answer_error  = 1'b1;
         round_close   = 2'd1;
-        answer_buffer = ring_add(round_current, 2'd1);
+        answer_buffer = following_buffer;
+        answer_slot   = following_sq[3 * decide_member +: 3];
         asked_next    = 8'd0;
-        if (round_complete >= 2'd2) begin
+        if ((round_complete >= 2'd2) && following_members[decide_member]) begin
           answer_word = 1'b1;
-          if (decide_bit == cfg_egress_members)
+          if (decide_bit == following_members)
             round_close = 2'd2;
           else
             asked_next = decide_bit;
@@ -1107,7 +1171,7 @@ module cdde_remapper (
       read_valid       <= decide_valid;
       read_word        <= answer_word;
       read_buffer      <= answer_buffer;
-      read_slot        <= decide_slot;
+      read_slot        <= answer_slot;
       event_slot_error <= answer_error;
       eg_valid         <= read_valid;
       eg_data          <= read_word ? round_flat[256 * read_buffer + 32 * read_slot +: 32] : 32'd0;
@@ -1141,6 +1205,68 @@ module cdde_remapper (
       if (frames_closed == 2'd2)
         out_flow[out_write + 2'd1] <= closed_flow[1];
     end
+  end
+
+  // ------------------------------------------------------------------
+  // Next frame request
+  // ------------------------------------------------------------------
+
+  // The next frame is requested as late as still lets its first unit, ready 11 cycles after
+  // the request, follow the last unit of the frames already chosen, so that a frame falling due
+  // meanwhile is not passed over. The unit stage loads at most 8 bytes a cycle, and 4 once the
+  // rounds, the packer and the unit (12N + 28 bytes) are full. The test is registered, so its
+  // limits of 96 bytes to load and 12N + 76 bytes ahead of the mapper hold one cycle more.
+  logic [11:0] chosen_bytes;
+  logic [11:0] chosen_next;
+  logic [11:0] chosen_loaded;
+  logic [11:0] chosen_added;
+  logic [4:0]  rounds_free;
+  logic [5:0]  round_room;
+  logic [11:0] held_bytes;
+  logic [11:0] held_limit;
+  logic        chosen_clk;
+
+  assign chosen_added  = (next_state == NEXT_LOAD) ? 12'(desc_length) + 12'd4 : 12'd0;
+  assign chosen_loaded = (unit_load && !unit_next_idle) ? 12'(unit_next_count) : 12'd0;
+  assign chosen_next   = chosen_bytes + chosen_added - chosen_loaded;
+
+  cdde_clock_gate chosen_gate (
+    .clk         (clk),
+    .enable      ((next_state == NEXT_LOAD) || word_valid || frame_flush),
+    .test_enable (scan_en),
+    .gated_clk   (chosen_clk)
+  );
+
+  // Bytes of the chosen frames not yet in a unit, counted from the descriptor read
+  always_ff @(posedge chosen_clk or negedge rst_n) begin
+    if (!rst_n)
+      chosen_bytes <= 12'd0;
+    else if ((next_state == NEXT_LOAD) || (unit_load && !unit_next_idle))
+      chosen_bytes <= chosen_next;
+  end
+
+  // Room in the rounds, in words, with the words already asked of the current round
+  always_comb begin
+    case (round_complete)
+      2'd0:    rounds_free = 5'({member_count, 1'b0}) + 5'(member_count);
+      2'd1:    rounds_free = 5'({member_count, 1'b0});
+      2'd2:    rounds_free = 5'(member_count);
+      default: rounds_free = 5'd0;
+    endcase
+  end
+
+  assign round_room = 6'(rounds_free) - 6'(build_position) + 6'($countones(round_asked));
+  assign held_bytes = chosen_bytes + (unit_valid ? 12'(unit_count) : 12'd0) + 12'(pack_count);
+  assign held_limit = 12'({round_room, 2'b00}) + 12'd76;
+
+  // Idle units loaded while a chosen frame is still on its way raise the held bytes, so a
+  // request is kept until it is granted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      request_ready <= 1'b0;
+    else
+      request_ready <= ((chosen_bytes <= 12'd96) && (held_bytes <= held_limit)) ||
+                       (frame_request && !frame_grant);
   end
 
 endmodule
