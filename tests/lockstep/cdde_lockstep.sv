@@ -424,9 +424,12 @@ module cdde_lockstep #(
     end
   end
 
+  // The plural ending is cast to string, because an empty literal in a
+  // vector context prints as a space and breaks the summary's format.
   final
     $display("LOCKSTEP %s: %0d cycles compared, %0d mismatches in %0d net%s",
-             test_name, compared, mismatches, reported.num(), reported.num() == 1 ? "" : "s");
+             test_name, compared, mismatches, reported.num(),
+             reported.num() == 1 ? string'("") : string'("s"));
 
 endmodule
 
