@@ -276,3 +276,74 @@ The reviewer also found that the store_full run with seed 5 loses the
 egress stream at byte 97,570 with no difference from release 1.2, the
 same symptom as the resets run with seed 3 (Cockle-DDE Test Plan,
 section 5).
+
+6 Functional mends
+==================
+
+Six functional mends were made to the RTL after commit 67184e3: each
+built egress round keeps its own layout, the stream generator waits at
+most one cycle for the next frame, the next frame is requested from the
+bytes of the chosen frames and the room in the rounds, a clear of the
+ingress enable realigns the group, a round with two members in one
+member buffer is read in two phases once every N cycles, and the
+edge-aligned reset copies are read only at clock edges. They were
+reviewed against the Cockle-DDE Interface (sections 3, 5.1, 5.2, 6.2
+and 8.2) and the Cockle-DDE Specification (sections 5.1, 7.2 and 10.2)
+by working the cases below cycle by cycle and by running them.
+
+* Egress layout. A write of ``EGRESS_MEMBERS`` or ``EGRESS_SQ`` at
+  every position of a round, in the cycle of a take that crosses into
+  the next round, at every take of a one-member group, and groups
+  enlarged from 1 to 8 members and reduced from 8 to 1. The egress_layout
+  run passed on 24 more seeds.
+* Frame succession. Frames of PLI 64 + r + 8k for every r from 0 to 7,
+  long and short in pairs as in the single_member run, at N = 1 to 8
+  and one request a cycle (90 runs, no word of zero). Frames stored
+  while egress is disabled, with PLI 64 to 71, 64 to 100, 64 to 700 and
+  1900 to 2000 at N = 1 to 8 from one flow, and with PLI 64 to 120 and
+  64 to 700 from three flows in turn (96 runs, no idle frame between
+  stored frames). A descriptor read
+  is never late, because the remapper has the first claim on the
+  descriptor port, and a request that the ring rule refuses stays
+  raised until it is granted.
+* Ingress enable. A clear in mid-frame, between frames, during the
+  realignment of an ``INGRESS_MEMBERS`` write, and a clear and set in
+  back-to-back writes. Cycle by cycle, an enable low for one cycle and
+  high for one cycle, against the member, difference and lead gates.
+* Two-phase reads. The member_bursts run with 20 masks that mix
+  two-member and one-member RAMs, at member lags of 0 and 20 (40 runs),
+  a realignment between the two phases, and the hold register against
+  a change of sequence numbers.
+* Reset copies. The steps of Specification Table 10 with the
+  synchronous clears, a copy that goes metastable and settles either
+  way, both resets together, the control unit bench, and the resets,
+  reset_sweep and registers runs on seeds 1 to 24.
+
+None of these cases failed in the mended RTL, and every new register is
+behind a gate whose enable covers its load. Table 6 gives the one
+finding, which lies in the counting of closed rounds that Interface
+section 6.2 bounds.
+
+.. table:: Table 6. Findings on the functional mends
+
+   =====  ==========================================  ========  ===========================================  ===========================================
+   No.    Failing case                                Severity  Fix                                          Cover
+   =====  ==========================================  ========  ===========================================  ===========================================
+   DR-35  Idle frames at N = 8, member 0 asked        Minor     Not made, because the count lies outside     None. The bench closes a round no sooner
+          every cycle and held to one close per 5               the six mends. Planned: the remapper         than N cycles after it became current,
+          cycles, which is slower than one per N/2,             passes the number of idle frames in the      where the interface allows N/2. A bench
+          so every round is built. Each closed                  rounds closed in a cycle (up to 16) to the   run with that limit at 5 cycles shows the
+          round holds 8 idle frames, and                        register file, which adds it to              fault, and at 8 cycles the count
+          ``IDLE_OUT`` takes one a cycle from an                ``IDLE_OUT`` at once                         stays within 9 of the idle frames taken
+          8-bit pending count. After 3,500
+          cycles of such closes ``IDLE_OUT`` read
+          4,275 against 6,400 idle frames in taken
+          rounds, more than the pending count
+          holds, and 4,488 against 6,520 after
+          the drain
+   =====  ==========================================  ========  ===========================================  ===========================================
+
+The resets run also fails with seeds 11, 16, 18 and 19, at egress bytes
+19,169, 20,384, 19,040 and 18,242. Each fails at the same byte and
+cycle on the RTL of 67184e3, so these are further cases of the open
+seed-3 failure of the Cockle-DDE Test Plan, section 5.
