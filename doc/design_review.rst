@@ -306,10 +306,13 @@ by working the cases below cycle by cycle and by running them.
   is never late, because the remapper has the first claim on the
   descriptor port, and a request that the ring rule refuses stays
   raised until it is granted.
-* Ingress enable. A clear in mid-frame, between frames, during the
-  realignment of an ``INGRESS_MEMBERS`` write, and a clear and set in
-  back-to-back writes. Cycle by cycle, an enable low for one cycle and
-  high for one cycle, against the member, difference and lead gates.
+* Ingress enable. A clear and set in back-to-back writes in mid-frame
+  and between frames, and a clear during the realignment of an
+  ``INGRESS_MEMBERS`` write, each checked on ``REALIGNMENTS``,
+  ``DROP_CUT``, ``FRAMES_IN`` and ``HEC_ERRORS`` (22 runs), and the
+  ingress_pause run on 24 more seeds. Cycle by cycle, an enable low for
+  one cycle and high for one cycle, against the member, difference and
+  lead gates.
 * Two-phase reads. The member_bursts run with 20 masks that mix
   two-member and one-member RAMs, at member lags of 0 and 20 (40 runs),
   a realignment between the two phases, and the hold register against
