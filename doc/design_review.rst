@@ -302,10 +302,9 @@ by working the cases below cycle by cycle and by running them.
   while egress is disabled, with PLI 64 to 71, 64 to 100, 64 to 700 and
   1900 to 2000 at N = 1 to 8 from one flow, and with PLI 64 to 120 and
   64 to 700 from three flows in turn (96 runs, no idle frame between
-  stored frames). A descriptor read
-  is never late, because the remapper has the first claim on the
-  descriptor port, and a request that the ring rule refuses stays
-  raised until it is granted.
+  stored frames). A descriptor read is never late, because the remapper
+  has the first claim on the descriptor port, and a request that the
+  ring rule refuses stays raised until it is granted.
 * Ingress enable. A clear and set in back-to-back writes in mid-frame
   and between frames, and a clear during the realignment of an
   ``INGRESS_MEMBERS`` write, each checked on ``REALIGNMENTS``,
@@ -320,7 +319,9 @@ by working the cases below cycle by cycle and by running them.
 * Reset copies. The steps of Specification Table 10 with the
   synchronous clears, a copy that goes metastable and settles either
   way, both resets together, the control unit bench, and the resets,
-  reset_sweep and registers runs on seeds 1 to 24.
+  reset_sweep and registers runs on seeds 1 to 24. Only the resets
+  failures given at the end of this section appeared, and they appear
+  on the RTL of 67184e3 as well.
 
 None of these cases failed in the mended RTL, and every new register is
 behind a gate whose enable covers its load. Table 6 gives the one
