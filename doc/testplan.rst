@@ -166,8 +166,10 @@ descrambler's history in step with the encoder.
    realign          Members 0, 2, 5 and 6. The most delayed member skips 41 words to the next
                     multiframe inside a 2000-byte frame: ``REALIGNMENTS``, ``DROP_CUT``, a new hunt
                     and traffic again. Then one word with a wrong sequence number inside idle
-                    frames. At the end member 2 falls 189 words behind, which must start a
-                    realignment and keep the group unaligned with the delineator in HUNT. Two
+                    frames. At the end member 2 stops until the spread passes 187 words, stays silent
+                    over three data frames and rejoins 189 words behind the newest member over
+                    three more. ``STATUS`` must show the group unaligned in HUNT throughout,
+                    ``REALIGNMENTS`` must rise by one and no frame counter may move. Two
                     members on one sequence number, and then a sequence number of 8, must show in
                     ``STATUS`` bit 3, which clears when the numbers are valid again
    header_errors    tHEC, eHEC, PTI, EXI, PLI 2001, 63, 3 and 1, a disabled flow, flow FLOWS, 33 and
