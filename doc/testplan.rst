@@ -537,16 +537,18 @@ mends made since. ``make lockstep`` takes release 1.2's RTL (commit
 renames the modules and binds this reference beside the design in the
 testbench. The reference is driven from the design's own inputs, and
 every top-level output and the main buses between units are compared on
-every core_clk cycle after both resets, in every run of Table 2. A run
-passes only with no mismatch and a nonzero count of compared cycles.
-The bench alone misses a gate enable that lacks a term wherever the
-stale registers do not reach the ports in a run (design review case
-DR-28).
+every core_clk cycle after both resets, in the twelve runs of
+design.json and the eight of ``tb/more_runs.txt``. A run passes only
+with no mismatch and a nonzero count of compared cycles. The bench
+alone misses a gate enable that lacks a term wherever the stale
+registers do not reach the ports in a run (design review case DR-28).
 
 The patch carries each mend in release 1.2's structure and adds no
-clock gate. The transposer's first-phase hold, which the design loads
-through a clock gate of its own, is loaded under the same enable on the
-free clock. Table 10 gives the mends and the runs that fail against a
+clock gate. The registers that a mend placed behind a new clock gate
+(the transposer's first-phase hold, the remapper's layout registers and
+its count of chosen bytes) are loaded on the free clock under their
+load condition, so a gate enable that misses a load shows as a
+mismatch. Table 10 gives the mends and the runs that fail against a
 reference without the mend.
 
 .. table:: Table 10. Mends in the reference
@@ -562,6 +564,11 @@ reference without the mend.
                            cycle in the transposer                       member_bursts runs
    AXI slave, register     Toggles and reset views cleared at clock      None
    file                    edges from the reset copies
+   Remapper                Each built round keeps the egress layout it   Every run
+                           was built with, the next frame is requested
+                           from the bytes of the frames already chosen,
+                           and a frame waits at most one cycle for the
+                           next
    ======================  ============================================  ===============================
 
 The mends of the AXI slave and the register file change the design only
@@ -576,10 +583,10 @@ term taken out.
    =====================================  ===================  ===================
    Design                                 Lockstep             Bench
    =====================================  ===================  ===================
-   Gated RTL with the aligner,            17 of 17 pass,       17 of 17 pass
-   transposer and reset-copy mends        1,928,255 cycles,
-   (a0eaefe)                              no mismatch
-   Member-state gates without             realign and          17 of 17 pass
+   Gated RTL with all mends (9fa5c13)     20 of 20 pass,       20 of 20 pass
+                                          2,109,850 cycles,
+                                          no mismatch
+   Member-state gates without             realign and          20 of 20 pass
    ``realign_early`` (the damaged case    ingress_pause fail
    ``lockstep_member_enable``)            (2,066 mismatches
                                           in 8 nets and
@@ -616,6 +623,9 @@ gives the cycles compared in each run on the gated RTL.
    resets                                      31,213
    reset_sweep                                 29,037
    time_wrap                                   1,068,451
+   egress_layout                               27,059
+   single_member                               119,503
+   stored_frames                               35,033
    ingress_pause                               34,565
    member_bursts                               33,485
    member_bursts ``+member_lag=0``             28,329
