@@ -254,8 +254,9 @@ The trees are built by ``flow/clock_tree.tcl`` with the steps below.
     estimate, and the scheduler's flow words behind such pairs read
     +0.111 ns at global route. A net with other loads gets its delay
     cell in front of the registers. Each round raises the mean, and
-    the rounds (twelve at most) go on until no net is early. With a tolerance of 30 ps the delay cells overshot
-    and the mean climbed in every round (insertion 2.931 ns and skew
+    the rounds (twelve at most) go on until no net is early. With a
+    tolerance of 30 ps the delay cells overshot and the mean climbed in
+    every round (insertion 2.931 ns and skew
     outside 0.671 ns on route-11's placement), and 50 ps settled in ten
     rounds. The balance is made on estimated wires. On route-13's
     routed extraction the loop groups read up to 0.34 ns after the
@@ -355,8 +356,9 @@ branch whose mean is more than 0.08 ns after the register mean is
 raised before the leaves are moved. Its gate is fed from one buffer
 further up, where that net drives fewer than eight loads and the buffer
 keeps other loads, as in step 10. A buffer that drives the gate alone
-is a delay cell of step 10 and is taken out. Either edit is made only
-where the arrival one level up brings the branch nearer the mean. On
+is taken out, and the gate takes its place on the net above. Either
+edit is made only where the arrival one level up brings the branch
+nearer the mean. On
 route-29's routed extraction the gear line gates' branch
 (``remapper.g_gear[*].gear_gate``) read up to 0.24 ns after the mean.
 
@@ -375,10 +377,12 @@ port budgets follow the tree.
 
 The ECO's last session mends the slew and capacitance faults that the
 extraction after the route still shows. Its buffers come after the
-hold repair of the sessions before, so it then repairs hold in func
-mode and checks slew again. On route-29 the hold repair had run before
-the last slew repair, and 16 scan inputs of the gear line registers
-failed hold by up to 0.232 ns at the fast corner.
+hold repair of the sessions before, and hold can also be lost in the
+shift session's detailed route, so the last session then repairs hold
+in func mode and checks slew again. On the first ECO of the current
+tree the extraction after the shift session read -0.207 ns of hold at
+the fast corner, where its estimate had +0.056 ns, and the last
+session's repair left +0.057 ns on the final extraction.
 
 6 Achieved Arrivals
 ===================

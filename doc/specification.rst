@@ -1024,11 +1024,11 @@ builder builds a branch below each gate. A gated branch that is early
 of the register mean gets buffers in front of its gate, and one that is
 late has its gate fed from one buffer further up, where that net has
 room under the fanout limit of 8. The ECO raises a gate in the same way
-where its branch reads late as a whole on the routed extraction. With two thirds of the registers
-gated, the gated branches set the register mean, and a late one would
-otherwise have every free leaf delayed after it. The skew outside the
-schedule stays within 0.6 ns, and the loop groups are balanced to the
-mean of all registers as before.
+where its branch reads late as a whole on the routed extraction. With
+two thirds of the registers gated, the gated branches set the register
+mean, and a late one would otherwise have every free leaf delayed after
+it. The skew outside the schedule stays within 0.6 ns, and the loop
+groups are balanced to the mean of all registers as before.
 
 10.3 Gate enable timing
 -----------------------
