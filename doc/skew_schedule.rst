@@ -377,12 +377,13 @@ port budgets follow the tree.
 
 The ECO's last session mends the slew and capacitance faults that the
 extraction after the route still shows. Its buffers come after the
-hold repair of the sessions before, and hold can also be lost in the
-shift session's detailed route, so the last session then repairs hold
-in func mode and checks slew again. On the first ECO of the current
-tree the extraction after the shift session read -0.207 ns of hold at
-the fast corner, where its estimate had +0.056 ns, and the last
-session's repair left +0.057 ns on the final extraction.
+hold repair of the sessions before, and a clock net routed again can
+also cost hold, so the last session then repairs hold in func mode and
+checks slew again. On the first ECO of the current tree the gear line
+registers of one entry came +0.48 ns late on the extraction after the
+shift session, and their scan inputs read -0.207 ns of hold at the fast
+corner, where the estimate had +0.056 ns. The last session's 23 hold
+buffers left +0.057 ns on the final extraction.
 
 6 Achieved Arrivals
 ===================
