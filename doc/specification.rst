@@ -1007,7 +1007,9 @@ Table 18.
    Aligner        Lead and excess of one member             8          22       The difference's enable, one cycle later
    Aligner        Lead extremes of each half                1          67       Any lead load, one cycle later
    Aligner        Lead extremes of the group                1          34       Any lead load, two cycles later
-   Aligner        Member of each sequence slot              1          24       Member write or a change of the member set
+   Aligner        Member of each sequence slot              1          24       A take of the previous cycle or a change
+                                                                                of the member set
+   Transposer     First-phase word of one RAM               4          32       A capture that is not the round's last
    Delineator     Frame offset and length                   1          18       Frame start
    Delineator     Copies of the frame length                1          32       Frame start one or two cycles earlier
    Scheduler      16 entries of the departed-               16         16       Fetch done in the bank, or an oldest
@@ -1036,8 +1038,10 @@ The figures are for FLOWS = 8, the built value. The remapper also puts
 its existing gates, whose enables already covered them. Together the
 groups that were clocked on every cycle hold 3,190 registers, and 87
 gates are added for them to the 158. With the remapper's egress layouts
-and chosen bytes (5 gates, 140 registers), 7,239 of the 9,479 registers
-(76.4%) are gated, against 41.9% in release 1.2. The remapper's member-count
+and chosen bytes (5 gates) and the transposer's first-phase words (4
+gates), 7,367 of the 9,615 registers (76.6%) are behind 254 gates in
+the synthesized netlist of run route-30, against 41.9% in release
+1.2. The remapper's member-count
 decode copies stay on the free clock. Each slot's copies stand beside
 its lanes across the payload channel, and one gate for them gave a
 branch that arrived up to 0.6 ns after the register mean (trial
