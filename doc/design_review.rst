@@ -246,17 +246,19 @@ findings.
    =====  ==========================================  ========  ===========================================  ===========================================
    No.    Failing case                                Severity  Fix                                          Cover
    =====  ==========================================  ========  ===========================================  ===========================================
-   DR-31  The words read +0.111 ns at global route    Minor     Not in release 1.3, which is built with the  Skew schedule check on the final database
-          on gate-3 behind ``sg13g2_buf_16`` leaves             flow of c7f9a83. Planned: leaves behind a    of the release run. The reviewer's trial of
-          that leaf balance had put a                           gate are sized again, and leaf balance puts  the fix on gate-3's placement read -0.068
-          ``sg13g2_buf_2`` in front of (0.154 ns on             no ``sg13g2_buf_2`` in front of a            to +0.072 ns at global route at 34.8 mW
-          average), not behind sized-down leaves.               ``sg13g2_buf_16`` leaf                       after the tree
+   DR-31  The words read +0.111 ns at global route    Minor     Leaves behind a gate are sized again, and    Skew schedule check at global route and on
+          on gate-3 behind ``sg13g2_buf_16`` leaves             leaf balance sizes an early leaf down        the final database of route-30. The
+          that leaf balance had put a                           before it adds a delay cell, a               reviewer's trial of the fix on gate-3's
+          ``sg13g2_buf_2`` in front of (0.154 ns on             ``sg13g2_buf_8`` (aef3c45)                   placement read -0.068 to +0.072 ns at
+          average), not behind sized-down leaves.                                                            global route at 34.8 mW after the tree
           Keeping every gated leaf at
           ``sg13g2_buf_16`` (c7f9a83) made 1,060
           such pairs and cost 2.1 mW
-   DR-32  The ECO moves a late leaf only onto a leaf  Serious   Not made. Planned: the ECO feeds a gate      Skew schedule check on the final database;
-          behind the same gate, and no step after               whose leaves are all late from one buffer    a late gated flow-word branch fails the
-          the tree raises a gate, so a gated branch             further up, as the tree stage does           release run
+   DR-32  The ECO moves a late leaf only onto a leaf  Serious   The ECO feeds a gate whose branch is late    Skew schedule check on the final database
+          behind the same gate, and no step after               as a whole from one buffer further up        of route-30
+          the tree raises a gate, so a gated branch             (faf7dde), and routes no clock net again
+                                                                whose driver and a load lie across a macro
+                                                                (d95056c)
           late as a whole stays late. With the flow
           words gated this can now break a loop
           group. Delaying gate 3's input by 0.1 ns
