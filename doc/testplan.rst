@@ -665,7 +665,8 @@ These points are not checked by the runs:
   as design review case DR-28 shows, so the gated RTL is compared with
   release 1.2's in lockstep instead (``make lockstep``).
 * The resets run with seed 3, which loses the egress stream at byte
-  18,465 (cycle 15,061), and the store_full run with seed 5, which
+  18,465 (cycle 15,061), with seeds 11, 16, 18 and 19 (bytes 19,169,
+  20,384, 19,040 and 18,242), and the store_full run with seed 5, which
   loses it at byte 97,570 (cycle 76,431), in release 1.2, in the
   gated design and with the egress mends alike. Both were found by the
   reviews of the clock gating and are open. The design's runs use the

@@ -216,18 +216,66 @@ comparison, routing, antennas, IR drop, LVS and mutants passed. Its DRC
 and goals checks and its own checks after the sign-off command had not
 ended when this record was written and are not given here.
 
-6 Open
+6 Third Attempt (route-30)
+==========================
+
+route-30 lays out the RTL with six functional mends made after route-29
+and the flow with the fixes that section 5 called for. The mends keep
+each built egress round in the layout it was built with, let one egress
+member asked every cycle always find its round built, request the next
+frame early enough that no idle frame falls between eligible frames,
+realign the group on a clear of the ingress enable, read a round every
+N cycles with both members of one member buffer enabled, and read the
+reset copies only at clock edges. They add 2,170 placed cells and 9 gates
+(254 in all, 7,367 of 9,615 registers gated). The flow sizes gated
+leaves again with no ``sg13g2_buf_2`` in front of a ``sg13g2_buf_16``
+(DR-31), moves the gear line way in to the other side of payload bank
+0, lets the ECO feed a gated branch that is late as a whole from one
+buffer further up (DR-32) and route no clock net again whose driver
+and a load lie across a macro, and repairs hold in the ECO's last
+session after its slew repair.
+
+Trial gate-4 ran these flow fixes on the RTL before the mends, through
+the ECO. On its final database setup read +0.494 ns, hold +0.064 ns,
+the sign-off power check 33.75 mW, and the skew schedule passed 18 of
+19 entries: the capture registers read -0.103 ns on an early
+``sg13g2_buf_2`` leaf, 3 ps outside the tolerance. One net,
+``remapper.g_slot[2].g_lane[0].first_data[4]``, read 1.00 to 1.03 ns
+of slew against the limit of 1.0 ns.
+
+route-30 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
+checkout of 95765d7 with an empty build folder. Global routing stopped
+in the second setup repair:
+
+.. code-block:: text
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (72, 88) usage=65534 limit=2800
+   Error: global_route.tcl, 40 GRT-0229
+
+The usage of 65534 is an edge whose count fell below zero. The repair
+followed an incremental route around the removal of buffer chains, and
+the design is now routed again whole after the removal (e36b2d5). The
+checkout was moved to 19a680b, which changes only the global-route and
+ECO scripts, the testbench and the documents, and the same command
+reran the flow from the global route, since stages 01 to 09 had the
+same inputs. After the tree the register arrivals were 2.572 to
+3.126 ns at the slow corner around a mean of 2.878 ns, two cells later
+than leaf balance left them, so that the SRAM branches stay 1.2 ns
+ahead. Setup read -0.740 ns at global route and -0.084 ns after
+repair, with hold at +0.033 ns.
+
+The detailed route ended clean, and the ECO stage was running when this
+record was written. Its sign-off figures are not given here yet.
+
+The starting utilization of the mended netlist in the outline fixed at
+RTL freeze is 0.545, and the floorplan check holds it to 0.53 within
+0.01, so ``make check-floorplan`` fails on that item alone (17 of 18 on
+the placed database). The outline keeps the die goal of 4,197,600 um2.
+
+7 Open
 ======
 
-No run has yet met the power goal together with every other target,
-so release 1.3 is not made, and release 1.2 stays the signed-off
-release. The next run takes these fixes:
-
-* The gear line gates' branch is balanced again: the ECO feeds a gated
-  branch that is late as a whole from one buffer further up (DR-32),
-  and the way in of 0.467 ns is looked at first.
-* The ECO's last session repairs hold after its slew repair.
-* Gated leaves are sized again, and leaf balance puts no
-  ``sg13g2_buf_2`` in front of a ``sg13g2_buf_16`` leaf (DR-31), which
-  the review's trial put at 34.8 mW after the tree with the flow words
-  within 0.072 ns at global route.
+Release 1.3 is not made, and release 1.2 stays the signed-off release,
+until a run meets the power goal together with every other target.
+route-30's sign-off and own checks had not ended when this record was
+written.

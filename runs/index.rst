@@ -73,6 +73,8 @@ corner. DRC is the count of the kit's deck, where it was run.
    gate-3    e55e795    8      GRT     --      --          --         -0.441    -0.6        --         -- / not run
    route-28  6e43823    8      GDS     70,730  1.193 mm2   62.1       +0.014    0.0         +0.068     0 / 0
    route-29  e55e795    8      GDS     --      --          --         +0.356    0.0         -0.232     -- / --
+   gate-4    67184e3    8      GDS     --      --          --         +0.494    --          +0.064     -- / not run
+   route-30  95765d7    8      ECO     66,036  1.115 mm2   60.2       --        --          --         -- / --
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -138,7 +140,11 @@ checkout of 6220fc2 with an empty build folder) and route-29 (``make
 global_route`` then ``make signoff`` in one empty build folder on a
 clean checkout of c7f9a83) are recorded as Register Clock Gating.
 route-29's cell figures and DRC count were not read before its record
-was written. route-5's utilization is scaled from its
+was written. gate-4 (the tree and ECO fixes on the RTL of 67184e3,
+judged on its ECO's own timing) and route-30 (``make signoff`` on a
+clean checkout of 95765d7, rerun from the global route at 19a680b) are
+recorded there as well; route-30's cells and area are at placement, and
+its sign-off figures were not read when this row was written. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed picture and the worst sign-off paths of each mode (``make
 runs-route runs-signoff``) are those of route-27, and

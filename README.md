@@ -64,28 +64,65 @@ Flow Runs, Register Clock Gating). Two full runs were made:
 | Insertion / skew outside | 2.685 / 0.371 ns | 2.757 / 0.518 ns | **3.068 / 0.873** ns |
 
 route-29 also gates the scheduler's per-flow words. Its hold and
-skew-schedule misses are all on one late gated branch, the gearbox
-line gates', which the ECO has no step to raise (Cockle-DDE Design
-Review, DR-32). `signoff/pending` lists the power goal and route-29's
-misses. Every data net is now held to 1.0 ns of slew in both modes.
+skew-schedule misses were all on one late gated branch, the gearbox
+line gates'. `signoff/pending` lists the power goal (route-28) and
+route-29's misses, each by its exact item. Every data net is held to
+1.0 ns of slew in both modes.
+
+Since route-29 the RTL has six functional mends, each with a run that
+failed before it and a broken-design case that reverses it (Cockle-DDE
+Test Plan, sections 4.1 and 4.4):
+
+- a built egress round keeps the layout of `EGRESS_MEMBERS` and
+  `EGRESS_SQ` that it was built with (egress_layout);
+- one egress member asked in every cycle always finds its round built
+  (single_member);
+- no idle frame goes out between frames while one is eligible
+  (stored_frames);
+- a clear of the ingress enable realigns the group and drops the frame
+  being received (ingress_pause);
+- a round is read every N cycles with both members of one member
+  buffer enabled, so bursts at one word a cycle are absorbed
+  (member_bursts);
+- the edge-aligned reset copies are read only at clock edges (control
+  unit bench, short pulses out of each copy).
+
+The eight new runs stand in `tb/more_runs.txt`, since sign-off takes
+twelve. `make bench` passes 20 of 20, `make lockstep` 20 of 20 against
+release 1.2 with the same mends (2,109,850 cycles), the sign-off
+coverage 99.57% of lines and 96.89% of branches, and the mutant check
+26 of 30 and 16 of 20. route-30 lays this RTL out with the tree and ECO
+fixes for late gated branches (Cockle-DDE Design Review, DR-31 and
+DR-32; Cockle-DDE Flow Runs, Register Clock Gating, section 6). Trial
+gate-4, the same flow on the RTL before the mends, read 33.75 mW with
+one capture leaf 3 ps outside its tolerance and one net at 1.03 ns of
+slew.
 
 Open, and not part of the sign-off:
 
-- Release 1.3 is not made. The next run raises late gated branches in
-  the ECO, repairs hold in the ECO's last session and sizes gated
-  leaves again (Cockle-DDE Design Review, DR-31 and DR-32).
+- Release 1.3 is not made. route-30 is the third attempt at the power
+  goal with every other target, and it was in its ECO stage when this
+  was written.
+- The mended netlist fills the outline fixed at RTL freeze to a
+  starting utilization of 0.545, and the floorplan check holds it to
+  0.53 within 0.01, so `make check-floorplan` fails on that item and
+  with it `make ci`. The die goal keeps the outline.
+- `IDLE_OUT` loses counts when a mapper closes rounds faster than one
+  per N cycles, which Table 3 of the Interface allows (Cockle-DDE
+  Design Review, DR-35). No run closes rounds that fast.
 - Capture mode is not a signed-off mode (Cockle-DDE Design Review,
   DR-6).
 - A delay cell that the ECO adds to an SRAM branch is estimated about
   0.03 ns early (Cockle-DDE Skew Schedule, section 6).
-- The resets run with seed 3 and the store_full run with seed 5 lose
-  the egress stream in release 1.2 and in the gated design alike
-  (Cockle-DDE Test Plan, section 5).
+- The resets run with seeds 3, 11, 16, 18 and 19 and the store_full
+  run with seed 5 lose the egress stream, in release 1.2 and in the
+  mended design alike (Cockle-DDE Test Plan, section 5).
 - Known mutant survivors are listed in the Cockle-DDE Test Plan.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed on 85ae542 in 1254 s (21 minutes, the lockstep check
-included), and before it on 41869d7, the commit of tag `v1.2`, in 868 s.
+HOME) failed on e5175a4 in 3250 s, beside route-30, on the floorplan
+check's starting utilization alone; every other target of `make ci`
+passed. It passed on 85ae542 in 1254 s, before the mends.
 
 ## Releases
 
