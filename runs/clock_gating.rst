@@ -264,8 +264,14 @@ than leaf balance left them, so that the SRAM branches stay 1.2 ns
 ahead. Setup read -0.740 ns at global route and -0.084 ns after
 repair, with hold at +0.033 ns.
 
-The detailed route ended clean, and the ECO stage was running when this
-record was written. Its sign-off figures are not given here yet.
+The detailed route ended clean. In the ECO the func session read setup
++0.378 ns and hold -0.003 ns after its long-net buffers, and the shift
+session +18.537 ns and +0.031 ns after its hold repair, with 144 slew
+and 18 capacitance faults left for the last session. The shift
+session's detailed route then reached 73 violations and wrote nothing
+to its log for more than 25 minutes while it held four cores, and the
+run had not ended when this record was written. No sign-off or own
+check of route-30 was read, so this attempt gives no verdict.
 
 The starting utilization of the mended netlist in the outline fixed at
 RTL freeze is 0.545, and the floorplan check holds it to 0.53 within
@@ -277,5 +283,7 @@ the placed database). The outline keeps the die goal of 4,197,600 um2.
 
 Release 1.3 is not made, and release 1.2 stays the signed-off release,
 until a run meets the power goal together with every other target.
-route-30's sign-off and own checks had not ended when this record was
-written.
+route-30 stopped in the ECO's shift session before any sign-off check,
+so the third attempt is still to be completed: its ECO detailed route is
+to be read first (the stall at 73 violations), and the run repeated
+from the ECO stage, which the stamps allow, on the same build.

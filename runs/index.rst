@@ -144,7 +144,7 @@ was written. gate-4 (the tree and ECO fixes on the RTL of 67184e3,
 judged on its ECO's own timing) and route-30 (``make signoff`` on a
 clean checkout of 95765d7, rerun from the global route at 19a680b) are
 recorded there as well; route-30's cells and area are at placement, and
-its sign-off figures were not read when this row was written. route-5's utilization is scaled from its
+it stopped in the ECO's shift session before any sign-off check. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed picture and the worst sign-off paths of each mode (``make
 runs-route runs-signoff``) are those of route-27, and

@@ -101,8 +101,10 @@ slew.
 Open, and not part of the sign-off:
 
 - Release 1.3 is not made. route-30 is the third attempt at the power
-  goal with every other target, and it was in its ECO stage when this
-  was written.
+  goal with every other target. Its detailed route was clean, but the
+  ECO's shift session stalled in its detailed route (73 violations, no
+  log output for over 25 minutes), so no sign-off check of it was read
+  (Cockle-DDE Flow Runs, Register Clock Gating, section 6).
 - The mended netlist fills the outline fixed at RTL freeze to a
   starting utilization of 0.545, and the floorplan check holds it to
   0.53 within 0.01, so `make check-floorplan` fails on that item and
