@@ -57,7 +57,10 @@ proc corner_libs {corner} {
 # ------------------------------------------------------------------
 
 set synth_period_ps  8510
-set synth_abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+# Mapping for delay with area recovery, and no buffering or sizing in ABC,
+# whose fixed load model upsized gates that placement repair sizes again
+# against placed wires (8,500 um2 more at the floorplan on route-30's RTL)
+set synth_abc_script $flow_dir/abc_map.script
 set synth_driver     sg13g2_buf_4
 set synth_load_ff    6.0
 set tie_high         {sg13g2_tiehi L_HI}

@@ -20,10 +20,54 @@ set dbu   [$block getDbUnitsPerMicron]
 # the logic alone
 remove_buffers
 
-set tie_low_pin  [lindex [get_lib_pins */[join $tie_low /]] 0]
-set tie_high_pin [lindex [get_lib_pins */[join $tie_high /]] 0]
-repair_tie_fanout $tie_low_pin
-repair_tie_fanout $tie_high_pin
+# Tie cells
+# A register without a reset holds its RESET_B high through a tie cell.
+# The bits of one register share a tie cell, eight at most (the kit's
+# fanout limit), so that 4,168 such pins on route-30's netlist do not take
+# a cell each. Every other pin, SRAM pins above all, keeps a tie cell of
+# its own, since a shared one on an SRAM edge broke the 0.38 ns fast-corner
+# slew limit at placement.
+proc tie_group {term} {
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock] || [[$term getMTerm] getName] ne "RESET_B"} {
+        return "[$inst getName]/[[$term getMTerm] getName]"
+    }
+    regsub {\$_.*$} [$inst getName] {} register
+    regsub {\\\[[0-9]+\\\]$} $register {} register
+    return $register
+}
+
+proc share_tie_cells {master_name pin_name fanout} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        foreach term [$net getITerms] {
+            if {[$term getInst] eq $inst} continue
+            dict lappend groups [tie_group $term] [list [[$term getInst] getName] $term]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set count 0
+    foreach group [lsort -dictionary [dict keys $groups]] {
+        set loads [lsort -dictionary -index 0 [dict get $groups $group]]
+        for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+            set tie [odb::dbInst_create $block $master ${master_name}_$count]
+            set net [odb::dbNet_create $block ${master_name}_$count]
+            [$tie findITerm $pin_name] connect $net
+            foreach load [lrange $loads $first [expr {$first + $fanout - 1}]] { [lindex $load 1] connect $net }
+            incr count
+        }
+    }
+    puts "$master_name: [dict size $groups] groups on $count cells"
+}
+
+share_tie_cells {*}$tie_low 8
+share_tie_cells {*}$tie_high 8
 
 # ------------------------------------------------------------------
 # Core size

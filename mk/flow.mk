@@ -40,7 +40,7 @@ RTL_FILES = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON
         clock_tree clock_repair global_route detail_route eco final
 
 synth:
-	$(call stage,01_synth,flow/synth.tcl flow/config.tcl $(DESIGN_JSON) $(RTL_FILES),$(YOSYS) -l $(FLOW_OUT)/logs/01_synth.yosys.log -c flow/synth.tcl)
+	$(call stage,01_synth,flow/synth.tcl flow/config.tcl flow/abc_map.script $(DESIGN_JSON) $(RTL_FILES),$(YOSYS) -l $(FLOW_OUT)/logs/01_synth.yosys.log -c flow/synth.tcl)
 	@tail -4 $(FLOW_OUT)/reports/synth_stat.txt | head -2
 
 floorplan: synth
