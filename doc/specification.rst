@@ -677,9 +677,14 @@ The core area is (0.821 + 1.354) / 0.53 = 4.103 mm2, a core of
 3.78 um). With margins of 10.08 um and 11.34 um (whole sites and rows)
 the die is 2884.32 um by 1455.30 um, 4.1976 mm2, which is also the
 specification's ceiling on the die area. The two-stage crossbar of
-section 5.1 and the synthesis that keeps every register under its RTL
-name raise the synthesized area to 0.839 mm2, which puts the starting
-utilization at 53.4% on the frozen outline.
+section 5.1, the synthesis that keeps every register under its RTL
+name and the later functional mends raised the synthesized area to
+0.884 mm2, a starting utilization of 54.5% on the frozen outline
+(route-30). Two flow changes bring it back to 0.849 mm2 and 53.7%
+(route-31). ABC maps without buffering or sizing, since placement
+repair sizes the gates against placed wires. The bits of one register
+without a reset share a tie cell for RESET_B, eight pins at most,
+while every other tied pin keeps a cell of its own.
 
 8.2 Macro placement
 -------------------

@@ -1,0 +1,80 @@
+.. ------------------------------------------------------------------
+.. utilization.rst : starting utilization on the frozen outline
+.. ------------------------------------------------------------------
+
+===============================================
+Starting Utilization (area-1 to area-3)
+===============================================
+
+1 Cause
+=======
+
+The outline was fixed at RTL freeze for 0.821 mm2 of synthesized
+cells and 1.354 mm2 of macros at 53% (Cockle-DDE Specification,
+section 8.1). The floorplan stage measures the netlist after ABC's
+buffers are removed and the tie cells are made, and route-30's
+netlist, with the functional mends, read:
+
+.. code-block:: text
+
+   Standard-cell area 884293 um2, macro area 1353711 um2
+   Starting utilization 0.545
+   FAIL start_utilization 0.545 at the floorplan
+
+The floorplan check holds it to 0.53 within 0.01, and the die goal of
+4,197,600 um2 leaves no room to grow the outline. Two parts of that
+area served no logic:
+
+- ``repair_tie_fanout`` gave every tied pin a tie cell of its own:
+  6,403 cells and 46,500 um2, of which 4,168 held the RESET_B pins of
+  registers without a reset. Its ``-max_fanout 8`` left the count
+  unchanged.
+- ABC's script ended in ``buffer``, ``upsize`` and ``dnsize`` for a
+  fixed 6 fF load. The buffers were removed at the floorplan, but the
+  upsized gates stayed, and placement repair sizes every gate again
+  against placed wires.
+
+2 Trials
+========
+
+Synthesis alone was tried first, each measured at the floorplan:
+ABC's script without its buffering and sizing steps read 0.543, area
+mapping (``map -a``) 0.541 and ``&nf`` 0.536, and one script with
+``mfs2`` stopped ABC. Three trials then ran from the floorplan to
+placement at six or eight threads, on the RTL of 4604ae3, and are in
+Table 1.
+
+.. table:: Table 1. Placement trials against route-30
+
+   =========  ==========================================  =========  ======  ==========  =====  ========  =========
+   Run        Change                                      Start      Cells   Cell area   Util.  WNS (ns)  Slew and
+                                                          util.                          (%)              cap faults
+   =========  ==========================================  =========  ======  ==========  =====  ========  =========
+   route-30   none                                        0.545      66,036  1.115 mm2   60.2   +0.418    8
+   area-1     every tied pin shared, eight in name order  0.536      60,081  1.070 mm2   59.1   +0.721    46
+   area-2     as area-1, ABC without buffering or sizing  0.533      60,429  1.066 mm2   59.0   +0.792    41
+   area-3     RESET_B shared within a register, ABC       0.537      62,131  1.077 mm2   59.2   +0.902    6
+              without buffering or sizing
+   =========  ==========================================  =========  ======  ==========  =====  ========  =========
+
+area-1's shared tie cells along the SRAM edges broke the SRAM input
+slew limits at placement, for example:
+
+.. code-block:: text
+
+   frame_store.descriptors.macro/A_BIST_ADDR[5]    0.60    1.14   -0.55 (VIOLATED)
+   aligner.member_buffer[2].ram.macro/A_BIST_ADDR[2]    0.38    0.57   -0.19 (VIOLATED)
+
+No RESET_B pin appeared in that report. area-3, which 32b1253 makes
+the flow, shares a tie cell only among the RESET_B pins of one
+register, eight at most, and leaves every other tied pin its own cell:
+2,782 tie cells in all. Its report holds six SRAM outputs over the
+capacitance limit by 0.01 pF at most and no pin over a slew limit,
+where route-30's held three such SRAM outputs and five pins at up to
+1.01 ns of slew. No tied pin is in it. area-2, with area-1's tie cells, held 41.
+
+3 Result
+========
+
+route-31 runs the whole flow on 32b1253 from an empty build folder.
+Its floorplan reads the same 849,497 um2 and 0.537 as area-3.

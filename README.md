@@ -105,10 +105,6 @@ Open, and not part of the sign-off:
   ECO's shift session stalled in its detailed route (73 violations, no
   log output for over 25 minutes), so no sign-off check of it was read
   (Cockle-DDE Flow Runs, Register Clock Gating, section 6).
-- The mended netlist fills the outline fixed at RTL freeze to a
-  starting utilization of 0.545, and the floorplan check holds it to
-  0.53 within 0.01, so `make check-floorplan` fails on that item and
-  with it `make ci`. The die goal keeps the outline.
 - `IDLE_OUT` loses counts when a mapper closes rounds faster than one
   per N cycles, which Table 3 of the Interface allows (Cockle-DDE
   Design Review, DR-35). No run closes rounds that fast.
@@ -122,9 +118,9 @@ Open, and not part of the sign-off:
 - Known mutant survivors are listed in the Cockle-DDE Test Plan.
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) failed on e5175a4 in 3250 s, beside route-30, on the floorplan
-check's starting utilization alone; every other target of `make ci`
-passed. It passed on 85ae542 in 1254 s, before the mends.
+HOME) passed on 32b1253 in 2,510 s, beside route-31. On e5175a4 it had
+failed on the floorplan check's starting utilization (0.545), which
+32b1253 brings to 0.537 (Cockle-DDE Flow Runs, Starting Utilization).
 
 ## Releases
 
