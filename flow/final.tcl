@@ -8,6 +8,19 @@ open_checkpoint 12_eco
 global_connect
 
 set block [ord::get_db_block]
+
+# Net names
+# The floorplan gives each tie cell and its net one name, while Verilog
+# and SPEF keep instances and nets in one namespace, so such a net takes
+# a suffix before the netlist is written
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename "[$net getName]_net"
+    incr renamed
+}
+puts "Nets renamed apart from an instance of the same name: $renamed"
+
 set fillers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} { lappend fillers [[$inst getMaster] getName] }

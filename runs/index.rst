@@ -75,6 +75,9 @@ corner. DRC is the count of the kit's deck, where it was run.
    route-29  e55e795    8      GDS     --      --          --         +0.356    0.0         -0.232     -- / --
    gate-4    67184e3    8      GDS     --      --          --         +0.494    --          +0.064     -- / not run
    route-30  95765d7    8      ECO     66,036  1.115 mm2   60.2       --        --          --         -- / --
+   area-1    4604ae3    8      placed  60,081  1.070 mm2   59.1       +0.721    0.0         +0.096     not routed
+   area-2    4604ae3    8      placed  60,429  1.066 mm2   59.0       +0.792    0.0         +0.096     not routed
+   area-3    32b1253    8      placed  62,131  1.077 mm2   59.2       +0.902    0.0         +0.095     not routed
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -144,7 +147,10 @@ was written. gate-4 (the tree and ECO fixes on the RTL of 67184e3,
 judged on its ECO's own timing) and route-30 (``make signoff`` on a
 clean checkout of 95765d7, rerun from the global route at 19a680b) are
 recorded there as well; route-30's cells and area are at placement, and
-it stopped in the ECO's shift session before any sign-off check. route-5's utilization is scaled from its
+it stopped in the ECO's shift session before any sign-off check. The
+placement trials area-1 to area-3 (working builds from 4604ae3 with
+the tie-cell and synthesis changes, area-3 being the flow of 32b1253)
+are recorded as Starting Utilization. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The routed picture and the worst sign-off paths of each mode (``make
 runs-route runs-signoff``) are those of route-27, and
