@@ -2,9 +2,9 @@
 .. clock_gating.rst : register clock gating for release 1.3
 .. ------------------------------------------------------------------
 
-=====================================================================
-Register Clock Gating (slew-1, gate-1 to gate-3, route-28, route-29)
-=====================================================================
+======================================================================
+Register Clock Gating (slew-1, gate-1 to gate-4, route-28 to route-31)
+======================================================================
 
 1 Starting Point
 ================
@@ -216,8 +216,8 @@ comparison, routing, antennas, IR drop, LVS and mutants passed. Its DRC
 and goals checks and its own checks after the sign-off command had not
 ended when this record was written and are not given here.
 
-6 Third Attempt (route-30)
-==========================
+6 Third Attempt (route-30 and route-31)
+=======================================
 
 route-30 lays out the RTL with six functional mends made after route-29
 and the flow with the fixes that section 5 called for. The mends keep
@@ -278,12 +278,87 @@ RTL freeze is 0.545, and the floorplan check holds it to 0.53 within
 0.01, so ``make check-floorplan`` fails on that item alone (17 of 18 on
 the placed database). The outline keeps the die goal of 4,197,600 um2.
 
+route-31 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
+checkout of 32b1253 with an empty build folder. It holds route-30's RTL
+and flow with the tie-cell and synthesis changes that bring the
+starting utilization to 0.537 (Cockle-DDE Flow Runs, Starting
+Utilization). After the tree the register arrivals were 2.380 to
+2.725 ns around a mean of 2.466 ns at the slow corner, and the SRAM
+branches 1.291 to 1.348 ns. Setup read -1.174 ns at global route and
+-0.332 ns after repair, on one endpoint
+(``cfg_reset_sync.first_stage`` SCD), with hold at +0.027 ns. The
+detailed route ended clean.
+
+In the ECO the func session read -0.009 ns on the extraction, with 381
+slew and 20 capacitance faults, and +0.420 ns after its long-net
+buffers. The shift session read +19.065 ns and +0.050 ns. The detailed
+route of its first antenna round ran one worker of the guides-tiles
+pass on one thread for about 14 minutes, then ended clean. route-30's
+stall looked the same, and it may have ended had it run beyond the 25
+minutes it was watched. The last session ended at +0.446 ns of setup
+and +0.049 ns of hold on its own extraction, with no slew or
+capacitance fault. Its SRAM branches stood +0.082, -0.030 and
+-0.004 ns from their target.
+
+The first sign-off run stopped on the netlist:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 14 s
+           error run: yosys exited with 1: .../final.v:209362: ERROR: Failed to detect width for identifier \sg13g2_tielo_0!
+   FAIL  parasitics   0 of 3 items passed, 189 s
+           fail slow_1p08V_125C: 2755 of 68364 loaded nets have no or partial parasitics (unrouted or open?): sg13g2_tiehi_0, ...
+
+The floorplan of 32b1253 names each tie cell and its net alike.
+OpenROAD keeps them apart, but Verilog and SPEF hold both in one
+namespace. The final stage now gives such a net a suffix (29167a9,
+2,774 nets), and the same command on the same build, from a checkout
+of 29167a9, reran only the final stage, the GDS, the views and the
+sign-off.
+
+The sign-off run on that build gave SIGNOFF PASS with 29 checks passed, 5 not applicable. Table 5 gives the
+figures against route-29, the second attempt.
+
+.. table:: Table 5. route-31 against route-29
+
+   ===============================  ================  ==================
+   Figure                           route-29          route-31
+   ===============================  ================  ==================
+   Workload power                   36.81 mW          35.75 mW
+   Setup, func, slow corner         +0.356 ns         +0.446 ns
+   Hold, func, fast corner          -0.232 ns         +0.049 ns
+   Hold, shift, fast corner         --                +0.049 ns
+   Insertion delay                  3.068 ns          2.901 ns
+   Skew outside the schedule        0.873 ns          0.689 ns
+   Capture registers, latest        +0.122 ns         +0.384 ns
+   Hold buffers, func and shift     --                0.403% and 0.548%
+   ===============================  ================  ==================
+
+The scan shift, four-state, hold-share and final floorplan checks
+passed, the last at 18 of 18. ``make check-skew`` passed 17 of 19
+entries:
+
+.. code-block:: text
+
+   FAIL loop_capture 431 pins, -0.078 to +0.384 ns from 0.0 ns
+   PASS insertion_delay 2.901 ns at remapper.gear_words[2]$_DFFE_PN0P_/CLK, limit 3.0 ns
+   FAIL skew_outside 0.689 ns over 8212 pins, 2.211 ns at scan_lockup_3_0/GATE_N to 2.901 ns at remapper.gear_words[2]$_DFFE_PN0P_/CLK, limit 0.6 ns
+
+The nine latest registers are the gear line's (``gear_words``,
+``gear_offset``, ``gear_first``, ``gear_last`` and
+``gear_last_bytes``) at 2.899 to 2.901 ns, 0.47 ns after the register
+mean of 2.432 ns, so that branch is still late as a whole after the
+ECO's raise of late gated branches. The latest registers near the
+capture miss are ``frame_store.line_data[57]`` to ``[59]`` at 2.815 ns,
+on a leaf with remapper stream copies. Neither was traced further
+before this record was written.
+
 7 Open
 ======
 
-Release 1.3 is not made, and release 1.2 stays the signed-off release,
-until a run meets the power goal together with every other target.
-route-30 stopped in the ECO's shift session before any sign-off check,
-so the third attempt is still to be completed: its ECO detailed route is
-to be read first (the stall at 73 violations), and the run repeated
-from the ECO stage, which the stamps allow, on the same build.
+Release 1.3 is not made, and release 1.2 stays the signed-off release.
+route-31 meets the power goal with hold and every sign-off check, but
+misses the capture entry of the skew schedule and the skew outside it.
+The gear line's gated branch and the leaf of ``frame_store.line_data``
+are to be traced, and the fix made as a scripted ECO on route-31's
+routed database.

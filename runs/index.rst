@@ -78,6 +78,7 @@ corner. DRC is the count of the kit's deck, where it was run.
    area-1    4604ae3    8      placed  60,081  1.070 mm2   59.1       +0.721    0.0         +0.096     not routed
    area-2    4604ae3    8      placed  60,429  1.066 mm2   59.0       +0.792    0.0         +0.096     not routed
    area-3    32b1253    8      placed  62,131  1.077 mm2   59.2       +0.902    0.0         +0.095     not routed
+   route-31  32b1253    8      GDS     --      1.180 mm2   61.8       +0.446    0.0         +0.049     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -150,10 +151,12 @@ recorded there as well; route-30's cells and area are at placement, and
 it stopped in the ECO's shift session before any sign-off check. The
 placement trials area-1 to area-3 (working builds from 4604ae3 with
 the tie-cell and synthesis changes, area-3 being the flow of 32b1253)
-are recorded as Starting Utilization. route-5's utilization is scaled from its
+are recorded as Starting Utilization. route-31 (``make signoff`` on a clean checkout
+of 32b1253 with an empty build folder, with the final stage, GDS,
+views and sign-off run again from a checkout of 29167a9) is recorded
+in Register Clock Gating; its cell area is the sign-off command's, and
+``runs/signoff.csv``, the routed picture and the sign-off path
+excerpts are route-31's. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
-The routed picture and the worst sign-off paths of each mode (``make
-runs-route runs-signoff``) are those of route-27, and
-``runs/signoff.csv`` holds the figures that ``signoff run --record``
-wrote for route-27; the unit-coloured placement pictures (``make
+The unit-coloured placement pictures (``make
 runs-place``) are those of route-10.

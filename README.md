@@ -9,7 +9,7 @@ answer to the mapper's slot requests. Configuration and counters are on
 AXI4-Lite. The block is one flat level, `cockle_dde`, with ten SRAM
 macros, implemented with the project's own Yosys and OpenROAD Tcl.
 
-![Routed layout, run route-27](runs/route.png)
+![Routed layout, run route-31](runs/route.png)
 
 ## Targets and results
 
@@ -52,24 +52,36 @@ Release 1.2 (route-27) is the signed-off release. The specification's
 power goal is now 40 mW, against release 1.2's 52.4 mW, and the work
 toward release 1.3 puts the rarely loaded register groups behind clock
 gates (Cockle-DDE Specification, sections 6.3, 10.2 and 10.3; Cockle-DDE
-Flow Runs, Register Clock Gating). Two full runs were made:
+Flow Runs, Register Clock Gating). Three full runs have sign-off
+figures:
 
-| Figure | route-27, release 1.2 (0c11a65) | route-28 (6220fc2) | route-29 (c7f9a83) |
-|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF OPEN, power goal only | SIGNOFF FAIL, hold |
-| Workload power (goal 40 mW) | 52.41 mW | 40.17 mW (**missed**) | 36.81 mW |
-| Registers behind a clock gate | 41.9% | 68.5% | 76.0% |
-| Setup / hold | +0.266 / +0.063 ns | +0.014 / +0.068 ns | +0.356 / **-0.232** ns |
-| Skew schedule | 19 of 19 | 19 of 19 | **16 of 19** |
-| Insertion / skew outside | 2.685 / 0.371 ns | 2.757 / 0.518 ns | **3.068 / 0.873** ns |
+| Figure | route-27, release 1.2 (0c11a65) | route-28 (6220fc2) | route-29 (c7f9a83) | route-31 (32b1253, final stage 29167a9) |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF OPEN, power goal only | SIGNOFF FAIL, hold | SIGNOFF PASS, 29 checks |
+| Workload power (goal 40 mW) | 52.41 mW | 40.17 mW (**missed**) | 36.81 mW | 35.75 mW |
+| Registers behind a clock gate | 41.9% | 68.5% | 76.0% | 76.6% (route-30's netlist, same RTL) |
+| Setup / hold | +0.266 / +0.063 ns | +0.014 / +0.068 ns | +0.356 / **-0.232** ns | +0.446 / +0.049 ns |
+| Skew schedule | 19 of 19 | 19 of 19 | **16 of 19** | **17 of 19** |
+| Insertion / skew outside | 2.685 / 0.371 ns | 2.757 / 0.518 ns | **3.068 / 0.873** ns | 2.901 / **0.689** ns |
 
-route-29 also gates the scheduler's per-flow words. Its hold and
-skew-schedule misses were all on one late gated branch, the gearbox
-line gates'. `signoff/pending` lists the power goal (route-28) and
-route-29's misses, each by its exact item. Every data net is held to
-1.0 ns of slew in both modes.
+route-31 lays out the RTL with the six functional mends below and the
+tree and ECO fixes for late gated branches (Cockle-DDE Design Review,
+DR-31 and DR-32). It misses two entries of the skew schedule, which
+the project's own `make check-skew` reads on the final database:
 
-Since route-29 the RTL has six functional mends, each with a run that
+- capture registers, 431 pins at -0.078 to +0.384 ns of the register
+  mean against a tolerance of 0.1 ns (`frame_store.line_data[57]` to
+  `[59]` at 2.815 ns against 2.432 ns);
+- skew outside the schedule, 0.689 ns against 0.6 ns, from 2.211 ns
+  at a scan lockup latch to 2.901 ns at the gear line registers' gated
+  branch.
+
+`signoff/pending` lists both. Since route-31 met the power goal and
+hold, their rows are gone. Release 1.3 is not made while the skew
+schedule is missed. Every data net is held to 1.0 ns of slew in both
+modes.
+
+The RTL has six functional mends since route-29, each with a run that
 failed before it and a broken-design case that reverses it (Cockle-DDE
 Test Plan, sections 4.1 and 4.4):
 
@@ -89,22 +101,16 @@ Test Plan, sections 4.1 and 4.4):
 
 The eight new runs stand in `tb/more_runs.txt`, since sign-off takes
 twelve. `make bench` passes 20 of 20, `make lockstep` 20 of 20 against
-release 1.2 with the same mends (2,109,850 cycles), the sign-off
-coverage 99.57% of lines and 96.89% of branches, and the mutant check
-26 of 30 and 16 of 20. route-30 lays this RTL out with the tree and ECO
-fixes for late gated branches (Cockle-DDE Design Review, DR-31 and
-DR-32; Cockle-DDE Flow Runs, Register Clock Gating, section 6). Trial
-gate-4, the same flow on the RTL before the mends, read 33.75 mW with
-one capture leaf 3 ps outside its tolerance and one net at 1.03 ns of
-slew.
+release 1.2 with the same mends (2,109,850 cycles), and route-31's
+sign-off run passed coverage and mutants. The mended netlist had
+filled the frozen outline to a starting utilization of 0.545. The
+floorplan now lets the bits of one register without a reset share a
+tie cell for RESET_B, and ABC maps without buffering or sizing, which
+brings it to 0.537 (Cockle-DDE Flow Runs, Starting Utilization).
 
 Open, and not part of the sign-off:
 
-- Release 1.3 is not made. route-30 is the third attempt at the power
-  goal with every other target. Its detailed route was clean, but the
-  ECO's shift session stalled in its detailed route (73 violations, no
-  log output for over 25 minutes), so no sign-off check of it was read
-  (Cockle-DDE Flow Runs, Register Clock Gating, section 6).
+- The two skew-schedule entries above (route-31).
 - `IDLE_OUT` loses counts when a mapper closes rounds faster than one
   per N cycles, which Table 3 of the Interface allows (Cockle-DDE
   Design Review, DR-35). No run closes rounds that fast.
@@ -116,11 +122,13 @@ Open, and not part of the sign-off:
   run with seed 5 lose the egress stream, in release 1.2 and in the
   mended design alike (Cockle-DDE Test Plan, section 5).
 - Known mutant survivors are listed in the Cockle-DDE Test Plan.
+- The integration notes, the skew schedule's table of achieved
+  arrivals and the pin table still give release 1.2's run (route-27).
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed on 32b1253 in 2,510 s, beside route-31. On e5175a4 it had
-failed on the floorplan check's starting utilization (0.545), which
-32b1253 brings to 0.537 (Cockle-DDE Flow Runs, Starting Utilization).
+HOME) passed on 29167a9 in 3,267 s, beside route-31's sign-off run,
+and on 32b1253 in 2,510 s. On e5175a4 it had failed on the floorplan
+check's starting utilization (0.545).
 
 ## Releases
 
