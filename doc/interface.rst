@@ -294,6 +294,9 @@ cycles after the mapper takes the round that holds its last byte,
 closed rounds included. ``SLOT_ERRORS`` counts at most 16 cycles after
 the request. A write to ``EGRESS_MEMBERS`` or ``EGRESS_SQ`` applies to
 rounds built after it, and rounds already built keep the old layout.
+A mapper that waits at a round boundary for at least 32 cycles before
+the write finds the current round and the two after it built, and the
+round after them is the first in the new layout.
 Clearing the egress enable pauses the stream without discarding built
 rounds. The stream generator still fills the rounds and lines that it
 holds ahead, so a frame can be read out of the store during the pause.
