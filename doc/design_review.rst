@@ -326,27 +326,32 @@ by working the cases below cycle by cycle and by running them.
   on the RTL of 67184e3 as well.
 
 None of these cases failed in the mended RTL, and every new register is
-behind a gate whose enable covers its load. Table 6 gives the one
-finding, which lies in the counting of closed rounds that Interface
-section 6.2 bounds.
+behind a gate whose enable covers its load. Table 6 gives the finding
+on the counting of closed rounds that Interface section 6.2 bounds, and
+the later finding on the first round after the egress group grows. Both
+are fixed in the remapper and the register file.
 
 .. table:: Table 6. Findings on the functional mends
 
    =====  ==========================================  ========  ===========================================  ===========================================
    No.    Failing case                                Severity  Fix                                          Cover
    =====  ==========================================  ========  ===========================================  ===========================================
-   DR-35  Idle frames at N = 8, member 0 asked        Minor     Not made, because the count lies outside     None. The bench closes a round no sooner
-          every cycle and held to one close per 5               the six mends. Planned: the remapper         than N cycles after it became current,
-          cycles, which is slower than one per N/2,             passes the number of idle frames in the      where the interface allows N/2. A bench
-          so every round is built. Each closed                  rounds closed in a cycle (up to 16) to the   run with that limit at 5 cycles shows the
-          round holds 8 idle frames, and                        register file, which adds it to              fault, and at 8 cycles the count
-          ``IDLE_OUT`` takes one a cycle from an                ``IDLE_OUT`` at once                         stays within 9 of the idle frames taken
-          8-bit pending count. After 3,500
-          cycles of such closes ``IDLE_OUT`` read
-          4,275 against 6,400 idle frames in taken
-          rounds, more than the pending count
-          holds, and 4,488 against 6,520 after
-          the drain
+   DR-35  Idle frames at N = 8, member 0 asked        Minor     The remapper passes the number of idle       The idle_closes run (closes every 5 and 7
+          every fifth cycle, so that each request               frames in the rounds taken in a cycle (up    cycles, and frames closed at one round per
+          closes a round at a pace that Table 3                 to 16) to the register file, which adds it   4 cycles for ``FRAMES_OUT``), which fails
+          allows. Each closed round holds 8 idle                to ``IDLE_OUT`` at once. Frames stay one a   without the fix (broken-design case
+          frames, and ``IDLE_OUT`` took one a cycle             cycle from a four-entry queue, because       bench_idle_closes)
+          from an 8-bit pending count, which                    frames of at least 68 bytes end in at most
+          wrapped                                               two of the four rounds held
+   DR-36  A one-member group grown to eight by a      Serious   A fourth round buffer. The builder begins    The egress_growth run (growth from 1 to 8,
+          write while the mapper waits at a round               the fourth round when the member count has   1 to 5, 2 to 8 and 1 to 2 members at one
+          boundary. The mapper takes the three                  grown since the newest round began and a     request a cycle and at a mapper that asks
+          held one-member rounds in three cycles,               slot request for the current round is in     with a chance of 0.5), which fails without
+          and the first round of eight members,                 the request or delay stage. The exception    the fix (broken-design case
+          which could begin only when the first                 for this case is taken out of Interface      bench_egress_growth)
+          held round was freed, was not built in                Table 3
+          time. Its first word was answered with
+          zero
    =====  ==========================================  ========  ===========================================  ===========================================
 
 The resets run also fails with seeds 11, 16, 18 and 19, at egress bytes

@@ -283,9 +283,7 @@ any order. The answers are:
    Member not enabled, or egress disabled     A word of zero (``SLOT_ERRORS`` if not enabled)
    Enabled member whose round is not yet      A word of zero (``SLOT_ERRORS``); only a mapper
    built                                      that closes rounds faster than one round per
-                                              N/2 cycles meets this, except in the first
-                                              round after a write to ``EGRESS_MEMBERS``
-                                              that enlarges the group
+                                              N/2 cycles meets this
    =========================================  ==============================================
 
 When every enabled member has been asked, the next round becomes

@@ -329,6 +329,25 @@ with the next frame's first bytes, so a round never needs more than one
 line read. A frame of at least 64 bytes spans more than one round of
 32 bytes, so a round holds at most one frame boundary.
 
+The round builder writes up to eight bytes a cycle into four round
+buffers. It holds the current round and two more, and builds a fourth
+only when the member count has grown since the newest round began and
+a slot request for the current round is in flight. After a write that
+grows a one-member group to eight, the mapper can take the three held
+rounds in three cycles, while the first round of the new layout needs
+four cycles of writes. Started from the request stage, that round is
+complete one cycle before the mapper asks for it. Once the mapper
+stops at a round boundary, the builder has at most three rounds of 32
+bytes to fill. From the close of the last round, three cycles after the
+request, that takes 12 cycles at eight bytes a cycle, plus up to four
+cycles for the two frame ends and the wait for the next frame, so the
+three rounds are complete within 20 cycles of the last request. The
+Cockle-DDE Interface (section 6.2) gives 32 cycles.
+
+The closed rounds of a cycle can hold up to 16 idle frames, so the
+remapper passes their number to the register file as one count rather
+than one event a cycle.
+
 5.1 Transposer
 --------------
 
@@ -1221,4 +1240,8 @@ in the sign-off run of its release.
                                                     5,422 ungated registers drew 26.2 mW of
                                                     the 52.4 mW, and 4,332 of them change in
                                                     under 1% of the cycles
+   1.3      A fourth round buffer in the remapper   After a write that grew the egress group,   5
+            for the first round after the egress    the first round of the new layout was not
+            group grows                             built in time for a mapper at one request
+                                                    a cycle (Cockle-DDE Interface, Table 3)
    =======  ======================================  ==========================================  =====================

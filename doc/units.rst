@@ -124,7 +124,9 @@ unit. Flow vectors are flat, flow f in the bits of index f.
    status_ring_peak        12               frame_store             regfile
    ======================  ===============  ======================  ======================
 
-Events are one-cycle pulses, at most one of each kind per cycle.
+Events are one-cycle pulses, at most one of each kind per cycle, except
+``event_idle_out``, which gives the number of idle frames (0 to 16) that
+the rounds taken in a cycle held.
 
 .. table:: Table 5. Events
 
@@ -293,7 +295,19 @@ flow is committed, as given in Table 8.
   ``decode_copy`` holds each copy to the count's decode.
 * ``event_frame_out`` and ``event_idle_out`` are given when the mapper
   takes the round that holds the last byte of the frame or idle frame,
-  by completing it or by closing it, one event a cycle from a queue.
+  by completing it or by closing it. Frames leave a four-entry queue one
+  a cycle, which keeps up because frames of at least 68 bytes end in at
+  most two of the four rounds held. Idle frames of up to two rounds
+  taken in one cycle are passed on as one count in the next cycle.
+* The remapper has four round buffers and holds the current round and
+  two more. It builds a fourth only when the member count in build is
+  above that of the newest round begun and a slot request for a member
+  of the current round is in the request or delay stage. A round begun
+  that way is finished even if the requests stop. After a write that
+  grows a one-member group to eight, the mapper can take the three held
+  rounds in three cycles, and the 32-byte round after them takes four
+  cycles at eight bytes a cycle, so it must begin before the first of
+  those three rounds is closed.
 * The scheduler's port A address is compared with the port B address in
   every cycle. On a match the port B read is not made and the written
   entry is passed on in its place, so the next-pointer macro never sees

@@ -43,7 +43,7 @@ module cdde_regfile #(
     input  logic [4:0]            event_frame_in_flow,
     input  logic                  event_frame_out,
     input  logic [4:0]            event_frame_out_flow,
-    input  logic                  event_idle_out,
+    input  logic [4:0]            event_idle_out,
     input  logic                  event_drop_header,
     input  logic                  event_drop_flow,
     input  logic                  event_drop_space,
@@ -54,7 +54,8 @@ module cdde_regfile #(
 );
 
     localparam logic [31:0] ID_VALUE = 32'hCDDE_0100;
-    localparam int          COUNTERS = 10;
+    localparam int          COUNTERS     = 10;
+    localparam int          IDLE_COUNTER = 2;
 
     // ------------------------------------------------------------------
     // Transfer handshake
@@ -344,6 +345,7 @@ module cdde_regfile #(
     // ------------------------------------------------------------------
 
     logic [COUNTERS-1:0] counter_event;
+    logic [4:0]          idle_count;
     logic                frame_in_event;
     logic [4:0]          frame_in_flow;
     logic                frame_out_event;
@@ -353,6 +355,7 @@ module cdde_regfile #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             counter_event   <= '0;
+            idle_count      <= '0;
             frame_in_event  <= 1'b0;
             frame_in_flow   <= '0;
             frame_out_event <= 1'b0;
@@ -365,9 +368,10 @@ module cdde_regfile #(
                                 event_drop_space,
                                 event_drop_flow,
                                 event_drop_header,
-                                event_idle_out,
+                                event_idle_out != 5'd0,
                                 event_frame_out,
                                 event_frame_in};
+            idle_count      <= event_idle_out;
             frame_in_event  <= event_frame_in;
             frame_in_flow   <= event_frame_in_flow;
             frame_out_event <= event_frame_out;
@@ -393,7 +397,7 @@ module cdde_regfile #(
             if (!rst_n)
                 count <= '0;
             else
-                count <= count + 32'd1;
+                count <= count + ((n == IDLE_COUNTER) ? 32'(idle_count) : 32'd1);
         end
 
         assign counter[n] = count;

@@ -41,7 +41,7 @@ module cdde_remapper (
   // events
   output logic         event_frame_out,
   output logic [4:0]   event_frame_out_flow,
-  output logic         event_idle_out,
+  output logic [4:0]   event_idle_out,
   output logic         event_slot_error
 );
 
@@ -659,7 +659,7 @@ module cdde_remapper (
   logic        two_left;
   logic        last_word;
   logic [1:0]  round_current;
-  logic [1:0]  round_complete;
+  logic [2:0]  round_complete;
   logic [159:0] pack_bytes;
   logic [159:0] pack_shifted;
   logic [159:0] pack_next;
@@ -682,7 +682,7 @@ module cdde_remapper (
   assign round_take   = (pack_count >= 5'd4) && builder_ready;
   assign round_pair   = round_take && (pack_count >= 5'd8) && room_for_two;
   assign round_cross  = round_take && (pack_count >= 5'd8) && last_word &&
-                        (round_complete <= 2'd1);
+                        (round_complete <= 3'd1);
   assign round_second = round_pair || round_cross;
   assign pack_kept    = pack_count - (round_second ? 5'd8 : round_take ? 5'd4 : 5'd0);
   assign pack_take    = unit_valid && (pack_count <= 5'd12);
@@ -767,19 +767,27 @@ module cdde_remapper (
   logic [1:0] cross_buffer;
   logic       build_end;
   logic [1:0] round_close;
+  logic       round_ahead;
+  logic [3:0] started_count;
+  logic       group_grown;
 
-  function automatic logic [1:0] ring_add(input logic [1:0] base, input logic [1:0] step);
-    logic [2:0] sum;
-    sum = {1'b0, base} + {1'b0, step};
-    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  // Four buffers on a ring, indexed from the current round
+  function automatic logic [1:0] ring_add(input logic [1:0] base, input logic [2:0] step);
+    return 2'({1'b0, base} + step);
   endfunction
 
+  // Three rounds are held: the current one and two ahead. A fourth is built only when the group
+  // has grown and a slot request is on its way, because after a one-member group the mapper
+  // takes the three held rounds in three cycles, and a round of up to 32 bytes takes four.
+  assign group_grown   = (build_position == 3'd0) && (member_count > started_count);
   assign build_buffer  = ring_add(round_current, round_complete);
   assign position_next = !round_take ? build_position :
                          round_cross ? ((member_count == 4'd1) ? 3'd0 : 3'd1) :
                          build_end ? 3'd0 : build_position + (round_pair ? 3'd2 : 3'd1);
-  assign cross_buffer  = ring_add(build_buffer, 2'd1);
-  assign builder_ready = (member_count != 4'd0) && (round_complete != 2'd3);
+  assign cross_buffer  = ring_add(build_buffer, 3'd1);
+  assign builder_ready = (member_count != 4'd0) &&
+                         ((round_complete < 3'd3) ||
+                          ((round_complete == 3'd3) && ((build_position != 3'd0) || (round_ahead && group_grown))));
   assign build_end     = round_take && (round_pair ? two_left : last_word);
 
   // A new member count is taken only where a round starts, and the position flags are
@@ -792,6 +800,14 @@ module cdde_remapper (
       member_count <= 4'd0;
     else
       member_count <= members_next;
+  end
+
+  // Member count of the newest round begun
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      started_count <= 4'd0;
+    else if (round_take && (build_position == 3'd0))
+      started_count <= member_count;
   end
 
   // Egress layout beside the member count. It is loaded wherever a round can start, which
@@ -824,12 +840,12 @@ module cdde_remapper (
   // Layout of each built round, written with its first word. A round entered by a cross takes
   // the layout of the round it follows. Slot requests are decided on these, so a write to the
   // egress group changes only rounds built after it.
-  wire  [95:0] layouts;
+  wire  [127:0] layouts;
   logic [31:0] cross_layout;
 
   assign cross_layout = (build_position == 3'd0) ? {build_members, build_sq} : layouts[32 * build_buffer +: 32];
 
-  for (genvar buffer = 0; buffer < 3; buffer++) begin : g_layout
+  for (genvar buffer = 0; buffer < 4; buffer++) begin : g_layout
     localparam int LAYOUT_BASE = 32 * buffer;
 
     logic        layout_clk;
@@ -863,7 +879,7 @@ module cdde_remapper (
   // Round buffers
   // ------------------------------------------------------------------
 
-  wire [767:0] round_flat;
+  wire [1023:0] round_flat;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
     // Each slot keeps its own copy of the decode of the member count, registered from the
@@ -926,7 +942,7 @@ module cdde_remapper (
       assign first_data  = pack_bytes[159 - 8 * {1'b0, stream_byte[1:0]} -: 8];
       assign second_data = pack_bytes[159 - 8 * {1'b1, stream_byte[1:0]} -: 8];
 
-      for (genvar buffer = 0; buffer < 3; buffer++) begin : g_buffer
+      for (genvar buffer = 0; buffer < 4; buffer++) begin : g_buffer
         localparam int BYTE_BASE = 256 * buffer + 32 * slot + 24 - 8 * lane;
 
         logic       byte_clk;
@@ -956,19 +972,18 @@ module cdde_remapper (
   // Frames and idle frames ending in each round
   // ------------------------------------------------------------------
 
-  logic [3:0]  round_idles  [3];
-  logic        round_frame  [3];
-  logic [4:0]  round_flow   [3];
+  logic [3:0]  round_idles  [4];
+  logic        round_frame  [4];
+  logic [4:0]  round_flow   [4];
   logic [2:0]  first_idles;
   logic [2:0]  second_idles;
   logic        first_frame;
   logic        second_frame;
-  logic [7:0]  idle_pending;
   logic [4:0]  out_flow     [4];
   logic [1:0]  out_write;
   logic [1:0]  out_read;
   logic [2:0]  out_count;
-  logic [7:0]  idle_closed;
+  logic [4:0]  idle_closed;
   logic [1:0]  frames_closed;
   logic [4:0]  closed_flow  [2];
 
@@ -979,14 +994,14 @@ module cdde_remapper (
 
   always_comb begin
     logic [1:0] buffer;
-    idle_closed    = 8'd0;
+    idle_closed    = 5'd0;
     frames_closed  = 2'd0;
     closed_flow[0] = 5'd0;
     closed_flow[1] = 5'd0;
     for (int step = 0; step < 2; step++) begin
-      buffer = ring_add(round_current, 2'(step));
+      buffer = ring_add(round_current, 3'(step));
       if (int'(round_close) > step) begin
-        idle_closed = idle_closed + 8'(round_idles[buffer]);
+        idle_closed = idle_closed + 5'(round_idles[buffer]);
         if (round_frame[buffer]) begin
           closed_flow[frames_closed[0]] = round_flow[buffer];
           frames_closed                 = frames_closed + 2'd1;
@@ -997,21 +1012,20 @@ module cdde_remapper (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int buffer = 0; buffer < 3; buffer++) begin
+      for (int buffer = 0; buffer < 4; buffer++) begin
         round_idles[buffer] <= 4'd0;
         round_frame[buffer] <= 1'b0;
       end
-      idle_pending         <= 8'd0;
       out_write            <= 2'd0;
       out_read             <= 2'd0;
       out_count            <= 3'd0;
-      event_idle_out       <= 1'b0;
+      event_idle_out       <= 5'd0;
       event_frame_out      <= 1'b0;
       event_frame_out_flow <= 5'd0;
     end else begin
       for (int step = 0; step < 2; step++) begin
         logic [1:0] buffer;
-        buffer = ring_add(round_current, 2'(step));
+        buffer = ring_add(round_current, 3'(step));
         if (int'(round_close) > step) begin
           round_idles[buffer] <= 4'd0;
           round_frame[buffer] <= 1'b0;
@@ -1029,9 +1043,9 @@ module cdde_remapper (
           round_frame[cross_buffer] <= 1'b1;
       end
 
-      // One event of each kind a cycle, from the counts of the rounds taken
-      event_idle_out <= (idle_pending != 8'd0);
-      idle_pending   <= idle_pending - {7'd0, idle_pending != 8'd0} + idle_closed;
+      // Idle frames of the rounds taken leave as one count a cycle. Frames leave one a cycle,
+      // which keeps up, because frames of at least 68 bytes end in at most two of four rounds.
+      event_idle_out  <= idle_closed;
       event_frame_out <= (out_count != 3'd0);
       if (out_count != 3'd0) begin
         event_frame_out_flow <= out_flow[out_read];
@@ -1054,7 +1068,7 @@ module cdde_remapper (
 
   always_ff @(posedge round_flow_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int buffer = 0; buffer < 3; buffer++)
+      for (int buffer = 0; buffer < 4; buffer++)
         round_flow[buffer] <= 5'd0;
     end else begin
       if (round_take && (first_frame || (round_pair && second_frame)))
@@ -1090,8 +1104,24 @@ module cdde_remapper (
   logic [1:0]  read_buffer;
   logic [2:0]  read_slot;
 
+  // A request for a member of the current round is on its way
+  logic request_hit;
+  logic delay_hit;
+
+  assign round_ahead = request_hit || delay_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_hit <= 1'b0;
+      delay_hit   <= 1'b0;
+    end else begin
+      request_hit <= slot_valid && cfg_egress_enable && current_members[slot_member];
+      delay_hit   <= request_hit;
+    end
+  end
+
   // Layouts of the current round and of the one after it
-  assign following_buffer                 = ring_add(round_current, 2'd1);
+  assign following_buffer                 = ring_add(round_current, 3'd1);
   assign {current_members, current_sq}     = layouts[32 * round_current +: 32];
   assign {following_members, following_sq} = layouts[32 * following_buffer +: 32];
   assign decide_bit                       = 8'd1 << decide_member;
@@ -1104,7 +1134,7 @@ module cdde_remapper (
     round_close   = 2'd0;
     asked_next    = round_asked;
     if (decide_valid) begin
-      if (round_complete == 2'd0) begin
+      if (round_complete == 3'd0) begin
         // No round is built, so the layout in build tells whether the member is enabled.
         answer_error = cfg_egress_enable || !build_members[decide_member];
       end else if (!current_members[decide_member]) begin
@@ -1126,7 +1156,7 @@ module cdde_remapper (
         answer_buffer = following_buffer;
         answer_slot   = following_sq[3 * decide_member +: 3];
         asked_next    = 8'd0;
-        if ((round_complete >= 2'd2) && following_members[decide_member]) begin
+        if ((round_complete >= 3'd2) && following_members[decide_member]) begin
           answer_word = 1'b1;
           if (decide_bit == following_members)
             round_close = 2'd2;
@@ -1150,7 +1180,7 @@ module cdde_remapper (
       two_left         <= 1'b0;
       last_word        <= 1'b0;
       round_current    <= 2'd0;
-      round_complete   <= 2'd0;
+      round_complete   <= 3'd0;
       round_asked      <= 8'd0;
       read_valid       <= 1'b0;
       read_word        <= 1'b0;
@@ -1167,9 +1197,9 @@ module cdde_remapper (
       decide_valid     <= delay_valid;
       decide_member    <= delay_member;
       round_asked      <= asked_next;
-      round_current    <= ring_add(round_current, round_close);
-      round_complete   <= round_complete - round_close + {1'b0, build_end} +
-                          {1'b0, round_cross && (member_count == 4'd1)};
+      round_current    <= ring_add(round_current, {1'b0, round_close});
+      round_complete   <= round_complete - {1'b0, round_close} + {2'd0, build_end} +
+                          {2'd0, round_cross && (member_count == 4'd1)};
       read_valid       <= decide_valid;
       read_word        <= answer_word;
       read_buffer      <= answer_buffer;
@@ -1192,7 +1222,7 @@ module cdde_remapper (
 
   cdde_clock_gate out_flow_gate (
     .clk         (clk),
-    .enable      (decide_valid && (round_frame[0] || round_frame[1] || round_frame[2])),
+    .enable      (decide_valid && (round_frame[0] || round_frame[1] || round_frame[2] || round_frame[3])),
     .test_enable (scan_en),
     .gated_clk   (out_flow_clk)
   );
@@ -1250,9 +1280,10 @@ module cdde_remapper (
   // Room in the rounds, in words, with the words already asked of the current round
   always_comb begin
     case (round_complete)
-      2'd0:    rounds_free = 5'({member_count, 1'b0}) + 5'(member_count);
-      2'd1:    rounds_free = 5'({member_count, 1'b0});
-      2'd2:    rounds_free = 5'(member_count);
+      3'd0:    rounds_free = 5'({member_count, 1'b0}) + 5'(member_count);
+      3'd1:    rounds_free = 5'({member_count, 1'b0});
+      3'd2:    rounds_free = 5'(member_count);
+      3'd3:    rounds_free = (build_position != 3'd0) ? 5'(member_count) : 5'd0;
       default: rounds_free = 5'd0;
     endcase
   end

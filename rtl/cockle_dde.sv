@@ -140,7 +140,7 @@ module cockle_dde #(
     logic [4:0]          event_frame_in_flow;
     logic                event_frame_out;
     logic [4:0]          event_frame_out_flow;
-    logic                event_idle_out;
+    logic [4:0]          event_idle_out;
     logic                event_drop_header;
     logic                event_drop_flow;
     logic                event_drop_space;

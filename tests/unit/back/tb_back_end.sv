@@ -48,7 +48,7 @@ module tb_back_end #(
   logic                event_drop_cut;
   logic                event_frame_out;
   logic [4:0]          event_frame_out_flow;
-  logic                event_idle_out;
+  logic [4:0]          event_idle_out;
   logic                event_slot_error;
 
   logic         payload_write;

@@ -40,7 +40,7 @@ module tb_remapper;
   logic [255:0] line_data;
   logic         event_frame_out;
   logic [4:0]   event_frame_out_flow;
-  logic         event_idle_out;
+  logic [4:0]   event_idle_out;
   logic         event_slot_error;
   logic         payload_write;
   logic [10:0]  payload_write_address;
@@ -353,8 +353,8 @@ module tb_remapper;
       frame_events++;
       flow_events.push_back(int'(event_frame_out_flow));
     end
-    if (rst_n && event_idle_out)
-      idle_events++;
+    if (rst_n)
+      idle_events += int'(event_idle_out);
     if (rst_n && event_slot_error) begin
       errors_seen++;
       if (errors_seen > errors_expected)
