@@ -57,9 +57,10 @@ proc corner_libs {corner} {
 # ------------------------------------------------------------------
 
 set synth_period_ps  8510
-# Mapping for delay with area recovery, and no buffering or sizing in ABC,
-# whose fixed load model upsized gates that placement repair sizes again
-# against placed wires (8,500 um2 more at the floorplan on route-30's RTL)
+# Delay-driven mapping with area recovery against the clock period (&nf),
+# which keeps the synthesized area 22,000 um2 under the older map command,
+# and no buffering or sizing in ABC, whose fixed load model upsized gates
+# that placement repair sizes again against placed wires
 set synth_abc_script $flow_dir/abc_map.script
 set synth_driver     sg13g2_buf_4
 set synth_load_ff    6.0
