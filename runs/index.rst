@@ -79,6 +79,8 @@ corner. DRC is the count of the kit's deck, where it was run.
    area-2    4604ae3    8      placed  60,429  1.066 mm2   59.0       +0.792    0.0         +0.096     not routed
    area-3    32b1253    8      placed  62,131  1.077 mm2   59.2       +0.902    0.0         +0.095     not routed
    route-31  32b1253    8      GDS     --      1.180 mm2   61.8       +0.446    0.0         +0.049     0 / 0
+   area-4    b3957af    8      placed  60,330  1.084 mm2   59.4       -0.062    -0.1        +0.095     not routed
+   area-5    ff46bd5    8      placed  51,425  1.080 mm2   59.3       +0.646    0.0         +0.095     not routed
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -151,7 +153,10 @@ recorded there as well; route-30's cells and area are at placement, and
 it stopped in the ECO's shift session before any sign-off check. The
 placement trials area-1 to area-3 (working builds from 4604ae3 with
 the tie-cell and synthesis changes, area-3 being the flow of 32b1253)
-are recorded as Starting Utilization. route-31 (``make signoff`` on a clean checkout
+and area-4 and area-5 (the fourth round buffer's RTL with two ABC
+scripts, area-4 on the RTL before the buffer's request flags were
+registered, area-5 being the flow of ff46bd5) are recorded as Starting
+Utilization. route-31 (``make signoff`` on a clean checkout
 of 32b1253 with an empty build folder, with the final stage, GDS,
 views and sign-off run again from a checkout of 29167a9) is recorded
 in Register Clock Gating; its cell area is the sign-off command's, and

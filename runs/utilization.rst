@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 ===============================================
-Starting Utilization (area-1 to area-3)
+Starting Utilization (area-1 to area-5)
 ===============================================
 
 1 Cause
@@ -78,3 +78,34 @@ where route-30's held three such SRAM outputs and five pins at up to
 
 route-31 runs the whole flow on 32b1253 from an empty build folder.
 Its floorplan reads the same 849,497 um2 and 0.537 as area-3.
+
+4 Fourth Round Buffer (area-4 and area-5)
+=========================================
+
+The remapper's fourth round buffer (b3957af) adds 256 round-buffer
+registers, 33 clock gates and a wider read choice. With the script of
+32b1253 the floorplan read 877,237 um2 of cells and 0.544, over the
+limit of 0.54. Synthesis alone was tried again on the new RTL, as
+Table 2 gives. The two smallest scripts then ran to placement at four
+and eight threads.
+
+.. table:: Table 2. Synthesis trials on the RTL of b3957af
+
+   =========  ==================================  ============  ======  =======  ==========  =========
+   Run        ABC script after ``strash``         Synthesized   Start   Cells    Cell area   WNS (ns)
+                                                  area (um2)    util.            placed
+   =========  ==================================  ============  ======  =======  ==========  =========
+   none       ``dch``, ``map -B 0.9``             855,959       0.543   --       --          --
+   none       ``dch``, ``map -B 0.9 -a``          851,940       0.542   --       --          --
+   none       ``dch``, ``map -D``, ``-B 0.9``     855,265       0.543   --       --          --
+   area-4     ``dch -f``, ``amap``                816,750       0.534   60,330   1.084 mm2   -0.062
+   area-5     ``&dch -f``, ``&nf -D``             834,016       0.538   51,425   1.080 mm2   +0.646
+   =========  ==================================  ============  ======  =======  ==========  =========
+
+The starting utilization of the rows without a placement is estimated
+from the synthesized area and the 19,900 um2 that the floorplan adds in
+tie cells. The first three rows and area-4 ran on the RTL before the
+request flags of the fourth buffer were registered, which read
+1,300 um2 more. Area mapping leaves setup short at placement, while
+``&nf`` maps for delay against the clock period and recovers area off
+the critical paths. ff46bd5 makes area-5's script the flow's.
