@@ -193,6 +193,8 @@
     bit [7:0]  new_mask;
     bit [23:0] new_sq;
     int        wait_cycles;
+    int        trials;
+    int        exact_waits;
     longint    deadline;
     int        pairs [4][2] = '{'{1, 8}, '{1, 5}, '{2, 8}, '{1, 2}};
     watchdog_cycles = 600000;
@@ -222,9 +224,11 @@
         to_count.push_back(to);
       end
 
-    old_mask = egress_mask;
+    old_mask    = egress_mask;
+    trials      = 0;
+    exact_waits = 0;
     foreach (from_count[trial])
-      for (kind = 0; kind < 2; kind++) begin
+      for (kind = 0; kind < 2 && errors <= 40; kind++) begin
         chance = kind == 0 ? 100 : 50;
         if ($countones(old_mask) != from_count[trial]) begin
           new_mask = random_mask(from_count[trial]);
@@ -241,8 +245,9 @@
         wait_cycles = chance == 100 ? LAYOUT_WAIT : rng.range(LAYOUT_WAIT, 60);
         growth_trial(old_mask, new_mask, new_sq, wait_cycles, chance);
         old_mask = new_mask;
-        if (errors > 40)
-          break;
+        trials++;
+        if (wait_cycles == LAYOUT_WAIT)
+          exact_waits++;
       end
 
     // Frames still queued leave at one request a cycle
@@ -253,6 +258,8 @@
     end
     drain_script(0);
     core_cycles(400);
+    $display("GROWTH %0d trials, %0d with the write exactly %0d cycles after the last round",
+             trials, exact_waits, LAYOUT_WAIT);
     finish_checks("egress growth");
   endtask
 
@@ -315,10 +322,10 @@
     expect_slot_errors(rule);
   endtask
 
-  // Stored frames sent while every round is closed at the fastest pace
-  // of Table 3. The decoder is off, since the closes discard frame bytes,
-  // so this part comes last.
-  task automatic frame_close_pattern();
+  // Stored frames sent while every round is closed. The decoder is off,
+  // since the closes discard frame bytes, and the frames are counted in
+  // FRAMES_OUT once the rounds taken hold every frame's last byte.
+  task automatic frame_close_pattern(int gap);
     bit [31:0] base;
     bit [31:0] value;
     int        first;
@@ -341,15 +348,14 @@
       core_cycles(16);
     core_cycles(400);
 
-    // Every frame's last byte lies in the rounds taken, with room for the
-    // idle frames ahead of the first
+    // Room for the idle frames ahead of the first frame
     rounds = (bytes + 4 * egress_round_size()) / egress_round_size() + 16;
     rule = $sformatf("FRAMES_OUT of closed rounds: %0d stored frames in %0d rounds, all but the last closed by member 0 every %0d cycles",
-                     count, rounds, (dut_egress_count + 1) / 2);
+                     count, rounds, gap);
     read_at(eg_round_since, COUNT_SETTLE, A_FRAMES_OUT, base);
     egress_faults_restart();
     egress_known = 0;
-    close_rounds(0, (dut_egress_count + 1) / 2, int'(rounds), last_edge);
+    close_rounds(0, gap, int'(rounds), last_edge);
     read_at(last_edge, COUNT_SETTLE, A_FRAMES_OUT, value);
     if (zero_words != 0)
       fail($sformatf("%s: %0d words of zero, the first for member %0d of round %0d at edge %0d, where Table 3 builds every round closed at this pace",
@@ -357,25 +363,16 @@
     if (longint'(value - base) != count)
       fail($sformatf("%s: FRAMES_OUT rose by %0d within %0d cycles of the last take, expected %0d",
                      rule, value - base, COUNT_SETTLE, count));
+    model.flow_out[0] += count;
     reg_read(A_FLOW_FRAMES_OUT, value);
-    if (longint'(value) != model.flow_out[0] + count)
-      fail($sformatf("%s: FLOW_FRAMES_OUT of flow 0 %0d, expected %0d", rule, value,
-                     model.flow_out[0] + count));
+    if (longint'(value) != model.flow_out[0])
+      fail($sformatf("%s: FLOW_FRAMES_OUT of flow 0 %0d, expected %0d", rule, value, model.flow_out[0]));
     reg_expect(A_RING_LEVEL, 0, $sformatf("%s: payload ring after the last frame left", rule));
     expect_slot_errors(rule);
   endtask
 
-  // Eight idle frames a round with no frame stored. Rounds are closed by
-  // member 0 every 5 and 7 cycles, every 4 (the fastest pace of Table 3
-  // at eight members) and every 8, then by groups of five members every 3
-  // cycles and of two every cycle, and last with stored frames.
-  task automatic run_idle_closes();
-    bit [7:0]  mask;
-    longint    first_new;
-    int        gaps   [4] = '{5, 7, 4, 8};
-    int        counts [4] = '{507, 355, 500, 300};
-    int        sizes  [2] = '{5, 2};
-    watchdog_cycles = 120000;
+  // Eight members at sequence numbers in member order on both sides
+  task automatic close_group_setup();
     start_block();
     setup_flow(0, 1, 0);
     ingress_setup(8'hFF, 40);
@@ -387,9 +384,23 @@
     reg_write(A_EGRESS_MEMBERS, 32'(egress_mask));
     reg_write(A_INGRESS_MEMBERS, 32'hFF);
     model.counter[C_REALIGNMENTS]++;
-    egress_mode    = 2;
-    close_half     = 1;
+    egress_mode = 2;
+    close_half  = 1;
     start_traffic();
+  endtask
+
+  // Eight idle frames a round with no frame stored. Rounds are closed by
+  // member 0 every 5 and 7 cycles, every 4 (the fastest pace of Table 3
+  // at eight members) and every 8, then by groups of five members every 3
+  // cycles and of two every cycle.
+  task automatic run_idle_closes();
+    bit [7:0]  mask;
+    longint    first_new;
+    int        gaps   [4] = '{5, 7, 4, 8};
+    int        counts [4] = '{507, 355, 500, 300};
+    int        sizes  [2] = '{5, 2};
+    watchdog_cycles = 120000;
+    close_group_setup();
 
     // The decoder finds the idle frames first, so discarded bytes are known
     egress_idle_only = 1;
@@ -414,16 +425,18 @@
           break;
         end
     end
-
-    write_layout(egress_mask, 8'hFF, sq_in_member_order(8'hFF), LAYOUT_WAIT, 100, 0, first_new);
-    while (eg_round < first_new + 2) begin
-      keep_rounds(8'hFF, 100);
-      core_cycles(1);
-    end
-    drain_script(0);
     egress_idle_only = 0;
     finish_checks("idle closes");
+  endtask
 
-    egress_on = 1;
-    frame_close_pattern();
+  // About 9,000 bytes of stored frames with rounds closed by member 0
+  // every 5 cycles, then as much with closes every 4 cycles, the fastest
+  // pace of Table 3 at eight members
+  task automatic run_frame_closes();
+    int gaps [2] = '{5, 4};
+    watchdog_cycles = 80000;
+    close_group_setup();
+    foreach (gaps[i])
+      frame_close_pattern(gaps[i]);
+    reg_expect(A_FRAMES_IN, 32'(model.counter[C_FRAMES_IN]), "frame closes: FRAMES_IN");
   endtask
