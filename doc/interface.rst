@@ -283,9 +283,7 @@ any order. The answers are:
    Member not enabled, or egress disabled     A word of zero (``SLOT_ERRORS`` if not enabled)
    Enabled member whose round is not yet      A word of zero (``SLOT_ERRORS``); only a mapper
    built                                      that closes rounds faster than one round per
-                                              N/2 cycles meets this, except in the first
-                                              round after a write to ``EGRESS_MEMBERS``
-                                              that enlarges the group
+                                              N/2 cycles meets this
    =========================================  ==============================================
 
 When every enabled member has been asked, the next round becomes
@@ -294,6 +292,9 @@ cycles after the mapper takes the round that holds its last byte,
 closed rounds included. ``SLOT_ERRORS`` counts at most 16 cycles after
 the request. A write to ``EGRESS_MEMBERS`` or ``EGRESS_SQ`` applies to
 rounds built after it, and rounds already built keep the old layout.
+A mapper that waits at a round boundary for at least 32 cycles before
+the write finds the current round and the two after it built, and the
+round after them is the first in the new layout.
 Clearing the egress enable pauses the stream without discarding built
 rounds. The stream generator still fills the rounds and lines that it
 holds ahead, so a frame can be read out of the store during the pause.
