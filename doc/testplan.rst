@@ -122,7 +122,9 @@ words plus 32.
 closed by repeated requests, plus the idle frame with which the
 decoder's hunt found the stream. The requester never closes a round
 sooner than N cycles after it became current, so that no request finds
-its round not yet built (interface Table 3).
+its round not yet built (interface Table 3). The idle_closes and
+frame_closes runs close rounds as often as every N/2 cycles, the
+fastest pace at which Table 3 still builds every round.
 
 A held frame's release is possible from the moment its K-th later frame
 could have been chosen, or its hold limit after its earliest arrival,
@@ -253,6 +255,31 @@ descrambler's history in step with the encoder.
                     and 5.2). Each silence starts 16 rounds after the last frame and its alignment
                     wait, because the interface does not bound the commit of a frame whose stream
                     stops right behind it
+   egress_growth    Eight ingress members with ``in_sq`` m for member m, frames of PLI 64 to 1500 at
+                    the ingress rate, delay 0, and egress member 5 alone at first. 72 trials enlarge
+                    the egress group: 1 to 8 members (member 5 to all eight in member order), 1 to 5,
+                    2 to 8 and 1 to 2 twice each, then every growth from 1 to 7 members to a larger
+                    group, each at one request a cycle and at a chance of 0.5 a cycle. The mapper
+                    stops at a round boundary while the frame at the mapper reaches past the first
+                    two rounds of the new layout. ``EGRESS_SQ`` and then ``EGRESS_MEMBERS`` are
+                    written 32 cycles after the last request (32 to 60 at the chance of 0.5), the
+                    current round and the next two are asked in the old layout and later rounds in
+                    the new one (interface section 6.2). Every word must be answered, with
+                    ``SLOT_ERRORS`` 0 and the frame intact. The smaller group between two trials is
+                    written in the same way
+   idle_closes      Eight members at sequence numbers in member order and no frame stored, so every
+                    round holds N idle frames. From a round boundary member 0 is asked every 5, 7, 4
+                    and 8 cycles, 507, 355, 500 and 300 times, each request after the first closing
+                    the round, and then the other members of the last round. Read 32 cycles after
+                    the last request and again after 60, ``IDLE_OUT`` must have risen by N for every
+                    round taken (interface section 6.2). Then groups of five and of two members,
+                    closed every 3 cycles and every cycle
+   frame_closes     As idle_closes, with about 9,000 bytes of frames of PLI 64 to 700 stored while
+                    the mapper waits. Member 0 then closes every round, every 5 cycles and for a
+                    second batch every 4 (N/2, interface Table 3), until the rounds taken hold every
+                    frame's last byte. The decoder is off, every answer must be a word of its round,
+                    and 32 cycles after the last request ``FRAMES_OUT`` and ``FLOW_FRAMES_OUT`` must
+                    have counted every frame, with ``RING_LEVEL`` 0
    ===============  ===================================================================================
 
 4 Status
@@ -265,14 +292,17 @@ Table 3 gives the result of every run against the RTL at the time of
 writing. A run stays in the list while it fails, and a failing run has
 a row in ``tb/pending``. Sign-off takes twelve runs at most, those of
 design.json. The eight runs added with the mends of the ingress enable,
-the member-pair read rate and the egress generator stand in
+the member-pair read rate and the egress generator, and the three runs
+on the growth of the egress group and on closed rounds, stand in
 ``tb/more_runs.txt``, and ``make bench`` runs both lists. The figures
 come from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
 on the RTL of commit 249822d, with ``signoff/cockle_dde.coverage.toml``
 in the configuration's include list, and from ``make bench``. The
-twelve runs take 21.1 s of simulation together. Each added run
-failed on the RTL of 67184e3, before the mends, with the failure given
-in the table.
+twelve runs take 21.1 s of simulation together. Each of the first
+eight added runs failed on the RTL of 67184e3, before the mends, with
+the failure given in the table. egress_growth and idle_closes failed on
+the RTL of 88f508b, before the remapper's fourth round buffer and the
+idle count of commit b3957af, and frame_closes fails on both.
 
 .. table:: Table 3. Status
 
@@ -302,6 +332,16 @@ in the table.
                               aligner's ``member_buffer`` assertion, and the other three runs
                               started frames up to 295 cycles after their latest due cycle (62
                               allowed)
+   egress_growth    Pass      72 trials, 39 with the write exactly 32 cycles after the last
+                              request. Before: the first request of the first round in the new
+                              layout answered with a word of zero and the frame across the write
+                              damaged, from the first trial on (1 to 8 members, round 2328)
+   idle_closes      Pass      Before: ``IDLE_OUT`` rose by 2,520 over 507 rounds closed every 5
+                              cycles, where 4,056 are expected, and was wrong in all six patterns
+   frame_closes     Fail      Closes every 4 cycles with frames stored meet rounds not yet built:
+                              4 words of zero in 315 rounds, the first for member 0 of round 329,
+                              so ``SLOT_ERRORS`` counts 4 fewer closes. ``FRAMES_OUT`` counts
+                              every frame. The closes every 5 cycles pass
    ===============  ========  ====================================================================
 
 Earlier RTL failed the workload (newer frames started ahead of older
@@ -396,8 +436,8 @@ the run. Among them are the close of a round by a repeated request
 while the next round is built, two rounds closed in one cycle, two
 frames ending in one round, a realignment while a frame is being
 dropped, a member that keeps one MFI for 1024 words and a held frame
-passed by 15 later frames. The eight runs of ``tb/more_runs.txt`` are
-not counted by the check.
+passed by 15 later frames. The runs of ``tb/more_runs.txt`` are not
+counted by the check.
 
 4.4 Broken designs
 ------------------
@@ -431,6 +471,11 @@ message, as Table 7 gives.
                                                                                             expected 2
    bench_member_pair_rate    The same, run with the lag of 0 words           member_bursts  time stamp bound: frame 14 left at cycle 12404, 76
                                                                                             cycles after its latest due cycle
+   bench_layout_growth       No fourth round begun after the group grows     egress_growth  2 words of zero, the first for member 2 of round 2328
+                                                                                            (the first round in the new layout)
+   bench_idle_count          Idle frames of the rounds taken passed on one   idle_closes    ``IDLE_OUT`` rose by 2520 within 32 cycles of the last
+                             a cycle from an 8-bit count, and ``IDLE_OUT``                  take, expected 4056
+                             adding one an event
    ========================  ==============================================  =============  ========================================================
 
 The remapper's slot copies of the member-count decode carry the
@@ -545,7 +590,7 @@ renames the modules and binds this reference beside the design in the
 testbench. The reference is driven from the design's own inputs, and
 every top-level output and the main buses between units are compared on
 every core_clk cycle after both resets, in the twelve runs of
-design.json and the eight of ``tb/more_runs.txt``. A run passes only
+design.json and those of ``tb/more_runs.txt``. A run passes only
 with no mismatch and a nonzero count of compared cycles. The bench
 alone misses a gate enable that lacks a term wherever the stale
 registers do not reach the ports in a run (design review case DR-28).
@@ -656,10 +701,10 @@ These points are not checked by the runs:
 * An ingress word in the first cycle after a core reset, because the
   cleared ``INGRESS_MEMBERS`` makes it invisible at the ports.
 * A change of ``FLOW_DELAY`` while frames of the flow are stored.
-* The eight runs of ``tb/more_runs.txt`` in the sign-off's gate
+* The eleven runs of ``tb/more_runs.txt`` in the sign-off's gate
   simulations and mutant check, which take the twelve runs of
   design.json only. ``make bench`` and the lockstep check run all
-  twenty, in CI.
+  23, in CI.
 * A clock-gate enable that misses a load. The gated registers then
   hold an old value that no run sees at the ports in several cases,
   as design review case DR-28 shows, so the gated RTL is compared with
