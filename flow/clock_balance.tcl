@@ -57,6 +57,7 @@ proc gated_arrivals {} {
 proc balance_gates {rounds tolerance buffer_cell fanout_limit} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
+    set kept  [dict create]
     for {set round 1} {$round <= 2 * $rounds} {incr round} {
         lassign [gated_arrivals] mean gated
 
@@ -64,8 +65,10 @@ proc balance_gates {rounds tolerance buffer_cell fanout_limit} {
         # insert_buffer then stops (EST-0104), so delays wait for a round
         # that raises nothing.
         set raised 0
+        set moves {}
         dict for {gate values} $gated {
             if {[mean_of $values] - $mean <= $tolerance} continue
+            if {[dict exists $kept $gate]} continue
             set input [clock_input_term $gate]
             set feed [$input getNet]
             set driver [$feed getFirstOutput]
@@ -79,11 +82,29 @@ proc balance_gates {rounds tolerance buffer_cell fanout_limit} {
             if {$siblings < 2} continue
             $input disconnect
             $input connect $up
+            lappend moves $gate $input $feed
             incr raised
         }
+
+        # A gate fed from far up the tree loads a net that serves many
+        # registers. On route-32's first tree five such raises moved the
+        # register mean from 2.26 to 2.89 ns, so a round that moves the mean
+        # by more than half the tolerance is taken back.
         if {$raised} {
             estimate_parasitics -placement
-            puts [format "Gate balance round %d: mean %.3f, %d gated branches, %d raised" $round $mean [dict size $gated] $raised]
+            set after [lindex [gated_arrivals] 0]
+            if {$after - $mean > $tolerance / 2} {
+                foreach {gate input feed} $moves {
+                    $input disconnect
+                    $input connect $feed
+                    dict set kept $gate 1
+                }
+                estimate_parasitics -placement
+                puts [format "Gate balance round %d: mean %.3f, %d raised would move it to %.3f, taken back: %s" \
+                    $round $mean $raised $after [join [lmap {gate input feed} $moves {$gate getName}] ", "]]
+            } else {
+                puts [format "Gate balance round %d: mean %.3f, %d gated branches, %d raised" $round $mean [dict size $gated] $raised]
+            }
             continue
         }
 
