@@ -290,7 +290,9 @@ descrambler's history in step with the encoder.
 
 Table 3 gives the result of every run against the RTL at the time of
 writing. A run stays in the list while it fails, and a failing run has
-a row in ``tb/pending``. Sign-off takes twelve runs at most, those of
+a row in ``signoff/pending`` (``bench_more:`` and the run's name for a
+run of ``tb/more_runs.txt``), since the sign-off command takes one list
+of open items. Sign-off takes twelve runs at most, those of
 design.json. The eight runs added with the mends of the ingress enable,
 the member-pair read rate and the egress generator, and the three runs
 on the growth of the egress group and on closed rounds, stand in
