@@ -93,7 +93,7 @@ module cdde_lockstep #(
   input logic [4:0]          event_frame_in_flow,
   input logic                event_frame_out,
   input logic [4:0]          event_frame_out_flow,
-  input logic                event_idle_out,
+  input logic [4:0]          event_idle_out,
   input logic                event_drop_header,
   input logic                event_drop_flow,
   input logic                event_drop_space,
