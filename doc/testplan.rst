@@ -550,13 +550,14 @@ with no mismatch and a nonzero count of compared cycles. The bench
 alone misses a gate enable that lacks a term wherever the stale
 registers do not reach the ports in a run (design review case DR-28).
 
-The patch carries each mend in release 1.2's structure and adds no
-clock gate. The registers that a mend placed behind a new clock gate
-(the transposer's first-phase hold, the remapper's layout registers and
-its count of chosen bytes) are loaded on the free clock under their
-load condition, so a gate enable that misses a load shows as a
-mismatch. Table 10 gives the mends and the runs that fail against a
-reference without the mend.
+The patch carries each mend in release 1.2's structure. The registers
+that a mend placed behind a new clock gate (the transposer's first-phase
+hold, the remapper's layout registers and its count of chosen bytes) are
+loaded on the free clock under their load condition, so a gate enable
+that misses a load shows as a mismatch. The round buffer bytes were
+gated in release 1.2 already, and the bytes of the fourth buffer have
+the same gate and enable as those of the other three. Table 10 gives the
+mends and the runs that fail against a reference without the mend.
 
 .. table:: Table 10. Mends in the reference
 
@@ -576,11 +577,18 @@ reference without the mend.
                            from the bytes of the frames already chosen,
                            and a frame waits at most one cycle for the
                            next
+   Remapper                A fourth round buffer, begun when the group   egress_layout
+                           has grown and a slot request for the
+                           current round is in flight
+   Remapper, register      The idle frames of the rounds taken in a      Every run but registers
+   file                    cycle leave as one count, which
+                           ``IDLE_OUT`` adds at once
    ======================  ============================================  ===============================
 
-The mends of the AXI slave and the register file change the design only
-in cycles in which a reset pin is low. Those cycles are not compared, so
-no run can tell a reference without them from one with them.
+The reset mends of the AXI slave and the register file change the
+design only in cycles in which a reset pin is low. Those cycles are not
+compared, so no run can tell a reference without them from one with
+them.
 
 Table 11 gives the results on the gated RTL and on enables with one
 term taken out.
@@ -590,8 +598,8 @@ term taken out.
    =====================================  ===================  ===================
    Design                                 Lockstep             Bench
    =====================================  ===================  ===================
-   Gated RTL with all mends (9fa5c13)     20 of 20 pass,       20 of 20 pass
-                                          2,109,850 cycles,
+   Gated RTL with all mends (ff46bd5)     20 of 20 pass,       20 of 20 pass
+                                          2,114,296 cycles,
                                           no mismatch
    Member-state gates without             realign and          20 of 20 pass
    ``realign_early`` (the damaged case    ingress_pause fail
@@ -608,8 +616,9 @@ term taken out.
    sweep term
    =====================================  ===================  ===================
 
-The last four rows were measured on commit 6220fc2, before the
-scheduler's flow words were gated. Table 2 then held twelve runs and no
+The damaged case was measured on ff46bd5 as the first row was, and the
+last four rows on commit 6220fc2, before the scheduler's flow words were
+gated. Table 2 then held twelve runs and no
 mend had been made, so the reference was release 1.2 alone. Table 12
 gives the cycles compared in each run on the gated RTL.
 
@@ -621,7 +630,7 @@ gives the cycles compared in each run on the gated RTL.
    workload                                    78,295
    mixed_delays                                126,383
    release_burst                               31,399
-   realign                                     37,379
+   realign                                     41,825
    header_errors                               15,399
    store_full                                  88,767
    hold                                        199,279
