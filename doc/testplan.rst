@@ -618,9 +618,9 @@ term taken out.
 
 The damaged case was measured on ff46bd5 as the first row was, and the
 last four rows on commit 6220fc2, before the scheduler's flow words were
-gated. Table 2 then held twelve runs and no
-mend had been made, so the reference was release 1.2 alone. Table 12
-gives the cycles compared in each run on the gated RTL.
+gated. Table 2 then held twelve runs and no mend had been made, so the
+reference was release 1.2 alone. Table 12 gives the cycles compared in
+each run on the gated RTL.
 
 .. table:: Table 12. Cycles compared by run
 
