@@ -591,9 +591,10 @@ testbench. The reference is driven from the design's own inputs, and
 every top-level output and the main buses between units are compared on
 every core_clk cycle after both resets, in the twelve runs of
 design.json and those of ``tb/more_runs.txt``. A run passes only
-with no mismatch and a nonzero count of compared cycles. The bench
-alone misses a gate enable that lacks a term wherever the stale
-registers do not reach the ports in a run (design review case DR-28).
+with no mismatch, a nonzero count of compared cycles and a pass of the
+bench's own checks. The bench alone misses a gate enable that lacks a
+term wherever the stale registers do not reach the ports in a run
+(design review case DR-28).
 
 The patch carries each mend in release 1.2's structure. The registers
 that a mend placed behind a new clock gate (the transposer's first-phase
@@ -622,7 +623,7 @@ mends and the runs that fail against a reference without the mend.
                            from the bytes of the frames already chosen,
                            and a frame waits at most one cycle for the
                            next
-   Remapper                A fourth round buffer, begun when the group   egress_layout
+   Remapper                A fourth round buffer, begun when the group   egress_layout, egress_growth
                            has grown and a slot request for the
                            current round is in flight
    Remapper, register      The idle frames of the rounds taken in a      Every run but registers
@@ -643,12 +644,12 @@ term taken out.
    =====================================  ===================  ===================
    Design                                 Lockstep             Bench
    =====================================  ===================  ===================
-   Gated RTL with all mends (ff46bd5)     20 of 20 pass,       20 of 20 pass
-                                          2,114,296 cycles,
-                                          no mismatch
-   Member-state gates without             realign and          20 of 20 pass
-   ``realign_early`` (the damaged case    ingress_pause fail
-   ``lockstep_member_enable``)            (2,066 mismatches
+   Gated RTL with all mends (2bec929)     22 of 23 pass,       22 of 23 pass
+                                          2,205,977 cycles,    (frame_closes
+                                          no mismatch          fails)
+   Member-state gates without             realign and          22 of 23 pass
+   ``realign_early`` (the damaged case    ingress_pause fail   (frame_closes
+   ``lockstep_member_enable``)            (2,066 mismatches    fails)
                                           in 8 nets and
                                           27,102 in 11)
    Sequence-slot gate without             12 of 12 fail        12 of 12 pass
@@ -661,8 +662,10 @@ term taken out.
    sweep term
    =====================================  ===================  ===================
 
-The damaged case was measured on ff46bd5 as the first row was, and the
-last four rows on commit 6220fc2, before the scheduler's flow words were
+The frame_closes run fails in the bench alone, on the rounds not built
+in time that Table 3 gives, and its 21,109 cycles show no mismatch. The
+first two rows were measured on commit 2bec929. The last four were
+measured on commit 6220fc2, before the scheduler's flow words were
 gated. Table 2 then held twelve runs and no mend had been made, so the
 reference was release 1.2 alone. Table 12 gives the cycles compared in
 each run on the gated RTL.
@@ -692,6 +695,9 @@ each run on the gated RTL.
    member_bursts ``+member_lag=0``             28,329
    member_bursts ``+ingress_members=0F``       40,787
    member_bursts ``+ingress_members=FF``       55,571
+   egress_growth                               57,769
+   idle_closes                                 12,803
+   frame_closes                                21,109
    ==========================================  ==========
 
 Registers inside the units are seen only through the compared nets,
