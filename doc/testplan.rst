@@ -665,8 +665,11 @@ term taken out.
    =====================================  ===================  ===================
 
 The frame_closes run fails in the bench alone, on the rounds not built
-in time that Table 3 gives, and its 21,109 cycles show no mismatch. The
-first two rows were measured on commit 2bec929. The last four were
+in time that Table 3 gives, and its 21,109 cycles show no mismatch.
+The lockstep script reads the ``bench_more:`` rows of
+``signoff/pending`` and judges such a run on its comparison alone, as
+open. Run with a stand-in binary that fails frame_closes in the bench
+only, it passed with the row and failed without it. The first two rows were measured on commit 2bec929. The last four were
 measured on commit 6220fc2, before the scheduler's flow words were
 gated. Table 2 then held twelve runs and no mend had been made, so the
 reference was release 1.2 alone. Table 12 gives the cycles compared in

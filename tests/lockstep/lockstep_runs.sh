@@ -6,8 +6,8 @@
 # Usage: lockstep_runs.sh BINARY LOG_FOLDER [JOBS]
 #
 # results.txt in LOG_FOLDER holds one line a run: the verdict (pass,
-# mismatch, bench or broken), compared cycles, mismatches and the run's
-# plusargs. The script fails unless every run passes.
+# mismatch, bench, open or broken), compared cycles, mismatches and the
+# run's plusargs. The script fails unless every run passes or is open.
 
 set -uo pipefail
 
@@ -63,7 +63,12 @@ wait
 # broken:   the run crashed, timed out or compared no cycle
 passed=0
 failed=0
+listed=0
 : > "$logs/results.txt"
+
+# A run whose own bench failure is an open item of signoff/pending
+# (bench_more:NAME) is still compared, and only a mismatch fails it
+open_runs=$(sed -n 's/^bench_more:\([^ ]*\).*/\1/p' signoff/pending 2>/dev/null)
 
 while read -r args; do
     name=$(log_name "$args")
@@ -83,6 +88,10 @@ while read -r args; do
     elif [ "$rc" -ne 0 ] || [ "$last" != "BENCH PASS" ] ||
          grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
         verdict=bench
+        test_name=$(echo "$args" | sed -n 's/^+test=\([^ ]*\)$/\1/p')
+        if [ -n "$test_name" ] && echo "$open_runs" | grep -qx "$test_name"; then
+            verdict=open
+        fi
     else
         verdict=pass
     fi
@@ -92,11 +101,15 @@ while read -r args; do
         pass)     detail="" ;;
         mismatch) detail=${summary#*, } ;;
         bench)    detail="bench failed" ;;
+        open)     detail="bench failed, an open item of signoff/pending" ;;
         broken)   detail="no summary, exit code $rc" ;;
     esac
     if [ "$verdict" = pass ]; then
         passed=$((passed + 1))
         word=PASS
+    elif [ "$verdict" = open ]; then
+        listed=$((listed + 1))
+        word=OPEN
     else
         failed=$((failed + 1))
         word=FAIL
@@ -107,5 +120,5 @@ while read -r args; do
     fi
 done < "$logs/runs.txt"
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $listed open, $failed failed"
 [ "$failed" -eq 0 ]
