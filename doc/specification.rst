@@ -1062,10 +1062,10 @@ The figures are for FLOWS = 8, the built value. The remapper also puts
 its existing gates, whose enables already covered them. Together the
 groups that were clocked on every cycle hold 3,190 registers, and 87
 gates are added for them to the 158. With the remapper's egress layouts
-and chosen bytes (5 gates) and the transposer's first-phase words (4
-gates), 7,367 of the 9,615 registers (76.6%) are behind 254 gates in
-the synthesized netlist of run route-30, against 41.9% in release
-1.2. The remapper's member-count
+and chosen bytes (5 gates), the transposer's first-phase words (4
+gates) and the remapper's fourth round buffer (33 gates), 7,660 of the
+9,921 registers (77.2%) are behind 287 gates in the synthesized netlist
+of run route-32, against 41.9% in release 1.2. The remapper's member-count
 decode copies stay on the free clock. Each slot's copies stand beside
 its lanes across the payload channel, and one gate for them gave a
 branch that arrived up to 0.6 ns after the register mean (trial
@@ -1079,7 +1079,10 @@ registers and is a sink of the core_clk or cfg_clk tree. The tree
 builder builds a branch below each gate. A gated branch that is early
 of the register mean gets buffers in front of its gate, and one that is
 late has its gate fed from one buffer further up, where that net has
-room under the fanout limit of 8. The ECO raises a gate in the same way
+room under the fanout limit of 8. A round of such raises that would move
+the register mean by more than half the balance tolerance (0.08 ns) is
+taken back, because a gate fed from far up the tree slows every
+register below that net. The ECO raises a gate in the same way
 where its branch reads late as a whole on the routed extraction. With
 two thirds of the registers gated, the gated branches set the register
 mean, and a late one would otherwise have every free leaf delayed after
