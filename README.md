@@ -99,10 +99,22 @@ Test Plan, sections 4.1 and 4.4):
 - the edge-aligned reset copies are read only at clock edges (control
   unit bench, short pulses out of each copy).
 
-The eight new runs stand in `tb/more_runs.txt`, since sign-off takes
-twelve. `make bench` passes 20 of 20, `make lockstep` 20 of 20 against
-release 1.2 with the same mends (2,109,850 cycles), and route-31's
-sign-off run passed coverage and mutants. The mended netlist had
+Two more mends followed route-31 (b3957af, Cockle-DDE Design Review,
+DR-35 and DR-36):
+
+- a fourth round buffer takes the first round after a write that grows
+  the egress group, so a mapper at one request a cycle finds it built
+  (egress_growth);
+- the idle frames of the rounds taken in a cycle reach `IDLE_OUT` as one
+  count, so closes at the pace of Table 3 lose none (idle_closes).
+
+The eleven new runs stand in `tb/more_runs.txt`, since sign-off takes
+twelve. `make bench` passes 22 of 23 and `make lockstep` 22 of 23
+against release 1.2 with the same mends (2,205,977 cycles, no
+mismatch). The frame_closes run fails and is an open item (below).
+With the fourth buffer, ABC maps with `&nf`, which keeps the starting
+utilization at 0.538. route-32 lays out the mended RTL from an empty
+build folder (flow of 2bec929) and has no sign-off verdict yet. The mended netlist had
 filled the frozen outline to a starting utilization of 0.545. The
 floorplan now lets the bits of one register without a reset share a
 tie cell for RESET_B, and ABC maps without buffering or sizing, which
@@ -111,9 +123,11 @@ brings it to 0.537 (Cockle-DDE Flow Runs, Starting Utilization).
 Open, and not part of the sign-off:
 
 - The two skew-schedule entries above (route-31).
-- `IDLE_OUT` loses counts when a mapper closes rounds faster than one
-  per N cycles, which Table 3 of the Interface allows (Cockle-DDE
-  Design Review, DR-35). No run closes rounds that fast.
+- Rounds closed every N/2 cycles, which Table 3 of the Interface
+  allows, are not always built while frames are stored: the frame_closes
+  run meets 4 words of zero in 315 rounds at eight members. The builder
+  writes at most eight bytes a cycle and loses cycles at frame ends.
+  Closes every 5 cycles pass.
 - Capture mode is not a signed-off mode (Cockle-DDE Design Review,
   DR-6).
 - A delay cell that the ECO adds to an SRAM branch is estimated about
@@ -126,9 +140,7 @@ Open, and not part of the sign-off:
   arrivals and the pin table still give release 1.2's run (route-27).
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed on 29167a9 in 3,267 s, beside route-31's sign-off run,
-and on 32b1253 in 2,510 s. On e5175a4 it had failed on the floorplan
-check's starting utilization (0.545).
+HOME) passed on c5abad4 in 3,757 s, beside route-32's flow.
 
 ## Releases
 
@@ -160,8 +172,8 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make gds views` | `build/flow/final.gds` and the hand-off views in `build/views` (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make power-breakdown` | Workload power by class of the final database, with the sign-off's typical extraction and activity; `POWER_ODB` and an empty `POWER_SPEF` give an estimate at an earlier stage |
 | `make scan-shift four-state check-skew hold-share` | The own checks; each has a `-case` target that must fail on its damaged input |
-| `make bench` | Builds the testbench with Verilator and runs the twelve sign-off runs of `design.json` and the eight of `tb/more_runs.txt` |
-| `make lockstep` | The twenty runs with release 1.2's RTL, taking the later functional mends from `tests/lockstep/release_mends.patch`, beside the design, compared every cycle; `make lockstep-case` must fail on its damaged enable |
+| `make bench` | Builds the testbench with Verilator and runs the twelve sign-off runs of `design.json` and the eleven of `tb/more_runs.txt` |
+| `make lockstep` | The 23 runs with release 1.2's RTL, taking the later functional mends from `tests/lockstep/release_mends.patch`, beside the design, compared every cycle; a run whose bench failure is a `bench_more:` row of `signoff/pending` is judged on the comparison alone; `make lockstep-case` must fail on its damaged enable |
 | `make unit-front unit-back unit-ctrl` | Unit benches; `make unit-back-case` runs the remapper bench against its damaged case |
 | `make pin-table` | Regenerates the Cockle-DDE Pin Table from `build/flow/final.odb` |
 | `make runs-place runs-route runs-signoff` | The layout pictures, placement excerpts and the worst sign-off paths of `runs/` |
