@@ -697,13 +697,15 @@ The core area is (0.821 + 1.354) / 0.53 = 4.103 mm2, a core of
 the die is 2884.32 um by 1455.30 um, 4.1976 mm2, which is also the
 specification's ceiling on the die area. The two-stage crossbar of
 section 5.1, the synthesis that keeps every register under its RTL
-name and the later functional mends raised the synthesized area to
-0.884 mm2, a starting utilization of 54.5% on the frozen outline
-(route-30). Two flow changes bring it back to 0.849 mm2 and 53.7%
-(route-31). ABC maps without buffering or sizing, since placement
-repair sizes the gates against placed wires. The bits of one register
-without a reset share a tie cell for RESET_B, eight pins at most,
-while every other tied pin keeps a cell of its own.
+name, the later functional mends and the remapper's fourth round
+buffer would take the cells at the floorplan to 0.877 mm2, a starting
+utilization of 54.4% on the frozen outline. Two flow changes hold it
+at 0.854 mm2 and 53.8% (route-32). ABC maps for delay with area
+recovery against the clock period (``&nf``), without buffering or
+sizing, since placement repair sizes the gates against placed wires.
+The bits of one register without a reset share a tie cell for
+RESET_B, eight pins at most, while every other tied pin keeps a cell
+of its own.
 
 8.2 Macro placement
 -------------------
