@@ -483,14 +483,6 @@ proc raise_late_entries {rounds late fanout_limit} {
                 puts [format "Way in %-24s %+.3f ns, %s drives %d already" [$inst getName] $deviation [[[$up getFirstOutput] getInst] getName] $loads]
                 continue
             }
-
-            # A clock gate drives like a weak buffer. On route-32 three ways
-            # in of sg13g2_buf_16 raised onto frame_writer's commit gate gave
-            # its net 1.27 ns of slew at the slow corner.
-            if {![string match sg13g2_buf_* [[[[$up getFirstOutput] getInst] getMaster] getName]]} {
-                puts [format "Way in %-24s %+.3f ns, %s is no buffer, left" [$inst getName] $deviation [[[$up getFirstOutput] getInst] getName]]
-                continue
-            }
             set input [$inst findITerm A]
             $input disconnect
             $input connect $up
