@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 
-open_checkpoint 12_eco
+open_checkpoint 13_patch
 global_connect
 
 set block [ord::get_db_block]

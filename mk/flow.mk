@@ -36,7 +36,7 @@ RTL_FILES = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan scan_replace pdn global_place scan_stitch place \
+.PHONY: synth floorplan scan_replace pdn global_place scan_stitch place patch \
         clock_tree clock_repair global_route detail_route eco final
 
 synth:
@@ -76,8 +76,13 @@ global_route: clock_repair
 detail_route: global_route
 	$(call stage,11_detail_route,flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_OUT)/10_global_route.stamp,$(OPENROAD) flow/detail_route.tcl)
 
-final: eco
-	$(call stage,final,flow/final.tcl $(FLOW_COMMON) $(FLOW_OUT)/12_eco.stamp,$(OPENROAD) flow/final.tcl)
+final: patch
+	$(call stage,final,flow/final.tcl $(FLOW_COMMON) $(FLOW_OUT)/13_patch.stamp,$(OPENROAD) flow/final.tcl)
+
+# Cells on the nets that the ECO's last extraction still reads over the
+# slew limit are sized, and only those nets are routed again
+patch: eco
+	$(call stage,13_patch,flow/eco_patch.tcl flow/extraction.tcl $(FLOW_COMMON) $(FLOW_OUT)/12_eco.stamp,THREADS=$(THREADS) $(OPENROAD) flow/eco_patch.tcl)
 
 # The ECO extracts the routed design in a session of its own, then repairs
 # one session a mode, func first, and mends in a last session any slew or
