@@ -879,8 +879,9 @@ Recovery), 26.2 mW of it in the clock pins of 5,422 ungated registers.
 The gated design measured 40.17 mW on run route-28 and, with the
 scheduler's flow words gated as well, 36.81 mW on run route-29
 (Cockle-DDE Flow Runs, Register Clock Gating), where the run missed
-hold and the skew schedule on one gated branch, so neither figure is a
-signed-off one yet. A macro whose enable were held on every cycle would draw up
+hold and the skew schedule on one gated branch. Run route-31 passed every
+sign-off check at 35.75 mW, and route-32, with the fourth round buffer,
+reads 37.04 mW. A macro whose enable were held on every cycle would draw up
 to 9.2 mW (a member buffer with both ports), which the grid also
 carries. On the workload every SRAM enable is high only in the cycles
 of an access.
@@ -1088,8 +1089,11 @@ register below that net. The ECO raises a gate in the same way
 where its branch reads late as a whole on the routed extraction. With
 two thirds of the registers gated, the gated branches set the register
 mean, and a late one would otherwise have every free leaf delayed after
-it. The skew outside the schedule stays within 0.6 ns, and the loop
-groups are balanced to the mean of all registers as before.
+it. The loop groups are balanced to the mean of all registers as
+before, and the skew outside the schedule must stay within 0.6 ns. On
+route-32 it reads 0.763 ns and two loop groups read up to 14 ps beyond
+their tolerance, so the schedule is not yet met (Cockle-DDE Flow Runs,
+Fourth Round Buffer and Idle Count).
 
 10.3 Gate enable timing
 -----------------------

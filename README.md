@@ -52,34 +52,40 @@ Release 1.2 (route-27) is the signed-off release. The specification's
 power goal is now 40 mW, against release 1.2's 52.4 mW, and the work
 toward release 1.3 puts the rarely loaded register groups behind clock
 gates (Cockle-DDE Specification, sections 6.3, 10.2 and 10.3; Cockle-DDE
-Flow Runs, Register Clock Gating). Three full runs have sign-off
+Flow Runs, Register Clock Gating). These full runs have sign-off
 figures:
 
-| Figure | route-27, release 1.2 (0c11a65) | route-28 (6220fc2) | route-29 (c7f9a83) | route-31 (32b1253, final stage 29167a9) |
+| Figure | route-27, release 1.2 (0c11a65) | route-29 (c7f9a83) | route-31 (32b1253, final stage 29167a9) | route-32 (flow 2bec929, sign-off 7e23531) |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF OPEN, power goal only | SIGNOFF FAIL, hold | SIGNOFF PASS, 29 checks |
-| Workload power (goal 40 mW) | 52.41 mW | 40.17 mW (**missed**) | 36.81 mW | 35.75 mW |
-| Registers behind a clock gate | 41.9% | 68.5% | 76.0% | 76.6% (route-30's netlist, same RTL) |
-| Setup / hold | +0.266 / +0.063 ns | +0.014 / +0.068 ns | +0.356 / **-0.232** ns | +0.446 / +0.049 ns |
-| Skew schedule | 19 of 19 | 19 of 19 | **16 of 19** | **17 of 19** |
-| Insertion / skew outside | 2.685 / 0.371 ns | 2.757 / 0.518 ns | **3.068 / 0.873** ns | 2.901 / **0.689** ns |
+| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL, hold | SIGNOFF PASS, 29 checks | **SIGNOFF FAIL**, 28 passed, electrical failed |
+| Workload power (goal 40 mW) | 52.41 mW | 36.81 mW | 35.75 mW | 37.04 mW |
+| Registers behind a clock gate | 41.9% | 76.0% | 76.6% (route-30's netlist, same RTL) | 77.2% |
+| Setup / hold | +0.266 / +0.063 ns | +0.356 / **-0.232** ns | +0.446 / +0.049 ns | +0.468 / +0.037 ns |
+| Pins over the 1.0 ns slew limit | none | none | none | **12** (up to 1.27 ns) |
+| Skew schedule | 19 of 19 | **16 of 19** | **17 of 19** | **16 of 19** |
+| Insertion / skew outside | 2.685 / 0.371 ns | **3.068 / 0.873** ns | 2.901 / **0.689** ns | 2.998 / **0.763** ns |
 
-route-31 lays out the RTL with the six functional mends below and the
-tree and ECO fixes for late gated branches (Cockle-DDE Design Review,
-DR-31 and DR-32). It misses two entries of the skew schedule, which
-the project's own `make check-skew` reads on the final database:
+route-32 lays out the RTL with the fourth round buffer and the idle
+count below, from an empty build folder: `make signoff THREADS=12
+SIGNOFF_ARGS=--record`, synthesis to placement from ff46bd5, the clock
+tree onward from 2bec929 and the sign-off from 7e23531, which changes no
+flow input (Cockle-DDE Flow Runs, Fourth Round Buffer and Idle Count).
+The sign-off command fails one check: twelve pins read over the 1.0 ns
+data slew limit, 1.27 ns on the net of `frame_writer`'s commit gate,
+where the tree stage fed three `sg13g2_buf_16` ways in from the clock
+gate itself, and up to 1.06 ns on three fanout nets. The project's own
+`make check-skew` misses three entries of the skew schedule on the
+final database:
 
-- capture registers, 431 pins at -0.078 to +0.384 ns of the register
-  mean against a tolerance of 0.1 ns (`frame_store.line_data[57]` to
-  `[59]` at 2.815 ns against 2.432 ns);
-- skew outside the schedule, 0.689 ns against 0.6 ns, from 2.211 ns
-  at a scan lockup latch to 2.901 ns at the gear line registers' gated
-  branch.
+- the hunt-state and flow-state loop groups, at -0.114 and -0.111 ns
+  of the register mean against a tolerance of 0.1 ns;
+- skew outside the schedule, 0.763 ns against 0.6 ns, from 2.235 ns at
+  a scan lockup latch to 2.998 ns on the cfg_clk tree.
 
-`signoff/pending` lists both. Since route-31 met the power goal and
-hold, their rows are gone. Release 1.3 is not made while the skew
-schedule is missed. Every data net is held to 1.0 ns of slew in both
-modes.
+`signoff/pending` lists these four items and frame_closes. Scan shift,
+four-state, the hold-buffer share (0.405% func, 0.512% shift) and the
+floorplan check (18 of 18) pass. The capture registers, which route-31
+missed, now pass. Release 1.3 is not made.
 
 The RTL has six functional mends since route-29, each with a run that
 failed before it and a broken-design case that reverses it (Cockle-DDE
@@ -113,8 +119,7 @@ twelve. `make bench` passes 22 of 23 and `make lockstep` 22 of 23
 against release 1.2 with the same mends (2,205,977 cycles, no
 mismatch). The frame_closes run fails and is an open item (below).
 With the fourth buffer, ABC maps with `&nf`, which keeps the starting
-utilization at 0.538. route-32 lays out the mended RTL from an empty
-build folder (flow of 2bec929) and has no sign-off verdict yet. The mended netlist had
+utilization at 0.538 (Cockle-DDE Flow Runs, Starting Utilization). The mended netlist had
 filled the frozen outline to a starting utilization of 0.545. The
 floorplan now lets the bits of one register without a reset share a
 tie cell for RESET_B, and ABC maps without buffering or sizing, which
@@ -122,7 +127,8 @@ brings it to 0.537 (Cockle-DDE Flow Runs, Starting Utilization).
 
 Open, and not part of the sign-off:
 
-- The two skew-schedule entries above (route-31).
+- The sign-off check and the three skew-schedule entries above
+  (route-32).
 - Rounds closed every N/2 cycles, which Table 3 of the Interface
   allows, are not always built while frames are stored: the frame_closes
   run meets 4 words of zero in 315 rounds at eight members. The builder
