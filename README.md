@@ -85,7 +85,11 @@ final database:
 `signoff/pending` lists these four items and frame_closes. Scan shift,
 four-state, the hold-buffer share (0.405% func, 0.512% shift) and the
 floorplan check (18 of 18) pass. The capture registers, which route-31
-missed, now pass. Release 1.3 is not made.
+missed, now pass. Release 1.3 is not made. Since c3b8b1b the flow
+ends with a patch stage on the routed database (`flow/eco_patch.tcl`),
+which sizes the cells on nets that the ECO's last extraction still reads
+over the slew limit and repairs the hold that this costs. Its run on
+route-32's database has no sign-off verdict yet.
 
 The RTL has six functional mends since route-29, each with a run that
 failed before it and a broken-design case that reverses it (Cockle-DDE
