@@ -104,6 +104,19 @@ foreach pin $over {
         puts "Pin $pin driven by $driver_master, left"
     }
 }
+# A way in of sg13g2_buf_2 at the end of a long wire broke the clock
+# slew target on a trial (187 ps at the typical corner on
+# frame_writer.desc_write_data[43]), so a way in whose output reads over
+# 0.22 ns at the slow corner takes sg13g2_buf_4
+foreach name [dict keys $sized] {
+    set inst [$block findInst $name]
+    if {![string match clock_way_in* $name] || [[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
+    set slew [get_property [get_pins $name/X] slew_max]
+    if {$slew > 0.22} {
+        $inst swapMaster [$db findMaster sg13g2_buf_4]
+        dict set sized $name "[lindex [dict get $sized $name] 0] to sg13g2_buf_4, [format %.3f $slew] ns as sg13g2_buf_2"
+    }
+}
 dict for {name change} $sized { puts "Sized $name: $change" }
 report_slacks "patch, after sizing"
 
