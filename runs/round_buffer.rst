@@ -129,7 +129,33 @@ tree stage tuned that tree to the register mean on its estimate
 been legalized. Scan shift through all 8 chains, four-state and the
 floorplan check (18 of 18) pass.
 
-5 Open
+5 Patch Stage
+=============
+
+The patch stage (``flow/eco_patch.tcl``, stage 13_patch) opens the
+ECO's database, reads its last extraction, sizes the cells on the nets
+over the slew limit, repairs hold and routes only the changed nets
+again. Three versions ran on route-32's database:
+
+.. table:: Table 5. Patch stage on route-32's ECO database
+
+   ==========  ======================================  ================================================
+   Version     Sizes                                   Result
+   ==========  ======================================  ================================================
+   trial       ways in to ``sg13g2_buf_4``, fanout     5 pins over (gate net 1.04 ns), hold -0.030 ns
+               drivers ``sg13g2_buf_2`` to ``_4``      on a scan hop into ``frame_writer``
+   c3b8b1b     ways in to ``sg13g2_buf_2``, the gate   0 pins over on its extraction, 15 hold buffers,
+               net's root buffer to ``sg13g2_buf_8``,  hold +0.028 ns. Sign-off: electrical passed,
+               hold repair                             clocks failed on one pin (187 ps at typical)
+   2b6ee2a     as c3b8b1b, a way in whose output       running
+               reads over 0.22 ns at slow kept at
+               ``sg13g2_buf_4``
+   ==========  ======================================  ================================================
+
+The sign-off run of c3b8b1b was stopped during DRC, so it has no
+verdict of its own.
+
+6 Open
 ======
 
 - The twelve slew pins. A way in must not be fed from a clock gate's

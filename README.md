@@ -88,8 +88,12 @@ floorplan check (18 of 18) pass. The capture registers, which route-31
 missed, now pass. Release 1.3 is not made. Since c3b8b1b the flow
 ends with a patch stage on the routed database (`flow/eco_patch.tcl`),
 which sizes the cells on nets that the ECO's last extraction still reads
-over the slew limit and repairs the hold that this costs. Its run on
-route-32's database has no sign-off verdict yet.
+over the slew limit and repairs the hold that this costs. Its first
+version (c3b8b1b) on route-32's database passed the electrical check,
+but one clock pin behind a way in sized to `sg13g2_buf_2` read 187 ps
+at the typical corner against 150 ps, and that sign-off run was stopped
+before DRC. The version of 2b6ee2a keeps such a way in at
+`sg13g2_buf_4`; its run has no sign-off verdict yet.
 
 The RTL has six functional mends since route-29, each with a run that
 failed before it and a broken-design case that reverses it (Cockle-DDE
