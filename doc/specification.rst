@@ -1091,7 +1091,7 @@ two thirds of the registers gated, the gated branches set the register
 mean, and a late one would otherwise have every free leaf delayed after
 it. The loop groups are balanced to the mean of all registers as
 before, and the skew outside the schedule must stay within 0.6 ns. On
-route-32 it reads 0.763 ns and two loop groups read up to 14 ps beyond
+route-32 it reads 0.763 ns and two loop groups read up to 13 ps beyond
 their tolerance, so the schedule is not yet met (Cockle-DDE Flow Runs,
 Fourth Round Buffer and Idle Count).
 

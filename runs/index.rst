@@ -81,7 +81,7 @@ corner. DRC is the count of the kit's deck, where it was run.
    route-31  32b1253    8      GDS     --      1.180 mm2   61.8       +0.446    0.0         +0.049     0 / 0
    area-4    b3957af    8      placed  60,330  1.084 mm2   59.4       -0.062    -0.1        +0.095     not routed
    area-5    ff46bd5    8      placed  51,425  1.080 mm2   59.3       +0.646    0.0         +0.095     not routed
-   route-32  2bec929    8      GDS     --      1.193 mm2   62.1       +0.468    0.0         +0.037     0 / 0
+   route-32  2b6ee2a    8      GDS     --      1.193 mm2   62.1       +0.477    0.0         +0.032     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -159,7 +159,9 @@ scripts, area-4 on the RTL before the buffer's request flags were
 registered, area-5 being the flow of ff46bd5) are recorded as Starting
 Utilization. route-32 (``make signoff`` from an empty build folder,
 placement from ff46bd5, the tree onward from 2bec929, sign-off from
-7e23531) is recorded as Fourth Round Buffer and Idle Count. route-31 (``make signoff`` on a clean checkout
+7e23531, then the patch stage of 2b6ee2a and the sign-off from
+8e29f87 on the same build) is recorded as Fourth Round Buffer and Idle
+Count; its row gives the patched database. route-31 (``make signoff`` on a clean checkout
 of 32b1253 with an empty build folder, with the final stage, GDS,
 views and sign-off run again from a checkout of 29167a9) is recorded
 in Register Clock Gating; its cell area is the sign-off command's, and

@@ -147,20 +147,34 @@ again. Three versions ran on route-32's database:
    c3b8b1b     ways in to ``sg13g2_buf_2``, the gate   0 pins over on its extraction, 15 hold buffers,
                net's root buffer to ``sg13g2_buf_8``,  hold +0.028 ns. Sign-off: electrical passed,
                hold repair                             clocks failed on one pin (187 ps at typical)
-   2b6ee2a     as c3b8b1b, a way in whose output       running
-               reads over 0.22 ns at slow kept at
-               ``sg13g2_buf_4``
+   2b6ee2a     as c3b8b1b, a way in whose output       Two ways in kept at ``sg13g2_buf_4`` (0.254 and
+               reads over 0.22 ns at slow kept at      0.464 ns as ``sg13g2_buf_2``), gate net
+               ``sg13g2_buf_4``                        0.975 ns. 0 pins over, setup +0.477 ns, hold
+                                                       +0.032 ns on its extraction. Sign-off below
    ==========  ======================================  ================================================
 
 The sign-off run of c3b8b1b was stopped during DRC, so it has no
-verdict of its own.
+verdict of its own. The first sign-off run of 2b6ee2a's database, from
+2b6ee2a, failed the electrical check only on the pending row that
+listed the faults, since nothing failed under it any more. That row was
+taken out (8e29f87) and the sign-off run again from 8e29f87:
+
+.. code-block:: text
+
+   SIGNOFF PASS cockle_dde: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: power_mw=37.043 setup_slack_ns=0.47661 hold_slack_ns=0.032178 cell_area_um2=1.1932e+06
+
+The skew schedule reads as before the patch: the hunt-state loop at
+-0.113 to -0.022 ns, the flow-state loop at -0.110 to +0.071 ns and the
+skew outside the schedule at 0.763 ns.
 
 6 Open
 ======
 
-- The twelve slew pins. A way in must not be fed from a clock gate's
-  net, and the ECO must size the cells of nets that its last extraction
-  still reads over the limit.
+- A way in must not be fed from a clock gate's net. The guard for the
+  tree stage (7ce98be) was taken out again (7d26347), because it
+  changes the tree stage's inputs and make would then no longer
+  rebuild route-32. The patch stage mends the result instead.
 - The cfg_clk tree's tuning after legalization, and the two loop groups
-  that read up to 14 ps early.
+  that read up to 13 ps early.
 - The frame_closes run (Cockle-DDE Test Plan, section 4.1).

@@ -9,7 +9,7 @@ answer to the mapper's slot requests. Configuration and counters are on
 AXI4-Lite. The block is one flat level, `cockle_dde`, with ten SRAM
 macros, implemented with the project's own Yosys and OpenROAD Tcl.
 
-![Routed layout, run route-31](runs/route.png)
+![Routed layout, run route-32](runs/route.png)
 
 ## Targets and results
 
@@ -55,45 +55,42 @@ gates (Cockle-DDE Specification, sections 6.3, 10.2 and 10.3; Cockle-DDE
 Flow Runs, Register Clock Gating). These full runs have sign-off
 figures:
 
-| Figure | route-27, release 1.2 (0c11a65) | route-29 (c7f9a83) | route-31 (32b1253, final stage 29167a9) | route-32 (flow 2bec929, sign-off 7e23531) |
+| Figure | route-27, release 1.2 (0c11a65) | route-29 (c7f9a83) | route-31 (32b1253, final stage 29167a9) | route-32 (patch 2b6ee2a, sign-off 8e29f87) |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL, hold | SIGNOFF PASS, 29 checks | **SIGNOFF FAIL**, 28 passed, electrical failed |
+| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL, hold | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 | Workload power (goal 40 mW) | 52.41 mW | 36.81 mW | 35.75 mW | 37.04 mW |
 | Registers behind a clock gate | 41.9% | 76.0% | 76.6% (route-30's netlist, same RTL) | 77.2% |
-| Setup / hold | +0.266 / +0.063 ns | +0.356 / **-0.232** ns | +0.446 / +0.049 ns | +0.468 / +0.037 ns |
-| Pins over the 1.0 ns slew limit | none | none | none | **12** (up to 1.27 ns) |
+| Setup / hold | +0.266 / +0.063 ns | +0.356 / **-0.232** ns | +0.446 / +0.049 ns | +0.477 / +0.032 ns |
+| Pins over the 1.0 ns slew limit | none | none | none | none (12 before the patch stage) |
 | Skew schedule | 19 of 19 | **16 of 19** | **17 of 19** | **16 of 19** |
 | Insertion / skew outside | 2.685 / 0.371 ns | **3.068 / 0.873** ns | 2.901 / **0.689** ns | 2.998 / **0.763** ns |
 
 route-32 lays out the RTL with the fourth round buffer and the idle
 count below, from an empty build folder: `make signoff THREADS=12
 SIGNOFF_ARGS=--record`, synthesis to placement from ff46bd5, the clock
-tree onward from 2bec929 and the sign-off from 7e23531, which changes no
-flow input (Cockle-DDE Flow Runs, Fourth Round Buffer and Idle Count).
-The sign-off command fails one check: twelve pins read over the 1.0 ns
-data slew limit, 1.27 ns on the net of `frame_writer`'s commit gate,
-where the tree stage fed three `sg13g2_buf_16` ways in from the clock
-gate itself, and up to 1.06 ns on three fanout nets. The project's own
-`make check-skew` misses three entries of the skew schedule on the
-final database:
+tree and the ECO from 2bec929, the patch stage of 2b6ee2a, and the
+sign-off from 8e29f87, which changes no flow input (Cockle-DDE Flow
+Runs, Fourth Round Buffer and Idle Count). The sign-off command passes
+every check. Without the patch stage the ECO's database failed the
+electrical check on twelve pins over the 1.0 ns data slew limit, 1.27 ns
+on the net of `frame_writer`'s commit gate, where the tree stage had fed
+three `sg13g2_buf_16` ways in from the clock gate itself. The patch
+stage (`flow/eco_patch.tcl`, stage 13_patch) sizes the cells on such
+nets on the routed database, repairs the hold that this costs and
+routes only the changed nets. The project's own `make check-skew`
+misses three entries of the skew schedule on the final database:
 
-- the hunt-state and flow-state loop groups, at -0.114 and -0.111 ns
+- the hunt-state and flow-state loop groups, at -0.113 and -0.110 ns
   of the register mean against a tolerance of 0.1 ns;
 - skew outside the schedule, 0.763 ns against 0.6 ns, from 2.235 ns at
   a scan lockup latch to 2.998 ns on the cfg_clk tree.
 
-`signoff/pending` lists these four items and frame_closes. Scan shift,
-four-state, the hold-buffer share (0.405% func, 0.512% shift) and the
-floorplan check (18 of 18) pass. The capture registers, which route-31
-missed, now pass. Release 1.3 is not made. Since c3b8b1b the flow
-ends with a patch stage on the routed database (`flow/eco_patch.tcl`),
-which sizes the cells on nets that the ECO's last extraction still reads
-over the slew limit and repairs the hold that this costs. Its first
-version (c3b8b1b) on route-32's database passed the electrical check,
-but one clock pin behind a way in sized to `sg13g2_buf_2` read 187 ps
-at the typical corner against 150 ps, and that sign-off run was stopped
-before DRC. The version of 2b6ee2a keeps such a way in at
-`sg13g2_buf_4`; its run has no sign-off verdict yet.
+`signoff/pending` lists these three and frame_closes. On the ECO's
+database before the patch, scan shift, four-state, the hold-buffer
+share (0.405% func, 0.512% shift) and the floorplan check (18 of 18)
+passed; the same `make signoff` runs them again on the patched one. The
+capture registers, which route-31 missed, now pass. Release 1.3 is not
+made.
 
 The RTL has six functional mends since route-29, each with a run that
 failed before it and a broken-design case that reverses it (Cockle-DDE
@@ -135,8 +132,7 @@ brings it to 0.537 (Cockle-DDE Flow Runs, Starting Utilization).
 
 Open, and not part of the sign-off:
 
-- The sign-off check and the three skew-schedule entries above
-  (route-32).
+- The three skew-schedule entries above (route-32).
 - Rounds closed every N/2 cycles, which Table 3 of the Interface
   allows, are not always built while frames are stored: the frame_closes
   run meets 4 words of zero in 315 rounds at eight members. The builder
@@ -154,7 +150,9 @@ Open, and not part of the sign-off:
   arrivals and the pin table still give release 1.2's run (route-27).
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed on c5abad4 in 3,757 s, beside route-32's flow.
+HOME) passed on eabcf08 in 3,531 s and on c5abad4 in 3,757 s, beside
+route-32's runs. Later commits change the patch stage, documents and
+records only.
 
 ## Releases
 
@@ -181,8 +179,8 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, the floorplan check, the four-state check, the view cases, the bench cases, the remapper's damaged case and their fault cases, and the lockstep check against release 1.2 with the later mends |
-| `make signoff` | The flow to the final database through the ECO stage, GDS and views, then `signoff run` and the own checks (scan shift, four-state, skew schedule, hold-buffer share, floorplan on the final database); route-27 took 2 h 24 min on 8 threads from an empty build folder |
-| `make final` | The flow to `build/flow/final.odb` and `final.v`: clock tree, repair, global and detailed routing, ECO |
+| `make signoff` | The flow to the final database through the ECO and patch stages, GDS and views, then `signoff run` and the own checks (scan shift, four-state, skew schedule, hold-buffer share, floorplan on the final database); route-27 took 2 h 24 min on 8 threads from an empty build folder |
+| `make final` | The flow to `build/flow/final.odb` and `final.v`: clock tree, repair, global and detailed routing, ECO, patch |
 | `make gds views` | `build/flow/final.gds` and the hand-off views in `build/views` (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make power-breakdown` | Workload power by class of the final database, with the sign-off's typical extraction and activity; `POWER_ODB` and an empty `POWER_SPEF` give an estimate at an earlier stage |
 | `make scan-shift four-state check-skew hold-share` | The own checks; each has a `-case` target that must fail on its damaged input |
