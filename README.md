@@ -85,10 +85,9 @@ misses three entries of the skew schedule on the final database:
 - skew outside the schedule, 0.763 ns against 0.6 ns, from 2.235 ns at
   a scan lockup latch to 2.998 ns on the cfg_clk tree.
 
-`signoff/pending` lists these three and frame_closes. On the ECO's
-database before the patch, scan shift, four-state, the hold-buffer
-share (0.405% func, 0.512% shift) and the floorplan check (18 of 18)
-passed; the same `make signoff` runs them again on the patched one. The
+`signoff/pending` lists these three and frame_closes. Scan shift,
+four-state, the hold-buffer share (0.412% func, 0.530% shift) and the
+floorplan check (18 of 18) pass on the patched database. The
 capture registers, which route-31 missed, now pass. Release 1.3 is not
 made.
 
