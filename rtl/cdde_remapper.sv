@@ -203,7 +203,7 @@ module cdde_remapper (
   logic       line_read_last;
   logic [2:0] line_words;
   logic       line_last;
-  logic       line_pop;
+  logic [1:0] line_pops;
 
   // Reads are kept at least two cycles apart so that a payload write waits one cycle at most.
   assign line_read    = fetch_active && (line_credit != 2'd0) && !line_read_last;
@@ -220,7 +220,7 @@ module cdde_remapper (
     end else begin
       fetch_done     <= 1'b0;
       line_read_last <= line_read;
-      line_credit    <= line_credit - {1'b0, line_read} + {1'b0, line_pop};
+      line_credit    <= line_credit - {1'b0, line_read} + line_pops;
       if (take_frame) begin
         fetch_active <= 1'b1;
       end else if (line_read) begin
@@ -319,6 +319,13 @@ module cdde_remapper (
 
   assign gear_load = flight_valid[1];
 
+  // Line entry a number of lines on from an entry, on the ring of three
+  function automatic logic [1:0] line_after(input logic [1:0] entry, input logic [1:0] step);
+    logic [2:0] sum;
+    sum = {1'b0, entry} + {1'b0, step};
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gear_write <= 2'd0;
@@ -327,9 +334,8 @@ module cdde_remapper (
     end else begin
       if (gear_load)
         gear_write <= (gear_write == 2'd2) ? 2'd0 : gear_write + 2'd1;
-      if (line_pop)
-        gear_read <= (gear_read == 2'd2) ? 2'd0 : gear_read + 2'd1;
-      gear_count <= gear_count + {1'b0, gear_load} - {1'b0, line_pop};
+      gear_read  <= line_after(gear_read, line_pops);
+      gear_count <= gear_count + {1'b0, gear_load} - line_pops;
     end
   end
 
@@ -376,61 +382,113 @@ module cdde_remapper (
   // does not follow the twelve-to-one word choice.
   logic         raw_valid;
   logic [63:0]  raw_data;
+  logic [31:0]  raw_tail;
   logic         raw_first;
   logic         raw_last;
+  logic         raw_pair;
   logic [2:0]   raw_last_bytes;
   logic         raw_take;
+  logic         raw_pair_take;
   logic         raw_used;
   logic         raw_clk;
+  logic         raw_tail_clk;
   logic         word_valid;
   logic [63:0]  word_data;
+  logic [31:0]  word_tail;
   logic         word_first;
   logic         word_last;
+  logic         word_pair;
+  logic [2:0]   word_last_bytes;
   logic         word_used;
   logic         word_clk;
+  logic         word_tail_clk;
   logic [1:0]   next_position;
   logic [1:0]   next_read;
   logic [1:0]   next_bank;
+  logic [2:0]   line_words_next;
+  logic         tail_in_line;
+  logic [1:0]   tail_read;
+  logic [1:0]   tail_bank;
   logic [11:0]  word_select;
+  logic [11:0]  tail_select;
   logic [63:0]  source_word;
+  logic [31:0]  source_tail;
+  logic [1:0]   line_next;
+  logic         line_end;
+  logic         tail_same;
+  logic         tail_cross;
+  logic         tail_short;
   logic [42:0]  scrambler_state;
   logic [63:0]  scrambled;
+  logic [31:0]  scrambled_tail;
   logic [106:0] chain;
+  logic [138:0] pair_chain;
   logic [42:0]  state_after;
 
   // The word choice for the next read is registered one-hot, entry by bank, so that the
-  // gearbox read is an AND-OR of twelve words with no decode in front of it.
-  assign next_position = raw_take ? (line_pop ? 2'd0 : word_position + 2'd1) : word_position;
-  assign next_read     = (raw_take && line_pop) ? ((gear_read == 2'd2) ? 2'd0 : gear_read + 2'd1) : gear_read;
+  // gearbox read is an AND-OR of twelve words with no decode in front of it. The word after
+  // it has its own choice, of which only the first four bytes are read.
+  assign next_position = raw_take ? ((line_pops != 2'd0) ? 2'd0 : word_position + 2'd1) : word_position;
+  assign next_read     = raw_take ? line_after(gear_read, line_pops) : gear_read;
   assign next_bank     = ((gear_load && (gear_write == next_read)) ? flight_offset[1] : gear_offset[next_read]) +
                          next_position;
+  assign line_words_next = (gear_load && (gear_write == next_read)) ? flight_words[1] : gear_words[next_read];
+  assign tail_in_line  = ({1'b0, next_position} + 3'd1 < line_words_next);
+  assign tail_read     = tail_in_line ? next_read : line_after(next_read, 2'd1);
+  assign tail_bank     = tail_in_line ? next_bank + 2'd1 :
+                         (gear_load && (gear_write == tail_read)) ? flight_offset[1] : gear_offset[tail_read];
 
   always_comb begin
     source_word = 64'd0;
+    source_tail = 32'd0;
     for (int line = 0; line < 3; line++)
-      for (int bank = 0; bank < 4; bank++)
+      for (int bank = 0; bank < 4; bank++) begin
         if (word_select[4 * line + bank])
           source_word = source_word | gear_lines[256 * line + 64 * bank +: 64];
+        if (tail_select[4 * line + bank])
+          source_tail = source_tail | gear_lines[256 * line + 64 * bank + 32 +: 32];
+      end
   end
 
-  assign raw_used    = raw_valid && (!word_valid || word_used);
-  assign raw_take    = (gear_count != 2'd0) && (!raw_valid || raw_used);
-  assign line_pop    = raw_take && ({1'b0, word_position} == gear_words[gear_read] - 3'd1);
+  // A frame's last word of at most four bytes is read together with the word before it, from
+  // the same line or as the only word of the next line, so that a frame takes one read a word
+  // less than it has words. With the core header's four bytes, the unit stage then gains on
+  // the mapper with every frame, since a frame of W words carries 8W + 4 - r bytes (r unused
+  // in its last word) and takes W reads for r of at most 3 and W - 1 reads otherwise. A frame's
+  // first word is never paired, as its unit also holds the core header.
+  assign line_next  = line_after(gear_read, 2'd1);
+  assign line_end   = ({1'b0, word_position} == gear_words[gear_read] - 3'd1);
+  assign tail_same  = gear_last[gear_read] && ({1'b0, word_position} + 3'd2 == gear_words[gear_read]);
+  assign tail_cross = line_end && !gear_last[gear_read] && (gear_count >= 2'd2) &&
+                      gear_last[line_next] && (gear_words[line_next] == 3'd1);
+  assign tail_short = (gear_last_bytes[gear_read] != 3'd0) && (gear_last_bytes[gear_read] <= 3'd4);
+
+  assign raw_used      = raw_valid && (!word_valid || word_used);
+  assign raw_take      = (gear_count != 2'd0) && (!raw_valid || raw_used);
+  assign raw_pair_take = raw_take && !(gear_first[gear_read] && (word_position == 2'd0)) &&
+                         (tail_same || tail_cross) && tail_short;
+  assign line_pops     = !raw_take ? 2'd0 :
+                         (raw_pair_take && tail_cross) ? 2'd2 :
+                         (line_end || raw_pair_take) ? 2'd1 : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_position  <= 2'd0;
       word_select    <= 12'd1;
+      tail_select    <= 12'd2;
       raw_valid      <= 1'b0;
       raw_first      <= 1'b0;
       raw_last       <= 1'b0;
+      raw_pair       <= 1'b0;
       raw_last_bytes <= 3'd0;
     end else begin
       word_position <= next_position;
       word_select   <= 12'd1 << {next_read, 2'd0} << next_bank;
+      tail_select   <= 12'd1 << {tail_read, 2'd0} << tail_bank;
       if (raw_take) begin
         raw_first      <= gear_first[gear_read] && (word_position == 2'd0);
-        raw_last       <= gear_last[gear_read] && ({1'b0, word_position} == gear_words[gear_read] - 3'd1);
+        raw_last       <= raw_pair_take || (gear_last[gear_read] && line_end);
+        raw_pair       <= raw_pair_take;
         raw_last_bytes <= gear_last_bytes[gear_read];
       end
       if (raw_take)
@@ -450,15 +508,35 @@ module cdde_remapper (
   always_ff @(posedge raw_clk)
     raw_data <= source_word;
 
+  cdde_clock_gate raw_tail_gate (
+    .clk         (clk),
+    .enable      (raw_pair_take),
+    .test_enable (scan_en),
+    .gated_clk   (raw_tail_clk)
+  );
+
+  always_ff @(posedge raw_tail_clk)
+    raw_tail <= source_tail;
+
   // x^43 + 1 over payload bits, first bit in bit 63. The state holds the previous 43 output bits.
   assign scrambled[63:21] = raw_data[63:21] ^ scrambler_state;
   assign scrambled[20:0]  = raw_data[20:0] ^ scrambled[63:43];
+  assign scrambled_tail   = raw_tail ^ scrambled[42:11];
   assign chain            = {scrambler_state, scrambled};
+  assign pair_chain       = {chain, scrambled_tail};
 
-  // The last word of a frame advances the state by its valid bytes only.
+  // The last word of a frame advances the state by its valid bytes only, after the word
+  // before it where the two are paired.
   always_comb begin
     state_after = chain[42:0];
-    if (raw_last) begin
+    if (raw_pair) begin
+      case (raw_last_bytes)
+        3'd1:    state_after = pair_chain[66:24];
+        3'd2:    state_after = pair_chain[58:16];
+        3'd3:    state_after = pair_chain[50:8];
+        default: state_after = pair_chain[42:0];
+      endcase
+    end else if (raw_last) begin
       case (raw_last_bytes)
         3'd1:    state_after = chain[98:56];
         3'd2:    state_after = chain[90:48];
@@ -477,11 +555,15 @@ module cdde_remapper (
       word_valid      <= 1'b0;
       word_first      <= 1'b0;
       word_last       <= 1'b0;
+      word_pair       <= 1'b0;
+      word_last_bytes <= 3'd0;
       scrambler_state <= 43'd0;
     end else begin
       if (raw_used) begin
         word_first      <= raw_first;
         word_last       <= raw_last;
+        word_pair       <= raw_pair;
+        word_last_bytes <= raw_last_bytes;
         scrambler_state <= state_after;
       end
       if (raw_used)
@@ -501,21 +583,34 @@ module cdde_remapper (
   always_ff @(posedge word_clk)
     word_data <= scrambled;
 
+  cdde_clock_gate word_tail_gate (
+    .clk         (clk),
+    .enable      (raw_used && raw_pair),
+    .test_enable (scan_en),
+    .gated_clk   (word_tail_clk)
+  );
+
+  always_ff @(posedge word_tail_clk)
+    word_tail <= scrambled_tail;
+
   // ------------------------------------------------------------------
   // Frame units: core header, payload, idle frames
   // ------------------------------------------------------------------
 
   // Each unit marks where a frame or an idle frame ends, so that it is counted when the
-  // mapper takes the round that holds that byte.
+  // mapper takes the round that holds that byte. A unit holds whole stream words and never
+  // bytes of two frames: the core header and a frame's first word (12 bytes), one word, or
+  // a word and the frame's short last word read with it (9 to 12 bytes). Its bytes are left
+  // aligned in unit_data, byte 0 in bits 95:88.
   logic        unit_valid;
-  logic [63:0] unit_data;
+  logic [95:0] unit_data;
   logic [3:0]  unit_count;
   logic        unit_end;
   logic        unit_idle;
   logic [4:0]  unit_flow;
   logic        unit_free;
   logic        unit_load;
-  logic [63:0] unit_next;
+  logic [95:0] unit_next;
   logic [3:0]  unit_next_count;
   logic        unit_next_end;
   logic        unit_next_idle;
@@ -523,50 +618,45 @@ module cdde_remapper (
   logic        unit_clk;
   logic        pack_take;
   logic        frame_active;
-  logic        frame_flush;
-  logic [11:0] frame_remaining;
-  logic [11:0] remaining_next;
-  logic [31:0] frame_low;
   logic [4:0]  frame_flow;
-  logic        low_clk;
-  logic [11:0] unit_bytes;
-  logic [11:0] first_remaining;
+  logic        flow_clk;
+  logic [3:0]  word_bytes;
   logic        after_frame;
 
-  assign unit_free       = !unit_valid || pack_take;
-  assign first_remaining = 12'(info_header[26:16] ^ HEADER_MASK[26:16]) + 12'd4;
-  assign unit_bytes      = (word_first ? first_remaining : frame_remaining) >= 12'd8 ? 12'd8 :
-                           (word_first ? first_remaining : frame_remaining);
-  assign remaining_next  = (word_first ? first_remaining : frame_remaining) - unit_bytes;
+  assign unit_free  = !unit_valid || pack_take;
+  assign word_bytes = (word_last && (word_last_bytes != 3'd0)) ? {1'b0, word_last_bytes} : 4'd8;
 
   // Right after a frame, the next frame is waited for only while its first word is in the raw
-  // stage, one cycle away. A longer wait, on top of a flush unit, can empty the rounds of a
-  // one-member group at one request a cycle, so idle frames go out instead. Idle frames go in
-  // pairs, eight bytes a unit, so that the rounds fill as fast as from a frame.
+  // stage, one cycle away. A longer wait can empty the rounds of a one-member group at one
+  // request a cycle, so idle frames go out instead. Idle frames go in pairs, eight bytes a
+  // unit, so that the rounds fill as fast as from a frame.
   always_comb begin
     unit_load       = 1'b0;
     word_used       = 1'b0;
     info_pop        = 1'b0;
-    unit_next       = {HEADER_MASK, HEADER_MASK};
+    unit_next       = {HEADER_MASK, HEADER_MASK, 32'd0};
     unit_next_count = 4'd8;
     unit_next_end   = 1'b1;
     unit_next_idle  = 1'b1;
     unit_next_flow  = frame_flow;
     if (unit_free) begin
-      if (frame_flush) begin
-        unit_load       = 1'b1;
-        unit_next       = {frame_low, 32'd0};
-        unit_next_count = frame_remaining[3:0];
-        unit_next_idle  = 1'b0;
-      end else if (word_valid) begin
-        unit_load       = 1'b1;
-        word_used       = 1'b1;
-        info_pop        = word_first;
-        unit_next       = {word_first ? info_header : frame_low, word_data[63:32]};
-        unit_next_count = unit_bytes[3:0];
-        unit_next_end   = word_last && (remaining_next == 12'd0);
-        unit_next_idle  = 1'b0;
-        unit_next_flow  = word_first ? info_flow : frame_flow;
+      if (word_valid) begin
+        unit_load      = 1'b1;
+        word_used      = 1'b1;
+        info_pop       = word_first;
+        unit_next_end  = word_last;
+        unit_next_idle = 1'b0;
+        unit_next_flow = word_first ? info_flow : frame_flow;
+        if (word_first) begin
+          unit_next       = {info_header, word_data};
+          unit_next_count = 4'd4 + word_bytes;
+        end else if (word_pair) begin
+          unit_next       = {word_data, word_tail};
+          unit_next_count = 4'd8 + {1'b0, word_last_bytes};
+        end else begin
+          unit_next       = {word_data, 32'd0};
+          unit_next_count = word_bytes;
+        end
       end else if (!frame_active && !(after_frame && raw_valid)) begin
         unit_load       = 1'b1;
       end
@@ -577,25 +667,13 @@ module cdde_remapper (
     if (!rst_n) begin
       unit_valid   <= 1'b0;
       frame_active <= 1'b0;
-      frame_flush  <= 1'b0;
     end else begin
       if (unit_load)
         unit_valid <= 1'b1;
       else if (pack_take)
         unit_valid <= 1'b0;
-      if (unit_load && frame_flush) begin
-        frame_flush  <= 1'b0;
-        frame_active <= 1'b0;
-      end else if (word_used) begin
-        if (word_first)
-          frame_active <= 1'b1;
-        if (word_last) begin
-          if (remaining_next != 12'd0)
-            frame_flush <= 1'b1;
-          else
-            frame_active <= 1'b0;
-        end
-      end
+      if (word_used)
+        frame_active <= !word_last;
     end
   end
 
@@ -625,26 +703,19 @@ module cdde_remapper (
     end
   end
 
-  cdde_clock_gate low_gate (
+  // Flow of the frame in the unit stage, taken with its first word
+  cdde_clock_gate flow_gate (
     .clk         (clk),
-    .enable      (word_used),
+    .enable      (info_pop),
     .test_enable (scan_en),
-    .gated_clk   (low_clk)
+    .gated_clk   (flow_clk)
   );
 
-  always_ff @(posedge low_clk)
-    frame_low <= word_data[31:0];
-
-  // word_used is never set while a flush is pending, so it is the whole load condition here.
-  always_ff @(posedge low_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_remaining <= 12'd0;
-      frame_flow      <= 5'd0;
-    end else if (word_used) begin
-      frame_remaining <= remaining_next;
-      if (word_first)
-        frame_flow <= info_flow;
-    end
+  always_ff @(posedge flow_clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_flow <= 5'd0;
+    else if (info_pop)
+      frame_flow <= info_flow;
   end
 
   // ------------------------------------------------------------------
@@ -677,15 +748,16 @@ module cdde_remapper (
   logic        builder_ready;
 
   // The builder takes two stream words a cycle, into the next round too when the word left
-  // in this round is its last, so that it outruns the mapper and makes up for bubbles. A unit
-  // is taken on the packer's own count, so no ready signal runs back from the builder.
+  // in this round is its last. A unit is taken when it fits beside the bytes that the builder
+  // leaves, so the packer never holds back a unit while the builder takes two words; units
+  // of up to 12 bytes then keep at least 8 bytes in the packer at the mapper's fastest pace.
   assign round_take   = (pack_count >= 5'd4) && builder_ready;
   assign round_pair   = round_take && (pack_count >= 5'd8) && room_for_two;
   assign round_cross  = round_take && (pack_count >= 5'd8) && last_word &&
                         (round_complete <= 3'd1);
   assign round_second = round_pair || round_cross;
   assign pack_kept    = pack_count - (round_second ? 5'd8 : round_take ? 5'd4 : 5'd0);
-  assign pack_take    = unit_valid && (pack_count <= 5'd12);
+  assign pack_take    = unit_valid && ({1'b0, pack_kept} + {2'd0, unit_count} <= 6'd20);
   assign pack_shifted = round_second ? {pack_bytes[95:0], 64'd0} :
                         round_take ? {pack_bytes[127:0], 32'd0} : pack_bytes;
 
@@ -695,8 +767,8 @@ module cdde_remapper (
     idle_end_next  = round_second ? (pack_idle_end >> 8) : round_take ? (pack_idle_end >> 4) : pack_idle_end;
     frame_end_next = round_second ? (pack_frame_end >> 8) : round_take ? (pack_frame_end >> 4) : pack_frame_end;
     for (int slot = 0; slot < 20; slot++) begin
-      if (pack_take && (slot >= int'(pack_kept)) && (slot < int'(pack_kept) + 8))
-        pack_next[159 - 8 * slot -: 8] = unit_data[63 - 8 * (slot - int'(pack_kept)) -: 8];
+      if (pack_take && (slot >= int'(pack_kept)) && (slot < int'(pack_kept) + 12))
+        pack_next[159 - 8 * slot -: 8] = unit_data[95 - 8 * (slot - int'(pack_kept)) -: 8];
       if (pack_take && unit_end && !unit_idle && (slot == int'(pack_kept) + int'(unit_count) - 1))
         frame_end_next[slot] = 1'b1;
       if (pack_take && unit_idle && ((slot == int'(pack_kept) + 3) || (slot == int'(pack_kept) + 7)))
@@ -1245,9 +1317,10 @@ module cdde_remapper (
 
   // The next frame is requested as late as still lets its first unit, ready 11 cycles after
   // the request, follow the last unit of the frames already chosen, so that a frame falling due
-  // meanwhile is not passed over. The unit stage loads at most 8 bytes a cycle, and 4 once the
-  // rounds, the packer and the unit (12N + 28 bytes) are full. The test is registered, so its
-  // limits of 96 bytes to load and 12N + 76 bytes ahead of the mapper hold one cycle more.
+  // meanwhile is not passed over. The unit stage loads at most 104 bytes in 11 cycles (a frame
+  // has at least eight units, of which two can hold 12 bytes), and 4 bytes a cycle once the
+  // rounds, the packer and the unit (12N + 32 bytes) are full. The test is registered, so its
+  // limits of 116 bytes to load and 12N + 80 bytes ahead of the mapper hold one cycle more.
   logic [11:0] chosen_bytes;
   logic [11:0] chosen_next;
   logic [11:0] chosen_loaded;
@@ -1264,7 +1337,7 @@ module cdde_remapper (
 
   cdde_clock_gate chosen_gate (
     .clk         (clk),
-    .enable      ((next_state == NEXT_LOAD) || word_valid || frame_flush),
+    .enable      ((next_state == NEXT_LOAD) || word_valid),
     .test_enable (scan_en),
     .gated_clk   (chosen_clk)
   );
@@ -1290,7 +1363,7 @@ module cdde_remapper (
 
   assign round_room = 6'(rounds_free) - 6'(build_position) + 6'($countones(round_asked));
   assign held_bytes = chosen_bytes + (unit_valid ? 12'(unit_count) : 12'd0) + 12'(pack_count);
-  assign held_limit = 12'({round_room, 2'b00}) + 12'd76;
+  assign held_limit = 12'({round_room, 2'b00}) + 12'd80;
 
   // Idle units loaded while a chosen frame is still on its way raise the held bytes, so a
   // request is kept until it is granted.
@@ -1298,7 +1371,7 @@ module cdde_remapper (
     if (!rst_n)
       request_ready <= 1'b0;
     else
-      request_ready <= ((chosen_bytes <= 12'd96) && (held_bytes <= held_limit)) ||
+      request_ready <= ((chosen_bytes <= 12'd116) && (held_bytes <= held_limit)) ||
                        (frame_request && !frame_grant);
   end
 
