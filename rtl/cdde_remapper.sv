@@ -382,7 +382,7 @@ module cdde_remapper (
   // does not follow the twelve-to-one word choice.
   logic         raw_valid;
   logic [63:0]  raw_data;
-  logic [31:0]  raw_tail;
+  logic [23:0]  raw_tail;
   logic         raw_first;
   logic         raw_last;
   logic         raw_pair;
@@ -394,7 +394,7 @@ module cdde_remapper (
   logic         raw_tail_clk;
   logic         word_valid;
   logic [63:0]  word_data;
-  logic [31:0]  word_tail;
+  logic [23:0]  word_tail;
   logic         word_first;
   logic         word_last;
   logic         word_pair;
@@ -405,14 +405,11 @@ module cdde_remapper (
   logic [1:0]   next_position;
   logic [1:0]   next_read;
   logic [1:0]   next_bank;
-  logic [2:0]   line_words_next;
-  logic         tail_in_line;
-  logic [1:0]   tail_read;
-  logic [1:0]   tail_bank;
   logic [11:0]  word_select;
+  logic [11:0]  cross_select;
   logic [11:0]  tail_select;
   logic [63:0]  source_word;
-  logic [31:0]  source_tail;
+  logic [23:0]  source_tail;
   logic [1:0]   line_next;
   logic         line_end;
   logic         tail_same;
@@ -420,48 +417,47 @@ module cdde_remapper (
   logic         tail_short;
   logic [42:0]  scrambler_state;
   logic [63:0]  scrambled;
-  logic [31:0]  scrambled_tail;
+  logic [23:0]  scrambled_tail;
   logic [106:0] chain;
-  logic [138:0] pair_chain;
+  logic [130:0] pair_chain;
   logic [42:0]  state_after;
 
   // The word choice for the next read is registered one-hot, entry by bank, so that the
-  // gearbox read is an AND-OR of twelve words with no decode in front of it. The word after
-  // it has its own choice, of which only the first four bytes are read.
+  // gearbox read is an AND-OR of twelve words with no decode in front of it. Only the first
+  // three bytes of the word after it are read, from the same line (the choice turned by one
+  // bank) or from the first word of the next line.
   assign next_position = raw_take ? ((line_pops != 2'd0) ? 2'd0 : word_position + 2'd1) : word_position;
   assign next_read     = raw_take ? line_after(gear_read, line_pops) : gear_read;
   assign next_bank     = ((gear_load && (gear_write == next_read)) ? flight_offset[1] : gear_offset[next_read]) +
                          next_position;
-  assign line_words_next = (gear_load && (gear_write == next_read)) ? flight_words[1] : gear_words[next_read];
-  assign tail_in_line  = ({1'b0, next_position} + 3'd1 < line_words_next);
-  assign tail_read     = tail_in_line ? next_read : line_after(next_read, 2'd1);
-  assign tail_bank     = tail_in_line ? next_bank + 2'd1 :
-                         (gear_load && (gear_write == tail_read)) ? flight_offset[1] : gear_offset[tail_read];
+
+  assign cross_select = 12'd1 << {line_next, 2'd0} << gear_offset[line_next];
+  assign tail_select  = tail_same ? {word_select[10:8], word_select[11], word_select[6:4], word_select[7],
+                                     word_select[2:0], word_select[3]} : cross_select;
 
   always_comb begin
     source_word = 64'd0;
-    source_tail = 32'd0;
+    source_tail = 24'd0;
     for (int line = 0; line < 3; line++)
       for (int bank = 0; bank < 4; bank++) begin
         if (word_select[4 * line + bank])
           source_word = source_word | gear_lines[256 * line + 64 * bank +: 64];
         if (tail_select[4 * line + bank])
-          source_tail = source_tail | gear_lines[256 * line + 64 * bank + 32 +: 32];
+          source_tail = source_tail | gear_lines[256 * line + 64 * bank + 40 +: 24];
       end
   end
 
-  // A frame's last word of at most four bytes is read together with the word before it, from
-  // the same line or as the only word of the next line, so that a frame takes one read a word
-  // less than it has words. With the core header's four bytes, the unit stage then gains on
-  // the mapper with every frame, since a frame of W words carries 8W + 4 - r bytes (r unused
-  // in its last word) and takes W reads for r of at most 3 and W - 1 reads otherwise. A frame's
-  // first word is never paired, as its unit also holds the core header.
+  // A frame's last word of at most three bytes is read together with the word before it, from
+  // the same line or as the only word of the next line. A frame of W words carries 8W + 4 - r
+  // bytes (r unused in its last word), so it then takes W reads for r of at most 4 and W - 1
+  // reads otherwise, and never loads fewer than 8 bytes a read. The first word is never paired,
+  // as its unit also holds the core header.
   assign line_next  = line_after(gear_read, 2'd1);
   assign line_end   = ({1'b0, word_position} == gear_words[gear_read] - 3'd1);
   assign tail_same  = gear_last[gear_read] && ({1'b0, word_position} + 3'd2 == gear_words[gear_read]);
   assign tail_cross = line_end && !gear_last[gear_read] && (gear_count >= 2'd2) &&
                       gear_last[line_next] && (gear_words[line_next] == 3'd1);
-  assign tail_short = (gear_last_bytes[gear_read] != 3'd0) && (gear_last_bytes[gear_read] <= 3'd4);
+  assign tail_short = (gear_last_bytes[gear_read] != 3'd0) && (gear_last_bytes[gear_read] <= 3'd3);
 
   assign raw_used      = raw_valid && (!word_valid || word_used);
   assign raw_take      = (gear_count != 2'd0) && (!raw_valid || raw_used);
@@ -475,7 +471,6 @@ module cdde_remapper (
     if (!rst_n) begin
       word_position  <= 2'd0;
       word_select    <= 12'd1;
-      tail_select    <= 12'd2;
       raw_valid      <= 1'b0;
       raw_first      <= 1'b0;
       raw_last       <= 1'b0;
@@ -484,7 +479,6 @@ module cdde_remapper (
     end else begin
       word_position <= next_position;
       word_select   <= 12'd1 << {next_read, 2'd0} << next_bank;
-      tail_select   <= 12'd1 << {tail_read, 2'd0} << tail_bank;
       if (raw_take) begin
         raw_first      <= gear_first[gear_read] && (word_position == 2'd0);
         raw_last       <= raw_pair_take || (gear_last[gear_read] && line_end);
@@ -521,7 +515,7 @@ module cdde_remapper (
   // x^43 + 1 over payload bits, first bit in bit 63. The state holds the previous 43 output bits.
   assign scrambled[63:21] = raw_data[63:21] ^ scrambler_state;
   assign scrambled[20:0]  = raw_data[20:0] ^ scrambled[63:43];
-  assign scrambled_tail   = raw_tail ^ scrambled[42:11];
+  assign scrambled_tail   = raw_tail ^ scrambled[42:19];
   assign chain            = {scrambler_state, scrambled};
   assign pair_chain       = {chain, scrambled_tail};
 
@@ -531,9 +525,8 @@ module cdde_remapper (
     state_after = chain[42:0];
     if (raw_pair) begin
       case (raw_last_bytes)
-        3'd1:    state_after = pair_chain[66:24];
-        3'd2:    state_after = pair_chain[58:16];
-        3'd3:    state_after = pair_chain[50:8];
+        3'd1:    state_after = pair_chain[58:16];
+        3'd2:    state_after = pair_chain[50:8];
         default: state_after = pair_chain[42:0];
       endcase
     end else if (raw_last) begin
@@ -600,7 +593,7 @@ module cdde_remapper (
   // Each unit marks where a frame or an idle frame ends, so that it is counted when the
   // mapper takes the round that holds that byte. A unit holds whole stream words and never
   // bytes of two frames: the core header and a frame's first word (12 bytes), one word, or
-  // a word and the frame's short last word read with it (9 to 12 bytes). Its bytes are left
+  // a word and the frame's short last word read with it (9 to 11 bytes). Its bytes are left
   // aligned in unit_data, byte 0 in bits 95:88.
   logic        unit_valid;
   logic [95:0] unit_data;
@@ -651,7 +644,7 @@ module cdde_remapper (
           unit_next       = {info_header, word_data};
           unit_next_count = 4'd4 + word_bytes;
         end else if (word_pair) begin
-          unit_next       = {word_data, word_tail};
+          unit_next       = {word_data, word_tail, 8'd0};
           unit_next_count = 4'd8 + {1'b0, word_last_bytes};
         end else begin
           unit_next       = {word_data, 32'd0};
@@ -746,18 +739,25 @@ module cdde_remapper (
   logic        round_cross;
   logic        round_second;
   logic        builder_ready;
+  logic        builder_two;
+  logic [5:0]  pack_fill;
 
   // The builder takes two stream words a cycle, into the next round too when the word left
   // in this round is its last. A unit is taken when it fits beside the bytes that the builder
-  // leaves, so the packer never holds back a unit while the builder takes two words; units
-  // of up to 12 bytes then keep at least 8 bytes in the packer at the mapper's fastest pace.
+  // leaves, so that units of up to 12 bytes keep at least 8 bytes in the packer at the
+  // mapper's fastest pace. The builder's two words are counted only where the registered
+  // round state already settles them (fewer than three rounds complete), which keeps the
+  // slot decisions and the fourth round's terms off the unit stage's path.
   assign round_take   = (pack_count >= 5'd4) && builder_ready;
   assign round_pair   = round_take && (pack_count >= 5'd8) && room_for_two;
   assign round_cross  = round_take && (pack_count >= 5'd8) && last_word &&
                         (round_complete <= 3'd1);
   assign round_second = round_pair || round_cross;
   assign pack_kept    = pack_count - (round_second ? 5'd8 : round_take ? 5'd4 : 5'd0);
-  assign pack_take    = unit_valid && ({1'b0, pack_kept} + {2'd0, unit_count} <= 6'd20);
+  assign pack_fill    = {1'b0, pack_count} + {2'd0, unit_count};
+  assign builder_two  = (pack_count >= 5'd8) && (member_count != 4'd0) && (round_complete <= 3'd2) &&
+                        (room_for_two || (last_word && (round_complete <= 3'd1)));
+  assign pack_take    = unit_valid && ((pack_fill <= 6'd20) || (builder_two && (pack_fill <= 6'd28)));
   assign pack_shifted = round_second ? {pack_bytes[95:0], 64'd0} :
                         round_take ? {pack_bytes[127:0], 32'd0} : pack_bytes;
 
