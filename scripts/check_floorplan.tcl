@@ -79,7 +79,7 @@ set channel [open $out_dir/reports/floorplan_summary.txt]
 foreach line [split [read $channel] \n] { if {[llength $line] == 2} { dict set summary {*}$line } }
 close $channel
 set start_util [expr {([dict get $summary synth_cell_area_um2] + [dict get $summary macro_area_um2]) / ($core_width * $core_height)}]
-result start_utilization [expr {abs($start_util - $utilization) < 0.01}] [format "%.3f at the floorplan" $start_util]
+result start_utilization [expr {abs($start_util - $utilization) < 0.01}] [format "%.4f at the floorplan" $start_util]
 
 set cell_area 0.0
 set macro_area 0.0
