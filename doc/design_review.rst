@@ -327,9 +327,11 @@ by working the cases below cycle by cycle and by running them.
 
 None of these cases failed in the mended RTL, and every new register is
 behind a gate whose enable covers its load. Table 6 gives the finding
-on the counting of closed rounds that Interface section 6.2 bounds, and
-the later finding on the first round after the egress group grows. Both
-are fixed in the remapper and the register file.
+on the counting of closed rounds that Interface section 6.2 bounds, the
+later finding on the first round after the egress group grows, and the
+finding on rounds closed at the fastest pace of Interface Table 3 with
+frames stored. All three are fixed in the remapper and the register
+file.
 
 .. table:: Table 6. Findings on the functional mends
 
@@ -352,6 +354,14 @@ are fixed in the remapper and the register file.
           held round was freed, was not built in                Table 3
           time. Its first word was answered with
           zero
+   DR-37  Rounds closed every N/2 cycles with frames  Serious   The gearbox reads a frame's last word of at  The frame_closes run (about 9,000 bytes of
+          stored. The mapper then takes eight bytes             most three bytes with the word before it,    frames, closes every 5 and every 4 cycles
+          a cycle, the most that the builder                    units hold whole words with the core header  at eight members), which fails without the
+          writes, while each frame end left a short             beside the first word, and the packer takes  fix
+          unit and a flush unit. The rounds held                a unit beside the bytes that the builder
+          ahead were lost one by one, and after                 leaves (Specification section 5)
+          about 300 closes a request was answered
+          with zero
    =====  ==========================================  ========  ===========================================  ===========================================
 
 The resets run also fails with seeds 11, 16, 18 and 19, at egress bytes

@@ -329,6 +329,22 @@ with the next frame's first bytes, so a round never needs more than one
 line read. A frame of at least 64 bytes spans more than one round of
 32 bytes, so a round holds at most one frame boundary.
 
+A mapper that closes one round every N/2 cycles takes 4N bytes every
+N/2 cycles, eight bytes a cycle, which is also the most that the round
+builder writes. The stream generator must therefore never fall short of
+eight bytes a cycle while frames are stored, or the rounds held ahead
+are lost one by one. The gearbox gives one word a cycle, and a frame of
+W words carries 8W + 4 - r bytes with its core header, where r bytes of
+its last word are unused. For r of 5 to 7 that is less than eight bytes
+for each of the W words, so the gearbox reads such a last word (three
+bytes at most) together with the word before it, and the frame takes
+W - 1 reads. Units hold whole words, and the core header goes with the
+frame's first word, so no unit is spent on the bytes left at a frame's
+end. The packer takes a unit whenever it fits beside the bytes that the
+builder leaves while fewer than three rounds are complete, and then
+always holds the eight bytes that the builder takes at the mapper's
+fastest pace.
+
 The round builder writes up to eight bytes a cycle into four round
 buffers. It holds the current round and two more, and builds a fourth
 only when the member count has grown since the newest round began and
@@ -1053,7 +1069,7 @@ Table 18.
                                                                                 last two words
    Remapper       Egress layout of one built round          3          32       A take that starts the buffer's round
                                                                                 or crosses into it
-   Remapper       Bytes of the chosen frames                1          12       Descriptor load, word or flush ready
+   Remapper       Bytes of the chosen frames                1          12       Descriptor load or word ready
    Frame writer   Length and time of the frame in           1          31       First word of a frame
                   progress
    Frame writer   Claim pointers and write address          1          32       A word or a cut

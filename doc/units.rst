@@ -268,15 +268,33 @@ flow is committed, as given in Table 8.
   Grants are at least two cycles apart.
 * ``fetch_done`` comes with ``fetch_active`` at 0 and ``fetch_address``
   at the frame's last word plus one.
+* A remapper unit holds whole stream words of one frame: the core
+  header with the frame's first word (12 bytes), one word, or a word
+  with the frame's last word where that has at most three bytes (9 to
+  11 bytes). The gearbox reads such a last word together with the word
+  before it, from the same line or as the only word of the next line,
+  and the scrambler takes both in one cycle. A frame of W words with r
+  unused bytes in its last word then loads 8W + 4 - r bytes in W reads
+  for r up to 4 and in W - 1 reads otherwise, so over every frame it
+  loads at least eight bytes a read.
+* The packer (20 bytes) takes a unit when the unit fits beside its
+  bytes, or beside those left by the builder's two words where the
+  registered round state already settles them: eight bytes or more in
+  the packer, fewer than three rounds complete, and room for two words
+  in the round or a cross into the next. At the mapper's fastest pace
+  the builder then never finds fewer than eight bytes.
 * The remapper raises ``frame_request`` while no next frame is waiting,
-  once the frames already chosen have at most 96 bytes left ahead of the
-  unit stage and at most 12N + 76 bytes left ahead of the mapper, where
-  the rounds, the packer and the unit hold 12N + 28 (N members). The
+  once the frames already chosen have at most 116 bytes left ahead of the
+  unit stage and at most 12N + 80 bytes left ahead of the mapper, where
+  the rounds, the packer and the unit hold 12N + 32 (N members). The
   test is registered, so it is made on the previous cycle's counts. The
-  new frame's first unit is ready 11 cycles after the request, and the
-  chosen frames take at least that long to load, so with a grant in the
-  next cycle no idle frame goes between them. A chosen frame is counted
-  from its descriptor read.
+  new frame's first unit is ready 11 cycles after the request. In 11
+  cycles the unit stage loads at most 104 bytes, since a frame has at
+  least eight units and two of them can hold 12 bytes, and once the
+  rounds are full it loads at most four bytes a cycle. The chosen frames
+  thus take at least 11 cycles to load, so with a grant in the next
+  cycle no idle frame goes between them. A chosen frame is counted from
+  its descriptor read.
 * Right after a frame, the remapper waits for the next frame only while
   that frame's first word is in the raw stage, one cycle from the unit.
   Otherwise idle frames go out, always in pairs.
