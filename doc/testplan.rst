@@ -288,8 +288,8 @@ descrambler's history in step with the encoder.
 4.1 Runs
 --------
 
-Table 3 gives the result of every run against the RTL at the time of
-writing. A run stays in the list while it fails, and a failing run has
+Table 3 gives the result of every run against the RTL of commit
+e7ecbcb. A run stays in the list while it fails, and a failing run has
 a row in ``signoff/pending`` (``bench_more:`` and the run's name for a
 run of ``tb/more_runs.txt``), since the sign-off command takes one list
 of open items. Sign-off takes twelve runs at most, those of
@@ -304,7 +304,9 @@ twelve runs take 21.1 s of simulation together. Each of the first
 eight added runs failed on the RTL of 67184e3, before the mends, with
 the failure given in the table. egress_growth and idle_closes failed on
 the RTL of 88f508b, before the remapper's fourth round buffer and the
-idle count of commit b3957af, and frame_closes fails on both.
+idle count of commit b3957af. frame_closes failed on both and on the RTL
+of fca8b59, before the short last word was read with the word before
+it (74f2efe), and every run passes on e7ecbcb in ``make bench``.
 
 .. table:: Table 3. Status
 
@@ -340,10 +342,9 @@ idle count of commit b3957af, and frame_closes fails on both.
                               damaged, from the first trial on (1 to 8 members, round 2328)
    idle_closes      Pass      Before: ``IDLE_OUT`` rose by 2,520 over 507 rounds closed every 5
                               cycles, where 4,056 are expected, and was wrong in all six patterns
-   frame_closes     Fail      Closes every 4 cycles with frames stored meet rounds not yet built:
-                              4 words of zero in 315 rounds, the first for member 0 of round 329,
-                              so ``SLOT_ERRORS`` counts 4 fewer closes. ``FRAMES_OUT`` counts
-                              every frame. The closes every 5 cycles pass
+   frame_closes     Pass      Before: closes every 4 cycles with frames stored met rounds not yet
+                              built, 4 words of zero in 315 rounds, the first for member 0 of
+                              round 329. The closes every 5 cycles passed
    ===============  ========  ====================================================================
 
 Earlier RTL failed the workload (newer frames started ahead of older
@@ -646,13 +647,13 @@ term taken out.
    =====================================  ===================  ===================
    Design                                 Lockstep             Bench
    =====================================  ===================  ===================
-   Gated RTL with all mends (2bec929)     22 of 23 pass,       22 of 23 pass
-                                          2,205,977 cycles,    (frame_closes
-                                          no mismatch          fails)
+   Gated RTL with all mends (e7ecbcb)     23 of 23 pass,       23 of 23 pass
+                                          2,204,147 cycles,
+                                          no mismatch
    Member-state gates without             realign and          22 of 23 pass
    ``realign_early`` (the damaged case    ingress_pause fail   (frame_closes
-   ``lockstep_member_enable``)            (2,066 mismatches    fails)
-                                          in 8 nets and
+   ``lockstep_member_enable``, on         (2,066 mismatches    fails)
+   2bec929)                               in 8 nets and
                                           27,102 in 11)
    Sequence-slot gate without             12 of 12 fail        12 of 12 pass
    ``enabled_history[0]``
@@ -664,12 +665,12 @@ term taken out.
    sweep term
    =====================================  ===================  ===================
 
-The frame_closes run fails in the bench alone, on the rounds not built
-in time that Table 3 gives, and its 21,109 cycles show no mismatch.
 The lockstep script reads the ``bench_more:`` rows of
 ``signoff/pending`` and judges such a run on its comparison alone, as
 open. Run with a stand-in binary that fails frame_closes in the bench
-only, it passed with the row and failed without it. The first two rows were measured on commit 2bec929. The last four were
+only, it passed with the row and failed without it. No such row stands
+on e7ecbcb. The first row was measured on commit e7ecbcb, the second on
+commit 2bec929. The last four were
 measured on commit 6220fc2, before the scheduler's flow words were
 gated. Table 2 then held twelve runs and no mend had been made, so the
 reference was release 1.2 alone. Table 12 gives the cycles compared in
@@ -686,13 +687,13 @@ each run on the gated RTL.
    realign                                     41,825
    header_errors                               15,399
    store_full                                  88,767
-   hold                                        199,279
+   hold                                        199,327
    registers                                   6,195
    slot_orders                                 23,721
    resets                                      31,213
    reset_sweep                                 29,037
    time_wrap                                   1,068,451
-   egress_layout                               27,059
+   egress_layout                               27,017
    single_member                               119,503
    stored_frames                               35,033
    ingress_pause                               34,565
@@ -700,7 +701,7 @@ each run on the gated RTL.
    member_bursts ``+member_lag=0``             28,329
    member_bursts ``+ingress_members=0F``       40,787
    member_bursts ``+ingress_members=FF``       55,571
-   egress_growth                               57,769
+   egress_growth                               55,933
    idle_closes                                 12,803
    frame_closes                                21,109
    ==========================================  ==========

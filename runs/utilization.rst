@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 ===============================================
-Starting Utilization (area-1 to area-5)
+Starting Utilization (area-1 to area-8)
 ===============================================
 
 1 Cause
@@ -109,3 +109,50 @@ request flags of the fourth buffer were registered, which read
 1,300 um2 more. Area mapping leaves setup short at placement, while
 ``&nf`` maps for delay against the clock period and recovers area off
 the critical paths. ff46bd5 makes area-5's script the flow's.
+
+5 Short Last Word (area-6 to area-8)
+====================================
+
+The remapper's read of a frame's short last word with the word before
+it (74f2efe) adds a tail to the raw, word and unit stages and a 12-byte
+unit input to the packer. Its first layout, from an empty build folder,
+read at the floorplan:
+
+.. code-block:: text
+
+   Standard-cell area 866140 um2, macro area 1353711 um2
+   Starting utilization 0.541
+
+Its placement also began 2.2 ns short of the repair target, at
+``remapper.tail_select[8]``, where the tail's choice followed the
+packer's take through the unit, word and raw stages. The run was
+stopped there. e7ecbcb narrows the tails to three bytes, takes the
+tail's choice from the registered word choice, and counts the
+builder's two words in the packer's take only where the registered
+round state settles them. ABC's options were then tried on synthesis
+alone, as Table 3 gives. The starting utilization of the rows marked
+as estimated is the synthesized area plus the 19,997 um2 that the
+floorplan adds, over the core.
+
+.. table:: Table 3. Synthesis trials on the short-last-word RTL
+
+   =========  ======================  ==================================  ============  ============
+   Run        RTL                     ``&nf`` options                     Synthesized   Start util.
+                                                                          area (um2)
+   =========  ======================  ==================================  ============  ============
+   route-33   74f2efe, 4-byte tails   none                                846,126       0.5409
+   none       74f2efe                 ``-p``                              843,624       0.5404 (est.)
+   none       74f2efe                 ``-p -F 8``                         843,040       0.5402 (est.)
+   none       74f2efe                 ``-p -C 32 -F 8``                   842,460       0.5401 (est.)
+   area-6     3-byte tails            none                                843,369       0.5403
+   area-7     3-byte tails            ``-p -C 32 -F 8``                   840,174       0.5395
+   none       3-byte tails            ``-p -C 32 -F 8 -E 10 -L 4``        839,511       0.5394 (est.)
+   area-8     e7ecbcb                 ``-p -C 32 -F 8``                   840,231       0.5396
+   =========  ======================  ==================================  ============  ============
+
+Pin permutation, 32 cuts and eight area-flow rounds (d6acc66) bring the
+starting utilization under the floorplan check's 0.54, with 0.0004 to
+spare. area-8 placed at 12 threads with a worst setup slack of
++0.368 ns at the slow corner, on the frame store's link walk, and the
+floorplan check passed 18 of 18. Its stages up to placement are those
+of route-34 (Cockle-DDE Flow Runs, Stream Generator Rate).
