@@ -355,13 +355,14 @@ file.
           time. Its first word was answered with
           zero
    DR-37  Rounds closed every N/2 cycles with frames  Serious   The gearbox reads a frame's last word of at  The frame_closes run (about 9,000 bytes of
-          stored. The mapper then takes eight bytes             most three bytes with the word before it,    frames, closes every 5 and every 4 cycles
+          stored. The mapper then takes eight bytes             most four bytes with the word before it,     frames, closes every 5 and every 4 cycles
           a cycle, the most that the builder                    units hold whole words with the core header  at eight members), which fails without the
-          writes, while each frame end left a short             beside the first word, and the packer takes  fix
-          unit and a flush unit. The rounds held                a unit beside the bytes that the builder
-          ahead were lost one by one, and after                 leaves (Specification section 5)
-          about 300 closes a request was answered
-          with zero
+          writes, while each frame end left a short             beside the first word and come straight      fix
+          unit and a flush unit, and the unit stage             from the raw stage with no wait between
+          waited a cycle for a late next frame. The             frames, and the packer takes a unit beside
+          rounds held ahead were lost one by one,               the bytes that the builder leaves
+          and after about 300 closes a request was              (Specification section 5)
+          answered with zero
    =====  ==========================================  ========  ===========================================  ===========================================
 
 The resets run also fails with seeds 11, 16, 18 and 19, at egress bytes

@@ -335,12 +335,14 @@ builder writes. The stream generator must therefore never fall short of
 eight bytes a cycle while frames are stored, or the rounds held ahead
 are lost one by one. The gearbox gives one word a cycle, and a frame of
 W words carries 8W + 4 - r bytes with its core header, where r bytes of
-its last word are unused. For r of 5 to 7 that is less than eight bytes
-for each of the W words, so the gearbox reads such a last word (three
+its last word are unused. For r of 4 to 7 that is at most eight bytes
+for each of the W words, so the gearbox reads such a last word (four
 bytes at most) together with the word before it, and the frame takes
 W - 1 reads. Units hold whole words, and the core header goes with the
 frame's first word, so no unit is spent on the bytes left at a frame's
-end. The packer takes a unit whenever it fits beside the bytes that the
+end. The unit stage takes the scrambled word straight from the raw
+stage and never waits for the next frame, since a cycle without a unit
+is lost to the mapper. The packer takes a unit whenever it fits beside the bytes that the
 builder leaves while fewer than three rounds are complete, and then
 always holds the eight bytes that the builder takes at the mapper's
 fastest pace.

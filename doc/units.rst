@@ -270,13 +270,14 @@ flow is committed, as given in Table 8.
   at the frame's last word plus one.
 * A remapper unit holds whole stream words of one frame: the core
   header with the frame's first word (12 bytes), one word, or a word
-  with the frame's last word where that has at most three bytes (9 to
-  11 bytes). The gearbox reads such a last word together with the word
+  with the frame's last word where that has at most four bytes (9 to
+  12 bytes). The gearbox reads such a last word together with the word
   before it, from the same line or as the only word of the next line,
   and the scrambler takes both in one cycle. A frame of W words with r
   unused bytes in its last word then loads 8W + 4 - r bytes in W reads
-  for r up to 4 and in W - 1 reads otherwise, so over every frame it
-  loads at least eight bytes a read.
+  for r up to 3 and in W - 1 reads otherwise, so over every frame it
+  loads more than eight bytes a read. The unit stage takes the
+  scrambled word straight from the raw stage.
 * The packer (20 bytes) takes a unit when the unit fits beside its
   bytes, or beside those left by the builder's two words where the
   registered round state already settles them: eight bytes or more in
@@ -284,20 +285,20 @@ flow is committed, as given in Table 8.
   in the round or a cross into the next. At the mapper's fastest pace
   the builder then never finds fewer than eight bytes.
 * The remapper raises ``frame_request`` while no next frame is waiting,
-  once the frames already chosen have at most 116 bytes left ahead of the
-  unit stage and at most 12N + 80 bytes left ahead of the mapper, where
+  once the frames already chosen have at most 108 bytes left ahead of the
+  unit stage and at most 12N + 76 bytes left ahead of the mapper, where
   the rounds, the packer and the unit hold 12N + 32 (N members). The
   test is registered, so it is made on the previous cycle's counts. The
-  new frame's first unit is ready 11 cycles after the request. In 11
-  cycles the unit stage loads at most 104 bytes, since a frame has at
+  new frame's first unit is ready 10 cycles after the request. In 10
+  cycles the unit stage loads at most 96 bytes, since a frame has at
   least eight units and two of them can hold 12 bytes, and once the
   rounds are full it loads at most four bytes a cycle. The chosen frames
-  thus take at least 11 cycles to load, so with a grant in the next
+  thus take at least 10 cycles to load, so with a grant in the next
   cycle no idle frame goes between them. A chosen frame is counted from
   its descriptor read.
-* Right after a frame, the remapper waits for the next frame only while
-  that frame's first word is in the raw stage, one cycle from the unit.
-  Otherwise idle frames go out, always in pairs.
+* Between frames, idle frames go out, always in pairs, in every cycle in
+  which the raw stage holds no word. The unit stage never waits, since a
+  cycle without a unit is lost to a mapper at its fastest pace.
 * Each round keeps the egress layout (``cfg_egress_members`` and
   ``cfg_egress_sq``) that stood where the round started, taken with the
   member count, and slot requests are decided on the layout of the

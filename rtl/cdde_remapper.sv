@@ -375,14 +375,15 @@ module cdde_remapper (
   end
 
   // ------------------------------------------------------------------
-  // Word stages and scrambler
+  // Raw stage and scrambler
   // ------------------------------------------------------------------
 
   // The gearbox word is registered before the scrambler, so the scrambler state loop
-  // does not follow the twelve-to-one word choice.
+  // does not follow the twelve-to-one word choice. The unit stage takes the scrambled
+  // word straight from the raw stage.
   logic         raw_valid;
   logic [63:0]  raw_data;
-  logic [23:0]  raw_tail;
+  logic [31:0]  raw_tail;
   logic         raw_first;
   logic         raw_last;
   logic         raw_pair;
@@ -392,16 +393,6 @@ module cdde_remapper (
   logic         raw_used;
   logic         raw_clk;
   logic         raw_tail_clk;
-  logic         word_valid;
-  logic [63:0]  word_data;
-  logic [23:0]  word_tail;
-  logic         word_first;
-  logic         word_last;
-  logic         word_pair;
-  logic [2:0]   word_last_bytes;
-  logic         word_used;
-  logic         word_clk;
-  logic         word_tail_clk;
   logic [1:0]   next_position;
   logic [1:0]   next_read;
   logic [1:0]   next_bank;
@@ -409,7 +400,7 @@ module cdde_remapper (
   logic [11:0]  cross_select;
   logic [11:0]  tail_select;
   logic [63:0]  source_word;
-  logic [23:0]  source_tail;
+  logic [31:0]  source_tail;
   logic [1:0]   line_next;
   logic         line_end;
   logic         tail_same;
@@ -417,14 +408,14 @@ module cdde_remapper (
   logic         tail_short;
   logic [42:0]  scrambler_state;
   logic [63:0]  scrambled;
-  logic [23:0]  scrambled_tail;
+  logic [31:0]  scrambled_tail;
   logic [106:0] chain;
-  logic [130:0] pair_chain;
+  logic [138:0] pair_chain;
   logic [42:0]  state_after;
 
   // The word choice for the next read is registered one-hot, entry by bank, so that the
   // gearbox read is an AND-OR of twelve words with no decode in front of it. Only the first
-  // three bytes of the word after it are read, from the same line (the choice turned by one
+  // four bytes of the word after it are read, from the same line (the choice turned by one
   // bank) or from the first word of the next line.
   assign next_position = raw_take ? ((line_pops != 2'd0) ? 2'd0 : word_position + 2'd1) : word_position;
   assign next_read     = raw_take ? line_after(gear_read, line_pops) : gear_read;
@@ -437,29 +428,28 @@ module cdde_remapper (
 
   always_comb begin
     source_word = 64'd0;
-    source_tail = 24'd0;
+    source_tail = 32'd0;
     for (int line = 0; line < 3; line++)
       for (int bank = 0; bank < 4; bank++) begin
         if (word_select[4 * line + bank])
           source_word = source_word | gear_lines[256 * line + 64 * bank +: 64];
         if (tail_select[4 * line + bank])
-          source_tail = source_tail | gear_lines[256 * line + 64 * bank + 40 +: 24];
+          source_tail = source_tail | gear_lines[256 * line + 64 * bank + 32 +: 32];
       end
   end
 
-  // A frame's last word of at most three bytes is read together with the word before it, from
+  // A frame's last word of at most four bytes is read together with the word before it, from
   // the same line or as the only word of the next line. A frame of W words carries 8W + 4 - r
-  // bytes (r unused in its last word), so it then takes W reads for r of at most 4 and W - 1
-  // reads otherwise, and never loads fewer than 8 bytes a read. The first word is never paired,
-  // as its unit also holds the core header.
+  // bytes (r unused in its last word), so it then takes W reads for r of at most 3 and W - 1
+  // reads otherwise, and loads more than 8 bytes a read. The first word is never paired, as
+  // its unit also holds the core header.
   assign line_next  = line_after(gear_read, 2'd1);
   assign line_end   = ({1'b0, word_position} == gear_words[gear_read] - 3'd1);
   assign tail_same  = gear_last[gear_read] && ({1'b0, word_position} + 3'd2 == gear_words[gear_read]);
   assign tail_cross = line_end && !gear_last[gear_read] && (gear_count >= 2'd2) &&
                       gear_last[line_next] && (gear_words[line_next] == 3'd1);
-  assign tail_short = (gear_last_bytes[gear_read] != 3'd0) && (gear_last_bytes[gear_read] <= 3'd3);
+  assign tail_short = (gear_last_bytes[gear_read] != 3'd0) && (gear_last_bytes[gear_read] <= 3'd4);
 
-  assign raw_used      = raw_valid && (!word_valid || word_used);
   assign raw_take      = (gear_count != 2'd0) && (!raw_valid || raw_used);
   assign raw_pair_take = raw_take && !(gear_first[gear_read] && (word_position == 2'd0)) &&
                          (tail_same || tail_cross) && tail_short;
@@ -515,7 +505,7 @@ module cdde_remapper (
   // x^43 + 1 over payload bits, first bit in bit 63. The state holds the previous 43 output bits.
   assign scrambled[63:21] = raw_data[63:21] ^ scrambler_state;
   assign scrambled[20:0]  = raw_data[20:0] ^ scrambled[63:43];
-  assign scrambled_tail   = raw_tail ^ scrambled[42:19];
+  assign scrambled_tail   = raw_tail ^ scrambled[42:11];
   assign chain            = {scrambler_state, scrambled};
   assign pair_chain       = {chain, scrambled_tail};
 
@@ -525,8 +515,9 @@ module cdde_remapper (
     state_after = chain[42:0];
     if (raw_pair) begin
       case (raw_last_bytes)
-        3'd1:    state_after = pair_chain[58:16];
-        3'd2:    state_after = pair_chain[50:8];
+        3'd1:    state_after = pair_chain[66:24];
+        3'd2:    state_after = pair_chain[58:16];
+        3'd3:    state_after = pair_chain[50:8];
         default: state_after = pair_chain[42:0];
       endcase
     end else if (raw_last) begin
@@ -544,47 +535,11 @@ module cdde_remapper (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_valid      <= 1'b0;
-      word_first      <= 1'b0;
-      word_last       <= 1'b0;
-      word_pair       <= 1'b0;
-      word_last_bytes <= 3'd0;
+    if (!rst_n)
       scrambler_state <= 43'd0;
-    end else begin
-      if (raw_used) begin
-        word_first      <= raw_first;
-        word_last       <= raw_last;
-        word_pair       <= raw_pair;
-        word_last_bytes <= raw_last_bytes;
-        scrambler_state <= state_after;
-      end
-      if (raw_used)
-        word_valid <= 1'b1;
-      else if (word_used)
-        word_valid <= 1'b0;
-    end
+    else if (raw_used)
+      scrambler_state <= state_after;
   end
-
-  cdde_clock_gate word_gate (
-    .clk         (clk),
-    .enable      (raw_used),
-    .test_enable (scan_en),
-    .gated_clk   (word_clk)
-  );
-
-  always_ff @(posedge word_clk)
-    word_data <= scrambled;
-
-  cdde_clock_gate word_tail_gate (
-    .clk         (clk),
-    .enable      (raw_used && raw_pair),
-    .test_enable (scan_en),
-    .gated_clk   (word_tail_clk)
-  );
-
-  always_ff @(posedge word_tail_clk)
-    word_tail <= scrambled_tail;
 
   // ------------------------------------------------------------------
   // Frame units: core header, payload, idle frames
@@ -593,7 +548,7 @@ module cdde_remapper (
   // Each unit marks where a frame or an idle frame ends, so that it is counted when the
   // mapper takes the round that holds that byte. A unit holds whole stream words and never
   // bytes of two frames: the core header and a frame's first word (12 bytes), one word, or
-  // a word and the frame's short last word read with it (9 to 11 bytes). Its bytes are left
+  // a word and the frame's short last word read with it (9 to 12 bytes). Its bytes are left
   // aligned in unit_data, byte 0 in bits 95:88.
   logic        unit_valid;
   logic [95:0] unit_data;
@@ -613,19 +568,17 @@ module cdde_remapper (
   logic        frame_active;
   logic [4:0]  frame_flow;
   logic        flow_clk;
-  logic [3:0]  word_bytes;
-  logic        after_frame;
+  logic [3:0]  raw_bytes;
 
-  assign unit_free  = !unit_valid || pack_take;
-  assign word_bytes = (word_last && (word_last_bytes != 3'd0)) ? {1'b0, word_last_bytes} : 4'd8;
+  assign unit_free = !unit_valid || pack_take;
+  assign raw_bytes = (raw_last && (raw_last_bytes != 3'd0)) ? {1'b0, raw_last_bytes} : 4'd8;
 
-  // Right after a frame, the next frame is waited for only while its first word is in the raw
-  // stage, one cycle away. A longer wait can empty the rounds of a one-member group at one
-  // request a cycle, so idle frames go out instead. Idle frames go in pairs, eight bytes a
+  // Between frames, idle frames go out whenever the raw stage holds no word, since a cycle
+  // without a unit is lost to a mapper at its fastest pace. They go in pairs, eight bytes a
   // unit, so that the rounds fill as fast as from a frame.
   always_comb begin
     unit_load       = 1'b0;
-    word_used       = 1'b0;
+    raw_used        = 1'b0;
     info_pop        = 1'b0;
     unit_next       = {HEADER_MASK, HEADER_MASK, 32'd0};
     unit_next_count = 4'd8;
@@ -633,24 +586,24 @@ module cdde_remapper (
     unit_next_idle  = 1'b1;
     unit_next_flow  = frame_flow;
     if (unit_free) begin
-      if (word_valid) begin
+      if (raw_valid) begin
         unit_load      = 1'b1;
-        word_used      = 1'b1;
-        info_pop       = word_first;
-        unit_next_end  = word_last;
+        raw_used       = 1'b1;
+        info_pop       = raw_first;
+        unit_next_end  = raw_last;
         unit_next_idle = 1'b0;
-        unit_next_flow = word_first ? info_flow : frame_flow;
-        if (word_first) begin
-          unit_next       = {info_header, word_data};
-          unit_next_count = 4'd4 + word_bytes;
-        end else if (word_pair) begin
-          unit_next       = {word_data, word_tail, 8'd0};
-          unit_next_count = 4'd8 + {1'b0, word_last_bytes};
+        unit_next_flow = raw_first ? info_flow : frame_flow;
+        if (raw_first) begin
+          unit_next       = {info_header, scrambled};
+          unit_next_count = 4'd4 + raw_bytes;
+        end else if (raw_pair) begin
+          unit_next       = {scrambled, scrambled_tail};
+          unit_next_count = 4'd8 + {1'b0, raw_last_bytes};
         end else begin
-          unit_next       = {word_data, 32'd0};
-          unit_next_count = word_bytes;
+          unit_next       = {scrambled, 32'd0};
+          unit_next_count = raw_bytes;
         end
-      end else if (!frame_active && !(after_frame && raw_valid)) begin
+      end else if (!frame_active) begin
         unit_load       = 1'b1;
       end
     end
@@ -665,8 +618,8 @@ module cdde_remapper (
         unit_valid <= 1'b1;
       else if (pack_take)
         unit_valid <= 1'b0;
-      if (word_used)
-        frame_active <= !word_last;
+      if (raw_used)
+        frame_active <= !raw_last;
     end
   end
 
@@ -686,13 +639,11 @@ module cdde_remapper (
       unit_end    <= 1'b0;
       unit_idle   <= 1'b0;
       unit_flow   <= 5'd0;
-      after_frame <= 1'b0;
     end else if (unit_load) begin
       unit_count  <= unit_next_count;
       unit_end    <= unit_next_end;
       unit_idle   <= unit_next_idle;
       unit_flow   <= unit_next_flow;
-      after_frame <= unit_next_end && !unit_next_idle;
     end
   end
 
@@ -1315,12 +1266,12 @@ module cdde_remapper (
   // Next frame request
   // ------------------------------------------------------------------
 
-  // The next frame is requested as late as still lets its first unit, ready 11 cycles after
+  // The next frame is requested as late as still lets its first unit, ready 10 cycles after
   // the request, follow the last unit of the frames already chosen, so that a frame falling due
-  // meanwhile is not passed over. The unit stage loads at most 104 bytes in 11 cycles (a frame
+  // meanwhile is not passed over. The unit stage loads at most 96 bytes in 10 cycles (a frame
   // has at least eight units, of which two can hold 12 bytes), and 4 bytes a cycle once the
   // rounds, the packer and the unit (12N + 32 bytes) are full. The test is registered, so its
-  // limits of 116 bytes to load and 12N + 80 bytes ahead of the mapper hold one cycle more.
+  // limits of 108 bytes to load and 12N + 76 bytes ahead of the mapper hold one cycle more.
   logic [11:0] chosen_bytes;
   logic [11:0] chosen_next;
   logic [11:0] chosen_loaded;
@@ -1337,7 +1288,7 @@ module cdde_remapper (
 
   cdde_clock_gate chosen_gate (
     .clk         (clk),
-    .enable      ((next_state == NEXT_LOAD) || word_valid),
+    .enable      ((next_state == NEXT_LOAD) || raw_valid),
     .test_enable (scan_en),
     .gated_clk   (chosen_clk)
   );
@@ -1363,7 +1314,7 @@ module cdde_remapper (
 
   assign round_room = 6'(rounds_free) - 6'(build_position) + 6'($countones(round_asked));
   assign held_bytes = chosen_bytes + (unit_valid ? 12'(unit_count) : 12'd0) + 12'(pack_count);
-  assign held_limit = 12'({round_room, 2'b00}) + 12'd80;
+  assign held_limit = 12'({round_room, 2'b00}) + 12'd76;
 
   // Idle units loaded while a chosen frame is still on its way raise the held bytes, so a
   // request is kept until it is granted.
@@ -1371,7 +1322,7 @@ module cdde_remapper (
     if (!rst_n)
       request_ready <= 1'b0;
     else
-      request_ready <= ((chosen_bytes <= 12'd116) && (held_bytes <= held_limit)) ||
+      request_ready <= ((chosen_bytes <= 12'd108) && (held_bytes <= held_limit)) ||
                        (frame_request && !frame_grant);
   end
 
