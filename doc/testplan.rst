@@ -289,7 +289,7 @@ descrambler's history in step with the encoder.
 --------
 
 Table 3 gives the result of every run against the RTL of commit
-e7ecbcb. A run stays in the list while it fails, and a failing run has
+6a8d701. A run stays in the list while it fails, and a failing run has
 a row in ``signoff/pending`` (``bench_more:`` and the run's name for a
 run of ``tb/more_runs.txt``), since the sign-off command takes one list
 of open items. Sign-off takes twelve runs at most, those of
@@ -306,7 +306,7 @@ the failure given in the table. egress_growth and idle_closes failed on
 the RTL of 88f508b, before the remapper's fourth round buffer and the
 idle count of commit b3957af. frame_closes failed on both and on the RTL
 of fca8b59, before the short last word was read with the word before
-it (74f2efe), and every run passes on e7ecbcb in ``make bench``.
+it (74f2efe), and every run passes on 6a8d701 in ``make bench``.
 
 .. table:: Table 3. Status
 
@@ -647,8 +647,8 @@ term taken out.
    =====================================  ===================  ===================
    Design                                 Lockstep             Bench
    =====================================  ===================  ===================
-   Gated RTL with all mends (e7ecbcb)     23 of 23 pass,       23 of 23 pass
-                                          2,204,147 cycles,
+   Gated RTL with all mends (6a8d701)     23 of 23 pass,       23 of 23 pass
+                                          2,212,051 cycles,
                                           no mismatch
    Member-state gates without             realign and          22 of 23 pass
    ``realign_early`` (the damaged case    ingress_pause fail   (frame_closes
@@ -669,7 +669,7 @@ The lockstep script reads the ``bench_more:`` rows of
 ``signoff/pending`` and judges such a run on its comparison alone, as
 open. Run with a stand-in binary that fails frame_closes in the bench
 only, it passed with the row and failed without it. No such row stands
-on e7ecbcb. The first row was measured on commit e7ecbcb, the second on
+on 6a8d701. The first row was measured on commit 6a8d701, the second on
 commit 2bec929. The last four were
 measured on commit 6220fc2, before the scheduler's flow words were
 gated. Table 2 then held twelve runs and no mend had been made, so the
@@ -687,13 +687,13 @@ each run on the gated RTL.
    realign                                     41,825
    header_errors                               15,399
    store_full                                  88,767
-   hold                                        199,327
+   hold                                        199,279
    registers                                   6,195
    slot_orders                                 23,721
    resets                                      31,213
    reset_sweep                                 29,037
    time_wrap                                   1,068,451
-   egress_layout                               27,017
+   egress_layout                               27,059
    single_member                               119,503
    stored_frames                               35,033
    ingress_pause                               34,565
@@ -701,7 +701,7 @@ each run on the gated RTL.
    member_bursts ``+member_lag=0``             28,329
    member_bursts ``+ingress_members=0F``       40,787
    member_bursts ``+ingress_members=FF``       55,571
-   egress_growth                               55,933
+   egress_growth                               63,843
    idle_closes                                 12,803
    frame_closes                                21,109
    ==========================================  ==========

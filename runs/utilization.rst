@@ -148,11 +148,14 @@ floorplan adds, over the core.
    area-7     3-byte tails            ``-p -C 32 -F 8``                   840,174       0.5395
    none       3-byte tails            ``-p -C 32 -F 8 -E 10 -L 4``        839,511       0.5394 (est.)
    area-8     e7ecbcb                 ``-p -C 32 -F 8``                   840,231       0.5396
+   route-35   6a8d701, no word stage  ``-p -C 32 -F 8``                   837,047       0.5388
    =========  ======================  ==================================  ============  ============
 
 Pin permutation, 32 cuts and eight area-flow rounds (d6acc66) bring the
-starting utilization under the floorplan check's 0.54, with 0.0004 to
-spare. area-8 placed at 12 threads with a worst setup slack of
-+0.368 ns at the slow corner, on the frame store's link walk, and the
-floorplan check passed 18 of 18. Its stages up to placement are those
-of route-34 (Cockle-DDE Flow Runs, Stream Generator Rate).
+starting utilization under the floorplan check's 0.54. area-8 placed
+at 12 threads with a worst setup slack of +0.368 ns at the slow corner,
+on the frame store's link walk, and the floorplan check passed 18 of
+18. Its stages up to placement are those of route-34 (Cockle-DDE Flow
+Runs, Stream Generator Rate). 6a8d701 then takes the unit stage's words
+straight from the raw stage, and the word stage's 64-bit register and
+its tail go, which leaves room for four-byte tails at 0.5388.
