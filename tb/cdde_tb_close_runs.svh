@@ -1,0 +1,404 @@
+// ------------------------------------------------------------------
+// cdde_tb_close_runs.svh : rounds closed at the fastest pace
+// ------------------------------------------------------------------
+
+  localparam int PACED_BYTES    = 12000;
+  localparam int PACED_SHORT    = 320;
+  localparam int PACED_PATTERNS = 5;
+  localparam int LINE_BYTES     = 4 + PLI_MAX;
+
+  // Answers by stream byte, kept while the decoder is off
+  bit          answers_kept;
+  bit [7:0]    kept_byte [longint];
+  longint      kept_edge [longint];
+
+  // Stream check
+  bit          stream_anchored;
+  bit          stream_lost;
+  longint      stream_next;
+  bit [63:0]   stream_history;
+  bit [7:0]    expected_line [LINE_BYTES];
+  int          gap_frames;
+  longint      gap_bytes;
+
+  // ----------------------------------------------------------------
+  // Answer capture
+  // ----------------------------------------------------------------
+
+  // The request record of an edge is rewritten only HISTORY cycles
+  // later, so it still holds while egress_step reads the same answer.
+  always @(negedge core_clk) begin
+    int     index;
+    longint round;
+    longint base;
+    longint position;
+    if (answers_kept && core_reset_acted && eg_valid === 1'b1) begin
+      index = int'((cyc - SLOT_LATENCY) % HISTORY);
+      round = request_round[index];
+      if (round >= eg_round_first) begin
+        base = eg_layout_byte + (round - eg_round_first) * egress_round_size();
+        for (int k = 0; k < 4; k++) begin
+          position = base + k * dut_egress_count + dut_egress_sq[request_member[index]];
+          kept_byte[position] = eg_data[31 - 8 * k -: 8];
+          kept_edge[position] = cyc - SLOT_LATENCY;
+        end
+      end
+    end
+  end
+
+  function automatic longint round_at(longint position);
+    return eg_round_first + (position - eg_layout_byte) / egress_round_size();
+  endfunction
+
+  function automatic int member_at(longint position);
+    return dut_member_of_sq[int'((position - eg_layout_byte) % dut_egress_count)];
+  endfunction
+
+  // Stream byte of the first round not yet taken
+  function automatic longint taken_end();
+    return eg_layout_byte + (eg_round - eg_round_first) * egress_round_size();
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Stream check against the model
+  // ----------------------------------------------------------------
+
+  // Core header and scrambled payload of a frame, from the history of
+  // every frame that left before it. Returns the history after it.
+  function automatic bit [63:0] line_of(int index, bit [63:0] history);
+    bit [31:0] header;
+    int        pli;
+    pli    = model.frame[index].pli;
+    header = core_header(16'(pli));
+    for (int i = 0; i < 4; i++)
+      expected_line[i] = header[31 - 8 * i -: 8];
+    for (int i = 0; i < pli; i++) begin
+      expected_line[4 + i] = scramble_byte(history, payload_byte(model.frame[index], index, i, seed));
+      history = {history[55:0], expected_line[4 + i]};
+    end
+    return history;
+  endfunction
+
+  // First kept byte of a frame placed at start that differs, or -1
+  function automatic longint line_miss(longint start, int length);
+    for (longint position = start; position < start + length; position++)
+      if (kept_byte.exists(position) && kept_byte[position] != expected_line[position - start])
+        return position;
+    return -1;
+  endfunction
+
+  // First kept byte of the idle frame at start that differs, or -1
+  function automatic longint idle_miss(longint start);
+    for (int i = 0; i < 4; i++)
+      if (kept_byte.exists(start + i) && kept_byte[start + i] != CORE_XOR[31 - 8 * i -: 8])
+        return start + i;
+    return -1;
+  endfunction
+
+  function automatic string byte_place(longint position);
+    return $sformatf("byte %0d, answered to the request at edge %0d for member %0d of round %0d",
+                     position, kept_edge[position], member_at(position), round_at(position));
+  endfunction
+
+  // Once the stream is lost, the bench no longer knows where later bytes lie
+  function automatic void stream_stop();
+    stream_lost  = 1;
+    answers_kept = 0;
+    kept_byte.delete();
+    kept_edge.delete();
+  endfunction
+
+  // The idle frames that every answer starts with fix the phase of the stream
+  function automatic void stream_anchor(string rule);
+    longint first;
+    if (stream_anchored)
+      return;
+    if (!kept_byte.first(first)) begin
+      fail($sformatf("bench: %s: no answer kept", rule));
+      stream_stop();
+      return;
+    end
+    stream_anchored = 1;
+    for (int i = 0; i < 4; i++)
+      if (kept_byte[first] == CORE_XOR[31 - 8 * i -: 8]) begin
+        stream_next = first - i;
+        return;
+      end
+    fail($sformatf("%s: the first answer holds 0x%02h at %s, which is no idle frame byte", rule,
+                   kept_byte[first], byte_place(first)));
+    stream_stop();
+  endfunction
+
+  // Frames first to last must follow each other in the rounds taken, with
+  // only idle frames between them, and every kept byte must match. A
+  // frame is placed at the first idle frame boundary that fits.
+  function automatic void check_stream(string rule, int first, int last);
+    longint    start;
+    longint    limit;
+    longint    miss;
+    longint    best_start;
+    longint    best_miss;
+    longint    position;
+    int        length;
+    bit [63:0] history;
+    gap_frames = 0;
+    gap_bytes  = 0;
+    stream_anchor(rule);
+    if (stream_lost)
+      return;
+    limit = taken_end();
+    for (int index = first; index <= last; index++) begin
+      length     = 4 + model.frame[index].pli;
+      history    = line_of(index, stream_history);
+      start      = stream_next;
+      best_start = -1;
+      best_miss  = -1;
+      forever begin
+        if (start + length > limit) begin
+          start = -1;
+          break;
+        end
+        miss = line_miss(start, length);
+        if (miss < 0)
+          break;
+        if (miss > best_miss) begin
+          best_start = start;
+          best_miss  = miss;
+        end
+        if (idle_miss(start) >= 0) begin
+          start = -1;
+          break;
+        end
+        start += 4;
+      end
+      if (start < 0) begin
+        if (best_miss < 0)
+          fail($sformatf("%s: frame %0d (PLI %0d) does not end in the rounds taken, which end at stream byte %0d",
+                         rule, index, model.frame[index].pli, limit));
+        else
+          fail($sformatf("%s: frame %0d (PLI %0d) is not intact in the rounds taken after stream byte %0d. At its nearest fit, from byte %0d, %s reads 0x%02h, expected 0x%02h",
+                         rule, index, model.frame[index].pli, stream_next, best_start, byte_place(best_miss),
+                         kept_byte[best_miss], expected_line[best_miss - best_start]));
+        stream_stop();
+        return;
+      end
+      if (index > first && start > stream_next) begin
+        gap_frames++;
+        gap_bytes += start - stream_next;
+      end
+      stream_next    = start + length;
+      stream_history = history;
+    end
+
+    // Idle frames after the last frame
+    for (start = stream_next; start + 4 <= limit; start += 4) begin
+      miss = idle_miss(start);
+      if (miss >= 0) begin
+        fail($sformatf("%s: %s after frame %0d reads 0x%02h, expected an idle frame byte", rule,
+                       byte_place(miss), last, kept_byte[miss]));
+        stream_stop();
+        return;
+      end
+    end
+    while (kept_byte.first(position) && position < stream_next) begin
+      kept_byte.delete(position);
+      kept_edge.delete(position);
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Batches
+  // ----------------------------------------------------------------
+
+  function automatic string pattern_name(int pattern);
+    case (pattern)
+      0:       return "PLI 64 to 72 back to back";
+      1:       return "PLI 8k+1 to 8k+3";
+      2:       return "PLI 8k+4";
+      3:       return "PLI 8k+5 to 8k+7";
+      4:       return "PLI 8k";
+      default: return "PLI of every pattern arriving at the ingress rate";
+    endcase
+  endfunction
+
+  // One frame in four reaches up to PLI 2000, the rest stay short, so
+  // that a batch holds many frame ends
+  function automatic int pattern_length(int pattern);
+    int low;
+    int high;
+    int high_length;
+    case (pattern)
+      0:       return rng.range(PLI_MIN, 72);
+      1:       begin low = 1; high = 3; end
+      2:       begin low = 4; high = 4; end
+      3:       begin low = 5; high = 7; end
+      default: begin low = 0; high = 0; end
+    endcase
+    low         = rng.range(low, high);
+    high_length = rng.chance(25) ? PLI_MAX : PACED_SHORT;
+    return 8 * rng.range(PLI_MIN / 8, (high_length - low) / 8) + low;
+  endfunction
+
+  function automatic string paced_rule(int pattern, int closer, int pace);
+    return $sformatf("rounds closed at the pace of Table 3, %0d members, member %0d (sequence %0d) every %0d cycles, %s",
+                     dut_egress_count, closer, dut_egress_sq[closer], pace, pattern_name(pattern));
+  endfunction
+
+  // Closes go on while RING_LEVEL is read, until the ring is read out,
+  // and then for the rounds that the stream generator may hold
+  task automatic close_until_read_out(string rule, int closer, int pace, output longint last_edge);
+    bit [31:0] level;
+    longint    deadline;
+    longint    rounds;
+    deadline = cyc + 100000;
+    do begin
+      for (int i = 0; i <= 64 / pace; i++)
+        script(closer, pace - 1);
+      reg_read(A_RING_LEVEL, level);
+      while (script_member.size() > 1)
+        core_cycles(1);
+    end while (level != 0 && cyc < deadline);
+    if (level != 0)
+      fail($sformatf("%s: RING_LEVEL still %0d after 100000 cycles of closes", rule, level));
+    rounds = (4 * egress_round_size() + 256) / egress_round_size() + 8;
+    close_rounds(closer, pace, int'(rounds), last_edge);
+  endtask
+
+  // Checks of a batch, from 32 cycles after the last request
+  task automatic paced_checks(string rule, int first, int last, bit [31:0] base, longint last_edge);
+    bit [31:0] value;
+    int        count;
+    count = last - first + 1;
+    read_at(last_edge, COUNT_SETTLE, A_FRAMES_OUT, value);
+    if (zero_words != 0)
+      fail($sformatf("%s: %0d words of zero, the first to the request at edge %0d for member %0d of round %0d, where Table 3 builds every round closed at this pace",
+                     rule, zero_words, zero_first_edge - SLOT_LATENCY, zero_first_member, zero_first_round));
+    check_stream(rule, first, last);
+    if (longint'(value - base) != count)
+      fail($sformatf("%s: FRAMES_OUT rose by %0d within %0d cycles of the last take, expected %0d",
+                     rule, value - base, COUNT_SETTLE, count));
+    model.counter[C_FRAMES_OUT] += count;
+    model.flow_out[0]           += count;
+    reg_read(A_FLOW_FRAMES_OUT, value);
+    if (longint'(value) != model.flow_out[0])
+      fail($sformatf("%s: FLOW_FRAMES_OUT of flow 0 %0d, expected %0d", rule, value, model.flow_out[0]));
+    reg_expect(A_RING_LEVEL, 0, $sformatf("%s: payload ring after the last frame left", rule));
+    expect_slot_errors(rule);
+    $display("PACED %0d frames, %0d of them after idle frames (%0d bytes), %0d rounds: %s", count,
+             gap_frames, gap_bytes, eg_round, rule);
+  endtask
+
+  // Frames of one pattern stored in full while the mapper waits at a
+  // round boundary, then every round closed until all have left
+  task automatic paced_stored(int pattern, int closer, int pace);
+    bit [31:0] base;
+    int        first;
+    int        last;
+    int        length;
+    longint    bytes;
+    longint    last_edge;
+    string     rule;
+    rule  = paced_rule(pattern, closer, pace);
+    first = model.frame_count;
+    bytes = 0;
+    while (bytes < PACED_BYTES) begin
+      length = pattern_length(pattern);
+      void'(push_data(0, length));
+      bytes += 4 + length;
+    end
+    last = model.frame_count - 1;
+    while (model.frame[last].t_last_aligned < 0)
+      core_cycles(16);
+    core_cycles(400);
+
+    read_at(eg_round_since, COUNT_SETTLE, A_FRAMES_OUT, base);
+    egress_faults_restart();
+    close_until_read_out(rule, closer, pace, last_edge);
+    paced_checks(rule, first, last, base, last_edge);
+  endtask
+
+  // Frames sent at the ingress rate while every round is closed
+  task automatic paced_streaming(int closer, int pace);
+    bit [31:0] base;
+    int        first;
+    int        last;
+    int        length;
+    longint    bytes;
+    longint    last_edge;
+    string     rule;
+    rule = paced_rule(PACED_PATTERNS, closer, pace);
+    read_at(eg_round_since, COUNT_SETTLE, A_FRAMES_OUT, base);
+    egress_faults_restart();
+    first = model.frame_count;
+    bytes = 0;
+    while (bytes < PACED_BYTES) begin
+      if (script_member.size() < 2)
+        script(closer, pace - 1);
+      if (tx.queued() < 2) begin
+        length = pattern_length(rng.range(0, PACED_PATTERNS - 1));
+        void'(push_data(0, length));
+        bytes += 4 + length;
+      end
+      core_cycles(1);
+    end
+    last = model.frame_count - 1;
+    while (model.frame[last].t_last_aligned < 0) begin
+      if (script_member.size() < 2)
+        script(closer, pace - 1);
+      core_cycles(1);
+    end
+    close_until_read_out(rule, closer, pace, last_edge);
+    paced_checks(rule, first, last, base, last_edge);
+  endtask
+
+  // The egress group of +egress_members (hex, all eight by default) at
+  // random sequence numbers. The member at +closer_sq closes every round
+  // each (N + 1) / 2 cycles, the nearest whole pace not faster than N/2.
+  task automatic run_paced_closes();
+    bit [7:0] mask;
+    int       closer_sq;
+    int       closer;
+    int       pace;
+    watchdog_cycles = 300000;
+    mask      = 8'hFF;
+    closer_sq = 0;
+    void'($value$plusargs("egress_members=%h", mask));
+    void'($value$plusargs("closer_sq=%d", closer_sq));
+    start_block();
+    setup_flow(0, 1, 0);
+    ingress_setup(8'hFF, 40);
+    for (int m = 0; m < 8; m++)
+      ingress_sq[m] = m;
+    egress_mask       = mask;
+    egress_sq_written = random_sq_field(mask);
+    reg_write(A_EGRESS_SQ, 32'(egress_sq_written));
+    reg_write(A_EGRESS_MEMBERS, 32'(egress_mask));
+    reg_write(A_INGRESS_MEMBERS, 32'hFF);
+    model.counter[C_REALIGNMENTS]++;
+    egress_mode = 2;
+    close_half  = 1;
+    start_traffic();
+
+    closer = -1;
+    for (int m = 0; m < 8; m++)
+      if (dut_egress_mask[m] && dut_egress_sq[m] == closer_sq)
+        closer = m;
+    if (closer < 0) begin
+      fail($sformatf("bench: no member of mask 0x%02h at sequence number %0d", mask, closer_sq));
+      return;
+    end
+    pace = (dut_egress_count + 1) / 2;
+
+    // The decoder is off, since the closes discard frame bytes
+    egress_known    = 0;
+    answers_kept    = 1;
+    stream_anchored = 0;
+    stream_lost     = 0;
+    stream_history  = 0;
+    for (int pattern = 0; pattern < PACED_PATTERNS; pattern++)
+      paced_stored(pattern, closer, pace);
+    paced_streaming(closer, pace);
+    answers_kept = 0;
+    reg_expect(A_FRAMES_IN, 32'(model.counter[C_FRAMES_IN]), "paced closes: FRAMES_IN");
+    reg_expect(A_DROP_SPACE, 0, "paced closes: DROP_SPACE");
+  endtask
