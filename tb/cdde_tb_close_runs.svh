@@ -191,7 +191,7 @@
     end
 
     // Idle frames after the last frame
-    for (start = stream_next; start + 4 <= limit; start += 4) begin
+    for (start = stream_next; start < limit; start += 4) begin
       miss = idle_miss(start);
       if (miss >= 0) begin
         fail($sformatf("%s: %s after frame %0d reads 0x%02h, expected an idle frame byte", rule,
