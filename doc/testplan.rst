@@ -280,6 +280,19 @@ descrambler's history in step with the encoder.
                     frame's last byte. The decoder is off, every answer must be a word of its round,
                     and 32 cycles after the last request ``FRAMES_OUT`` and ``FLOW_FRAMES_OUT`` must
                     have counted every frame, with ``RING_LEVEL`` 0
+   paced_closes     Eight ingress members, delay 0, and the egress group of ``+egress_members`` at
+                    random sequence numbers, in nine runs with groups of 1 to 8 members. The member
+                    at sequence number ``+closer_sq`` (0 by default) closes every round, one request
+                    every (N + 1) / 2 cycles (interface Table 3). Five batches of about 12,000 bytes
+                    are stored in full before the closes start, with PLI 64 to 72, 8k+1 to 8k+3,
+                    8k+4, 8k+5 to 8k+7 and 8k (one frame in four up to PLI 2000, the others up to
+                    320), and a sixth batch of every pattern is sent at the ingress rate while the
+                    closes go on. The closes last until ``RING_LEVEL`` reads 0 and the rounds held
+                    ahead are taken. Every answered byte must match the stream that the model gives
+                    (core headers, payload scrambled from the history of every earlier frame, idle
+                    frames between frames), no answer may be a word of zero, and after each batch
+                    ``SLOT_ERRORS``, ``FRAMES_OUT``, ``FLOW_FRAMES_OUT`` and ``RING_LEVEL`` 0 are
+                    checked. Each batch prints the number of stored frames that followed idle frames
    ===============  ===================================================================================
 
 4 Status
@@ -478,6 +491,10 @@ message, as Table 7 gives.
    bench_idle_count          Idle frames of the rounds taken passed on one   idle_closes    ``IDLE_OUT`` rose by 2520 within 32 cycles of the last
                              a cycle from an 8-bit count, and ``IDLE_OUT``                  take, expected 4056
                              adding one an event
+   bench_short_last_word     A frame's short last word never read with the   paced_closes   With ``+egress_members=FF``, PLI 64 to 72 back to back:
+                             word before it                                                 4 words of zero, the first to the request at edge 12560
+   bench_packer_count        The packer takes a unit only while it holds at  paced_closes   With ``+egress_members=5B``, PLI 64 to 72 back to back:
+                             most 8 bytes                                                   272 words of zero, the first to the request at edge 11572
    ========================  ==============================================  =============  ========================================================
 
 The remapper's slot copies of the member-count decode carry the
