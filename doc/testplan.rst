@@ -307,9 +307,10 @@ a row in ``signoff/pending`` (``bench_more:`` and the run's name for a
 run of ``tb/more_runs.txt``), since the sign-off command takes one list
 of open items. Sign-off takes twelve runs at most, those of
 design.json. The eight runs added with the mends of the ingress enable,
-the member-pair read rate and the egress generator, and the three runs
-on the growth of the egress group and on closed rounds, stand in
-``tb/more_runs.txt``, and ``make bench`` runs both lists. The figures
+the member-pair read rate and the egress generator, the three runs
+on the growth of the egress group and on closed rounds, and the nine
+paced_closes runs stand in ``tb/more_runs.txt``, and ``make bench``
+runs both lists. The figures
 come from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
 on the RTL of commit 249822d, with ``signoff/cockle_dde.coverage.toml``
 in the configuration's include list, and from ``make bench``. The
@@ -319,7 +320,12 @@ the failure given in the table. egress_growth and idle_closes failed on
 the RTL of 88f508b, before the remapper's fourth round buffer and the
 idle count of commit b3957af. frame_closes failed on both and on the RTL
 of fca8b59, before the short last word was read with the word before
-it (74f2efe), and every run passes on 6a8d701 in ``make bench``.
+it (74f2efe). On fca8b59 the paced_closes runs with 2, 4, 6 and 8
+members failed in every batch, 23 to 265 words of zero in the first,
+and those with 1, 3, 5 and 7 members passed. On e7ecbcb the runs with
+2, 4, 6 and 8 members still failed, on a cycle in which the unit stage
+waited for the next frame, and every run passes on 6a8d701 in
+``make bench``.
 
 .. table:: Table 3. Status
 
@@ -358,6 +364,9 @@ it (74f2efe), and every run passes on 6a8d701 in ``make bench``.
    frame_closes     Pass      Before: closes every 4 cycles with frames stored met rounds not yet
                               built, 4 words of zero in 315 rounds, the first for member 0 of
                               round 329. The closes every 5 cycles passed
+   paced_closes     Pass      Nine runs. Stored frames often follow idle frames at these paces
+                              (153 of 166 at eight members with PLI 64 to 72), which the run
+                              prints and does not judge (section 5)
    ===============  ========  ====================================================================
 
 Earlier RTL failed the workload (newer frames started ahead of older
@@ -479,8 +488,8 @@ message, as Table 7 gives.
                              stream register enabled and marked by emit                     (0x68, expected 0x0e)
    bench_layout_live         Slot requests decided on the live egress        egress_layout  11 words of zero, the first for member 3 of round 103,
                              layout                                                         built before the write
-   bench_frame_wait_gearbox  The next frame waited for while its first line  single_member  the request at edge 12668 was answered with a word of
-                             is in the gearbox                                              zero
+   bench_frame_wait_gearbox  The next frame waited for while its first word  paced_closes   With ``+egress_members=81 +closer_sq=1``, PLI 64 to 72
+                             is in the gearbox                                              back to back: 135 words of zero
    bench_frame_request_late  The next frame requested at 44 bytes left       stored_frames  2 idle frames between frames 2 and 3, both stored before
                                                                                             egress was enabled
    bench_ingress_enable      The aligner and transposer before their mends   ingress_pause  ingress enable cleared for 689 cycles: REALIGNMENTS 1,
@@ -492,10 +501,10 @@ message, as Table 7 gives.
    bench_idle_count          Idle frames of the rounds taken passed on one   idle_closes    ``IDLE_OUT`` rose by 2520 within 32 cycles of the last
                              a cycle from an 8-bit count, and ``IDLE_OUT``                  take, expected 4056
                              adding one an event
-   bench_short_last_word     A frame's short last word never read with the   paced_closes   With ``+egress_members=FF``, PLI 64 to 72 back to back:
-                             word before it                                                 4 words of zero, the first to the request at edge 12560
+   bench_short_last_word     A frame's short last word never read with the   paced_closes   With ``+egress_members=FF``, PLI 8k+1 to 8k+3: 2 words
+                             word before it                                                 of zero
    bench_packer_count        The packer takes a unit only while it holds at  paced_closes   With ``+egress_members=5B``, PLI 64 to 72 back to back:
-                             most 8 bytes                                                   272 words of zero, the first to the request at edge 11572
+                             most 8 bytes                                                   272 words of zero
    ========================  ==============================================  =============  ========================================================
 
 The remapper's slot copies of the member-count decode carry the
@@ -739,10 +748,10 @@ These points are not checked by the runs:
 * An ingress word in the first cycle after a core reset, because the
   cleared ``INGRESS_MEMBERS`` makes it invisible at the ports.
 * A change of ``FLOW_DELAY`` while frames of the flow are stored.
-* The eleven runs of ``tb/more_runs.txt`` in the sign-off's gate
+* The twenty runs of ``tb/more_runs.txt`` in the sign-off's gate
   simulations and mutant check, which take the twelve runs of
   design.json only. ``make bench`` and the lockstep check run all
-  23, in CI.
+  32, in CI.
 * A clock-gate enable that misses a load. The gated registers then
   hold an old value that no run sees at the ports in several cases,
   as design review case DR-28 shows, so the gated RTL is compared with
@@ -754,6 +763,15 @@ These points are not checked by the runs:
   gated design and with the egress mends alike. Both were found by the
   reviews of the clock gating and are open. The design's runs use the
   seeds of Table 2.
+* Idle frames between eligible frames at the fastest pace of interface
+  Table 3. The paced_closes runs print how many stored frames followed
+  idle frames, and do not fail on it. On 6a8d701 at eight members, 155
+  of 166 frames of PLI 64 to 72 did, and 21 to 31 of the 27 to 35
+  frames in each batch of longer frames, which interface section 5.2
+  rules out. The remapper takes one frame every 13 cycles with PLI 64
+  to 72, where such a frame leaves in 8 or 9, and it requests the next
+  frame as late as its limits allow (Cockle-DDE Unit Boundaries,
+  section 5.3). This is open.
 * A start from random register values with the reset held low from
   time zero. Verilator applies an asynchronous reset that never falls
   only at a clock edge, so a gated register keeps its random value
