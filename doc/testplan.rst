@@ -673,8 +673,8 @@ term taken out.
    =====================================  ===================  ===================
    Design                                 Lockstep             Bench
    =====================================  ===================  ===================
-   Gated RTL with all mends (6a8d701)     23 of 23 pass,       23 of 23 pass
-                                          2,212,051 cycles,
+   Gated RTL with all mends (6a8d701)     32 of 32 pass,       32 of 32 pass
+                                          2,916,122 cycles,
                                           no mismatch
    Member-state gates without             realign and          22 of 23 pass
    ``realign_early`` (the damaged case    ingress_pause fail   (frame_closes
@@ -704,33 +704,42 @@ each run on the gated RTL.
 
 .. table:: Table 12. Cycles compared by run
 
-   ==========================================  ==========
-   Run                                         Cycles
-   ==========================================  ==========
-   workload                                    78,295
-   mixed_delays                                126,383
-   release_burst                               31,399
-   realign                                     41,825
-   header_errors                               15,399
-   store_full                                  88,767
-   hold                                        199,279
-   registers                                   6,195
-   slot_orders                                 23,721
-   resets                                      31,213
-   reset_sweep                                 29,037
-   time_wrap                                   1,068,451
-   egress_layout                               27,059
-   single_member                               119,503
-   stored_frames                               35,033
-   ingress_pause                               34,565
-   member_bursts                               33,485
-   member_bursts ``+member_lag=0``             28,329
-   member_bursts ``+ingress_members=0F``       40,787
-   member_bursts ``+ingress_members=FF``       55,571
-   egress_growth                               63,843
-   idle_closes                                 12,803
-   frame_closes                                21,109
-   ==========================================  ==========
+   ============================================================  ==========
+   Run                                                           Cycles
+   ============================================================  ==========
+   workload                                                      78,295
+   mixed_delays                                                  126,383
+   release_burst                                                 31,399
+   realign                                                       41,825
+   header_errors                                                 15,399
+   store_full                                                    88,767
+   hold                                                          199,279
+   registers                                                     6,195
+   slot_orders                                                   23,721
+   resets                                                        31,213
+   reset_sweep                                                   29,037
+   time_wrap                                                     1,068,451
+   egress_layout                                                 27,059
+   single_member                                                 119,503
+   stored_frames                                                 35,033
+   ingress_pause                                                 34,565
+   member_bursts                                                 33,485
+   member_bursts ``+member_lag=0``                               28,329
+   member_bursts ``+ingress_members=0F``                         40,787
+   member_bursts ``+ingress_members=FF``                         55,571
+   egress_growth                                                 63,843
+   idle_closes                                                   12,803
+   frame_closes                                                  21,109
+   paced_closes ``+egress_members=08``                           82,849
+   paced_closes ``+egress_members=81 +closer_sq=1``              76,083
+   paced_closes ``+egress_members=2C +closer_sq=2``              78,621
+   paced_closes ``+egress_members=F0 +closer_sq=3``              76,251
+   paced_closes ``+egress_members=5B``                           79,469
+   paced_closes ``+egress_members=7E +closer_sq=4``              76,041
+   paced_closes ``+egress_members=EF +closer_sq=6``              79,615
+   paced_closes ``+egress_members=FF``                           76,787
+   paced_closes ``+egress_members=FF +closer_sq=5 +seed=2``      78,355
+   ============================================================  ==========
 
 Registers inside the units are seen only through the compared nets,
 cycles in reset are not compared, both designs start from zeros, and
