@@ -718,9 +718,11 @@ section 5.1, the synthesis that keeps every register under its RTL
 name, the later functional mends and the remapper's fourth round
 buffer would take the cells at the floorplan to 0.877 mm2, a starting
 utilization of 54.4% on the frozen outline. Two flow changes hold it
-at 0.854 mm2 and 53.8% (route-32). ABC maps for delay with area
-recovery against the clock period (``&nf``), without buffering or
-sizing, since placement repair sizes the gates against placed wires.
+at 0.857 mm2 and 53.9% (route-35, with the short last word of
+section 5). ABC maps for delay with area recovery against the clock
+period (``&nf``, with pin permutation, 32 cuts and eight area-flow
+rounds), without buffering or sizing, since placement repair sizes the
+gates against placed wires.
 The bits of one register without a reset share a tie cell for
 RESET_B, eight pins at most, while every other tied pin keeps a cell
 of its own.
@@ -1271,4 +1273,8 @@ in the sign-off run of its release.
             for the first round after the egress    the first round of the new layout was not
             group grows                             built in time for a mapper at one request
                                                     a cycle (Cockle-DDE Interface, Table 3)
+   1.3      A frame's short last word read with     Rounds closed every N/2 cycles with         5, 8.1
+            the word before it, whole-word units    frames stored were not all built, since
+            from the raw stage with no wait, and    frame ends cost the stream generator bytes
+            the packer's take beside the builder    (Cockle-DDE Interface, Table 3)
    =======  ======================================  ==========================================  =====================

@@ -490,13 +490,13 @@ message, as Table 7 gives.
                              layout                                                         built before the write
    bench_frame_wait_gearbox  The next frame waited for while its first word  paced_closes   With ``+egress_members=81 +closer_sq=1``, PLI 64 to 72
                              is in the gearbox                                              back to back: 135 words of zero
-   bench_frame_request_late  The next frame requested at 44 bytes left       stored_frames  2 idle frames between frames 2 and 3, both stored before
-                                                                                            egress was enabled
+   bench_frame_request_late  The next frame requested at 44 bytes left of    stored_frames  2 idle frames between frames 5 and 6, both stored before
+                             the chosen frames                                              egress was enabled
    bench_ingress_enable      The aligner and transposer before their mends   ingress_pause  ingress enable cleared for 689 cycles: REALIGNMENTS 1,
                                                                                             expected 2
    bench_member_pair_rate    The same, run with the lag of 0 words           member_bursts  time stamp bound: frame 14 left at cycle 12404, 76
                                                                                             cycles after its latest due cycle
-   bench_layout_growth       No fourth round begun after the group grows     egress_growth  2 words of zero, the first for member 2 of round 2328
+   bench_layout_growth       No fourth round begun after the group grows     egress_growth  2 words of zero, the first for member 2 of round 2326
                                                                                             (the first round in the new layout)
    bench_idle_count          Idle frames of the rounds taken passed on one   idle_closes    ``IDLE_OUT`` rose by 2520 within 32 cycles of the last
                              a cycle from an 8-bit count, and ``IDLE_OUT``                  take, expected 4056

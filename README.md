@@ -118,12 +118,23 @@ DR-35 and DR-36):
 - the idle frames of the rounds taken in a cycle reach `IDLE_OUT` as one
   count, so closes at the pace of Table 3 lose none (idle_closes).
 
-The eleven new runs stand in `tb/more_runs.txt`, since sign-off takes
-twelve. `make bench` passes 22 of 23 and `make lockstep` 22 of 23
-against release 1.2 with the same mends (2,205,977 cycles, no
-mismatch). The frame_closes run fails and is an open item (below).
-With the fourth buffer, ABC maps with `&nf`, which keeps the starting
-utilization at 0.538 (Cockle-DDE Flow Runs, Starting Utilization). The mended netlist had
+One more followed route-32 (6a8d701, Cockle-DDE Design Review, DR-37):
+
+- the stream generator never falls short of eight bytes a cycle while
+  frames are stored, so rounds closed every N/2 cycles, the fastest
+  pace of Table 3, are always built (frame_closes and nine paced_closes
+  runs with 1 to 8 members). The gearbox reads a frame's last word of
+  up to four bytes with the word before it, units hold whole words with
+  the core header beside the first word, the unit stage takes its word
+  straight from the raw stage and never waits for a next frame, and the
+  packer takes a unit beside the bytes that the builder leaves.
+
+The twenty new runs stand in `tb/more_runs.txt`, since sign-off takes
+twelve. On 00034e2 `make bench` passes 32 of 32 and `make lockstep` 32
+of 32 against release 1.2 with the same mends (2,916,122 cycles, no
+mismatch). ABC maps with `&nf`, pin permutation, 32 cuts and eight
+area-flow rounds, which keeps the starting utilization at 0.5388 on
+6a8d701 (Cockle-DDE Flow Runs, Starting Utilization). The mended netlist had
 filled the frozen outline to a starting utilization of 0.545. The
 floorplan now lets the bits of one register without a reset share a
 tie cell for RESET_B, and ABC maps without buffering or sizing, which
@@ -132,11 +143,12 @@ brings it to 0.537 (Cockle-DDE Flow Runs, Starting Utilization).
 Open, and not part of the sign-off:
 
 - The three skew-schedule entries above (route-32).
-- Rounds closed every N/2 cycles, which Table 3 of the Interface
-  allows, are not always built while frames are stored: the frame_closes
-  run meets 4 words of zero in 315 rounds at eight members. The builder
-  writes at most eight bytes a cycle and loses cycles at frame ends.
-  Closes every 5 cycles pass.
+- At the fastest pace of Table 3 idle frames go between eligible
+  frames, which Interface section 5.2 rules out: 155 of 166 frames of
+  PLI 64 to 72 at eight members, and 21 to 31 of about 30 in each batch
+  of longer frames (paced_closes). The remapper takes one frame in about
+  13 cycles at PLI 64 to 72 and requests the next as late as its limits
+  allow (Cockle-DDE Test Plan, section 5). No run fails on it.
 - Capture mode is not a signed-off mode (Cockle-DDE Design Review,
   DR-6).
 - A delay cell that the ECO adds to an SRAM branch is estimated about
@@ -183,8 +195,8 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make gds views` | `build/flow/final.gds` and the hand-off views in `build/views` (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make power-breakdown` | Workload power by class of the final database, with the sign-off's typical extraction and activity; `POWER_ODB` and an empty `POWER_SPEF` give an estimate at an earlier stage |
 | `make scan-shift four-state check-skew hold-share` | The own checks; each has a `-case` target that must fail on its damaged input |
-| `make bench` | Builds the testbench with Verilator and runs the twelve sign-off runs of `design.json` and the eleven of `tb/more_runs.txt` |
-| `make lockstep` | The 23 runs with release 1.2's RTL, taking the later functional mends from `tests/lockstep/release_mends.patch`, beside the design, compared every cycle; a run whose bench failure is a `bench_more:` row of `signoff/pending` is judged on the comparison alone; `make lockstep-case` must fail on its damaged enable |
+| `make bench` | Builds the testbench with Verilator and runs the twelve sign-off runs of `design.json` and the twenty of `tb/more_runs.txt` |
+| `make lockstep` | The 32 runs with release 1.2's RTL, taking the later functional mends from `tests/lockstep/release_mends.patch`, beside the design, compared every cycle; a run whose bench failure is a `bench_more:` row of `signoff/pending` is judged on the comparison alone; `make lockstep-case` must fail on its damaged enable |
 | `make unit-front unit-back unit-ctrl` | Unit benches; `make unit-back-case` runs the remapper bench against its damaged case |
 | `make pin-table` | Regenerates the Cockle-DDE Pin Table from `build/flow/final.odb` |
 | `make runs-place runs-route runs-signoff` | The layout pictures, placement excerpts and the worst sign-off paths of `runs/` |
