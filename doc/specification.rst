@@ -1081,14 +1081,15 @@ Table 18.
    =============  ========================================  =========  =======  ==========================================
 
 The figures are for FLOWS = 8, the built value. The remapper also puts
-59 registers of its gearbox lines, unit and word state behind three of
-its existing gates, whose enables already covered them. Together the
-groups that were clocked on every cycle hold 3,190 registers, and 87
-gates are added for them to the 158. With the remapper's egress layouts
-and chosen bytes (5 gates), the transposer's first-phase words (4
-gates) and the remapper's fourth round buffer (33 gates), 7,660 of the
-9,921 registers (77.2%) are behind 287 gates in the synthesized netlist
-of run route-32, against 41.9% in release 1.2. The remapper's member-count
+the registers of its gearbox lines and unit state behind its existing
+gates, whose enables already covered them. Together the groups that
+were clocked on every cycle hold 3,190 registers, and 87 gates are
+added for them to the 158. With the remapper's egress layouts and
+chosen bytes (5 gates), the transposer's first-phase words (4 gates),
+the remapper's fourth round buffer (33 gates) and the raw stage's tail
+(one gate, where the word stage's gate goes), 7,615 of the 9,873
+registers (77.1%) are behind 287 gates in the synthesized netlist of
+run route-35, against 41.9% in release 1.2. The remapper's member-count
 decode copies stay on the free clock. Each slot's copies stand beside
 its lanes across the payload channel, and one gate for them gave a
 branch that arrived up to 0.6 ns after the register mean (trial
