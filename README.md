@@ -65,8 +65,19 @@ figures:
 | Skew schedule | 19 of 19 | **16 of 19** | **17 of 19** | **16 of 19** |
 | Insertion / skew outside | 2.685 / 0.371 ns | **3.068 / 0.873** ns | 2.901 / **0.689** ns | 2.998 / **0.763** ns |
 
-route-32 lays out the RTL with the fourth round buffer and the idle
-count below, from an empty build folder: `make signoff THREADS=12
+route-35 lays out the RTL of 6a8d701, with the stream generator's
+mend below, from an empty build folder: `make signoff THREADS=12
+SIGNOFF_ARGS=--record` on a clean checkout of 6a8d701 (Cockle-DDE Flow
+Runs, Stream Generator Rate). Its sign-off had not finished at this
+commit. On the flow's own figures it starts at a utilization of 0.5388,
+reads -0.167 ns of setup at placement and -0.233 ns after global route,
+and +0.046 ns of setup and +0.042 ns of hold after the ECO on its
+extraction, with four pins over the slew limit for the patch stage.
+route-33 and route-34, on the RTL of 74f2efe and e7ecbcb, were stopped
+at placement and in detailed routing.
+
+route-32 lays out the RTL before that mend, with the fourth round
+buffer and the idle count below, from an empty build folder: `make signoff THREADS=12
 SIGNOFF_ARGS=--record`, synthesis to placement from ff46bd5, the clock
 tree and the ECO from 2bec929, the patch stage of 2b6ee2a, and the
 sign-off from 8e29f87, which changes no flow input (Cockle-DDE Flow
@@ -85,7 +96,7 @@ misses three entries of the skew schedule on the final database:
 - skew outside the schedule, 0.763 ns against 0.6 ns, from 2.235 ns at
   a scan lockup latch to 2.998 ns on the cfg_clk tree.
 
-`signoff/pending` lists these three and frame_closes. Scan shift,
+`signoff/pending` lists these three. Scan shift,
 four-state, the hold-buffer share (0.412% func, 0.530% shift) and the
 floorplan check (18 of 18) pass on the patched database. The
 capture registers, which route-31 missed, now pass. Release 1.3 is not
