@@ -82,6 +82,9 @@ corner. DRC is the count of the kit's deck, where it was run.
    area-4    b3957af    8      placed  60,330  1.084 mm2   59.4       -0.062    -0.1        +0.095     not routed
    area-5    ff46bd5    8      placed  51,425  1.080 mm2   59.3       +0.646    0.0         +0.095     not routed
    route-32  2b6ee2a    8      GDS     --      1.193 mm2   62.1       +0.477    0.0         +0.032     0 / 0
+   route-33  74f2efe    8      place   --      --          --         --        --          --         not routed
+   area-8    e7ecbcb    8      placed  52,449  1.095 mm2   59.7       +0.368    0.0         +0.096     not routed
+   route-34  e7ecbcb    8      GRT     52,449  1.095 mm2   59.7       +0.021    0.0         +0.076     -- / not run
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -161,7 +164,14 @@ Utilization. route-32 (``make signoff`` from an empty build folder,
 placement from ff46bd5, the tree onward from 2bec929, sign-off from
 7e23531, then the patch stage of 2b6ee2a and the sign-off from
 8e29f87 on the same build) is recorded as Fourth Round Buffer and Idle
-Count; its row gives the patched database. route-31 (``make signoff`` on a clean checkout
+Count; its row gives the patched database. route-33 (a clean checkout
+of cbe09a0, the RTL of 74f2efe, from an empty build folder) was stopped
+in placement with a starting utilization of 0.5409, area-8 placed
+e7ecbcb with the mapping of d6acc66 in a working build, and route-34 (a
+clean checkout of ef46531 with stages 01 to 07 from area-8's build) was
+stopped in detailed routing, its WNS and hold being those of global
+route after repair. The three are recorded as Stream Generator Rate,
+with route-35. route-31 (``make signoff`` on a clean checkout
 of 32b1253 with an empty build folder, with the final stage, GDS,
 views and sign-off run again from a checkout of 29167a9) is recorded
 in Register Clock Gating; its cell area is the sign-off command's, and
