@@ -67,13 +67,17 @@ global_route -start_incremental
 # A clock gate drives like a weak buffer, so the ways in below it are
 # sized down to sg13g2_buf_2 and its other sg13g2_buf_16 loads to
 # sg13g2_buf_8. On a trial with the ways in at sg13g2_buf_4 alone the net
-# still read 1.04 ns. A data net's buffer driver is sized up one step.
-# Any other driver is left and listed.
+# still read 1.04 ns. A data net's buffer or register driver is sized up
+# one step, since on route-35 four pins read up to 1.02 ns behind
+# registers of drive 1. Any other driver is left and listed.
 set db [ord::get_db]
-set larger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8]
+set larger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+                sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2]
 set sized [dict create]
 foreach pin $over {
+    # The report drops the escapes that the database keeps in bus names
     set iterm [$block findITerm [string map {\\ ""} $pin]]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ "" [ \\[ ] \\]} $pin]] }
     if {$iterm eq "NULL"} { puts "Pin $pin is not in the database, left"; continue }
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
@@ -95,8 +99,9 @@ foreach pin $over {
             dict set sized [$inst getName] "$master to $smaller"
             $inst swapMaster [$db findMaster $smaller]
         }
+    } elseif {[dict exists $sized [$driver_inst getName]]} {
+        continue
     } elseif {[dict exists $larger $driver_master]} {
-        if {[dict exists $sized [$driver_inst getName]]} continue
         set master [dict get $larger $driver_master]
         dict set sized [$driver_inst getName] "$driver_master to $master"
         $driver_inst swapMaster [$db findMaster $master]
@@ -118,6 +123,59 @@ foreach name [dict keys $sized] {
     }
 }
 dict for {name change} $sized { puts "Sized $name: $change" }
+
+# On route-35 one leaf of regfile's write strobe clock ran 1015 um from its
+# sg13g2_buf_16 to two far registers, whose clock pins read 166 ps at the
+# typical corner against the 150 ps of the sign-off's clocks check (0.217
+# ns at the slow corner). A clock net with a register clock pin over
+# 0.19 ns at the slow corner is split: the registers further than half
+# the farthest one from the driver get an sg13g2_buf_8 of their own at
+# their centroid, fed from the same net.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set split_nets [dict create]
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {![[$inst getMaster] isSequential]} continue
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$pin eq "" || [get_property $pin slew_max] <= 0.19} continue
+    dict set split_nets [[$clock_pin getNet] getName] 1
+}
+set split 0
+foreach name [dict keys $split_nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set loads {}
+    set farthest 0
+    foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        lassign [[$load getInst] getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        lappend loads [list $load $x $y $distance]
+        if {$distance > $farthest} { set farthest $distance }
+    }
+    set far [lmap load $loads { if {[lindex $load 3] > $farthest / 2} { set load } else continue }]
+    if {[llength $far] == 0 || [llength $far] == [llength $loads]} continue
+    set center_x [expr {round([::tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+    set center_y [expr {round([::tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clock_split_$split]
+    $buffer setLocation $center_x $center_y
+    $buffer setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block ${name}_far]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far_net
+    foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    dict set sized [$buffer getName] "new sg13g2_buf_8 on $name for [llength $far] of [llength $loads] loads, [format %.0f [expr {$farthest / double($dbu)}]] um"
+    puts "Split $name: [llength $far] of [llength $loads] loads to [$buffer getName]"
+    incr split
+}
 report_slacks "patch, after sizing"
 
 # On a trial the sized gate net moved the commit registers' clock earlier
@@ -203,4 +261,14 @@ foreach {corner scale} $extraction_cap_scale {
 }
 puts "Pins over a slew or capacitance limit after the patch: [regexp -all -line {VIOLATED} \
     [exec cat {*}[lmap {corner scale} $extraction_cap_scale {string cat $out_dir/reports/electrical_patch.$corner.rpt}]]]"
+set worst 0
+set worst_pin ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+}
+puts [format "Register clock pins after the patch: worst slew %.3f ns at %s" $worst $worst_pin]
 if {$violations} { error "patch routing left $violations router violations" }
