@@ -76,3 +76,56 @@ bench.
    paced_closes, 1, 3, 5 and 7 members       pass        pass        pass
    paced_closes, 2, 4, 6 and 8 members       fail        fail        pass
    ========================================  ==========  ==========  ==========
+
+3 Layout (route-35)
+===================
+
+route-35 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on a
+clean checkout of 6a8d701 with an empty build folder. The flow's own
+figures are given in Table 2. Setup at placement was short on the frame
+store's link walk into the next-pointer macro (``B_MEN``), a path that
+the RTL change does not touch and that read +0.368 ns on area-8. The
+ECO brought it back.
+
+.. table:: Table 2. route-35, flow figures
+
+   ==================================  ====================
+   Figure                              route-35
+   ==================================  ====================
+   Starting utilization                0.5388
+   Placed cells, utilization           51,950, 59.5%
+   Setup at placement                  -0.167 ns
+   Register arrivals after the tree    2.388 to 2.702 ns
+   Setup at global route, repaired     -0.233 ns
+   ECO func, extracted before          +0.218 ns
+   ECO, extracted after                +0.046 ns, hold +0.042 ns
+   ==================================  ====================
+
+The first sign-off, on the patch stage of 6a8d701, failed two checks
+and passed every other one through LVS, where it was stopped before
+DRC:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 4 pins over; worst aligner.in_mfi_q[4]$_DFF_P_/SCD
+         1.017 ns (at most 1), _43844_/A 1.014 ns (at most 1)
+   FAIL  clocks       11 of 13 items passed
+         fail slew/func/typ_1p20V_25C: 165.62 ps (at most 150), regfile.write_flow[4]$_DFF_PN0_/CLK;
+         2 of 9874 pins over
+
+The four pins are loads of one register, ``aligner.member_sq[21]`` of
+drive 1, which the patch stage found but did not size, and two of them
+were not found by name because the report drops the escapes of bus
+names. The two clock pins are the far end of a 1015 um leaf of regfile's
+write strobe clock. 3fa055c sizes a data net's register driver up one
+step and splits a clock net with a register clock pin over 0.19 ns at
+the slow corner, giving its far registers an ``sg13g2_buf_8`` at their
+centroid. Five scheduler clock pins at 0.195 to 0.196 ns were left, since
+all the loads of their net lie far from its driver, and they passed the
+first sign-off's clocks check. The patch stage of 3fa055c ran on a copy of
+route-35's ECO database and read no pin over a slew limit, setup
++0.049 ns and hold +0.041 ns, and the worst register clock pin at
+0.196 ns at the slow corner. route-35's build took that stage, which
+make found unchanged, and the final database, GDS, views and sign-off
+were made again from 3fa055c.

@@ -68,11 +68,14 @@ figures:
 route-35 lays out the RTL of 6a8d701, with the stream generator's
 mend below, from an empty build folder: `make signoff THREADS=12
 SIGNOFF_ARGS=--record` on a clean checkout of 6a8d701 (Cockle-DDE Flow
-Runs, Stream Generator Rate). Its sign-off had not finished at this
-commit. On the flow's own figures it starts at a utilization of 0.5388,
-reads -0.167 ns of setup at placement and -0.233 ns after global route,
-and +0.046 ns of setup and +0.042 ns of hold after the ECO on its
-extraction, with four pins over the slew limit for the patch stage.
+Runs, Stream Generator Rate). On the flow's own figures it starts at a
+utilization of 0.5388, reads -0.167 ns of setup at placement and
+-0.233 ns after global route, and +0.046 ns of setup and +0.042 ns of
+hold after the ECO on its extraction. Its first sign-off failed the
+electrical check (four pins at up to 1.017 ns behind one register) and
+the clocks check (two pins at 165.6 ps at the end of a 1015 um leaf).
+The patch stage of 3fa055c sizes that register and splits that leaf,
+and the sign-off of route-35 with it had not finished at this commit.
 route-33 and route-34, on the RTL of 74f2efe and e7ecbcb, were stopped
 at placement and in detailed routing.
 
