@@ -900,8 +900,9 @@ The gated design measured 40.17 mW on run route-28 and, with the
 scheduler's flow words gated as well, 36.81 mW on run route-29
 (Cockle-DDE Flow Runs, Register Clock Gating), where the run missed
 hold and the skew schedule on one gated branch. Run route-31 passed every
-sign-off check at 35.75 mW, and route-32, with the fourth round buffer,
-reads 37.04 mW. A macro whose enable were held on every cycle would draw up
+sign-off check at 35.75 mW, route-32, with the fourth round buffer,
+reads 37.04 mW, and route-35, with the stream generator's short last
+word, 37.24 mW. A macro whose enable were held on every cycle would draw up
 to 9.2 mW (a member buffer with both ports), which the grid also
 carries. On the workload every SRAM enable is high only in the cycles
 of an access.
@@ -1112,9 +1113,9 @@ two thirds of the registers gated, the gated branches set the register
 mean, and a late one would otherwise have every free leaf delayed after
 it. The loop groups are balanced to the mean of all registers as
 before, and the skew outside the schedule must stay within 0.6 ns. On
-route-32 it reads 0.763 ns and two loop groups read up to 13 ps beyond
-their tolerance, so the schedule is not yet met (Cockle-DDE Flow Runs,
-Fourth Round Buffer and Idle Count).
+route-35 it reads 0.835 ns and the flow-state loop group reads 5 ps
+beyond its tolerance, so the schedule is not yet met (Cockle-DDE Flow
+Runs, Stream Generator Rate).
 
 10.3 Gate enable timing
 -----------------------

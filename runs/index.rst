@@ -85,6 +85,7 @@ corner. DRC is the count of the kit's deck, where it was run.
    route-33  74f2efe    8      place   --      --          --         --        --          --         not routed
    area-8    e7ecbcb    8      placed  52,449  1.095 mm2   59.7       +0.368    0.0         +0.096     not routed
    route-34  e7ecbcb    8      GRT     52,449  1.095 mm2   59.7       +0.021    0.0         +0.076     -- / not run
+   route-35  3fa055c    8      GDS     --      1.198 mm2   62.2       +0.049    0.0         +0.040     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -171,12 +172,14 @@ e7ecbcb with the mapping of d6acc66 in a working build, and route-34 (a
 clean checkout of ef46531 with stages 01 to 07 from area-8's build) was
 stopped in detailed routing, its WNS and hold being those of global
 route after repair. The three are recorded as Stream Generator Rate,
-with route-35. route-31 (``make signoff`` on a clean checkout
+with route-35 (``make signoff`` on a clean checkout of 6a8d701 with an
+empty build folder, then the patch stage of 3fa055c and the sign-off
+again on the same build), whose row gives the patched database and
+whose sign-off gives ``runs/signoff.csv``, the routed picture and the
+sign-off path excerpts. route-31 (``make signoff`` on a clean checkout
 of 32b1253 with an empty build folder, with the final stage, GDS,
 views and sign-off run again from a checkout of 29167a9) is recorded
-in Register Clock Gating; its cell area is the sign-off command's, and
-``runs/signoff.csv``, the routed picture and the sign-off path
-excerpts are route-31's. route-5's utilization is scaled from its
+in Register Clock Gating; its cell area is the sign-off command's. route-5's utilization is scaled from its
 cell area, since its floorplan check was not run.
 The unit-coloured placement pictures (``make
 runs-place``) are those of route-10.

@@ -129,3 +129,32 @@ route-35's ECO database and read no pin over a slew limit, setup
 0.196 ns at the slow corner. route-35's build took that stage, which
 make found unchanged, and the final database, GDS, views and sign-off
 were made again from 3fa055c.
+
+Table 3 gives the sign-off of route-35 against route-32. The figures are
+the sign-off command's and the project's own checks on the final
+database, both from ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on
+a checkout of 3fa055c.
+
+.. table:: Table 3. route-35 against route-32, sign-off
+
+   ==================================  ==================  ==================
+   Figure                              route-32            route-35
+   ==================================  ==================  ==================
+   Sign-off command                    PASS, 29 checks     PASS, 29 checks
+   Workload power                      37.04 mW            37.24 mW
+   Setup / hold                        +0.477 / +0.032 ns  +0.049 / +0.040 ns
+   Cell area, synthesized cells        1.193 mm2, 39,497   1.198 mm2, 39,652
+   Hold-buffer share, func / shift     0.412% / 0.530%     0.365% / 0.593%
+   Skew schedule (make check-skew)     16 of 19            17 of 19
+   Flow-state loop group               -0.110 ns           -0.105 ns
+   Hunt-state loop group               -0.113 ns           +0.055 ns
+   Insertion / skew outside            2.998 / 0.763 ns    2.942 / 0.835 ns
+   Scan shift, four-state, floorplan   pass, 18 of 18      pass, 18 of 18
+   ==================================  ==================  ==================
+
+The worst setup path is the frame store's link walk into the
+next-pointer macro's ``B_MEN`` (+0.049 ns), which route-32 read with
+more margin. The skew outside the schedule runs from a scan lockup
+latch (2.107 ns) to the cfg_clk tree (2.942 ns) as before. Both skew
+misses stay in ``signoff/pending``. DRC and LVS passed, and so did the
+gate simulations of the twelve sign-off runs.

@@ -9,7 +9,7 @@ answer to the mapper's slot requests. Configuration and counters are on
 AXI4-Lite. The block is one flat level, `cockle_dde`, with ten SRAM
 macros, implemented with the project's own Yosys and OpenROAD Tcl.
 
-![Routed layout, run route-32](runs/route.png)
+![Routed layout, run route-35](runs/route.png)
 
 ## Targets and results
 
@@ -55,55 +55,49 @@ gates (Cockle-DDE Specification, sections 6.3, 10.2 and 10.3; Cockle-DDE
 Flow Runs, Register Clock Gating). These full runs have sign-off
 figures:
 
-| Figure | route-27, release 1.2 (0c11a65) | route-29 (c7f9a83) | route-31 (32b1253, final stage 29167a9) | route-32 (patch 2b6ee2a, sign-off 8e29f87) |
+| Figure | route-27, release 1.2 (0c11a65) | route-31 (32b1253, final stage 29167a9) | route-32 (patch 2b6ee2a, sign-off 8e29f87) | route-35 (6a8d701, patch 3fa055c) |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL, hold | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| Workload power (goal 40 mW) | 52.41 mW | 36.81 mW | 35.75 mW | 37.04 mW |
-| Registers behind a clock gate | 41.9% | 76.0% | 76.6% (route-30's netlist, same RTL) | 77.2% |
-| Setup / hold | +0.266 / +0.063 ns | +0.356 / **-0.232** ns | +0.446 / +0.049 ns | +0.477 / +0.032 ns |
-| Pins over the 1.0 ns slew limit | none | none | none | none (12 before the patch stage) |
-| Skew schedule | 19 of 19 | **16 of 19** | **17 of 19** | **16 of 19** |
-| Insertion / skew outside | 2.685 / 0.371 ns | **3.068 / 0.873** ns | 2.901 / **0.689** ns | 2.998 / **0.763** ns |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| Workload power (goal 40 mW) | 52.41 mW | 35.75 mW | 37.04 mW | 37.24 mW |
+| Registers behind a clock gate | 41.9% | 76.6% (route-30's netlist, same RTL) | 77.2% | 77.1% |
+| Setup / hold | +0.266 / +0.063 ns | +0.446 / +0.049 ns | +0.477 / +0.032 ns | +0.049 / +0.040 ns |
+| Pins over the 1.0 ns slew limit | none | none | none (12 before the patch stage) | none (4 before the patch stage) |
+| Skew schedule | 19 of 19 | **17 of 19** | **16 of 19** | **17 of 19** |
+| Insertion / skew outside | 2.685 / 0.371 ns | 2.901 / **0.689** ns | 2.998 / **0.763** ns | 2.942 / **0.835** ns |
 
-route-35 lays out the RTL of 6a8d701, with the stream generator's
-mend below, from an empty build folder: `make signoff THREADS=12
-SIGNOFF_ARGS=--record` on a clean checkout of 6a8d701 (Cockle-DDE Flow
-Runs, Stream Generator Rate). On the flow's own figures it starts at a
-utilization of 0.5388, reads -0.167 ns of setup at placement and
--0.233 ns after global route, and +0.046 ns of setup and +0.042 ns of
-hold after the ECO on its extraction. Its first sign-off failed the
-electrical check (four pins at up to 1.017 ns behind one register) and
-the clocks check (two pins at 165.6 ps at the end of a 1015 um leaf).
-The patch stage of 3fa055c sizes that register and splits that leaf,
-and the sign-off of route-35 with it had not finished at this commit.
-route-33 and route-34, on the RTL of 74f2efe and e7ecbcb, were stopped
-at placement and in detailed routing.
+route-35 lays out the RTL of 6a8d701, with the stream generator's mend
+below, from an empty build folder: `make signoff THREADS=12
+SIGNOFF_ARGS=--record` on a clean checkout of 6a8d701, then the patch
+stage of 3fa055c and `make signoff THREADS=12 SIGNOFF_ARGS=--record`
+again on the same build from a checkout of 3fa055c (Cockle-DDE Flow
+Runs, Stream Generator Rate). The sign-off command passes every check:
+SIGNOFF PASS, 29 passed, with 37.24 mW of workload power, setup
++0.049 ns at the slow corner on the frame store's link walk, hold
++0.040 ns, 1.198 mm2 of cells and 39,652 synthesized cells;
+`runs/signoff.csv`, the picture and the path excerpts in `runs/` are
+from that run. Its first sign-off, on the patch stage of 6a8d701,
+failed the electrical check (four pins at up to 1.017 ns behind one
+register of drive 1) and the clocks check (two pins at 165.6 ps at the
+end of a 1015 um leaf of a gated clock). The patch stage of 3fa055c
+sizes such a register and splits such a leaf. The project's own
+`make check-skew` misses two entries of the skew schedule on the final
+database:
 
-route-32 lays out the RTL before that mend, with the fourth round
-buffer and the idle count below, from an empty build folder: `make signoff THREADS=12
-SIGNOFF_ARGS=--record`, synthesis to placement from ff46bd5, the clock
-tree and the ECO from 2bec929, the patch stage of 2b6ee2a, and the
-sign-off from 8e29f87, which changes no flow input (Cockle-DDE Flow
-Runs, Fourth Round Buffer and Idle Count). The sign-off command passes
-every check. Without the patch stage the ECO's database failed the
-electrical check on twelve pins over the 1.0 ns data slew limit, 1.27 ns
-on the net of `frame_writer`'s commit gate, where the tree stage had fed
-three `sg13g2_buf_16` ways in from the clock gate itself. The patch
-stage (`flow/eco_patch.tcl`, stage 13_patch) sizes the cells on such
-nets on the routed database, repairs the hold that this costs and
-routes only the changed nets. The project's own `make check-skew`
-misses three entries of the skew schedule on the final database:
+- the flow-state loop group, at -0.105 ns of the register mean against
+  a tolerance of 0.1 ns;
+- skew outside the schedule, 0.835 ns against 0.6 ns, from 2.107 ns at
+  a scan lockup latch to 2.942 ns on the cfg_clk tree.
 
-- the hunt-state and flow-state loop groups, at -0.113 and -0.110 ns
-  of the register mean against a tolerance of 0.1 ns;
-- skew outside the schedule, 0.763 ns against 0.6 ns, from 2.235 ns at
-  a scan lockup latch to 2.998 ns on the cfg_clk tree.
+`signoff/pending` lists these two. Scan shift, four-state, the
+hold-buffer share (0.365% func, 0.593% shift) and the floorplan check
+(18 of 18) pass on the final database, and the hunt-state loop group,
+which route-32 missed, passes. route-33 and route-34, on the RTL of
+74f2efe and e7ecbcb, were stopped at placement and in detailed routing.
+Release 1.3 is not made.
 
-`signoff/pending` lists these three. Scan shift,
-four-state, the hold-buffer share (0.412% func, 0.530% shift) and the
-floorplan check (18 of 18) pass on the patched database. The
-capture registers, which route-31 missed, now pass. Release 1.3 is not
-made.
+route-32 laid out the RTL before that mend (Cockle-DDE Flow Runs,
+Fourth Round Buffer and Idle Count), and route-31 the RTL before the
+fourth round buffer (Register Clock Gating).
 
 The RTL has six functional mends since route-29, each with a run that
 failed before it and a broken-design case that reverses it (Cockle-DDE
@@ -156,13 +150,18 @@ brings it to 0.537 (Cockle-DDE Flow Runs, Starting Utilization).
 
 Open, and not part of the sign-off:
 
-- The three skew-schedule entries above (route-32).
+- The two skew-schedule entries above (route-35).
 - At the fastest pace of Table 3 idle frames go between eligible
   frames, which Interface section 5.2 rules out: 155 of 166 frames of
   PLI 64 to 72 at eight members, and 21 to 31 of about 30 in each batch
   of longer frames (paced_closes). The remapper takes one frame in about
   13 cycles at PLI 64 to 72 and requests the next as late as its limits
   allow (Cockle-DDE Test Plan, section 5). No run fails on it.
+- The patch stage splits a clock net only where part of its loads lie
+  far from the driver. On route-35 five scheduler clock pins, whose
+  whole net lies far from its driver, read 0.195 to 0.196 ns at the
+  slow corner and pass the sign-off's 150 ps at the typical corner
+  (Cockle-DDE Flow Runs, Stream Generator Rate).
 - Capture mode is not a signed-off mode (Cockle-DDE Design Review,
   DR-6).
 - A delay cell that the ECO adds to an SRAM branch is estimated about
@@ -175,9 +174,9 @@ Open, and not part of the sign-off:
   arrivals and the pin table still give release 1.2's run (route-27).
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed on eabcf08 in 3,531 s and on c5abad4 in 3,757 s, beside
-route-32's runs. Later commits change the patch stage, documents and
-records only.
+HOME) passed on 980b75d in 2,989 s, beside route-35's runs. Later
+commits change the patch stage, which CI does not run, the pending
+list, documents and records only.
 
 ## Releases
 
