@@ -358,8 +358,8 @@ complete one cycle before the mapper asks for it. Once the mapper
 stops at a round boundary, the builder has at most three rounds of 32
 bytes to fill. From the close of the last round, three cycles after the
 request, that takes 12 cycles at eight bytes a cycle, plus up to four
-cycles for the two frame ends and the wait for the next frame, so the
-three rounds are complete within 20 cycles of the last request. The
+cycles for short units at the two frame ends, so the three rounds are
+complete within 20 cycles of the last request. The
 Cockle-DDE Interface (section 6.2) gives 32 cycles.
 
 The closed rounds of a cycle can hold up to 16 idle frames, so the
