@@ -7,6 +7,7 @@ source [file join $flow_dir clock_arrivals.tcl]
 source [file join $flow_dir clock_config.tcl]
 source [file join $flow_dir buffer_chains.tcl]
 source [file join $flow_dir extraction.tcl]
+source [file join $flow_dir macro_diodes.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
 # Each mode is repaired in a session of its own, since both SDCs set
@@ -781,17 +782,6 @@ est::set_parasitics_src placement
 # the driver still left 0.75 ns at a payload bank's address pin at the
 # end of a 1.3 mm wire.
 
-# The first rows outside the halo in front of an SRAM pin, in microns
-proc pin_front {iterm} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set box   [[$iterm getInst] getBBox]
-    lassign [$iterm getAvgXY] found px py
-    set offset [expr {$::macro_halo * $dbu + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-    set y [expr {$py - [$box yMin] < [$box yMax] - $py ? [$box yMin] - $offset : [$box yMax] + $offset}]
-    return [list [expr {$px / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
 proc in_any_halo {point} {
     set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
     set halo [expr {$::macro_halo * $dbu}]
@@ -982,7 +972,11 @@ if {$eco_mode eq "last"} {
     report_state "after hold repair"
 }
 
+# The edits can take an SRAM pin, or a gate that an SRAM drives, onto a
+# new net without its diode, as add_macro_diodes describes
+add_macro_diodes
 legalize_changed $before_masters
+report_macro_diodes
 destroy_changed_wires $before_pins
 end_incremental_keeping_wires -congestion_report_file $out_dir/reports/congestion_eco_$eco_mode.rpt
 report_state "after global route"

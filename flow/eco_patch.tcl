@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join $flow_dir extraction.tcl]
+source [file join $flow_dir macro_diodes.tcl]
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
 # The ECO's last session reads the extraction after its own route but
@@ -184,6 +185,10 @@ report_slacks "patch, after sizing"
 repair_timing -hold -hold_margin 0.03
 report_slacks "patch, after hold repair"
 
+# A hold buffer or split can take an SRAM pin, or a gate that an SRAM
+# drives, onto a new net without its diode (add_macro_diodes)
+add_macro_diodes
+
 # Cells that were there and kept their size are locked while the sized
 # and new ones are legalized
 set locked {}
@@ -197,6 +202,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
+report_macro_diodes
 
 # ------------------------------------------------------------------
 # Routing

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join $flow_dir buffer_chains.tcl]
+source [file join $flow_dir macro_diodes.tcl]
 
 open_checkpoint 09_clock_repair
 set ::clock_tree_built 1
@@ -45,10 +46,22 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -match_cell_footprint -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 
+# Every SRAM input and every gate that an SRAM output drives gets a
+# protection diode, after the last repair here and before the route that
+# the detailed router follows (add_macro_diodes gives the reason). A diode
+# that legalization takes out of reach gets a second one.
+add_macro_diodes
+
 # Repairs move and add cells, so every net is routed again. The incremental
 # router stopped with GRT-0116 (congestion) after one such repair, where a
 # whole route of the same placement has none.
 detailed_placement
+if {[report_macro_diodes]} {
+    add_macro_diodes
+    detailed_placement
+    report_macro_diodes
+}
+global_connect
 check_placement -verbose
 global_route \
     -congestion_iterations 50 \

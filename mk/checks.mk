@@ -141,3 +141,42 @@ four-state-case:
 	    grep "^FAIL $$port is" $(FOUR_CASE_DIR)/four_state.log || { echo "four-state missed $$port"; exit 1; }; \
 	done
 	@echo "four-state rejects $(FOUR_CASE)"
+
+# ------------------------------------------------------------------
+# Strict antenna check
+# ------------------------------------------------------------------
+
+# The kit's antenna deck, edited at run time so that a layer's metal
+# counts while no diffusion is joined to the gate on that layer or
+# below, on the final GDS with the SRAMs' own metal and gates. A gate
+# ratio up to 220 stands; above it, or any other antenna rule, fails.
+ANTENNA_DIR     ?= $(CHECKS_DIR)/antenna
+ANTENNA_GDS     ?= $(FLOW_OUT)/final.gds
+ANTENNA_THREADS ?= $(THREADS)
+ANTENNA_TIMEOUT ?= 7200
+ANTENNA_CASE    := tests/cases/antenna_faults.py
+
+.PHONY: antenna-strict antenna-strict-case
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) cockle_dde $(ANTENNA_DIR) $(ANTENNA_THREADS) $(ANTENNA_TIMEOUT)
+
+# The damaged case must fail on each gate that it names, and list the
+# gate that stands under 220 without failing on it
+antenna-strict-case:
+	@mkdir -p $(ANTENNA_DIR)_case
+	$(PYTHON_EXE) $(ANTENNA_CASE) $(ANTENNA_DIR)_case/antenna_faults.gds
+	@if scripts/antenna_strict.sh $(ANTENNA_DIR)_case/antenna_faults.gds antenna_faults $(ANTENNA_DIR)_case 2 600 \
+	        > $(ANTENNA_DIR)_case/check.log 2>&1; then \
+		cat $(ANTENNA_DIR)_case/check.log; echo "antenna-strict passed a damaged GDS"; exit 1; \
+	fi
+	@for gate in $$(sed -n 's/^# rejects: //p' $(ANTENNA_CASE)); do \
+	    at="gate at ($${gate%,*}, $${gate#*,})"; \
+	    grep "^fault .*$$at" $(ANTENNA_DIR)_case/check.log || { echo "antenna-strict missed the fault $$at"; exit 1; }; \
+	done
+	@for gate in $$(sed -n 's/^# stands: //p' $(ANTENNA_CASE)); do \
+	    at="gate at ($${gate%,*}, $${gate#*,})"; \
+	    grep "^standing .*$$at" $(ANTENNA_DIR)_case/check.log || { echo "antenna-strict did not list $$at as standing"; exit 1; }; \
+	done
+	@test "$$(grep -c '^fault' $(ANTENNA_DIR)_case/check.log)" = "$$(sed -n 's/^# rejects: //p' $(ANTENNA_CASE) | wc -w)" || \
+	    { echo "antenna-strict failed gates that the case does not name"; exit 1; }
+	@echo "antenna-strict rejects $(ANTENNA_CASE)"

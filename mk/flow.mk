@@ -71,7 +71,7 @@ clock_repair: clock_tree
 	$(call stage,09_clock_repair,flow/clock_repair.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(FLOW_OUT)/08_clock_tree.stamp,$(OPENROAD) flow/clock_repair.tcl)
 
 global_route: clock_repair
-	$(call stage,10_global_route,flow/global_route.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(FLOW_OUT)/09_clock_repair.stamp,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,10_global_route,flow/global_route.tcl flow/buffer_chains.tcl flow/macro_diodes.tcl $(FLOW_COMMON) $(FLOW_OUT)/09_clock_repair.stamp,$(OPENROAD) flow/global_route.tcl)
 
 detail_route: global_route
 	$(call stage,11_detail_route,flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_OUT)/10_global_route.stamp,$(OPENROAD) flow/detail_route.tcl)
@@ -82,7 +82,7 @@ final: patch
 # Cells on the nets that the ECO's last extraction still reads over the
 # slew limit are sized, and only those nets are routed again
 patch: eco
-	$(call stage,13_patch,flow/eco_patch.tcl flow/extraction.tcl $(FLOW_COMMON) $(FLOW_OUT)/12_eco.stamp,THREADS=$(THREADS) $(OPENROAD) flow/eco_patch.tcl)
+	$(call stage,13_patch,flow/eco_patch.tcl flow/extraction.tcl flow/macro_diodes.tcl $(FLOW_COMMON) $(FLOW_OUT)/12_eco.stamp,THREADS=$(THREADS) $(OPENROAD) flow/eco_patch.tcl)
 
 # The ECO extracts the routed design in a session of its own, then repairs
 # one session a mode, func first, and mends in a last session any slew or
@@ -90,7 +90,7 @@ patch: eco
 ECO_RUN := THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl
 
 eco: detail_route
-	$(call stage,12_eco,flow/eco.tcl flow/buffer_chains.tcl flow/extraction.tcl flow/clock_config.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,ECO_MODE=extract $(ECO_RUN) && ECO_MODE=func $(ECO_RUN) && ECO_MODE=shift $(ECO_RUN) && ECO_MODE=last $(ECO_RUN))
+	$(call stage,12_eco,flow/eco.tcl flow/buffer_chains.tcl flow/macro_diodes.tcl flow/extraction.tcl flow/clock_config.tcl $(FLOW_COMMON) $(FLOW_OUT)/11_detail_route.stamp,ECO_MODE=extract $(ECO_RUN) && ECO_MODE=func $(ECO_RUN) && ECO_MODE=shift $(ECO_RUN) && ECO_MODE=last $(ECO_RUN))
 
 # The sign-off feed points follow the grid, so they are renewed from the
 # list that pdn.tcl writes whenever the core size changes
@@ -136,4 +136,4 @@ signoff-early: place
 	signoff run signoff/cockle_dde.toml --early $(FLOW_OUT)/07_place.odb --out $(BUILD)/signoff-early
 
 ci: signoff-ci place signoff-early check-floorplan check-floorplan-case \
-    four-state four-state-case check-views-cases bench-case bench-one-member unit-back-case lockstep
+    four-state four-state-case antenna-strict-case check-views-cases bench-case bench-one-member unit-back-case lockstep

@@ -11,13 +11,18 @@ SIGNOFF_ARGS ?=
 
 # The flow, GDS and views are built first. The sign-off command and every
 # own check then run even when one of them fails, and make fails at the end
-# if any did, with a line for each.
+# if any did, with a line for each. The strict antenna check runs beside
+# the sign-off command, on four threads.
 signoff:
 	$(MAKE) final
 	$(MAKE) gds views
 	@status=0; failed=""; \
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_THREADS=4 > $(BUILD)/antenna-strict.log 2>&1 & antenna=$$!; \
 	signoff run signoff/cockle_dde.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || { status=1; failed="$$failed signoff"; }; \
 	tail -3 $(BUILD)/signoff.log; \
+	echo "== antenna-strict"; \
+	wait $$antenna || { status=1; failed="$$failed antenna-strict"; }; \
+	tail -5 $(BUILD)/antenna-strict.log; \
 	for check in scan-shift four-state check-skew hold-share check-floorplan-final; do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check CLOCK_SPEF=$(BUILD)/views/cockle_dde.slow.spef > $(BUILD)/$$check.log 2>&1 || { status=1; failed="$$failed $$check"; }; \
