@@ -930,6 +930,7 @@ if {$eco_mode eq "func"} {
     # route-11 removing four chains (30 buffers) took the estimate from
     # -0.326 to -0.297 ns, and a repair without buffering after it took
     # it back to -0.504 ns, so none follows.
+    add_macro_diodes [changed_nets $before_pins]
     legalize_changed $before_masters
     destroy_changed_wires $before_pins
     end_incremental_keeping_wires
@@ -974,7 +975,7 @@ if {$eco_mode eq "last"} {
 
 # The edits can take an SRAM pin, or a gate that an SRAM drives, onto a
 # new net without its diode, as add_macro_diodes describes
-add_macro_diodes
+add_macro_diodes [changed_nets $before_pins]
 legalize_changed $before_masters
 report_macro_diodes
 destroy_changed_wires $before_pins

@@ -187,7 +187,7 @@ report_slacks "patch, after hold repair"
 
 # A hold buffer or split can take an SRAM pin, or a gate that an SRAM
 # drives, onto a new net without its diode (add_macro_diodes)
-add_macro_diodes
+add_macro_diodes [changed_nets $before_pins]
 
 # Cells that were there and kept their size are locked while the sized
 # and new ones are legalized

@@ -48,19 +48,17 @@ repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 
 # Every SRAM input and every gate that an SRAM output drives gets a
 # protection diode, after the last repair here and before the route that
-# the detailed router follows (add_macro_diodes gives the reason). A diode
-# that legalization takes out of reach gets a second one.
+# the detailed router follows (add_macro_diodes gives the reason). In
+# dense rows legalization takes some diodes past the reach. A second
+# round on a trial placed 211 more diodes and left 225 pins without one
+# in reach for 211 before, so none is made, and the pins are listed.
 add_macro_diodes
 
 # Repairs move and add cells, so every net is routed again. The incremental
 # router stopped with GRT-0116 (congestion) after one such repair, where a
 # whole route of the same placement has none.
 detailed_placement
-if {[report_macro_diodes]} {
-    add_macro_diodes
-    detailed_placement
-    report_macro_diodes
-}
+report_macro_diodes
 global_connect
 check_placement -verbose
 global_route \

@@ -14,9 +14,11 @@
 #
 # add_macro_diodes adds only the diodes that are missing: a pin counts as
 # protected when a diode on its net stands within the reach below. Each
-# stage that edits the netlist after the diodes calls it again before it
-# legalizes and routes, since a buffer put in front of a pin or gate
-# takes the pin onto a net of its own.
+# stage that edits the netlist after the diodes calls it again, on the
+# nets whose pins its edits changed, before it legalizes and routes,
+# since a buffer put in front of a pin or gate takes the pin onto a net
+# of its own. Pins whose diode legalization took past the reach are not
+# given another at each stage.
 
 # A diode serves an SRAM input when it stands within the first reach of
 # the first row in front of the pin, and a gate that an SRAM drives when
@@ -65,10 +67,22 @@ proc new_macro_diode {net x y} {
 
 set ::macro_diode_next 0
 
+# Names of the nets whose pins differ from the dictionary that net_pins
+# (defined by the calling stage) gave before the edits
+proc changed_nets {before} {
+    set changed [dict create]
+    dict for {name pins} [net_pins] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} { dict set changed $name 1 }
+    }
+    return $changed
+}
+
 # Adds the missing diodes, unplaced on the rows; the caller legalizes
-# them and runs global_connect. Returns the number added.
-proc add_macro_diodes {} {
+# them and runs global_connect. With a dictionary of net names, only
+# SRAM pins on those nets are looked at. Returns the number added.
+proc add_macro_diodes {{only *}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set every [expr {$only eq "*"}]
     set at_inputs 0
     set at_gates  0
     set inputs    0
@@ -77,6 +91,7 @@ proc add_macro_diodes {} {
         foreach iterm [$macro getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            if {!$every && ![dict exists $only [$net getName]]} continue
             if {[$iterm isInputSignal]} {
                 incr inputs
                 lassign [pin_front $iterm 0.5] x y
@@ -99,7 +114,7 @@ proc add_macro_diodes {} {
             }
         }
     }
-    puts "Macro diodes added: $at_inputs for $inputs SRAM inputs, $at_gates for $gates gates driven by SRAM outputs"
+    puts "Macro diodes added: $at_inputs for $inputs SRAM inputs, $at_gates for $gates gates driven by SRAM outputs[expr {$every ? "" : ", on [dict size $only] changed nets"}]"
     return [expr {$at_inputs + $at_gates}]
 }
 
