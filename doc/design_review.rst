@@ -381,6 +381,13 @@ file.
           idle frames went between eligible frames,             pair between two frames of PLI 64 to 72
           against Cockle-DDE Interface section 5.2              where its head read waits behind a read of
                                                                 freed space
+   DR-40  Nets into the SRAMs. The router's antenna   Serious   A protection diode in the first row in       ``make antenna-strict`` on the final GDS.
+          check reads the macro views, and a driver             front of every SRAM input and beside every   With the diodes' diffusion taken out of
+          or tie cell that joins an SRAM pin only               gate that an SRAM output drives, placed at   route-37's routed GDS it fails 162 gates,
+          from Metal4 or Metal5 leaves the pin's                global route and after each later edit       110 of them inside the SRAMs
+          lower metal and the macro's own wire                  of the netlist (Specification section 8.5)
+          against its gate alone, over the ratio
+          of 200 in the GDS
    =====  ==========================================  ========  ===========================================  ===========================================
 
 The resets run also fails with seeds 11, 16, 18 and 19, at egress bytes

@@ -870,6 +870,34 @@ the halos, such a design (route-8) still overflowed 167 edges beside
 the gap's mouth at its first route. The slots therefore keep
 registered decodes (Cockle-DDE Unit Boundaries, section 5).
 
+8.5 Antenna protection at the SRAMs
+-----------------------------------
+
+The router's antenna check reads the SRAM views, which give each input
+pin its gate area, its own Metal2 and the ratio of the macro's own
+wire (up to 82.4, 41% of the limit of 200), but not the macro's gates
+and metal themselves, which the check on the GDS below reads. A diode,
+or a driver's source and drain, protects a gate only from the layer
+that joins it to the gate, so where a driver or tie cell reaches an
+SRAM pin from Metal4 or Metal5, the pin's lower metal and the macro's
+own wire count against the gate alone.
+
+Every SRAM input therefore has a protection diode (``sg13g2_antennanp``)
+of its own in the first row in front of its pin, beyond the halo, and
+every gate that an SRAM output drives has one beside it. The diodes
+are placed after the last repair of global routing, and each later
+stage that edits the netlist places one for every SRAM pin or driven
+gate whose net its edits changed. A diode counts as in reach within
+30 um of the first row in front of its pin, or 10 um of its gate; in
+the dense rows beside some pins legalization places it further.
+
+``make antenna-strict`` runs the kit's antenna deck on the final GDS,
+with each layer's metal counted only while no diffusion is joined to
+the gate on that layer or below, and with the SRAMs' own metal and
+gates. A gate ratio up to 220 stands; above it, or any other antenna
+rule, the check fails. The figures of run route-37 are given in
+Cockle-DDE Flow Runs, SRAM Pin Antennas.
+
 9 Power Grid
 ============
 
