@@ -9,7 +9,7 @@ answer to the mapper's slot requests. Configuration and counters are on
 AXI4-Lite. The block is one flat level, `cockle_dde`, with ten SRAM
 macros, implemented with the project's own Yosys and OpenROAD Tcl.
 
-![Routed layout, run route-36](runs/route.png)
+![Routed layout, run route-37](runs/route.png)
 
 ## Targets and results
 
@@ -55,39 +55,53 @@ gates (Cockle-DDE Specification, sections 6.3, 10.2 and 10.3; Cockle-DDE
 Flow Runs, Register Clock Gating). These full runs have sign-off
 figures:
 
-| Figure | route-27, release 1.2 (0c11a65) | route-32 (patch 2b6ee2a, sign-off 8e29f87) | route-35 (6a8d701, patch 3fa055c) | route-36 (11c7a65) |
+| Figure | route-27, release 1.2 (0c11a65) | route-35 (6a8d701, patch 3fa055c) | route-36 (11c7a65) | route-37 (flow 91d1784, RTL 11c7a65) |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
-| Workload power (goal 40 mW) | 52.41 mW | 37.04 mW | 37.24 mW | 35.52 mW |
-| Registers behind a clock gate | 41.9% | 77.2% | 77.1% | 77.1% |
-| Setup / hold | +0.266 / +0.063 ns | +0.477 / +0.032 ns | +0.049 / +0.040 ns | +0.037 / +0.044 ns |
-| Pins over the 1.0 ns slew limit | none | none (12 before the patch stage) | none (4 before the patch stage) | none (none before the patch stage) |
-| Skew schedule | 19 of 19 | **16 of 19** | **17 of 19** | **16 of 19** |
-| Insertion / skew outside | 2.685 / 0.371 ns | 2.998 / **0.763** ns | 2.942 / **0.835** ns | **3.039** / **0.702** ns |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| Strict antenna check of the GDS (`make antenna-strict`) | not run | not run | not run | pass, no gate at or over 200 |
+| Workload power (goal 40 mW) | 52.41 mW | 37.24 mW | 35.52 mW | 35.66 mW |
+| Registers behind a clock gate | 41.9% | 77.1% | 77.1% | 77.1% (same netlist as route-36) |
+| Setup / hold | +0.266 / +0.063 ns | +0.049 / +0.040 ns | +0.037 / +0.044 ns | +0.303 / +0.056 ns |
+| Pins over the 1.0 ns slew limit | none | none (4 before the patch stage) | none (none before the patch stage) | none (none before the patch stage) |
+| Skew schedule | 19 of 19 | **17 of 19** | **16 of 19** | **16 of 19** |
+| Insertion / skew outside | 2.685 / 0.371 ns | 2.942 / **0.835** ns | **3.039** / **0.702** ns | **3.044** / **0.684** ns |
 
-route-36 lays out the RTL of 11c7a65, with the egress mends below,
-from an empty build folder: `make signoff THREADS=12
-SIGNOFF_ARGS=--record` on a clean checkout of 11c7a65 (Cockle-DDE Flow
-Runs, Growth Round and Frame Gaps). The sign-off command passes every
-check: SIGNOFF PASS, 28 passed, with 35.52 mW of workload power, setup
-+0.037 ns at the slow corner on the scheduler's link walk into the
-next-pointer macro, hold +0.044 ns, 1.192 mm2 of cells and 39,688
-synthesized cells; `runs/signoff.csv`, the picture and the path
-excerpts in `runs/` are from that run. The patch stage found no pin
-over the slew limit and split four clock leaves. The project's own
-`make check-skew` misses three entries of the skew schedule on the
-final database:
+route-37 lays out the RTL of 11c7a65 with a protection diode
+(`sg13g2_antennanp`) in front of every SRAM input and beside every
+gate that an SRAM output drives (Cockle-DDE Specification, section
+8.5; Cockle-DDE Flow Runs, SRAM Pin Antennas). The router's antenna
+check and the sign-off command read the SRAM views only, not the
+macros' own metal and gates. `make antenna-strict` now runs
+the kit's antenna deck on the final GDS with each layer's metal
+counted only while a diode or driver is joined on that layer or
+below; it fails a gate over 220 (limit 200). It ran as `make signoff
+THREADS=12 SIGNOFF_ARGS=--record` in a working checkout of 91d1784,
+with stages 01 to 04 from the same build folder (built from 31ecc0c,
+the same inputs). The sign-off command passes every check: SIGNOFF
+PASS, 29 passed, with 35.66 mW of workload power, setup +0.303 ns at
+the slow corner on the scheduler's link walk into the next-pointer
+macro, hold +0.056 ns, 1.212 mm2 of cells and 39,688 synthesized
+cells; `runs/signoff.csv`, the picture and the path excerpts in
+`runs/` are from that run. `make antenna-strict` passes on its GDS
+with no gate at or over 200; with the diodes' diffusion taken out of
+a GDS of the same run's routed database it fails 162 gates, 110 of
+them inside the SRAMs. The project's own `make check-skew` misses
+three entries of the skew schedule on the final database, as on
+route-36:
 
-- the flow-state loop group, at +0.118 ns of the register mean against
+- the flow-state loop group, at +0.119 ns of the register mean against
   a tolerance of 0.1 ns;
-- insertion delay, 3.039 ns at a cfg_clk register of the AXI slave
+- insertion delay, 3.044 ns at a cfg_clk register of the AXI slave
   against 3.0 ns;
-- skew outside the schedule, 0.702 ns against 0.6 ns, from 2.337 ns at
+- skew outside the schedule, 0.684 ns against 0.6 ns, from 2.361 ns at
   a scan lockup latch to that register.
 
 `signoff/pending` lists these three. Scan shift, four-state, the
-hold-buffer share (0.362% func, 0.516% shift) and the floorplan check
+hold-buffer share (0.356% func, 0.508% shift) and the floorplan check
 (18 of 18) pass on the final database. Release 1.3 is not made.
+
+route-36 laid out the same RTL without the diodes (Cockle-DDE Flow
+Runs, Growth Round and Frame Gaps).
 
 route-35 laid out the RTL before the egress mends (Cockle-DDE Flow
 Runs, Stream Generator Rate), route-32 the RTL before the stream
@@ -162,7 +176,12 @@ brings it to 0.537 (Cockle-DDE Flow Runs, Starting Utilization).
 
 Open, and not part of the sign-off:
 
-- The three skew-schedule entries above (route-36).
+- The three skew-schedule entries above (route-37).
+- On route-37, 229 of the 3,293 SRAM inputs and driven gates have
+  their diode beyond the reach that the flow aims at (30 um of the
+  first row in front of the pin, 10 um of the gate), where
+  legalization moved it in dense rows. `make antenna-strict` passes
+  them; they were not looked at one by one.
 - Idle frames can still go between eligible frames of a flow with a
   delay at the fastest pace of Table 3, which Interface section 5.2
   rules out. The new head's timestamp read can wait behind a read of
@@ -175,9 +194,8 @@ Open, and not part of the sign-off:
   file's idle frame event with one bit, where the remapper gives a
   five-bit count since b3957af. It is not part of CI.
 - The patch stage splits a clock net only where part of its loads lie
-  far from the driver. On route-36 the worst register clock pin reads
-  0.191 ns at the slow corner after the patch and passes the
-  sign-off's 150 ps at the typical corner.
+  far from the driver. The worst register clock pin passes the
+  sign-off's 150 ps at the typical corner on route-37.
 - Capture mode is not a signed-off mode (Cockle-DDE Design Review,
   DR-6).
 - A delay cell that the ECO adds to an SRAM branch is estimated about
@@ -218,12 +236,13 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, the floorplan check, the four-state check, the view cases, the bench cases, the remapper's damaged case and their fault cases, and the lockstep check against release 1.2 with the later mends |
-| `make signoff` | The flow to the final database through the ECO and patch stages, GDS and views, then `signoff run` and the own checks (scan shift, four-state, skew schedule, hold-buffer share, floorplan on the final database); route-27 took 2 h 24 min on 8 threads from an empty build folder |
+| `make ci` | The test command: sign-off lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, the floorplan check, the four-state check, the strict antenna check's damaged case, the view cases, the bench cases, the remapper's damaged case and their fault cases, and the lockstep check against release 1.2 with the later mends |
+| `make signoff` | The flow to the final database through the ECO and patch stages, GDS and views, then `signoff run` with the strict antenna check beside it, and the own checks (scan shift, four-state, skew schedule, hold-buffer share, floorplan on the final database); route-27 took 2 h 24 min on 8 threads from an empty build folder |
+| `make antenna-strict` | The kit's antenna deck, edited at run time so that a layer's metal counts only while no diffusion is joined to the gate on that layer or below, on `build/flow/final.gds` with the SRAMs' own metal and gates; fails on a gate over 220 (19 min on 4 threads on route-37); `make antenna-strict-case` (in CI) must fail on its generated damaged GDS |
 | `make final` | The flow to `build/flow/final.odb` and `final.v`: clock tree, repair, global and detailed routing, ECO, patch |
 | `make gds views` | `build/flow/final.gds` and the hand-off views in `build/views` (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make power-breakdown` | Workload power by class of the final database, with the sign-off's typical extraction and activity; `POWER_ODB` and an empty `POWER_SPEF` give an estimate at an earlier stage |
-| `make scan-shift four-state check-skew hold-share` | The own checks; each has a `-case` target that must fail on its damaged input |
+| `make scan-shift four-state check-skew hold-share antenna-strict` | The own checks; each has a `-case` target that must fail on its damaged input |
 | `make bench` | Builds the testbench with Verilator and runs the twelve sign-off runs of `design.json` and the 23 of `tb/more_runs.txt` |
 | `make bench-delayed-closes` | Two paced_closes runs with flow 0 at a delay of 50 cycles, which fail on the current RTL (open, outside CI) |
 | `make lockstep` | The 35 runs with release 1.2's RTL, taking the later functional mends from `tests/lockstep/release_mends.patch`, beside the design, compared every cycle; a run whose bench failure is a `bench_more:` row of `signoff/pending` is judged on the comparison alone; `make lockstep-case` must fail on its damaged enable |
@@ -244,7 +263,7 @@ rebuilt when the content of its inputs changes.
 | `tests/` | Unit benches, the benches of the own checks and their damaged cases |
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | One Tcl script per stage and the settings |
-| `scripts/` | Floorplan check, skew derivation and schedule check, hold-buffer share, power breakdown, scan shift and four-state checks, pictures |
+| `scripts/` | Floorplan check, skew derivation and schedule check, hold-buffer share, strict antenna check, power breakdown, scan shift and four-state checks, pictures |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Specification (reStructuredText) |
 | `runs/` | Run table, records, picture and report excerpts |
