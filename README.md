@@ -208,9 +208,9 @@ Open, and not part of the sign-off:
   arrivals and the pin table still give release 1.2's run (route-27).
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed on 1381a06 in 4,754 s, run at low priority beside
-route-36. Later commits change documents, records and the pending list
-only.
+HOME) passed on 0bf0db1 in 4,440 s, run at low priority beside
+route-37, with the strict antenna check's damaged case. Later commits
+change documents, records and the pending list only.
 
 ## Releases
 
