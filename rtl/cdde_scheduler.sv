@@ -167,11 +167,10 @@ module cdde_scheduler #(
   // Distances of different descriptors differ, so the order between two candidates is
   // one compare. Each stage compares all pairs at once and selects with the order bits.
   // A head whose timestamp is still being read may be the oldest due frame, so it holds
-  // the choice. A candidate is valid, pending, distance, index, flow, fits, held, zero.
-  localparam int C_ZERO    = 0;
-  localparam int C_HELD    = 1;
-  localparam int C_FITS    = 2;
-  localparam int C_FLOW    = 3;
+  // the choice. A candidate is valid, pending, distance, index, flow, fits, held.
+  localparam int C_HELD    = 0;
+  localparam int C_FITS    = 1;
+  localparam int C_FLOW    = 2;
   localparam int C_INDEX   = C_FLOW + FLOW_BITS;
   localparam int C_DIST    = C_INDEX + 8;
   localparam int C_PENDING = C_DIST + 8;
@@ -203,7 +202,7 @@ module cdde_scheduler #(
       flow_candidate[flow] = {(check_eligible[flow] || check_pending[flow]) && !recently_picked(flow),
                               check_pending[flow], check_distance[flow],
                               check_held[flow] ? held_index[flow] : head[flow], FLOW_BITS'(flow),
-                              check_fits[flow], check_held[flow], (cfg_flow_delay[17 * flow +: 17] == 17'd0)};
+                              check_fits[flow], check_held[flow]};
   end
 
   always_comb begin
@@ -263,7 +262,6 @@ module cdde_scheduler #(
   logic [FLOW_BITS-1:0] winner_flow;
   logic                 winner_fits;
   logic                 winner_held;
-  logic                 winner_zero;
 
   always_comb begin
     winner = '0;
@@ -288,7 +286,6 @@ module cdde_scheduler #(
   assign winner_flow     = winner[C_FLOW +: FLOW_BITS];
   assign winner_fits     = winner[C_FITS];
   assign winner_held     = winner[C_HELD];
-  assign winner_zero     = winner[C_ZERO];
 
   // ------------------------------------------------------------------
   // Link walk
@@ -298,7 +295,6 @@ module cdde_scheduler #(
   logic [FLOW_BITS-1:0] walk_first_flow;
   logic                 walk_first_bypass;
   logic [15:0]          walk_first_data;
-  logic                 walk_first_zero;
   logic                 walk_second;
   logic [FLOW_BITS-1:0] walk_second_flow;
   logic                 walk_second_bypass;
@@ -310,6 +306,13 @@ module cdde_scheduler #(
   logic [7:0]           walk_distance;
   logic                 walk_fits;
   logic                 walk_continue;
+  logic [FLOWS-1:0]     delay_zero;
+
+  // The walked frame becomes its flow's head as the walk enters its second stage, so the
+  // flow's delay at that edge decides whether the walk may grant it at once.
+  always_comb
+    for (int flow = 0; flow < FLOWS; flow++)
+      delay_zero[flow] = (cfg_flow_delay[17 * flow +: 17] == 17'd0);
 
   // Entry of the released frame: bits 7:0 the next frame of the flow, 15:8 its length in words.
   assign walk_entry    = walk_second_bypass ? walk_second_data : link_read_data;
@@ -370,7 +373,6 @@ module cdde_scheduler #(
       walk_first_flow    <= '0;
       walk_first_bypass  <= 1'b0;
       walk_first_data    <= 16'd0;
-      walk_first_zero    <= 1'b0;
       walk_second        <= 1'b0;
       walk_second_flow   <= '0;
       walk_second_bypass <= 1'b0;
@@ -392,14 +394,13 @@ module cdde_scheduler #(
       walk_first_flow    <= pick_flow;
       walk_first_bypass  <= link_write && (link_write_address == pick_index);
       walk_first_data    <= link_write_data;
-      walk_first_zero    <= walk_continue ? walk_second_zero : winner_zero;
       if (!walk_wait) begin
         walk_second        <= walk_first;
         walk_second_flow   <= walk_first_flow;
         walk_second_bypass <= walk_first_bypass;
         walk_second_data   <= walk_first_data;
         walk_second_live   <= queue_filled[walk_first_flow];
-        walk_second_zero   <= walk_first_zero;
+        walk_second_zero   <= delay_zero[walk_first_flow];
         walk_second_held   <= held_valid[walk_first_flow];
       end
       if (pick)
@@ -490,6 +491,11 @@ module cdde_scheduler #(
 
   read_state_t          read_state;
   logic                 read_space;
+  logic                 space_wanted;
+  logic                 space_passed;
+  logic                 head_start;
+  logic [7:0]           fetched_index;
+  logic [10:0]          fetched_end;
   logic [FLOW_BITS-1:0] read_flow;
   logic [FLOW_BITS-1:0] served_flow;
   logic                 space_stale;
@@ -512,6 +518,17 @@ module cdde_scheduler #(
   assign oldest_left        = left[oldest[7:0]];
   assign oldest_fetching    = fetch_active && (fetch_index == oldest[7:0]);
   assign desc_sched_request = (read_state == READ_REQUEST);
+  // The frame under the oldest descriptor may still be in the writer, so the end of the
+  // last freed frame is read instead of the oldest frame's start.
+  assign space_wanted       = space_stale && oldest_in_use && !oldest_left && !oldest_fetching &&
+                              (fetched_index != oldest[7:0] - 8'd1);
+
+  // A head read goes first, since a flow with a delay waits for it before its next grant.
+  // A read of freed space gives way to one head read at most, also once it has been asked
+  // for, as long as its data are not yet taken.
+  assign head_start = need_any &&
+                      (((read_state == READ_IDLE) && !(space_wanted && space_passed)) ||
+                       (((read_state == READ_REQUEST) || (read_state == READ_WAIT)) && read_space && !space_passed));
   assign read_age           = status_time - desc_read_data[41:22];
   assign read_due_at        = desc_read_data[41:22] + 20'(read_delay);
   assign read_due           = (read_age >= 20'(read_delay)) ||
@@ -544,37 +561,39 @@ module cdde_scheduler #(
     if (!rst_n) begin
       read_state       <= READ_IDLE;
       read_space       <= 1'b0;
+      space_passed     <= 1'b0;
       read_flow        <= '0;
       read_delay       <= 17'd0;
       served_flow      <= '0;
       desc_sched_index <= 8'd0;
     end else begin
       read_delay <= cfg_flow_delay[17 * read_flow +: 17];
-      case (read_state)
-        READ_IDLE: begin
-          // The frame under the oldest descriptor may still be in the writer, so the end of the
-          // last freed frame is read instead of the oldest frame's start.
-          if (space_stale && oldest_in_use && !oldest_left && !oldest_fetching && !(read_space && need_any)) begin
-            read_state       <= READ_REQUEST;
-            read_space       <= 1'b1;
-            desc_sched_index <= oldest[7:0] - 8'd1;
-          end else if (need_any) begin
-            read_state       <= READ_REQUEST;
-            read_space       <= 1'b0;
-            read_flow        <= need_flow;
-            served_flow      <= need_flow;
-            desc_sched_index <= (walk_second && walk_second_live && (walk_second_flow == need_flow)) ?
-                                walk_entry[7:0] : head[need_flow];
-          end
-        end
-        READ_REQUEST:
-          if (desc_sched_grant)
-            read_state <= READ_WAIT;
-        READ_WAIT:
-          read_state <= READ_DATA;
-        default:
-          read_state <= READ_IDLE;
-      endcase
+      if (head_start) begin
+        read_state       <= READ_REQUEST;
+        read_space       <= 1'b0;
+        space_passed     <= space_wanted || (read_state != READ_IDLE);
+        read_flow        <= need_flow;
+        served_flow      <= need_flow;
+        desc_sched_index <= (walk_second && walk_second_live && (walk_second_flow == need_flow)) ?
+                            walk_entry[7:0] : head[need_flow];
+      end else begin
+        case (read_state)
+          READ_IDLE:
+            if (space_wanted) begin
+              read_state       <= READ_REQUEST;
+              read_space       <= 1'b1;
+              space_passed     <= 1'b0;
+              desc_sched_index <= oldest[7:0] - 8'd1;
+            end
+          READ_REQUEST:
+            if (desc_sched_grant)
+              read_state <= READ_WAIT;
+          READ_WAIT:
+            read_state <= READ_DATA;
+          default:
+            read_state <= READ_IDLE;
+        endcase
+      end
     end
   end
 
@@ -589,6 +608,18 @@ module cdde_scheduler #(
   function automatic logic [11:0] advance(input logic [11:0] pointer, input logic [10:0] address);
     return pointer + {1'b0, address - pointer[10:0]};
   endfunction
+
+  // End of the last frame fetched. A freed descriptor has always been fetched, so where the
+  // last one freed is this frame, the space up to its end is returned without a read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetched_index <= 8'd0;
+      fetched_end   <= 11'd0;
+    end else if (fetch_done) begin
+      fetched_index <= fetch_index;
+      fetched_end   <= fetch_address;
+    end
+  end
 
   // The sweep frees at most one descriptor a cycle, which the stale counters rely on.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -610,6 +641,9 @@ module cdde_scheduler #(
         space_stale        <= 1'b0;
       end else if (space_stale && !oldest_in_use) begin
         space_free_pointer <= space_claim_pointer;
+        space_stale        <= 1'b0;
+      end else if (space_stale && (fetched_index == oldest[7:0] - 8'd1)) begin
+        space_free_pointer <= advance(space_free_pointer, fetched_end);
         space_stale        <= 1'b0;
       end else if (space_stale && (read_state == READ_DATA) && read_space &&
                    (desc_sched_index == oldest[7:0] - 8'd1)) begin
