@@ -355,12 +355,25 @@ mapper. Of these, the rounds, the packer and the unit hold 12N + 32
 bytes, and the other 88 are what the mapper takes in the 11 cycles from
 the registered test to the first unit. The scheduler grants a zero-delay
 flow's next frame as soon as the request comes, from the link walk,
-which waits for it. A flow with a delay waits for its new head's
-timestamp read, which starts from the walk result, so its next frame
-can be granted eight cycles after the last. Where that read waits
-behind a read of freed space, the grant comes up to four cycles later,
-and at the mapper's fastest pace an idle pair can then go between two
-frames of PLI 64 to 72 of such a flow.
+which waits for it. The walked frame becomes the flow's head as the
+walk enters its second stage, and the walk grants it without a release
+check only if the flow's delay is zero at that edge, so a delay written
+while such frames are queued applies from the next frame walked
+(Cockle-DDE Interface, section 5.2). A flow with a delay waits for its
+new head's timestamp read, which starts from the walk result, so its
+next frame can be granted eight cycles after the last.
+
+The same read port of the descriptor memory serves reads of freed
+space, each of which returns the space up to the end of the last frame
+freed. A head read goes first. A read of freed space gives way to one
+head read at most, also after it has been asked for, until its data are
+taken. The end of the last frame fetched is kept, and where that frame
+is the last one freed, its space is returned without a read, so frames
+that leave in arrival order need no read of freed space. A head read
+can wait behind one only after that read has given way once, and then
+for four cycles at most. Within one flow the next head read is needed
+only after the grant that the last one allowed, and by then such a
+read is over.
 
 The round builder writes up to eight bytes a cycle into four round
 buffers. It holds the current round and two more, and builds a fourth

@@ -301,11 +301,18 @@ flow is committed, as given in Table 8.
 * The scheduler's link walk of a zero-delay flow waits for the next
   request until another link read or a held frame of the flow ends it,
   so that flow's next frame is granted in the cycle after the request.
-  The new head's timestamp read may start in the walk's first cycle, so
-  a flow with a delay can be granted again eight cycles after its last
-  pick, and later where the read waits behind a read of freed space. A
-  read that ends in the first cycle of the flow's next walk is dropped,
-  as its frame has left.
+  The walk takes its zero-delay flag from the flow's delay as it enters
+  its second stage, where the walked frame becomes head, so a delay
+  written during a chain of such grants stops the chain at the next
+  frame. The new head's timestamp read may start in the walk's first
+  cycle, so a flow with a delay can be granted again eight cycles after
+  its last pick. A read that ends in the first cycle of the flow's next
+  walk is dropped, as its frame has left.
+* Head reads go ahead of reads of freed space, and a read of freed space
+  gives way once to a head read that arrives before its data are taken.
+  The end of the last frame fetched is kept from ``fetch_address`` at
+  ``fetch_done``, so when that frame is the last one freed the free
+  pointer moves to its end without a read.
 * Between frames, idle frames go out, always in pairs, in every cycle in
   which the raw stage holds no word. The unit stage never waits, since a
   cycle without a unit is lost to a mapper at its fastest pace.
