@@ -313,7 +313,9 @@ descrambler's history in step with the encoder.
                          frames between frames), no answer may be a word of zero, and after each batch
                          ``SLOT_ERRORS``, ``FRAMES_OUT``, ``FLOW_FRAMES_OUT`` and ``RING_LEVEL`` 0 are
                          checked. A stored frame that follows idle frames fails the run, and the batch
-                         sent at the ingress rate prints its count
+                         sent at the ingress rate prints its count. Four more runs give flow 0 a delay
+                         (``+flow_delay`` of 1, 9 or 50 cycles), so that each new head waits for its
+                         timestamp read
    paced_pair            Members 5 and 6 of eight, delay 0, 24 frames of PLI 64 to 700 stored, then member
                          6 asked at every edge. No stored frame may follow idle frames, and
                          ``FRAMES_OUT`` must count all 24 within the rounds that the release bound allows
@@ -357,6 +359,12 @@ of zero to the request for the first round of the new layout in 7 of
 42 growths, paced_pair put idle frames before 23 of its 24 frames, and
 every paced_closes run with more than one member failed on idle frames
 between stored frames. Every run passes on 11c7a65 in ``make bench``.
+The four paced_closes runs with flow 0 at a delay failed on 9fe9c1d,
+each with one or two stored frames after idle frames, where a head's
+timestamp read waited behind a read of freed space. With head reads
+first but every freed frame's end still read, the runs at
+``+flow_delay=9 +seed=4`` and ``+flow_delay=1 +seed=5`` still failed.
+Every run passes on ecd9917 in ``make bench``.
 
 .. table:: Table 3. Status
 
@@ -395,8 +403,11 @@ between stored frames. Every run passes on 11c7a65 in ``make bench``.
    frame_closes           Pass      Before: closes every 4 cycles with frames stored met rounds not yet
                                     built, 4 words of zero in 315 rounds, the first for member 0 of
                                     round 329. The closes every 5 cycles passed
-   paced_closes           Pass      Ten runs. Before: 49 to 165 of 166 stored frames of PLI 64 to 72
-                                    followed idle frames with 2 to 8 members
+   paced_closes           Pass      Fourteen runs. Before: 49 to 165 of 166 stored frames of PLI 64 to
+                                    72 followed idle frames with 2 to 8 members. The four with flow 0 at
+                                    a delay, on 9fe9c1d: 1 of frames 244 to 281 (eight members), 1 of
+                                    167 to 193 (two), 2 of 196 to 226 and 2 of 1 to 167 followed idle
+                                    frames
    paced_pair             Pass      Before: 23 of 24 frames followed idle frames, and ``FRAMES_OUT``
                                     rose by 22 within the rounds allowed
    growth_short_frames    Pass      48 growths. Before: a word of zero at edge
@@ -546,6 +557,9 @@ message, as Table 7 gives.
                              ahead of the mapper                                                    bytes)
    bench_walk_wait           The link walk valid for one cycle only          paced_closes           With ``+egress_members=60``, PLI 8k+1 to 8k+3: 1 of
                                                                                                     stored frames 167 to 193 follows idle frames
+   bench_head_read_order     A read of freed space goes ahead of a head      paced_closes           With ``+egress_members=FF +flow_delay=50``, PLI 8k: 1 of
+                             read unless the read before it was one, and                            stored frames 244 to 281 follows idle frames
+                             every freed frame's end is read
    ========================  ==============================================  =====================  ========================================================
 
 The remapper's slot copies of the member-count decode carry the
@@ -853,17 +867,6 @@ These points are not checked by the runs:
   gated design and with the egress mends alike. Both were found by the
   reviews of the clock gating and are open. The design's runs use the
   seeds of Table 2.
-* Idle frames between eligible frames of a flow with a delay at the
-  fastest pace of interface Table 3. The head's timestamp read can wait
-  behind a read of freed space, and the next frame is then granted up
-  to 12 cycles after the last, where a frame of PLI 64 to 72 leaves in
-  8.5 to 9.5. The runs of ``make bench`` use delay 0, for which the link
-  walk grants the next frame at once. ``make bench-delayed-closes``
-  runs paced_closes with ``+flow_delay=50`` at eight and at two
-  members, and both fail on 11c7a65 with one stored frame after idle
-  frames, 2 idle pairs before frame 259 (batch PLI 8k) at eight members
-  and 1 pair before frame 193 (batch PLI 8k+1 to 8k+3) at two. This is
-  open.
 * A start from random register values with the reset held low from
   time zero. Verilator applies an asynchronous reset that never falls
   only at a clock edge, so a gated register keeps its random value
