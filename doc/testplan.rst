@@ -87,8 +87,9 @@ The checks made in every run are given in Table 1.
    Frame set                   Every accepted frame leaves once, no dropped frame leaves
    Flow order                  Arrival order within a flow, the held frame after its K later
                                frames or its hold limit and never ahead of an earlier frame
-   Earliest release            Core header at egress no earlier than the earliest due cycle
-                               and the last ingress round plus four
+   Earliest release            Core header at egress no earlier than the earliest due cycle,
+                               with the delay that applies to the frame, and the last ingress
+                               round plus four
    Ring rule                   No frame starts behind an older frame that has not started
                                while the committed words from that frame on leave less than
                                its length plus 32 words free
@@ -145,6 +146,22 @@ header lies at most four rounds and 64 bytes after the first round
 taken, so for B bytes of frames with their core headers ``FRAMES_OUT``
 must count all 24 within 32 cycles after the mapper has taken
 5 + (B + 64) / 8 rounds, rounded up.
+
+A write to ``FLOW_DELAY`` applies from the next frame that becomes the
+flow's head (interface section 5.2), which the ports do not show. The
+bench logs every write from the cycle it is offered to the cycle its
+response is taken. A frame becomes head no earlier than its arrival and
+the earliest choice of the frame ahead of it in the flow, as the release
+bound gives it, and no later than its own start and the later of that
+frame's start and its own latest commit (interface section 5.1). A
+write whose response came before this window applies to the frame, and
+a write offered after it does not. For a write in between, the earliest
+release takes the smaller of the old and the new delay and the release
+bound the larger. In a flow with holding the window runs from the
+frame's arrival to its start. The earliest choice is a bound only while
+the mapper keeps asking, because a frame can be chosen while the mapper
+waits. A run that writes a delay therefore lets the mapper take the
+bytes held ahead after a wait before the write completes.
 
 A held frame's release is possible from the moment its K-th later frame
 could have been chosen, or its hold limit after its earliest arrival,
@@ -320,6 +337,17 @@ descrambler's history in step with the encoder.
    growth_short_frames   Member 3 alone grows to all eight members 48 times, each time in the middle of
                          40 stored frames of PLI 64 to 100, with the write 32 to 60 cycles after the last
                          request and then one request a cycle. No answer may be a word of zero
+   delay_write           Eight members with ``in_sq`` m for member m on both sides, flow 0 at delay 0. 26
+                         frames of PLI 64 to 400 are stored with ``CONTROL`` = 1, and 80 cycles after
+                         ``CONTROL`` = 3, with one request a cycle, ``FLOW_DELAY`` of flow 0 is written
+                         12,437 while the frames leave. A frame that became head after the write must
+                         start no earlier than its arrival plus 12,437 (interface section 5.2), and every
+                         frame from the 15th on must be held to the new delay. Then 600,000 cycles of
+                         four flows in runs of one to four frames of PLI 64 to 2000, each followed by idle
+                         frames of 30% of its length, egress at the ingress rate and a ``FLOW_DELAY``
+                         write to one of the four flows every 100 to 3,000 cycles, 0 in 30% of the writes
+                         and otherwise 1 to 6,000. Prints how many frames were held to one delay and
+                         ``RING_PEAK``. Two runs, seeds 1 and 2
    ====================  ===================================================================================
 
 4 Status
@@ -336,8 +364,8 @@ of open items. Sign-off takes twelve runs at most, those of
 design.json. The eight runs added with the mends of the ingress enable,
 the member-pair read rate and the egress generator, the three runs
 on the growth of the egress group and on closed rounds, the ten
-paced_closes runs, paced_pair and growth_short_frames stand in
-``tb/more_runs.txt``, and ``make bench``
+paced_closes runs, paced_pair, growth_short_frames and the two
+delay_write runs stand in ``tb/more_runs.txt``, and ``make bench``
 runs both lists. The figures
 come from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
 on the RTL of commit 249822d, with ``signoff/cockle_dde.coverage.toml``
@@ -356,7 +384,19 @@ waited for the next frame. On 2f3a6ff, growth_short_frames gave a word
 of zero to the request for the first round of the new layout in 7 of
 42 growths, paced_pair put idle frames before 23 of its 24 frames, and
 every paced_closes run with more than one member failed on idle frames
-between stored frames. Every run passes on 11c7a65 in ``make bench``.
+between stored frames. Every run but delay_write passes on 11c7a65 in
+``make bench``.
+
+The delay_write runs fail on the RTL of 9fe9c1d, whose RTL is that of
+11c7a65, and the 35 other runs pass there with the bench's log of delay
+writes. On 9fe9c1d the stored frames that became head after the write
+start at once, and in the random part frames of a flow whose delay was
+raised while its frames left start early in 12 of 14 seeds (1 to 14).
+With the link walk's zero-delay flag taken from ``FLOW_DELAY`` of the
+walked flow at every step of the walk, a one-line change of the
+scheduler that is not in the repository, all 37 runs of ``make bench``
+pass, and delay_write passes with seeds 3 to 14 as well. Each
+delay_write run took 8.5 to 11.3 s of simulation there.
 
 .. table:: Table 3. Status
 
@@ -401,6 +441,12 @@ between stored frames. Every run passes on 11c7a65 in ``make bench``.
                                     rose by 22 within the rounds allowed
    growth_short_frames    Pass      48 growths. Before: a word of zero at edge
                                     n + 3, the first round of the new layout, in 7 of 42 growths
+   delay_write            Fail      Seed 1: stored frames 5 to 26 start 7,835 to 10,561 cycles before
+                                    their due cycle, and 5 frames of the random part 1,508 to 2,059
+                                    cycles early, until the scheduler's ``commit_head_clash``
+                                    assertion stops the run at 3.59 ms. Seed 2: frames 4 to 26 start
+                                    7,168 to 10,308 cycles early, and 4 frames of the random part 747
+                                    to 2,120
    =====================  ========  ====================================================================
 
 Earlier RTL failed the workload (newer frames started ahead of older
@@ -837,11 +883,17 @@ These points are not checked by the runs:
   runs check that at least one is counted.
 * An ingress word in the first cycle after a core reset, because the
   cleared ``INGRESS_MEMBERS`` makes it invisible at the ports.
-* A change of ``FLOW_DELAY`` while frames of the flow are stored.
-* The 23 runs of ``tb/more_runs.txt`` in the sign-off's gate
+* The delay of a frame whose head change cannot be placed before or
+  after a ``FLOW_DELAY`` write. Such a frame is held only to the
+  smaller of the two delays, which was the case for 1 to 3 of the 26
+  stored frames of delay_write and 5% to 9% of the frames of its random
+  part with seeds 1 to 14.
+* A ``FLOW_DELAY`` write while frames of the flow are stored in a flow
+  with holding, or while the mapper waits. No run makes one.
+* The 25 runs of ``tb/more_runs.txt`` in the sign-off's gate
   simulations and mutant check, which take the twelve runs of
   design.json only. ``make bench`` and the lockstep check run all
-  35, in CI.
+  37, in CI.
 * A clock-gate enable that misses a load. The gated registers then
   hold an old value that no run sees at the ports in several cases,
   as design review case DR-28 shows, so the gated RTL is compared with
@@ -888,6 +940,11 @@ readings below.
 * The held slot of a flow stays taken until its frame leaves, and a
   frame behind the head that is older than one wrap of the time base is
   due (Cockle-DDE Queue Protocol Models, sections 5.1 and 5.3).
+* A frame becomes its flow's head when the frame ahead of it is
+  chosen, or at its commit when no other frame of the flow is stored.
+  A ``FLOW_DELAY`` write takes effect when the register file performs
+  it, between the offer of the write and its response (interface
+  section 8.1).
 * The AXI slave takes a write's address and data in the same cycle
   (interface section 8.2).
 * While ``test_mode`` is 1 and ``scan_en`` is 0 the functional clocks
