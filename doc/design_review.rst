@@ -372,15 +372,16 @@ file.
           and the round was complete only after the
           mapper asked for it, which was answered
           with zero
-   DR-39  Frames stored and rounds closed every N/2   Serious   The request is made at 12N + 120 bytes       The paced_closes runs, whose stored batches
-          cycles. The next frame was requested for a            ahead of the mapper, a zero-delay flow's     fail on any idle frame between two frames
-          mapper taking four bytes a cycle, and a               link walk waits for the next request, and
-          flow's next frame waited for its head's               the new head's timestamp read starts from
-          release check, so the stream generator                the walk result (Specification section 5).
-          took one frame about every 13 cycles and              A flow with a delay can still see an idle
-          idle frames went between eligible frames,             pair between two frames of PLI 64 to 72
-          against Cockle-DDE Interface section 5.2              where its head read waits behind a read of
-                                                                freed space
+   DR-39  Frames stored and rounds closed every N/2   Serious   The request is made at 12N + 120 bytes       The paced_closes runs at delay 0 and at
+          cycles. The next frame was requested for a            ahead of the mapper, a zero-delay flow's     delay 50, whose stored batches fail on any
+          mapper taking four bytes a cycle, and a               link walk waits for the next request and     idle frame between two frames, and the
+          flow's next frame waited for its head's               grants at once only while the flow's delay   delay_write run, which fails on a frame
+          release check, so the stream generator                is zero as the walked frame becomes head,    that leaves before the delay in force when
+          took one frame about every 13 cycles and              and the new head's timestamp read starts     it became head. Each fails without its part
+          idle frames went between eligible frames,             from the walk result and goes ahead of       of the fix (broken-design cases
+          against Cockle-DDE Interface section 5.2              reads of freed space. The end of the last    bench_walk_wait, bench_head_read_order and
+                                                                frame fetched returns the space up to it     bench_walk_delay)
+                                                                without a read (Specification section 5)
    DR-40  Nets into the SRAMs. The router's antenna   Serious   A protection diode in the first row in       ``make antenna-strict`` on the final GDS.
           check reads the macro views, and a driver             front of every SRAM input and beside every   With the diodes' diffusion taken out of
           or tie cell that joins an SRAM pin only               gate that an SRAM output drives, placed at   route-37's routed GDS it fails 162 gates,

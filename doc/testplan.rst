@@ -445,12 +445,12 @@ while its frames left start early in 12 of 14 seeds (1 to 14).
                                     rose by 22 within the rounds allowed
    growth_short_frames    Pass      48 growths. Before: a word of zero at edge
                                     n + 3, the first round of the new layout, in 7 of 42 growths
-   delay_write            Fail      Seed 1: stored frames 5 to 26 start 7,835 to 10,561 cycles before
-                                    their due cycle, and 5 frames of the random part 1,508 to 2,059
-                                    cycles early, until the scheduler's ``commit_head_clash``
-                                    assertion stops the run at 3.59 ms. Seed 2: frames 4 to 26 start
-                                    7,168 to 10,308 cycles early, and 4 frames of the random part 747
-                                    to 2,120
+   delay_write            Pass      Two runs, and seeds 3 to 14 pass too. Before (9fe9c1d), seed 1:
+                                    stored frames 5 to 26 started 7,835 to 10,561 cycles before their
+                                    due cycle, and 5 frames of the random part 1,508 to 2,059 cycles
+                                    early, until the scheduler's ``commit_head_clash`` assertion stopped
+                                    the run at 3.59 ms. Seed 2: frames 4 to 26 started 7,168 to 10,308
+                                    cycles early, and 4 frames of the random part 747 to 2,120
    =====================  ========  ====================================================================
 
 Earlier RTL failed the workload (newer frames started ahead of older
@@ -599,6 +599,8 @@ message, as Table 7 gives.
    bench_head_read_order     A read of freed space goes ahead of a head      paced_closes           With ``+egress_members=FF +flow_delay=50``, PLI 8k: 1 of
                              read unless the read before it was one, and                            stored frames 244 to 281 follows idle frames
                              every freed frame's end is read
+   bench_walk_delay          A continuing link walk keeps the zero-delay     delay_write            frame 5 of flow 0 left at cycle 7295, before its due
+                             flag of the walk before it                                             cycle 15130 (delay 12437)
    ========================  ==============================================  =====================  ========================================================
 
 The remapper's slot copies of the member-count decode carry the
