@@ -320,6 +320,23 @@ descrambler's history in step with the encoder.
    growth_short_frames   Member 3 alone grows to all eight members 48 times, each time in the middle of
                          40 stored frames of PLI 64 to 100, with the write 32 to 60 cycles after the last
                          request and then one request a cycle. No answer may be a word of zero
+   order_closes          The ingress group and the ten egress groups and closers of paced_closes. Six
+                         batches of about 4,000 bytes are stored while the mapper waits: one frame of
+                         each of flows 1 to 7, each followed by one to six frames of flow 0, then frames
+                         of flow 0 alone. Frames are of PLI 64 to 72, except one frame in eight of flow
+                         0 alone, up to PLI 320 in the second and fifth batch and up to PLI 2000 in the
+                         third and sixth. Flow 0 has a delay of 50 cycles (``+flow_delay``). The delays
+                         of flows 1 to 7 are written before each batch, so that each of their frames
+                         becomes due about 20 cycles after the one before, the first 200 cycles after
+                         the closes start. Flow 0 leaves ahead of these older frames, and each of them
+                         then leaves as the ring's oldest with freed frames of flow 0 behind it, so that
+                         its read of freed space meets the head reads of flow 0. Every answered byte
+                         must match the model's stream, each flow in arrival order and the flows merged
+                         as the bytes show. No answer may be a word of zero, and after each batch
+                         ``SLOT_ERRORS``, ``FRAMES_OUT``, ``FLOW_FRAMES_OUT`` and ``RING_LEVEL`` 0 are
+                         checked. A frame that follows idle frames fails the run if a waiting frame
+                         was due by its latest due cycle when the last of them was chosen, by the
+                         release bound of section 2
    ====================  ===================================================================================
 
 4 Status
@@ -336,7 +353,8 @@ of open items. Sign-off takes twelve runs at most, those of
 design.json. The eight runs added with the mends of the ingress enable,
 the member-pair read rate and the egress generator, the three runs
 on the growth of the egress group and on closed rounds, the ten
-paced_closes runs, paced_pair and growth_short_frames stand in
+paced_closes runs, paced_pair, growth_short_frames and the ten
+order_closes runs stand in
 ``tb/more_runs.txt``, and ``make bench``
 runs both lists. The figures
 come from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
@@ -357,6 +375,23 @@ of zero to the request for the first round of the new layout in 7 of
 42 growths, paced_pair put idle frames before 23 of its 24 frames, and
 every paced_closes run with more than one member failed on idle frames
 between stored frames. Every run passes on 11c7a65 in ``make bench``.
+
+The order_closes runs were added on the RTL of ecd9917, where ``make
+bench`` passes all 45 runs and the ten order_closes runs take 8.0 s of
+simulation together. In a simulation copy of that scheduler with event
+counters, each run starts 24 to 37 reads of freed space (8 with one
+member). In every run but the one with one member, 1 to 8 of them meet
+a head read, which either starts first or is let ahead of the read of
+freed space already asked for. Two schedulers with the read order from
+before ecd9917 (a read of freed space first unless the read before was
+one, and no giving way) were run in place of the scheduler. With the end
+of the last frame fetched still returned without a read, the runs with
+2, 4, 6 and 8 members fail, 5 of 10, and they fail in the same way when
+the end of every freed frame is read as well. Each of them fails on 8
+to 24 bytes of idle frames while a frame of flow 0 had long been due,
+with the message "interface 5.2 sends no idle frame between
+frames while one is eligible". The runs with 1, 3, 5 and 7 members
+and the second run with eight pass on both.
 
 .. table:: Table 3. Status
 
@@ -401,6 +436,9 @@ between stored frames. Every run passes on 11c7a65 in ``make bench``.
                                     rose by 22 within the rounds allowed
    growth_short_frames    Pass      48 growths. Before: a word of zero at edge
                                     n + 3, the first round of the new layout, in 7 of 42 growths
+   order_closes           Pass      Ten runs, on ecd9917. With the read order from before ecd9917,
+                                    the runs with 2, 4, 6 and 8 members fail (5 of 10) on 8 to 24
+                                    bytes of idle frames while a frame of flow 0 was due
    =====================  ========  ====================================================================
 
 Earlier RTL failed the workload (newer frames started ahead of older
