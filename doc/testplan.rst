@@ -350,6 +350,23 @@ descrambler's history in step with the encoder.
                          write to one of the four flows every 100 to 3,000 cycles, 0 in 30% of the writes
                          and otherwise 1 to 6,000. Prints how many frames were held to one delay and
                          ``RING_PEAK``. Two runs, seeds 1 and 2
+   order_closes          The ingress group and the ten egress groups and closers of paced_closes. Six
+                         batches of about 4,000 bytes are stored while the mapper waits: one frame of
+                         each of flows 1 to 7, each followed by one to six frames of flow 0, then frames
+                         of flow 0 alone. Frames are of PLI 64 to 72, except one frame in eight of flow
+                         0 alone, up to PLI 320 in the second and fifth batch and up to PLI 2000 in the
+                         third and sixth. Flow 0 has a delay of 50 cycles (``+flow_delay``). The delays
+                         of flows 1 to 7 are written before each batch, so that each of their frames
+                         becomes due about 20 cycles after the one before, the first 200 cycles after
+                         the closes start. Flow 0 leaves ahead of these older frames, and each of them
+                         then leaves as the ring's oldest with freed frames of flow 0 behind it, so that
+                         its read of freed space meets the head reads of flow 0. Every answered byte
+                         must match the model's stream, each flow in arrival order and the flows merged
+                         as the bytes show. No answer may be a word of zero, and after each batch
+                         ``SLOT_ERRORS``, ``FRAMES_OUT``, ``FLOW_FRAMES_OUT`` and ``RING_LEVEL`` 0 are
+                         checked. A frame that follows idle frames fails the run if a waiting frame
+                         was due by its latest due cycle when the last of them was chosen, by the
+                         release bound of section 2
    ====================  ===================================================================================
 
 4 Status
@@ -366,8 +383,9 @@ of open items. Sign-off takes twelve runs at most, those of
 design.json. The eight runs added with the mends of the ingress enable,
 the member-pair read rate and the egress generator, the three runs
 on the growth of the egress group and on closed rounds, the fourteen
-paced_closes runs, paced_pair, growth_short_frames and the two
-delay_write runs stand in ``tb/more_runs.txt``, and ``make bench``
+paced_closes runs, paced_pair, growth_short_frames, the two
+delay_write runs and the ten order_closes runs stand in
+``tb/more_runs.txt``, and ``make bench``
 runs both lists. The figures
 come from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
 on the RTL of commit 249822d, with ``signoff/cockle_dde.coverage.toml``
@@ -398,6 +416,23 @@ The delay_write runs fail on the RTL of 9fe9c1d, which is that of
 11c7a65. There the stored frames that became head after the write start
 at once, and in the random part frames of a flow whose delay was raised
 while its frames left start early in 12 of 14 seeds (1 to 14).
+
+The order_closes runs were added on the RTL of ecd9917, where ``make
+bench`` passes all 45 runs and the ten order_closes runs take 8.0 s of
+simulation together. In a simulation copy of that scheduler with event
+counters, each run starts 24 to 37 reads of freed space (8 with one
+member). In every run but the one with one member, 1 to 8 of them meet
+a head read, which either starts first or is let ahead of the read of
+freed space already asked for. Two schedulers with the read order from
+before ecd9917 (a read of freed space first unless the read before was
+one, and no giving way) were run in place of the scheduler. With the end
+of the last frame fetched still returned without a read, the runs with
+2, 4, 6 and 8 members fail, 5 of 10, and they fail in the same way when
+the end of every freed frame is read as well. Each of them fails on 8
+to 24 bytes of idle frames while a frame of flow 0 had long been due,
+with the message "interface 5.2 sends no idle frame between
+frames while one is eligible". The runs with 1, 3, 5 and 7 members
+and the second run with eight pass on both.
 
 .. table:: Table 3. Status
 
@@ -451,6 +486,9 @@ while its frames left start early in 12 of 14 seeds (1 to 14).
                                     early, until the scheduler's ``commit_head_clash`` assertion stopped
                                     the run at 3.59 ms. Seed 2: frames 4 to 26 started 7,168 to 10,308
                                     cycles early, and 4 frames of the random part 747 to 2,120
+   order_closes           Pass      Ten runs, on ecd9917. With the read order from before ecd9917,
+                                    the runs with 2, 4, 6 and 8 members fail (5 of 10) on 8 to 24
+                                    bytes of idle frames while a frame of flow 0 was due
    =====================  ========  ====================================================================
 
 Earlier RTL failed the workload (newer frames started ahead of older
@@ -899,10 +937,10 @@ These points are not checked by the runs:
   part with seeds 1 to 14.
 * A ``FLOW_DELAY`` write while frames of the flow are stored in a flow
   with holding, or while the mapper waits. No run makes one.
-* The 29 runs of ``tb/more_runs.txt`` in the sign-off's gate
+* The 39 runs of ``tb/more_runs.txt`` in the sign-off's gate
   simulations and mutant check, which take the twelve runs of
   design.json only. ``make bench`` and the lockstep check run all
-  41, in CI.
+  51, in CI.
 * A clock-gate enable that misses a load. The gated registers then
   hold an old value that no run sees at the ports in several cases,
   as design review case DR-28 shows, so the gated RTL is compared with
