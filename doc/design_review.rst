@@ -373,15 +373,17 @@ file.
           mapper asked for it, which was answered
           with zero
    DR-39  Frames stored and rounds closed every N/2   Serious   The request is made at 12N + 120 bytes       The paced_closes runs at delay 0 and at
-          cycles. The next frame was requested for a            ahead of the mapper, a zero-delay flow's     delay 50, whose stored batches fail on any
-          mapper taking four bytes a cycle, and a               link walk waits for the next request and     idle frame between two frames, and the
-          flow's next frame waited for its head's               grants at once only while the flow's delay   delay_write run, which fails on a frame
-          release check, so the stream generator                is zero as the walked frame becomes head,    that leaves before the delay in force when
-          took one frame about every 13 cycles and              and the new head's timestamp read starts     it became head. Each fails without its part
-          idle frames went between eligible frames,             from the walk result and goes ahead of       of the fix (broken-design cases
-          against Cockle-DDE Interface section 5.2              reads of freed space. The end of the last    bench_walk_wait, bench_head_read_order and
-                                                                frame fetched returns the space up to it     bench_walk_delay)
-                                                                without a read (Specification section 5)
+          cycles. The next frame was requested for a            ahead of the mapper, a zero-delay flow's     delays of 1 to 50, whose stored batches
+          mapper taking four bytes a cycle, and a               link walk waits for the next request and     fail on any idle frame between two frames,
+          flow's next frame waited for its head's               grants at once only while the flow's delay   order_closes, whose reads of freed space
+          release check, so the stream generator                is zero as the walked frame becomes head,    meet head reads, and delay_write, which
+          took one frame about every 13 cycles and              and the new head's timestamp read starts     fails on a frame that leaves before the
+          idle frames went between eligible frames,             from the walk result and goes ahead of       delay in force when it became head. Each
+          against Cockle-DDE Interface section 5.2              reads of freed space. The end of the last    fails without its part of the fix (broken-
+                                                                frame fetched returns the space up to it     design cases bench_walk_wait,
+                                                                without a read (Specification section 5)     bench_head_read_order,
+                                                                                                             bench_space_read_first,
+                                                                                                             bench_space_give_way and bench_walk_delay)
    DR-40  Nets into the SRAMs. The router's antenna   Serious   A protection diode in the first row in       ``make antenna-strict`` on the final GDS.
           check reads the macro views, and a driver             front of every SRAM input and beside every   With the diodes' diffusion taken out of
           or tie cell that joins an SRAM pin only               gate that an SRAM output drives, placed at   route-37's routed GDS it fails 162 gates,

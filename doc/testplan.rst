@@ -433,6 +433,9 @@ to 24 bytes of idle frames while a frame of flow 0 had long been due,
 with the message "interface 5.2 sends no idle frame between
 frames while one is eligible". The runs with 1, 3, 5 and 7 members
 and the second run with eight pass on both.
+With head reads first but no giving way, the run with six members
+fails with seeds 1 to 3 and the run with four members with seed 2 (4
+of 30). Every run passes on 0d75c5c (51 of 51).
 
 .. table:: Table 3. Status
 
@@ -639,6 +642,13 @@ message, as Table 7 gives.
                              every freed frame's end is read
    bench_walk_delay          A continuing link walk keeps the zero-delay     delay_write            frame 5 of flow 0 left at cycle 7295, before its due
                              flag of the walk before it                                             cycle 15130 (delay 12437)
+   bench_space_read_first    Head reads after a read of freed space unless   order_closes           With ``+egress_members=60``: frame 38 of flow 0 (PLI 69)
+                             the read before it was one, and no giving way,                         follows 16 bytes of idle frames, due by cycle 4497
+                             with the end of the last frame fetched still
+                             used
+   bench_space_give_way      Head reads first, but a read of freed space     order_closes           With ``+egress_members=7E +closer_sq=4``: frame 85 of
+                             once asked for never gives way                                         flow 7 follows 16 bytes of idle frames while frame 94 of
+                                                                                                    flow 0 was due
    ========================  ==============================================  =====================  ========================================================
 
 The remapper's slot copies of the member-count decode carry the
