@@ -379,8 +379,8 @@ file.
           release check, so the stream generator                is zero as the walked frame becomes head,    meet head reads, and delay_write, which
           took one frame about every 13 cycles and              and the new head's timestamp read starts     fails on a frame that leaves before the
           idle frames went between eligible frames,             from the walk result and goes ahead of       delay in force when it became head. Each
-          against Cockle-DDE Interface section 5.2              reads of freed space. The end of the last    fails without its part of the fix (broken-
-                                                                frame fetched returns the space up to it     design cases bench_walk_wait,
+          against Cockle-DDE Interface section 5.2              reads of freed space. The end of the last    fails without its part of the fix
+                                                                frame fetched returns the space up to it     (broken-design cases bench_walk_wait,
                                                                 without a read (Specification section 5)     bench_head_read_order,
                                                                                                              bench_space_read_first,
                                                                                                              bench_space_give_way and bench_walk_delay)
