@@ -100,6 +100,11 @@ route-36:
 hold-buffer share (0.356% func, 0.508% shift) and the floorplan check
 (18 of 18) pass on the final database. Release 1.3 is not made.
 
+The scheduler's RTL changed after route-37 (ecd9917, below). Its
+layout, route-38, had not finished when this was written, so route-37
+(flow 91d1784, RTL 11c7a65) is the last finished layout and the figures
+above are its own.
+
 route-36 laid out the same RTL without the diodes (Cockle-DDE Flow
 Runs, Growth Round and Frame Gaps).
 
@@ -162,10 +167,24 @@ and DR-39):
   6.5 to 6.7) and three new cases of the scheduler's unit bench cover
   the walk's wait.
 
-The 23 new runs stand in `tb/more_runs.txt`, since sign-off takes
-twelve. On 5af8fcb `make bench` passes 35 of 35 and `make lockstep` 35
-of 35 against release 1.2 with the same mends (3,250,533 cycles, no
-mismatch). ABC maps with `&nf`, pin permutation, 32 cuts and eight
+Two more followed route-37 (ecd9917, Cockle-DDE Design Review, DR-39;
+Cockle-DDE Specification, section 5):
+
+- a `FLOW_DELAY` write applies from the next frame that becomes the
+  flow's head also while a zero-delay flow's frames are queued, since
+  the link walk takes its zero-delay flag from the flow's delay as each
+  walked frame becomes head (delay_write; before, queued frames left
+  thousands of cycles before arrival plus the new delay);
+- no idle frame goes between eligible frames of a flow with a delay at
+  the fastest pace of Table 3: head timestamp reads go ahead of reads
+  of freed space, a read of freed space gives way once to a head read
+  that comes before its data are taken, and the end of the last frame
+  fetched returns the space up to it without a read (the paced_closes
+  runs with flow 0 at a delay, and order_closes, whose reads of freed
+  space meet head reads).
+
+The 39 added runs stand in `tb/more_runs.txt`, since sign-off takes
+twelve. On 0d75c5c the 51 runs of `make bench` pass. ABC maps with `&nf`, pin permutation, 32 cuts and eight
 area-flow rounds, which keeps the starting utilization at 0.5387 on
 11c7a65 (Cockle-DDE Flow Runs, Starting Utilization and Growth Round
 and Frame Gaps). The mended netlist had
@@ -182,14 +201,6 @@ Open, and not part of the sign-off:
   first row in front of the pin, 10 um of the gate), where
   legalization moved it in dense rows. `make antenna-strict` passes
   them; they were not looked at one by one.
-- Idle frames can still go between eligible frames of a flow with a
-  delay at the fastest pace of Table 3, which Interface section 5.2
-  rules out. The new head's timestamp read can wait behind a read of
-  freed space, and the next frame is then granted about 12 cycles after
-  the last. `make bench-delayed-closes` (paced_closes with flow 0 at a
-  delay of 50 cycles, at eight and at two members) fails on 11c7a65
-  with one stored frame after idle frames in each (Cockle-DDE Test
-  Plan, section 5). The runs of `make bench` use delay 0.
 - `make unit-ctrl` does not build: its bench drives the register
   file's idle frame event with one bit, where the remapper gives a
   five-bit count since b3957af. It is not part of CI.
@@ -243,9 +254,8 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make gds views` | `build/flow/final.gds` and the hand-off views in `build/views` (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make power-breakdown` | Workload power by class of the final database, with the sign-off's typical extraction and activity; `POWER_ODB` and an empty `POWER_SPEF` give an estimate at an earlier stage |
 | `make scan-shift four-state check-skew hold-share antenna-strict` | The own checks; each has a `-case` target that must fail on its damaged input |
-| `make bench` | Builds the testbench with Verilator and runs the twelve sign-off runs of `design.json` and the 23 of `tb/more_runs.txt` |
-| `make bench-delayed-closes` | Two paced_closes runs with flow 0 at a delay of 50 cycles, which fail on the current RTL (open, outside CI) |
-| `make lockstep` | The 35 runs with release 1.2's RTL, taking the later functional mends from `tests/lockstep/release_mends.patch`, beside the design, compared every cycle; a run whose bench failure is a `bench_more:` row of `signoff/pending` is judged on the comparison alone; `make lockstep-case` must fail on its damaged enable |
+| `make bench` | Builds the testbench with Verilator and runs the twelve sign-off runs of `design.json` and the 39 of `tb/more_runs.txt` |
+| `make lockstep` | The 51 runs with release 1.2's RTL, taking the later functional mends from `tests/lockstep/release_mends.patch`, beside the design, compared every cycle; a run whose bench failure is a `bench_more:` row of `signoff/pending` is judged on the comparison alone; `make lockstep-case` must fail on its damaged enable |
 | `make unit-front unit-back unit-ctrl` | Unit benches; `make unit-back-case` runs the remapper and scheduler benches against their damaged cases |
 | `make pin-table` | Regenerates the Cockle-DDE Pin Table from `build/flow/final.odb` |
 | `make runs-place runs-route runs-signoff` | The layout pictures, placement excerpts and the worst sign-off paths of `runs/` |
