@@ -379,11 +379,14 @@ file.
           release check, so the stream generator                is zero as the walked frame becomes head,    meet head reads, and delay_write, which
           took one frame about every 13 cycles and              and the new head's timestamp read starts     fails on a frame that leaves before the
           idle frames went between eligible frames,             from the walk result and goes ahead of       delay in force when it became head. Each
-          against Cockle-DDE Interface section 5.2              reads of freed space. The end of the last    fails without its part of the fix
-                                                                frame fetched returns the space up to it     (broken-design cases bench_walk_wait,
+          against Cockle-DDE Interface section 5.2              reads of freed space. The end of the last    part of the fix but the walk's wait fails a
+                                                                frame fetched returns the space up to it     run without it (broken-design cases
                                                                 without a read (Specification section 5)     bench_head_read_order,
                                                                                                              bench_space_read_first,
-                                                                                                             bench_space_give_way and bench_walk_delay)
+                                                                                                             bench_space_give_way and bench_walk_delay).
+                                                                                                             Since the read order changed, no run
+                                                                                                             rejects bench_walk_wait (Test Plan section
+                                                                                                             5)
    DR-40  Nets into the SRAMs. The router's antenna   Serious   A protection diode in the first row in       ``make antenna-strict`` on the final GDS.
           check reads the macro views, and a driver             front of every SRAM input and beside every   With the diodes' diffusion taken out of
           or tie cell that joins an SRAM pin only               gate that an SRAM output drives, placed at   route-37's routed GDS it fails 162 gates,

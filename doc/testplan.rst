@@ -635,8 +635,9 @@ message, as Table 7 gives.
                                                                                                     of zero
    bench_request_limit       The next frame requested at 12N + 76 bytes      paced_pair             23 of stored frames 1 to 24 follow idle frames (600
                              ahead of the mapper                                                    bytes)
-   bench_walk_wait           The link walk valid for one cycle only          paced_closes           With ``+egress_members=60``, PLI 8k+1 to 8k+3: 1 of
-                                                                                                    stored frames 167 to 193 follows idle frames
+   bench_walk_wait           The link walk valid for one cycle only          paced_closes           On 11c7a65, with ``+egress_members=60``, PLI 8k+1 to
+                                                                                                    8k+3: 1 of stored frames 167 to 193 follows idle frames.
+                                                                                                    Not rejected since ecd9917 (section 5)
    bench_head_read_order     A read of freed space goes ahead of a head      paced_closes           With ``+egress_members=FF +flow_delay=50``, PLI 8k: 1 of
                              read unless the read before it was one, and                            stored frames 244 to 281 follows idle frames
                              every freed frame's end is read
@@ -962,6 +963,16 @@ These points are not checked by the runs:
   gated design and with the egress mends alike. Both were found by the
   reviews of the clock gating and are open. The design's runs use the
   seeds of Table 2.
+* The link walk's wait for the next request. Since ecd9917 a flow's
+  next frame can be granted eight cycles after its last also without
+  the walk, because its head read goes first and frames that leave in
+  arrival order need no read of freed space, and a stored frame of PLI
+  64 or more lasts at least 8.5 cycles at the fastest pace. With the
+  walk valid for one cycle only (bench_walk_wait), every paced_closes,
+  order_closes, paced_pair, stored_frames, single_member and
+  frame_closes run passes with seeds 1 to 7 (182 runs, delay 0). No run
+  rejects the case, so ``make bench-case`` leaves it out and ``make
+  bench-case-open`` fails on it. This is open.
 * A start from random register values with the reset held low from
   time zero. Verilator applies an asynchronous reset that never falls
   only at a clock edge, so a gated register keeps its random value

@@ -201,6 +201,13 @@ Open, and not part of the sign-off:
   first row in front of the pin, 10 um of the gate), where
   legalization moved it in dense rows. `make antenna-strict` passes
   them; they were not looked at one by one.
+- No run rejects the broken-design case bench_walk_wait (the link
+  walk valid for one cycle only) since ecd9917: with head reads first,
+  a zero-delay flow's next frame granted eight cycles after the last
+  also keeps up at the fastest pace, so no run tells the walk's wait
+  apart (182 runs at seeds 1 to 7 pass with the case). `make bench-case`
+  leaves it out and `make bench-case-open` fails on it (Cockle-DDE
+  Test Plan, section 5).
 - `make unit-ctrl` does not build: its bench drives the register
   file's idle frame event with one bit, where the remapper gives a
   five-bit count since b3957af. It is not part of CI.
@@ -255,6 +262,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make power-breakdown` | Workload power by class of the final database, with the sign-off's typical extraction and activity; `POWER_ODB` and an empty `POWER_SPEF` give an estimate at an earlier stage |
 | `make scan-shift four-state check-skew hold-share antenna-strict` | The own checks; each has a `-case` target that must fail on its damaged input |
 | `make bench` | Builds the testbench with Verilator and runs the twelve sign-off runs of `design.json` and the 39 of `tb/more_runs.txt` |
+| `make bench-case-open` | The broken-design cases that no run rejects on the current RTL (bench_walk_wait); fails while any is not rejected (outside CI) |
 | `make lockstep` | The 51 runs with release 1.2's RTL, taking the later functional mends from `tests/lockstep/release_mends.patch`, beside the design, compared every cycle; a run whose bench failure is a `bench_more:` row of `signoff/pending` is judged on the comparison alone; `make lockstep-case` must fail on its damaged enable |
 | `make unit-front unit-back unit-ctrl` | Unit benches; `make unit-back-case` runs the remapper and scheduler benches against their damaged cases |
 | `make pin-table` | Regenerates the Cockle-DDE Pin Table from `build/flow/final.odb` |
