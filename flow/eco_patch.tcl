@@ -189,79 +189,105 @@ report_slacks "patch, after hold repair"
 # drives, onto a new net without its diode (add_macro_diodes)
 add_macro_diodes [changed_nets $before_pins]
 
-# Cells that were there and kept their size are locked while the sized
-# and new ones are legalized
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $sized $name] || ![dict exists $before_insts $name]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
-report_macro_diodes
-
-# ------------------------------------------------------------------
-# Routing
-# ------------------------------------------------------------------
-
-# Only the nets whose pins changed lose their wires. The incremental
-# global route can rip up further nets and destroy their wires, so every
-# kept wire is copied first and given back to a net that lost it (the
-# ECO does the same, for the reason given there).
-set changed 0
-dict for {name pins} [net_pins] {
-    if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr changed
-}
-puts "Nets to route again: $changed"
-
-set copies {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    lappend copies $net $copy
-}
-global_route -end_incremental
-foreach {net copy} $copies {
-    if {[$net getWire] eq "NULL"} { $copy attach $net } else { odb::dbWire_destroy $copy }
-}
-
-detailed_route -output_drc $out_dir/reports/route_drc_patch.rpt -droute_end_iter $route_iterations -verbose 1
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    if {![check_antennas -report_file $out_dir/reports/antenna_patch.$round.rpt]} break
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Legalizes the edits of this stage, routes the nets whose pins changed,
+# fills the rows and writes and extracts the stage
+proc finish_edits {round_title} {
+    global block sized before_insts before_pins out_dir route_iterations antenna_rounds antenna_diode
+    global antenna_iterations antenna_margin fill_cells extraction_cap_scale violations
+    # Cells that were there and kept their size are locked while the sized
+    # and new ones are legalized
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $sized $name] || ![dict exists $before_insts $name]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
     global_connect
-    detailed_route -output_drc $out_dir/reports/route_drc_patch.$round.rpt -droute_end_iter $route_iterations -verbose 1
+    report_macro_diodes
+
+    # ------------------------------------------------------------------
+    # Routing
+    # ------------------------------------------------------------------
+
+    # Only the nets whose pins changed lose their wires. The incremental
+    # global route can rip up further nets and destroy their wires, so every
+    # kept wire is copied first and given back to a net that lost it (the
+    # ECO does the same, for the reason given there).
+    set changed 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr changed
+    }
+    puts "Nets to route again: $changed"
+
+    set copies {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set copy [odb::dbWire_create $block]
+        $copy append $wire
+        lappend copies $net $copy
+    }
+    global_route -end_incremental
+    foreach {net copy} $copies {
+        if {[$net getWire] eq "NULL"} { $copy attach $net } else { odb::dbWire_destroy $copy }
+    }
+
+    detailed_route -output_drc $out_dir/reports/route_drc_patch.rpt -droute_end_iter $route_iterations -verbose 1
+    for {set round 1} {$round <= $antenna_rounds} {incr round} {
+        if {![check_antennas -report_file $out_dir/reports/antenna_patch.$round.rpt]} break
+        repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+        global_connect
+        detailed_route -output_drc $out_dir/reports/route_drc_patch.$round.rpt -droute_end_iter $route_iterations -verbose 1
+    }
+    set last_report $out_dir/reports/route_drc_patch.rpt
+    if {$round > 1} { set last_report $out_dir/reports/route_drc_patch.[expr {$round - 1}].rpt }
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $last_report]]]
+    set antennas [check_antennas -report_file $out_dir/reports/antenna_patch.rpt]
+    puts "Router violations: $violations, antenna violations: $antennas"
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    # ------------------------------------------------------------------
+    # Result
+    # ------------------------------------------------------------------
+
+    # Written before the extraction, which rewrites the wires that it reads
+    write_stage 13_patch
+    extract_kit_corners $out_dir/13_patch
+    file delete $out_dir/13_patch.spef
+    foreach {corner scale} $extraction_cap_scale { read_spef -corner $corner $out_dir/13_patch.$corner.spef }
+    report_slacks "patch, extracted, after$round_title"
 }
-set last_report $out_dir/reports/route_drc_patch.rpt
-if {$round > 1} { set last_report $out_dir/reports/route_drc_patch.[expr {$round - 1}].rpt }
-set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $last_report]]]
-set antennas [check_antennas -report_file $out_dir/reports/antenna_patch.rpt]
-puts "Router violations: $violations, antenna violations: $antennas"
 
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+finish_edits ""
 
-# ------------------------------------------------------------------
-# Result
-# ------------------------------------------------------------------
-
-# Written before the extraction, which rewrites the wires that it reads
-write_stage 13_patch
-extract_kit_corners $out_dir/13_patch
-file delete $out_dir/13_patch.spef
-foreach {corner scale} $extraction_cap_scale { read_spef -corner $corner $out_dir/13_patch.$corner.spef }
-report_slacks "patch, extracted, after"
+# The route and extraction can move a gated clock after the hold repair
+# above. On route-38 the clock of one frame information entry came 0.4 ns
+# late and scan hops into it read -0.086 ns at the fast corner, so the
+# hold is repaired once more on the extracted database.
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+if {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) < 0} {
+    remove_fillers
+    set before_pins [net_pins]
+    set before_insts [dict create]
+    foreach inst [$block getInsts] { dict set before_insts [$inst getName] 1 }
+    set sized [dict create]
+    repair_timing -hold -hold_margin 0.03
+    report_slacks "patch, extracted, hold repair"
+    add_macro_diodes [changed_nets $before_pins]
+    finish_edits ", second route"
+}
 foreach {corner scale} $extraction_cap_scale {
     report_check_types -max_slew -max_capacitance -violators -corner $corner > $out_dir/reports/electrical_patch.$corner.rpt
 }
