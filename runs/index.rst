@@ -89,6 +89,7 @@ corner. DRC is the count of the kit's deck, where it was run.
    place-7   7895435    8      placed  51,990  1.087 mm2   59.5       +0.824    0.0         +0.096     not routed
    route-36  11c7a65    8      GDS     --      1.192 mm2   62.0       +0.037    0.0         +0.044     0 / 0
    route-37  11c7a65    8      GDS     --      1.212 mm2   62.5       +0.303    0.0         +0.056     0 / 0
+   route-38  ecd9917    8      GDS     --      1.217 mm2   62.6       +0.416    0.0         -0.133     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -185,8 +186,12 @@ clean checkout of 11c7a65 with an empty build folder) are recorded as
 Growth Round and Frame Gaps. route-37 (``make signoff`` in a working
 checkout of 91d1784, the same RTL with protection diodes at the SRAM
 pins, stages 01 to 04 from the same build) is recorded as SRAM Pin
-Antennas; its sign-off gives ``runs/signoff.csv``, the routed picture
-and the sign-off path excerpts. route-31 (``make signoff`` on a clean checkout
+Antennas. route-38 (``make signoff`` on a clean checkout of ecd9917
+with an empty build folder, the checkout moved to b35a0f4 before the
+sign-off, which changed the testbench, tests and documents only) is
+recorded as Scheduler Delay Writes and Head Reads; its sign-off gives
+``runs/signoff.csv``, the routed picture and the sign-off path excerpts.
+route-31 (``make signoff`` on a clean checkout
 of 32b1253 with an empty build folder, with the final stage, GDS,
 views and sign-off run again from a checkout of 29167a9) is recorded
 in Register Clock Gating; its cell area is the sign-off command's. route-5's utilization is scaled from its

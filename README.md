@@ -9,7 +9,7 @@ answer to the mapper's slot requests. Configuration and counters are on
 AXI4-Lite. The block is one flat level, `cockle_dde`, with ten SRAM
 macros, implemented with the project's own Yosys and OpenROAD Tcl.
 
-![Routed layout, run route-37](runs/route.png)
+![Routed layout, run route-38](runs/route.png)
 
 ## Targets and results
 
@@ -55,55 +55,58 @@ gates (Cockle-DDE Specification, sections 6.3, 10.2 and 10.3; Cockle-DDE
 Flow Runs, Register Clock Gating). These full runs have sign-off
 figures:
 
-| Figure | route-27, release 1.2 (0c11a65) | route-35 (6a8d701, patch 3fa055c) | route-36 (11c7a65) | route-37 (flow 91d1784, RTL 11c7a65) |
+| Figure | route-27, release 1.2 (0c11a65) | route-36 (11c7a65) | route-37 (flow 91d1784, RTL 11c7a65) | route-38 (ecd9917) |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| Strict antenna check of the GDS (`make antenna-strict`) | not run | not run | not run | pass, no gate at or over 200 |
-| Workload power (goal 40 mW) | 52.41 mW | 37.24 mW | 35.52 mW | 35.66 mW |
-| Registers behind a clock gate | 41.9% | 77.1% | 77.1% | 77.1% (same netlist as route-36) |
-| Setup / hold | +0.266 / +0.063 ns | +0.049 / +0.040 ns | +0.037 / +0.044 ns | +0.303 / +0.056 ns |
-| Pins over the 1.0 ns slew limit | none | none (4 before the patch stage) | none (none before the patch stage) | none (none before the patch stage) |
-| Skew schedule | 19 of 19 | **17 of 19** | **16 of 19** | **16 of 19** |
-| Insertion / skew outside | 2.685 / 0.371 ns | 2.942 / **0.835** ns | **3.039** / **0.702** ns | **3.044** / **0.684** ns |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | **SIGNOFF FAIL**, 27 passed, hold slack failed |
+| Strict antenna check of the GDS (`make antenna-strict`) | not run | not run | pass, no gate at or over 200 | pass, 2 gates at 202.7 standing, none over 220 |
+| Workload power (goal 40 mW) | 52.41 mW | 35.52 mW | 35.66 mW | 36.12 mW |
+| Registers behind a clock gate | 41.9% | 77.1% | 77.1% (same netlist as route-36) | not counted |
+| Setup / hold | +0.266 / +0.063 ns | +0.037 / +0.044 ns | +0.303 / +0.056 ns | +0.416 / **-0.133** ns |
+| Pins over the 1.0 ns slew limit | none | none (none before the patch stage) | none (none before the patch stage) | none |
+| Skew schedule | 19 of 19 | **16 of 19** | **16 of 19** | **17 of 19** |
+| Insertion / skew outside | 2.685 / 0.371 ns | **3.039** / **0.702** ns | **3.044** / **0.684** ns | 2.945 / **0.742** ns |
 
-route-37 lays out the RTL of 11c7a65 with a protection diode
+route-38 lays out the mended scheduler of ecd9917 (below). It ran as
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` on a clean checkout of
+ecd9917 with an empty build folder; the checkout was moved to b35a0f4,
+whose later commits change the testbench, tests and documents only,
+before the sign-off command ran (Cockle-DDE Flow Runs, Scheduler Delay
+Writes and Head Reads). The sign-off command fails one check, hold:
+-0.133 ns at the slow corner, -0.099 ns typical and -0.086 ns fast, in
+both modes, on 11 to 36 scan hops into the third frame information
+entry of the remapper, whose gated clock arrives last after the patch
+stage's route. Every other check passes: 36.12 mW of workload power,
+setup +0.416 ns, 1.217 mm2 of cells, 39,739 synthesized cells, DRC,
+LVS and antennas. `make antenna-strict` passes, and scan shift,
+four-state, the hold-buffer share (0.262% func, 0.431% shift) and the
+floorplan check (18 of 18) pass. `make check-skew` passes 17 of 19;
+insertion delay now passes at 2.945 ns, and it misses:
+
+- the flow-state loop group, at -0.130 ns of the register mean against
+  a tolerance of 0.1 ns;
+- skew outside the schedule, 0.742 ns against 0.6 ns, from 2.203 ns at
+  a scan lockup latch to the late entry clock.
+
+`signoff/pending` lists these three. The patch stage now repairs hold
+once more on its extracted database (5e7c88c); a layout with it,
+route-39, had not finished when this was written. route-38 is
+therefore not signed off, and route-37 (flow 91d1784, RTL 11c7a65) is
+the last layout that passed the sign-off command, on the RTL before the
+mend. `runs/signoff.csv`, the picture and the path excerpts in `runs/`
+are from route-38. Every stage of `flow/` ran in route-38, and no ECO
+script or patch outside the flow is kept. Release 1.3 is not made.
+
+route-37 laid out the RTL of 11c7a65 with a protection diode
 (`sg13g2_antennanp`) in front of every SRAM input and beside every
 gate that an SRAM output drives (Cockle-DDE Specification, section
 8.5; Cockle-DDE Flow Runs, SRAM Pin Antennas). The router's antenna
-check and the sign-off command read the SRAM views only, not the
-macros' own metal and gates. `make antenna-strict` now runs
-the kit's antenna deck on the final GDS with each layer's metal
-counted only while a diode or driver is joined on that layer or
-below; it fails a gate over 220 (limit 200). It ran as `make signoff
-THREADS=12 SIGNOFF_ARGS=--record` in a working checkout of 91d1784,
-with stages 01 to 04 from the same build folder (built from 31ecc0c,
-the same inputs). The sign-off command passes every check: SIGNOFF
-PASS, 29 passed, with 35.66 mW of workload power, setup +0.303 ns at
-the slow corner on the scheduler's link walk into the next-pointer
-macro, hold +0.056 ns, 1.212 mm2 of cells and 39,688 synthesized
-cells; `runs/signoff.csv`, the picture and the path excerpts in
-`runs/` are from that run. `make antenna-strict` passes on its GDS
-with no gate at or over 200; with the diodes' diffusion taken out of
-a GDS of the same run's routed database it fails 162 gates, 110 of
-them inside the SRAMs. The project's own `make check-skew` misses
-three entries of the skew schedule on the final database, as on
-route-36:
-
-- the flow-state loop group, at +0.119 ns of the register mean against
-  a tolerance of 0.1 ns;
-- insertion delay, 3.044 ns at a cfg_clk register of the AXI slave
-  against 3.0 ns;
-- skew outside the schedule, 0.684 ns against 0.6 ns, from 2.361 ns at
-  a scan lockup latch to that register.
-
-`signoff/pending` lists these three. Scan shift, four-state, the
-hold-buffer share (0.356% func, 0.508% shift) and the floorplan check
-(18 of 18) pass on the final database. Release 1.3 is not made.
-
-The scheduler's RTL changed after route-37 (ecd9917, below). Its
-layout, route-38, had not finished when this was written, so route-37
-(flow 91d1784, RTL 11c7a65) is the last finished layout and the figures
-above are its own.
+check and the sign-off command read the SRAM views only, and `make
+antenna-strict` runs the kit's antenna deck on the final GDS with each
+layer's metal counted only while a diode or driver is joined on that
+layer or below; it fails a gate over 220 (limit 200). route-37 gave
+SIGNOFF PASS with 29 checks, and with the diodes' diffusion taken out
+of its routed GDS the strict check fails 162 gates, 110 of them inside
+the SRAMs.
 
 route-36 laid out the same RTL without the diodes (Cockle-DDE Flow
 Runs, Growth Round and Frame Gaps).
@@ -195,8 +198,16 @@ brings it to 0.537 (Cockle-DDE Flow Runs, Starting Utilization).
 
 Open, and not part of the sign-off:
 
-- The three skew-schedule entries above (route-37).
-- On route-37, 229 of the 3,293 SRAM inputs and driven gates have
+- The hold miss and the two skew-schedule entries above (route-38).
+- A head timestamp read that comes while a read of freed space that
+  has already given way once is under way waits up to four cycles. No
+  run was built to make one, and none was seen (Cockle-DDE Flow Runs,
+  Scheduler Delay Writes and Head Reads).
+- The testbench holds a frame whose head change cannot be placed before
+  or after a `FLOW_DELAY` write only to the smaller of the two delays,
+  and no run writes a delay in a flow with holding or while the mapper
+  waits (Cockle-DDE Test Plan, section 5).
+- On route-38, 167 of the 3,293 SRAM inputs and driven gates have
   their diode beyond the reach that the flow aims at (30 um of the
   first row in front of the pin, 10 um of the gate), where
   legalization moved it in dense rows. `make antenna-strict` passes
@@ -213,7 +224,7 @@ Open, and not part of the sign-off:
   five-bit count since b3957af. It is not part of CI.
 - The patch stage splits a clock net only where part of its loads lie
   far from the driver. The worst register clock pin passes the
-  sign-off's 150 ps at the typical corner on route-37.
+  sign-off's 150 ps at the typical corner on route-38.
 - Capture mode is not a signed-off mode (Cockle-DDE Design Review,
   DR-6).
 - A delay cell that the ECO adds to an SRAM branch is estimated about
@@ -226,9 +237,10 @@ Open, and not part of the sign-off:
   arrivals and the pin table still give release 1.2's run (route-27).
 
 CI (`bash .ci/run` on a clean clone as root with CI=true and an empty
-HOME) passed on 0bf0db1 in 4,440 s, run at low priority beside
-route-37, with the strict antenna check's damaged case. Later commits
-change documents, records and the pending list only.
+HOME) passed on 0bf0db1 in 4,440 s. On 10f5224 it failed in `make
+bench-case` on bench_walk_wait alone, which b35a0f4 took out of that
+target (see the open list); no CI run on a later commit had finished
+when this was written.
 
 ## Releases
 
