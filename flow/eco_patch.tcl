@@ -283,6 +283,7 @@ if {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) 
     set before_insts [dict create]
     foreach inst [$block getInsts] { dict set before_insts [$inst getName] 1 }
     set sized [dict create]
+    global_route -start_incremental
     repair_timing -hold -hold_margin 0.03
     report_slacks "patch, extracted, hold repair"
     add_macro_diodes [changed_nets $before_pins]
