@@ -88,7 +88,7 @@ insertion delay now passes at 2.945 ns, and it misses:
   a scan lockup latch to the late entry clock.
 
 `signoff/pending` lists these three. The patch stage now repairs hold
-once more on its extracted database (5e7c88c); a layout with it,
+once more on its extracted database (5e7c88c and f331881); a layout with it,
 route-39, had not finished when this was written. route-38 is
 therefore not signed off, and route-37 (flow 91d1784, RTL 11c7a65) is
 the last layout that passed the sign-off command, on the RTL before the
