@@ -90,6 +90,7 @@ corner. DRC is the count of the kit's deck, where it was run.
    route-36  11c7a65    8      GDS     --      1.192 mm2   62.0       +0.037    0.0         +0.044     0 / 0
    route-37  11c7a65    8      GDS     --      1.212 mm2   62.5       +0.303    0.0         +0.056     0 / 0
    route-38  ecd9917    8      GDS     --      1.217 mm2   62.6       +0.416    0.0         -0.133     0 / 0
+   route-39  ecd9917    8      GDS     --      1.218 mm2   62.6       +0.416    0.0         +0.030     0 / 0
    ========  =========  =====  ======  ======  ==========  =========  ========  ==========  =========  ===========
 
 The records are Placement at FLOWS 16 (place-1 and place-2),
@@ -190,7 +191,11 @@ Antennas. route-38 (``make signoff`` on a clean checkout of ecd9917
 with an empty build folder, the checkout moved to b35a0f4 before the
 sign-off, which changed the testbench, tests and documents only) is
 recorded as Scheduler Delay Writes and Head Reads; its sign-off gives
-``runs/signoff.csv``, the routed picture and the sign-off path excerpts.
+``runs/signoff.csv``, the routed picture and the sign-off path excerpts
+until route-39. route-39 (``make signoff`` in the same checkout moved to
+f331881, whose patch stage repairs hold on its extracted database, with
+stages 01 to 12 from route-38's build, and the sign-off command again
+from a clean checkout of 913b433) is recorded in the same record.
 route-31 (``make signoff`` on a clean checkout
 of 32b1253 with an empty build folder, with the final stage, GDS,
 views and sign-off run again from a checkout of 29167a9) is recorded

@@ -149,6 +149,45 @@ at 2.945 ns, and two entries miss:
    FAIL skew_outside 0.742 ns over 8487 pins, 2.203 ns at scan_lockup_3_0/GATE_N
         to 2.945 ns at remapper.g_info[1].entry_header[30]$_DFF_P_/CLK, limit 0.6 ns
 
+4.1 route-39
+------------
+
+route-39 ran ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in the
+same checkout moved to f331881. Stages 01 to 12 came from route-38's
+build, whose inputs to them are the same, and the patch stage, GDS,
+views, sign-off and own checks ran again. The patch stage's second
+hold repair put in 62 hold buffers on the extracted database and
+routed 124 nets again:
+
+.. code-block:: text
+
+   patch, extracted, after      setup WNS    0.416  TNS      0.000  hold WNS   -0.086  TNS    -1.071
+   [INFO RSZ-0032] Inserted 62 hold buffers.
+   patch, extracted, after, second route setup WNS    0.416  TNS      0.000  hold WNS    0.030  TNS     0.000
+
+Its sign-off passed every check and item but one row of the pending
+list: ``nothing fails under the pending row cockle_dde:slack: remove
+the row``. With the row taken out (913b433), the sign-off command ran
+again on the same build from a clean checkout of 913b433:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2448 s
+   figures: power_mw=36.12 setup_slack_ns=0.41619 hold_slack_ns=0.030161
+            cell_area_um2=1.2178e+06 synth_cells=39739
+   SIGNOFF PASS cockle_dde: 28 passed
+
+Setup is +0.416 ns, hold +0.030 ns, 36.12 mW of workload power and
+1.218 mm2 of cells. ``make antenna-strict`` passes (2 gates at 202.7
+standing), and scan shift, four-state, the hold-buffer share (0.300%
+func, 0.476% shift) and the floorplan check (18 of 18) pass. ``make
+check-skew`` passes 17 of 19 with insertion delay at 2.951 ns, and
+misses the flow-state loop group (-0.131 to +0.053 ns of the mean,
+tolerance 0.1 ns) and the skew outside the schedule (0.748 ns, limit
+0.6 ns, from a scan lockup latch at 2.203 ns to the late clock of the
+frame information entry at 2.951 ns). The late entry clock itself was
+not mended.
+
 5 Not Checked
 =============
 
